@@ -1,0 +1,205 @@
+Gyeongsan-DMAP interface
+========================
+
+This is what the ``dmap`` block shows at its ports and registers, with every
+error response and the outcome wherever two requests can meet. The datapath
+behind it is specified in the plan (``doc/plan.rst``).
+
+Ports
+-----
+
+.. table:: Ports
+
+   ====================  ====  =====  ======  ==================================================
+   port                  dir   width  clock   use
+   ====================  ====  =====  ======  ==================================================
+   ``clk``               in    1              core clock, 1.35 GHz
+   ``rst_n``             in    1      async   core reset, active low
+   ``pclk``              in    1              APB clock, 100 MHz, asynchronous to ``clk``
+   ``presetn``           in    1      async   APB reset, active low
+   ``s_axis_tdata``      in    36     clk     G' [11:0], B' [23:12], R' [35:24]
+   ``s_axis_tvalid``     in    1      clk     pixel valid
+   ``s_axis_tuser``      in    1      clk     start of frame, with the first pixel
+   ``s_axis_tlast``      in    1      clk     end of line, with the last pixel
+   ``m_axis_tdata``      out   20     clk     Y' [9:0], Cb or Cr [19:10]
+   ``m_axis_tvalid``     out   1      clk     HD pixel valid
+   ``m_axis_tuser``      out   1      clk     start of frame, with HD pixel (0, 0)
+   ``m_axis_tlast``      out   1      clk     end of line, with HD column W/2-1
+   ``apb_paddr``         in    12     pclk    byte address
+   ``apb_psel``          in    1      pclk
+   ``apb_penable``       in    1      pclk
+   ``apb_pwrite``        in    1      pclk
+   ``apb_pwdata``        in    32     pclk
+   ``apb_prdata``        out   32     pclk
+   ``apb_pready``        out   1      pclk
+   ``apb_pslverr``       out   1      pclk
+   ``scan_en``           in    1              scan shift enable, 0 in functional mode
+   ``scan_in``           in    16             one input per scan chain
+   ``scan_out``          out   16             one output per scan chain
+   ====================  ====  =====  ======  ==================================================
+
+Video input
+-----------
+
+The input is AXI4-Stream without TREADY: the block always accepts. One pixel
+is three 12-bit narrow-range R'G'B' components (PQ or HLG, BT.2020). Within a
+line the pixels must arrive on consecutive cycles, TVALID held from the first
+pixel to TLAST. Lines and frames are separated by blanking:
+
+- at least 32 cycles without TVALID after each TLAST;
+- at least TAPS/2 + 3 line periods without TVALID between the last line of a
+  frame and the next start of frame;
+- a line period of at most 65,535 cycles.
+
+TUSER marks the first pixel of a frame and TLAST the last pixel of each line.
+A line has WIDTH pixels and a frame HEIGHT lines. The outcome of every breach
+of these rules is given in the plan (Frames, rows and flush, Errors), and the
+matching STATUS bit is set.
+
+For UHD 120p the plan assumes 3840 active pixels in a line period of 5,000
+cycles at 1.35 GHz (1,188 Mpixel/s including blanking), and for UHD 60p a
+line period of 10,000 cycles.
+
+Video output
+------------
+
+The output is AXI4-Stream without TREADY. The sink must accept every
+transfer. One HD pixel is Y' in [9:0] and one chroma sample in [19:10]: Cb at
+even columns and Cr at odd ones, both from the even column, so that each line
+starts with Cb. Codes lie in 4 to 1019. A line has WIDTH/2 pixels, sent one
+every second cycle, and a frame ceil(R/2) lines, where R is the number of
+rows that the frame received (HEIGHT in normal operation). TVALID is 0 between
+pixels. TDATA, TUSER and TLAST hold their last values while TVALID is 0.
+
+Each HD pixel (x, y) leaves a fixed number of cycles after input pixel
+(2x, 2y), TAPS/2 + 2 line periods plus at most 64 cycles, as derived in the
+plan (Latency).
+
+APB
+---
+
+The APB3 slave is 32 bits wide with a 12-bit byte address. Every access
+crosses into ``clk``, where all registers live, and takes wait states
+(PREADY low) until the answer is back, typically 4 to 6 ``pclk`` cycles at
+100 MHz. PSLVERR is only valid with PREADY. A refused write changes nothing;
+a refused read returns 0.
+
+An access is refused (PSLVERR = 1) when:
+
+- the address is not in the map below, or not a multiple of 4;
+- it writes a read-only register, or reads a write-only one;
+- it writes a configuration register (marked *cfg*) while STATUS.IDLE is 0;
+- it writes a value that the register does not accept (given in the table);
+- ``rst_n`` is asserted, or its release has not yet been seen by ``pclk``.
+
+Registers
+~~~~~~~~~
+
+.. table:: Register map
+
+   ======  ===============  ======  ============================================================  ===========
+   offset  name             access  fields                                                        reset
+   ======  ===============  ======  ============================================================  ===========
+   0x000   ID               RO      [31:0] 0x444D4150                                             0x444D4150
+   0x004   TAPS             RO      [3:0] TAPS                                                    TAPS
+   0x008   CTRL             RW      [0] RUN                                                       0
+   0x00C   STATUS           RO/W1C  [0] IDLE (RO), [1] FRAME (RO, a frame is open or flushing),   0x00000001
+                                    [8] SHORT_LINE, [9] LONG_LINE, [10] GAP, [11] SHORT_HBLANK,
+                                    [12] EARLY_SOF, [13] TIMEOUT, [14] SHORT_VBLANK,
+                                    [15] NO_SOF; writing 1 clears an error bit
+   0x010   FRAME_SIZE       cfg     [12:0] WIDTH (16 to 4096, a multiple of 4),                   0x08700F00
+                                    [28:16] HEIGHT (16 to 4096, even); other values refused
+   0x014   LINE_PERIOD      RO      [15:0] last measured line period LP                           0x0000FFFF
+   0x020   DETAIL_GAIN      cfg     [7:0] GAIN_FLAT, [15:8] GAIN_EDGE                             0
+   0x024   DETAIL_CORE      cfg     [7:0] CORE, [29:16] EDGE_THR                                  0
+   0x040   HCOEF[k]         cfg     [11:0] coefficient h[k], at 0x040 + 4k for k < 2 TAPS         see below
+   0x0A0   VCOEF[k]         cfg     [11:0] coefficient v[k], at 0x0A0 + 4k for k < TAPS           see below
+   0x0E0   TABLE_INDEX      cfg     [4:0] b, [12:8] g, [20:16] r, each 0 to 16; other values      0
+                                    refused
+   0x0E4   TABLE_GB         cfg     [11:0] G', [27:16] B' of the staged entry                     0
+   0x0E8   TABLE_R          cfg     [11:0] R' of the staged entry; a write commits the entry      0
+   0x0EC   TABLE_READ       cfg WO  a write of any value loads TABLE_GB and TABLE_R from the
+                                    entry at TABLE_INDEX
+   ======  ===============  ======  ============================================================  ===========
+
+Unused bits read as 0 and are ignored on writes. Coefficients are 12-bit
+two's complement with 11 fraction bits. They reset to a two-tap average:
+h[T-1] = h[T] = 1024 and v[T/2-1] = v[T/2] = 1024, all others 0. Addresses
+of coefficients beyond 2 TAPS (horizontal) or TAPS (vertical) are not in the
+map. Reads of TABLE_GB and TABLE_R return the staged entry at any time.
+
+Table access
+~~~~~~~~~~~~
+
+The table is written entry by entry while the channel is idle:
+
+1. write TABLE_INDEX with the first entry (r, g, b);
+2. for each entry, write TABLE_GB, then TABLE_R. The TABLE_R write commits
+   the staged entry to its bank by a read-modify-write of one bank word, then
+   advances TABLE_INDEX in the order b, g, r (b from 16 wraps to 0 and g
+   advances, g from 16 wraps to 0 and r advances, r from 16 wraps to 0).
+
+To read entry (r, g, b) back, write TABLE_INDEX, write TABLE_READ, then read
+TABLE_GB and TABLE_R. TABLE_READ does not advance the index. The APB access
+that commits or reads an entry completes only after the bank access has ended.
+The table is not reset and holds unknown values until it is written.
+
+Run, stop and idle
+~~~~~~~~~~~~~~~~~~
+
+Setting CTRL.RUN starts the channel at the next start of frame, and
+STATUS.IDLE falls in the same ``clk`` cycle as the write, before the APB
+access completes. Clearing RUN lets an open frame finish, or end by its
+timeout, and STATUS.IDLE rises once that frame's flush has left the
+pipeline. Configuration writes are accepted only while IDLE is 1, so frame
+size, coefficients, detail settings and table never change under a frame.
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+- APB against the table: the table has one port for video and one path for
+  APB through the same wrapper. APB table writes and reads are refused unless
+  STATUS.IDLE is 1, and IDLE is 0 from the cycle in which RUN is set, so a
+  table access can never meet a pixel. An access accepted while idle is
+  finished before the next APB access starts, and so before RUN can be set.
+- A stop against a frame in flight: the frame finishes, or ends by its
+  timeout; see Run, stop and idle.
+- An error bit set in the same cycle as a write of 1 to clear it stays set.
+- A reset against an APB transfer between the clocks: see Resets.
+
+Resets
+------
+
+Each reset is synchronized into each domain that uses it through a two-flop
+synchronizer, so its assertion also reaches the logic two or three cycles
+late. Both clocks must run during any reset.
+
+.. table:: Resets
+
+   ===========  ============================  =============================================================
+   reset        minimum length                effect
+   ===========  ============================  =============================================================
+   ``rst_n``    8 ``pclk`` cycles (80 ns)     the ``clk`` domain: registers to their reset values, frame
+                                              closed, pipeline emptied; ``m_axis_tvalid`` is 0 within 4
+                                              ``clk`` cycles of ``rst_n`` falling; input ignored until 4
+                                              cycles after ``rst_n`` rises; the table keeps its contents
+                                              unless a table write was in progress, whose entry is then
+                                              unknown
+   ``presetn``  8 ``pclk`` cycles (80 ns)     the ``pclk`` domain: APB state machine idle, PREADY 0;
+                                              a transfer in progress is abandoned, and its register write
+                                              may or may not have taken effect
+   ===========  ============================  =============================================================
+
+An APB access that starts while ``rst_n`` is low, or before its release has
+reached ``pclk`` (up to three ``pclk`` cycles), completes at once with
+PSLVERR = 1. An access in progress when ``rst_n`` falls completes with
+PSLVERR = 1 within four ``pclk`` cycles; the write it carried may or may not
+have taken effect before the reset. After either reset ends, the first APB
+access behaves normally: no half-finished handshake survives either reset.
+
+Scan
+----
+
+``scan_en`` = 1 shifts all 16 chains at 100 MHz, with both clocks from the
+tester. Chains are balanced within 5%. In functional mode ``scan_en`` must be
+0 and ``scan_in`` is ignored.

@@ -1,0 +1,426 @@
+Gyeongsan-DMAP channel specification
+=====================================
+
+The ``dmap`` block turns one UHD HDR wide-gamut video stream into its HD SDR
+simulcast. It maps the gamut through a 17x17x17 table with trilinear
+interpolation, decimates 2:1 in both directions with programmable filters,
+converts to BT.709 Y'CbCr 4:2:2, adds back cored, edge-adaptive luma detail
+and sends 10-bit samples on a 20-bit AXI4-Stream output. The chip holds four
+of these channels, one per UHD input. Each is a flat ASAP7 block closed at
+1.35 GHz in the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+
+This document is the specification. The ports, registers, error responses
+and resets are given in the interface description (``doc/interface.rst``),
+and the reference model in ``model/`` computes exactly what is written here.
+
+Data flow
+---------
+
+Video enters at one 4:4:4 pixel per cycle of ``clk`` while a line is being
+sent, and the datapath is a fixed pipeline that advances on the input valid.
+Every stage has its own valid bit, and the valid pipeline is never gated, so
+it alone decides the cycle in which each HD pixel leaves. One HD pixel leaves
+for every four input pixels.
+
+.. table:: Units, west to east
+
+   =====================  ================  ===============================================  ===================  ============
+   unit                   module            function                                         macros               cycles (plan)
+   =====================  ================  ===============================================  ===================  ============
+   ingress                ``dmap_ingress``  input register, framer, checks, edge and flush   \                    2
+                                            slots
+   gamut mapper           ``dmap_gamut``    bank addresses, table read, corner swaps,        8 x 256x128          12
+                                            trilinear interpolation
+   horizontal decimator   ``dmap_hdec``     2:1 polyphase FIR, 2 x TAPS taps                 \                    7
+   vertical decimator     ``dmap_vdec``     2:1 FIR, TAPS taps over TAPS-1 stored lines      TAPS-1 x 2048x39     9
+   matrix                 ``dmap_matrix``   R'G'B' to Y'CbCr, 4:2:2 chroma filter            \                    5
+   detail recovery        ``dmap_detail``   3x3 luma window, edge-adaptive gain, coring      1 x 2048x39          8
+   egress                 ``dmap_egress``   10-bit rounding, packing, output register        \                    2
+   registers              ``dmap_apb``,     APB3 slave in ``pclk``, crossing, register file  \                    \
+                          ``dmap_regs``     and table port in ``clk``
+   =====================  ================  ===============================================  ===================  ============
+
+TAPS is a parameter of ``dmap`` (4 to 10, even), set once from the first
+synthesis and never overridden at the top. The macros are
+``fakeram_256x128`` for the table banks and ``fakeram7_2048x39`` for the line
+stores. Each sits behind a wrapper (``dmap_table_ram``, ``dmap_line_ram``),
+as do the clock gates (``dmap_clock_gate``) and synchronizers
+(``dmap_sync``, ``dmap_reset_sync``).
+
+Slots
+~~~~~
+
+The ingress turns the input into a stream of *slots*, one per cycle at most.
+A line of width W becomes W pixel slots followed by E = TAPS + 4 edge slots.
+Pixel slot n carries input pixel n. Edge slots carry copies of pixel W-1 and
+exist only so that the horizontal filter and the later look-ahead stages can
+finish the line. The ingress sends the edge slots on the cycles right after
+the line's last pixel slot. This is why the input must leave at least 32 idle
+cycles after each TLAST.
+
+After the last row of a frame the ingress also sends *flush lines*, of W + E
+slots each, that carry no table read and no data. They push the last rows
+through the vertical filter and detail recovery (see `Frames, rows and
+flush`_).
+
+Each slot, and later each HD column, carries a tag with its position:
+
+.. table:: Slot and column tag
+
+   ========  ==========================================================================
+   bit       meaning
+   ========  ==========================================================================
+   sof       first slot of a frame (row 0, slot 0); after the vertical decimator, HD
+             column 0 of HD line 0
+   sol       first slot or HD column of a line
+   last      last real pixel of the line (slot W-1, HD column W/2-1)
+   pad       an edge slot, or an HD column at W/2 or beyond
+   flush     the slot belongs to a flush line; after the vertical decimator, the
+             column belongs to the pad line (HD line Yh, see below)
+   ========  ==========================================================================
+
+Arithmetic
+----------
+
+Components are unsigned integers. An input component is 12 bits (0 to 4095)
+in narrow-range coding. From the horizontal decimator on, components are 13
+bits with one fraction bit, so that a 13-bit value v stands for the 12-bit
+code v/2. ``>>`` is an arithmetic shift (floor), ``clip(v, lo, hi)`` limits
+v to the range, and every sum rounds half up by adding half an LSB before the
+shift. Coefficients are 12-bit two's complement with 11 fraction bits, so
+2048 stands for 1.0 and the range is -1.0 to +0.99951.
+
+Gamut mapper
+~~~~~~~~~~~~
+
+Each input component c splits into a grid index ``i = c >> 8`` (0 to 15) and
+a fraction ``f = c & 255``. The table holds entries T(r, g, b) for r, g, b
+from 0 to 16, each an (R', G', B') triplet of 12-bit codes. Grid point 16
+stands for code 4096.
+
+Interpolation runs along b, then g, then r, each lerp rounding to 12 bits::
+
+    lerp(a, b, f) = a + (((b - a) * f + 128) >> 8)
+
+    Pb(dr, dg) = lerp(T(ir+dr, ig+dg, ib), T(ir+dr, ig+dg, ib+1), fb)
+    Pg(dr)     = lerp(Pb(dr, 0), Pb(dr, 1), fg)
+    out        = lerp(Pg(0), Pg(1), fr)
+
+for each of the three output components. The result always lies between its
+two operands, so no clip is needed. A grid-aligned input (all fractions 0)
+returns the table entry exactly.
+
+Table banks
+~~~~~~~~~~~
+
+Entry (r, g, b) lives in bank (r & 1, g & 1, b & 1) at bank coordinates
+``jr = r >> 1``, ``jg = g >> 1``, ``jb = b >> 1`` (0 to 8). The bank word
+address is ``jr * 27 + jg * 3 + jb / 3`` (at most 242) and ``jb % 3``
+selects the 36-bit slot: slot s holds bits ``36s+35 : 36s`` of the 128-bit
+word, packed as R' in [35:24], B' in [23:12] and G' in [11:0] like the input
+port. Bits 127 to 108 are written as 0. The last entry, (16, 16, 16), is in
+bank 0 at word 242, slot 2.
+
+The eight corners of a cell fall in eight different banks, so all eight are
+read in one cycle. With base index bits ``r0 = ir & 1``, ``g0``, ``b0``,
+bank (pr, pg, pb) holds corner (dr, dg, db) = (pr ^ r0, pg ^ g0, pb ^ b0).
+The permutation is therefore one 2:1 swap per axis, placed ahead of the lerp
+along that axis. The read cycle holds the macro access (218 ps in the
+macro's slow Liberty), the wire from the bank and the 3:1 slot select, and
+ends in a register.
+
+Software writes and reads the table through the register file only while the
+channel is idle (interface description, Table access). A table write is a
+read-modify-write of one bank word. Flush slots do not read the table, and the
+banks' chip enables are driven only on real accesses.
+
+Horizontal decimator
+~~~~~~~~~~~~~~~~~~~~
+
+For HD column x of a line of width W, with input components p (12 bits) and
+coefficients h[0] to h[2T-1] (T = TAPS)::
+
+    y[x] = clip((sum over k of h[k] * p[clamp(2x + k - T + 1, 0, W-1)] + 512) >> 10, 0, 8191)
+
+The filter is centred between input pixels 2x and 2x+1. Pixels left of the
+line repeat pixel 0 (the filter's delay line is filled with pixel 0 when slot
+0 enters), and pixels right of it come from the edge slots. Column x is
+computed once slot 2x + T has entered. The slots up to W + E - 1 give HD
+columns 0 to W/2 + 1. Columns W/2 and W/2 + 1 are pad columns, which carry
+no output but let the later stages finish the line.
+
+The filter is polyphase: the even and odd taps share T multipliers per
+component over the two cycles of a column.
+
+Vertical decimator
+~~~~~~~~~~~~~~~~~~
+
+The vertical decimator counts rows from the sof and sol tags. It stores every
+real row (rows 0 to R-1 of a frame with R rows) in TAPS-1 line macros, row q
+in macro ``q mod (TAPS-1)`` at address x, for columns x below W/2 only. A
+word holds R' [38:26], B' [25:13] and G' [12:0]. Flush rows are never stored.
+
+Row r is an output row when ``r >= T/2`` and ``r - T/2`` is even. It gives HD
+line ``y = (r - T/2) / 2``::
+
+    z[x] = clip((sum over k of v[k] * q[clamp(2y + k - T/2 + 1, 0, R-1)][x] + 1024) >> 11, 0, 8191)
+
+with coefficients v[0] to v[T-1], centred between rows 2y and 2y+1. Rows
+above the frame repeat row 0 and rows below it repeat row R-1. Both are
+chosen by tap multiplexers from the stored rows and the current row, since a
+row that was never received is never stored. With the current row r, the
+stored rows are r-1 down to r-T+1, which is every row that a tap can need.
+
+The frame has ``Yh = ceil(R/2)`` HD lines. HD line Yh, which comes from the
+output row after the last real line's, is the *pad line*: it carries the flush
+tag and lets detail recovery finish line Yh-1.
+
+Each line macro gets one read slot and one write slot per HD column, since a
+column arrives at most every second cycle. All TAPS-1 macros are read on
+output rows only, and one macro is written on each real row.
+
+Matrix
+~~~~~~
+
+R', G', B' are 13-bit values (narrow range: black 512, white 7520). The
+conversion uses BT.709 weights, scaled for narrow-range chroma by 224/219,
+with 14 fraction bits::
+
+    Y'  = (  3483 R' + 11718 G' + 1183 B' + 8192) >> 14
+    Cb  = ((-1920 R' -  6459 G' + 8379 B' + 8192) >> 14) + 4096
+    Cr  = (( 8379 R' -  7611 G' -  768 B' + 8192) >> 14) + 4096
+
+Y' needs no clip. Cb and Cr are clipped to 0 to 8191. The 4:2:2 filter works
+at even HD columns x on both chroma components::
+
+    C'(x) = (C[clamp(x-1)] + 2 C[x] + C[x+1] + 2) >> 2
+
+where clamp keeps the column at 0 or more (x + 1 never passes W/2 - 1, since
+W/2 is even). The chroma sample of column x is Cb'(x) for even x and
+Cr'(x-1) for odd x, so Cb comes first in each line. Column x leaves the
+matrix once column x + 1 has arrived.
+
+Detail recovery
+~~~~~~~~~~~~~~~
+
+Detail recovery works on luma only. Its line macro holds, at address x, the
+luma of the previous two HD lines and the chroma sample of the later one:
+Y'(y-1) in [38:26], Y'(y) in [25:13] and C(y) in [12:0]. When HD line y+1
+arrives, column x reads the word, and writes back Y'(y), Y'(y+1) and
+C(y+1) in the next slot. Only columns below W/2 are read or written.
+
+For output pixel (x, y), with the window L[j][i] = Y'[clamp(y+j)][clamp(x+i)]
+for j, i in -1, 0, 1, rows clamped to 0 to Yh-1 and columns to 0 to W/2-1::
+
+    hp   = 8 L[0][0] - (sum of the eight neighbours)
+    d    = (hp + 4) >> 3
+    c    = d - CORE if d > CORE, d + CORE if d < -CORE, else 0
+    e    = |L[0][1] - L[0][-1]| + |L[1][0] - L[-1][0]|
+    g    = GAIN_EDGE if e >= EDGE_THR, else GAIN_FLAT
+    Y'o  = clip(L[0][0] + ((g * c + 32) >> 6), 0, 8191)
+
+GAIN_FLAT and GAIN_EDGE are unsigned 8-bit gains with 6 fraction bits (64
+stands for 1.0), CORE is an unsigned 8-bit threshold and EDGE_THR an unsigned
+14-bit threshold, all from the register file. The chroma sample passes
+unchanged. Line y leaves while line y+1 is processed, and column x once column
+x+1 has arrived, so line 0 produces no output and the pad line produces line
+Yh-1.
+
+Egress
+~~~~~~
+
+The 13-bit values become 10-bit narrow-range codes::
+
+    Y10 = clip((Y'o + 4) >> 3, 4, 1019)
+    C10 = clip((C   + 4) >> 3, 4, 1019)
+
+``m_axis_tdata`` carries Y10 in [9:0] and C10 in [19:10]. TUSER marks HD
+pixel (0, 0) of a frame and TLAST HD column W/2-1 of each line. The output
+register sends one HD pixel every second cycle while a line is output.
+
+Frames, rows and flush
+----------------------
+
+The ingress frames the input. A frame opens on a pixel with TUSER while no
+frame is open, no flush is running and CTRL.RUN is 1. Its WIDTH and HEIGHT
+are latched then. A line starts with the first pixel after a TLAST (or the
+frame's first pixel), and it ends at its TLAST or after W pixels, whichever
+comes first. The frame's rows are counted as they complete. It closes when
+HEIGHT rows have been received, or earlier on a timeout or an early start of
+frame, both described under `Errors`_. The rows received when it closes,
+R, are HEIGHT in normal operation.
+
+Line period
+~~~~~~~~~~~
+
+The line period LP is the number of cycles between the first pixels of two
+successive lines. It is preset to 65,535 when a frame opens and measured
+again at the start of every later line of the frame, saturating at 65,535.
+The flush period is ``FP = max(LP, W + 32)``.
+
+Flush
+~~~~~
+
+Once a frame closes, the ingress sends flush lines until HD line Yh (the pad
+line) has left the vertical decimator, that is rows R to ``T/2 + 2 Yh``:
+T/2 + 1 flush lines when R is even, T/2 + 2 when R is odd. The first flush
+line starts FP cycles after the first slot of the last row, or on the cycle
+after that row's last edge slot if that is later. Each further flush line
+starts FP cycles after the one before. A frame's flush therefore produces its
+last HD lines at the same instants as real rows at the measured period would
+have, and the input must leave T/2 + 3 line periods of vertical blanking
+between frames.
+
+Latency
+~~~~~~~
+
+HD pixel (x, y) leaves a fixed time after input pixel (2x, 2y). It is
+computed while input row 2y + T/2 + 2 is processed, at the moment the slot of
+column x + 2 of that row, slot 2x + T + 4, has passed the pipeline. With a
+constant line period LP and gap-free lines the latency is::
+
+    latency = (T/2 + 2) LP + (T + 4) + P
+
+where P is the total pipeline depth of the units, the same for every pixel.
+The specification's bound is T/2 + 2 input lines plus 64 cycles, so P may be
+at most 60 - T cycles (52 at TAPS = 8). The plan gives 45. Clock gating and
+the load (120p, 60p, or stopped between frames) never change the instant a
+pixel leaves. A gap inside a line is an input error, and that line's latency
+is not guaranteed.
+
+Run and stop
+~~~~~~~~~~~~
+
+CTRL.RUN = 1 starts the channel at the next start of frame. Clearing it lets
+an open frame finish, flush included, and then stops the channel. A frame
+whose input stops also ends after two line periods without a pixel (the
+timeout below), so STATUS.IDLE rises within a bounded time even when the
+source has died. STATUS.IDLE is 1 exactly when RUN is 0, no frame is open, no
+flush is running and no valid slot, column or pixel is left in the pipeline.
+It falls in the cycle in which RUN is written to 1.
+
+Errors
+~~~~~~
+
+The ingress detects the errors below. Each sets a sticky bit in STATUS, and
+the outcome is fixed, so that the reference model gives the same output.
+
+.. table:: Input errors
+
+   ==================  ====================================  ==========================================================
+   bit                 condition                             outcome
+   ==================  ====================================  ==========================================================
+   SHORT_LINE          TLAST before W pixels                 the rest of the line is filled with copies of its last
+                                                             pixel, sent on the following cycles, then its edge slots
+   LONG_LINE           pixel W-1 of a line without TLAST     the line ends there (edge slots follow at once); pixels up
+                                                             to and including the TLAST are dropped
+   GAP                 no pixel on a cycle inside a line     none; the line is processed correctly, only its latency
+                                                             moves
+   SHORT_HBLANK        a new line starts while the ingress   the pixel is dropped, and so is every further pixel until
+                       still sends fill or edge slots        the ingress is free again; the line is then short
+   EARLY_SOF           TUSER while a frame is open           the partial line, if any, is completed by fill; the frame
+                                                             closes with the rows received and is flushed; the new
+                                                             frame is skipped, every pixel dropped until a TUSER that
+                                                             finds the channel free
+   TIMEOUT             2 LP cycles with no pixel while a     as EARLY_SOF for the old frame; there is no new one
+                       frame is open
+   SHORT_VBLANK        TUSER while a flush is running        the new frame is skipped as above
+   NO_SOF              a line starts with RUN = 1, no frame  its pixels are dropped
+                       open, and a frame has already run
+                       since RUN was set
+   ==================  ====================================  ==========================================================
+
+Fill slots (SHORT_LINE, and a partial line closed by EARLY_SOF or TIMEOUT)
+carry copies of the last pixel received. Pixels that arrive while the channel
+is stopped, or before the first start of frame after RUN was set, are dropped
+without an error.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is taken into each domain that uses it through a plain two-flop synchronizer,
+so both edges are synchronous, and control registers reset synchronously on
+its output. Datapath registers carry no reset. Every register that resets is
+either ungated or behind a clock gate whose enable includes the synchronized
+reset, because a synchronous reset needs a clock edge. Both clocks run during
+any reset. The interface description gives the minimum lengths and what each
+reset does at the ports.
+
+Clocking
+--------
+
+.. table:: Clocks
+
+   =========  ========  ====================  ===========
+   clock      port      func                  shift
+   =========  ========  ====================  ===========
+   ``clk``    ``clk``   0.740 ns              10 ns
+   ``pclk``   ``pclk``  10 ns, asynchronous   10 ns
+   =========  ========  ====================  ===========
+
+Uncertainty is 22 ps for setup and 8 ps for hold in every mode. The only
+crossings are the APB request and response, a four-phase handshake with held
+data and two-flop synchronizers, and the two resets. The crossings are bounded
+by ``set_max_delay -ignore_clock_latency``. In shift mode both clocks come from
+the tester at 100 MHz and ``scan_en`` is 1.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each stage's registers sit behind a ``dmap_clock_gate`` enabled by that
+stage's valid, so the multiplier operands hold while their stage is idle.
+Configuration registers are gated by their write strobes. The enables reach
+every stage at full rate, so each stage gets its own copy of the valid
+register, placed with the gates it drives. At least 95% of flops must sit
+behind gates.
+
+Budgets
+-------
+
+The figures below are the plan's estimates. The run records in ``runs/``
+replace them with measured ones.
+
+Area
+~~~~
+
+The macros take 8 x 16.72 x 84 + 8 x 20.33 x 166.6 = 38,332 um2. With about
+13,000 um2 of standard cells, 62% utilization gives a core of about 82,000
+um2, close to 400 x 200 um. The floorplan is recomputed from the first
+synthesis.
+
+Timing
+~~~~~~
+
+The period is 740 ps, less 22 ps of uncertainty. The table read cycle holds
+218 ps of macro access, about 100 ps of wire and 3:1 select, and the setup of
+the capture register, which leaves about 400 ps. The multipliers are split
+over two pipeline stages each. Video inputs have 740 - 300 - 22 = 418 ps to
+reach their first register, and outputs leave a register with 318 ps to the
+port.
+
+Hold
+~~~~
+
+The macros need 50 ps of input hold at every corner. All 16 macros sit on an
+early branch of the clock tree, at least 60 ps ahead of the flops around them
+at the fast corner, and the rest of the repair is budgeted at about 3,000
+buffers in the macro channels.
+
+Power
+~~~~~
+
+Standard-cell power is measured at TT with three workloads: idle (clock
+running, no input), UHD 60p line timing and UHD 120p line timing. Idle must
+stay at most 15% and 60p at most 60% of 120p. With every stage gated by its
+valid, idle is mostly the clock tree and the valid pipeline, planned below
+10%, and 60p is close to the idle share plus half of the rest. The macros add
+3 mW per table bank and 1.5 mW per line macro (estimates) to the IR-drop
+figure.
+
+IR drop
+~~~~~~~
+
+The limit is 3% of the supply on each rail. The grid runs from M1 rails
+through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
+sites. The integration notes state the bump pitch assumed for the analysis.
