@@ -1,0 +1,76 @@
+Design review
+=============
+
+The plan was read three ways before any design work: ordinary operation;
+limits, errors and mode changes; and budgets. A second reading later worked
+through the table port, resets and stops. Each row gives the failing case
+that was shown, its severity, the fix now in the specification, and the test
+or run that covers it. Rows whose test does not exist yet say so.
+
+.. table:: Findings
+
+   ====  ======================================  ========  ==============================================  =================================
+   id    failing case                            severity  fix                                             covered by
+   ====  ======================================  ========  ==============================================  =================================
+   R1    A 60p source sent at its pixel rate     high      Lines are gap-free (TVALID held from the        bench runs ``workload`` and
+         spreads the horizontal look-ahead                 first pixel to TLAST), blanking of any length   ``p60`` (same latency in lines
+         over about 27 cycles; with a 45-cycle             between lines. A gap is an input error          plus cycles); ``errors`` (gap
+         pipeline that is 72 cycles over the               (STATUS.GAP) and the line is still processed    inside a line, output compared)
+         lines, above 64, and the latency moves            correctly.
+         with the gap pattern.
+   R2    The source stops at line 1,000 and      high      A frame also ends after two line periods        bench run ``stop``
+         software clears RUN to load a table:              without a pixel; the partial line is
+         the frame never finishes, IDLE stays 0            completed by fill and flushed; frame size is
+         and every table write is refused. A               latched at the start of frame; configuration
+         HEIGHT write mid-frame could stop the             writes are refused while not idle.
+         last-line compare from matching.
+   R3    Control registers reset synchronously,  high      Both clocks run during reset; every register    bench runs ``reset_core``,
+         but their clock gates are enabled by              that resets is ungated or behind a gate whose   ``reset_both``; four-state check
+         valid or write strobes, which are low             enable includes the synchronized reset;         after reset
+         in reset, so RUN and counters keep                ``m_axis_tvalid`` is 0 within four cycles.
+         their values through a core reset.
+   R4    The right-edge look-ahead passes        medium    The ingress replicates only for the             bench run ``program`` (widths
+         columns W/2 and W/2+1 through the line            horizontal filter; vertical taps, chroma        4096 and 16, model compare)
+         stores; at W = 4096 they wrap to                  filter and 3x3 window clamp with tap
+         addresses 0 and 1 and overwrite the               multiplexers; only columns below W/2 are
+         line just written.                                written or read.
+   R5    W = 4094 gives 2,047 HD pixels, so the  medium    WIDTH is a multiple of 4 from 16 to 4096;       bench run ``program`` (refused
+         last pixel has Cb without Cr and the              other values are refused with PSLVERR.          FRAME_SIZE writes)
+         next line starts with Cb again.
+   R6    Banks clocked 50 ps early at SS have    medium    All 16 macros on an early branch, at least 60   first clock-tree run (not run
+         about 30 ps at FF against 58 ps of                ps ahead at FF; about 3,000 hold buffers        yet)
+         hold; 2,400 to 7,700 hold buffers that            budgeted in the macro channels.
+         no budget held.
+   R7    84,000 cells plus repair, scan, hold    medium    TAPS is set at the first synthesis to bring     run table: synthesized and
+         and tree growth reach 97,000 to                   synthesized cells nearest 84,000; layout        placed cell counts per run
+         116,000 cells, against about 110,000              growth is held near 20% and tracked per run.
+         for one level in the sign-off command.
+   S1    An APB table read-back during video     high      TABLE_READ is a configuration write and is      bench run ``table`` (TABLE_READ
+         needs a bank port in a cycle that a               refused unless STATUS.IDLE is 1.                refused while running)
+         pixel also needs: a wrong corner or
+         wrong data, with no error.
+   S2    Reset asserts asynchronously but        medium    Each reset enters each domain through a plain   design rule in the RTL; bench
+         control flops take it at D; a reset               two-flop synchronizer, so both edges are        runs ``reset_core`` and
+         edge just before a clock edge can make            synchronous; ``m_axis_tvalid`` is 0 within      ``reset_both`` check the four
+         ``m_axis_tvalid`` metastable while the            four cycles instead of two.                     cycles
+         sink samples it.
+   S3    The source dies in line 0, before any   medium    The line period is preset to 65,535 at each     bench run ``stop`` (input cut in
+         line period was measured: the timeout             start of frame and measured from the second     line 0)
+         never fires, or the flush lines start             line on.
+         on top of each other.
+   S4    Source loss with RUN still 1 leaves an  medium    The timeout runs whenever a frame is open,      bench runs ``stop`` and
+         output line open, and the next start              whatever RUN is; a start of frame that comes    ``errors`` (early start of
+         of frame is undefined.                            while a frame is open closes that frame, which  frame)
+                                                           is flushed, and the new frame is skipped.
+   S5    A table write accepted after RUN is     medium    IDLE falls in the cycle in which RUN is         bench run ``table`` (writes
+         set but before the first pixel can                written, so every table access after it is      after RUN refused)
+         collide with video in a bank.                     refused.
+   ====  ======================================  ========  ==============================================  =================================
+
+The readings found these sound: table addressing (at most 243 words, entry
+(16, 16, 16) in bank 0, word 242, slot 2), the per-axis corner swaps, the
+line store slots and ring order, the detail word, the blanking needs, the
+table read cycle (about 400 ps of slack), pin counts per edge, the power
+ratios (idle 5 to 10%, 60p at most 57.5%) and the macro area (38,332 um2).
+IR drop is thin against 3% at about 1.5 W/mm2 in the gamut band and depends
+on the bump pitch, which the integration notes state.
