@@ -1,0 +1,191 @@
+#!/usr/bin/env python3
+"""Writes the gamut tables used by the test cases."""
+
+import argparse
+import math
+import random
+from pathlib import Path
+
+GRID = 17
+RANDOM_SEED = 17
+
+# Narrow-range 12-bit coding
+BLACK = 256
+WHITE = 3760
+
+# HDR reference white (BT.2408) and the tone curve's knee, in units of it
+REFERENCE_WHITE = 203.0
+KNEE = 0.75
+
+# HLG display at 1000 cd/m2
+HLG_PEAK = 1000.0
+HLG_GAMMA = 1.2
+
+LUMA_2020 = (0.2627, 0.6780, 0.0593)
+
+
+def code_to_signal(code):
+    return min(max((code - BLACK) / (WHITE - BLACK), 0.0), 1.0)
+
+
+def signal_to_code(signal):
+    return min(max(math.floor(BLACK + (WHITE - BLACK) * signal + 0.5), 0), 4095)
+
+
+# Transfer functions
+
+def pq_eotf(signal):
+    m1 = 2610 / 16384
+    m2 = 2523 / 4096 * 128
+    c1 = 3424 / 4096
+    c2 = 2413 / 4096 * 32
+    c3 = 2392 / 4096 * 32
+    power = signal ** (1 / m2)
+    return 10000.0 * (max(power - c1, 0.0) / (c2 - c3 * power)) ** (1 / m1)
+
+
+def hlg_inverse_oetf(signal):
+    a = 0.17883277
+    b = 1 - 4 * a
+    c = 0.5 - a * math.log(4 * a)
+    if signal <= 0.5:
+        return signal * signal / 3
+    return (math.exp((signal - c) / a) + b) / 12
+
+
+def hlg_eotf(rgb_signal):
+    """Display light in cd/m2: inverse OETF, then the OOTF on scene luminance."""
+    scene = [hlg_inverse_oetf(value) for value in rgb_signal]
+    luminance = sum(weight * value for weight, value in zip(LUMA_2020, scene))
+    scale = HLG_PEAK * luminance ** (HLG_GAMMA - 1) if luminance > 0 else 0.0
+    return [scale * value for value in scene]
+
+
+def sdr_inverse_eotf(light):
+    return light ** (1 / 2.4)
+
+
+# Tone map
+
+def tone_curve(level):
+    """Linear up to the knee, then an exponential shoulder that approaches 1."""
+    if level <= KNEE:
+        return level
+    span = 1 - KNEE
+    return KNEE + span * (1 - math.exp(-(level - KNEE) / span))
+
+
+def tone_map(light):
+    """Scale display light (cd/m2) so that its luminance follows the tone curve.
+
+    Scaling all three components by one factor keeps the hue. SDR white (1.0)
+    is reached only in the limit, and reference white lands near 0.91.
+    """
+    luminance = sum(weight * value for weight, value in zip(LUMA_2020, light)) / REFERENCE_WHITE
+    if luminance <= 0:
+        return [0.0, 0.0, 0.0]
+    factor = tone_curve(luminance) / luminance / REFERENCE_WHITE
+    return [factor * value for value in light]
+
+
+# Primaries
+
+def primaries_matrix(red, green, blue, white):
+    """RGB to XYZ for the given xy chromaticities."""
+    def xyz(x, y):
+        return [x / y, 1.0, (1 - x - y) / y]
+
+    columns = [xyz(*red), xyz(*green), xyz(*blue)]
+    white_xyz = xyz(*white)
+    base = [[columns[j][i] for j in range(3)] for i in range(3)]
+    scale = solve(base, white_xyz)
+    return [[base[i][j] * scale[j] for j in range(3)] for i in range(3)]
+
+
+def solve(matrix, vector):
+    return multiply(invert(matrix), vector)
+
+
+def invert(m):
+    det = (m[0][0] * (m[1][1] * m[2][2] - m[1][2] * m[2][1])
+           - m[0][1] * (m[1][0] * m[2][2] - m[1][2] * m[2][0])
+           + m[0][2] * (m[1][0] * m[2][1] - m[1][1] * m[2][0]))
+    cofactors = [[m[(j + 1) % 3][(i + 1) % 3] * m[(j + 2) % 3][(i + 2) % 3]
+                  - m[(j + 1) % 3][(i + 2) % 3] * m[(j + 2) % 3][(i + 1) % 3]
+                  for j in range(3)] for i in range(3)]
+    return [[value / det for value in row] for row in cofactors]
+
+
+def multiply(matrix, vector):
+    return [sum(matrix[i][j] * vector[j] for j in range(3)) for i in range(3)]
+
+
+def product(a, b):
+    return [[sum(a[i][k] * b[k][j] for k in range(3)) for j in range(3)] for i in range(3)]
+
+
+D65 = (0.3127, 0.3290)
+BT2020_TO_XYZ = primaries_matrix((0.708, 0.292), (0.170, 0.797), (0.131, 0.046), D65)
+BT709_TO_XYZ = primaries_matrix((0.640, 0.330), (0.300, 0.600), (0.150, 0.060), D65)
+BT2020_TO_BT709 = product(invert(BT709_TO_XYZ), BT2020_TO_XYZ)
+
+
+# Tables
+
+def hdr_to_sdr(codes, transfer):
+    signal = [code_to_signal(code) for code in codes]
+    if transfer == "pq":
+        light = [pq_eotf(value) for value in signal]
+    else:
+        light = hlg_eotf(signal)
+    linear = multiply(BT2020_TO_BT709, tone_map(light))
+    return [signal_to_code(sdr_inverse_eotf(min(max(value, 0.0), 1.0))) for value in linear]
+
+
+def grid_codes():
+    for red in range(GRID):
+        for green in range(GRID):
+            for blue in range(GRID):
+                yield red, green, blue
+
+
+def pack(red, green, blue):
+    return (red << 24) | (blue << 12) | green
+
+
+def conversion_table(transfer):
+    return [pack(*hdr_to_sdr([256 * index for index in point], transfer)) for point in grid_codes()]
+
+
+def identity_table():
+    return [pack(*[min(256 * index, 4095) for index in point]) for point in grid_codes()]
+
+
+def random_table():
+    generator = random.Random(RANDOM_SEED)
+    return [pack(*[generator.randrange(4096) for _ in range(3)]) for _ in grid_codes()]
+
+
+def write_table(path, entries, description):
+    lines = [f"# Generated by model/make_tables.py: {description}; do not edit"]
+    lines.extend(f"{entry:09x}" for entry in entries)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the gamut tables of the test cases.")
+    parser.add_argument("--output", default=Path(__file__).resolve().parent.parent / "tests" / "cases" / "tables",
+                        type=Path, help="folder for the table files")
+    options = parser.parse_args()
+    options.output.mkdir(parents=True, exist_ok=True)
+
+    write_table(options.output / "pq_sdr.hex", conversion_table("pq"),
+                "BT.2020 PQ to BT.709 SDR, tone curve knee 0.75 of 203 cd/m2")
+    write_table(options.output / "hlg_sdr.hex", conversion_table("hlg"),
+                "BT.2020 HLG (1000 cd/m2 display) to BT.709 SDR, tone curve knee 0.75 of 203 cd/m2")
+    write_table(options.output / "identity.hex", identity_table(), "identity, grid point i to code 256 i")
+    write_table(options.output / "random.hex", random_table(), f"random 12-bit entries, seed {RANDOM_SEED}")
+
+
+if __name__ == "__main__":
+    main()
