@@ -1,0 +1,43 @@
+{
+  "top": "dmap",
+  "files": [
+    "rtl/dmap_pkg.sv",
+    "rtl/dmap_sync.sv",
+    "rtl/dmap_reset_sync.sv",
+    "rtl/dmap_clock_gate.sv",
+    "rtl/dmap_table_ram.sv",
+    "rtl/dmap_line_ram.sv",
+    "rtl/dmap_ingress.sv",
+    "rtl/dmap_gamut.sv",
+    "rtl/dmap_hdec.sv",
+    "rtl/dmap_vdec.sv",
+    "rtl/dmap_matrix.sv",
+    "rtl/dmap_detail.sv",
+    "rtl/dmap_egress.sv",
+    "rtl/dmap_apb.sv",
+    "rtl/dmap_regs.sv",
+    "rtl/dmap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.740, "target_ns": 0.740},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dmap_tb",
+    "files": ["tb/dmap_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dmap_model.py",
+  "macros": ["fakeram_256x128", "fakeram7_2048x39"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dmap_func.sdc", "constraints/dmap_shift.sdc"]},
+  "goal": {"figure": "bench_mpixels_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,58 @@
+include = "signoff/dmap.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dmap/synth.v"
+def = "build/dmap/final.def"
+gds = "build/dmap/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dmap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmap_shift.sdc"]
+
+# macros, with the project's models of their read and write behaviour
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["sim/fakeram7_2048x39.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace plain ones after the floorplan and are stitched after the first placement; scan_en is low in functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch on pclk follows the last pclk flop of the chain that passes into clk flops"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each reset enters every domain that uses it through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_apb.acknowledge_q"]
+reason = "APB request and acknowledge levels of the four-phase handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address_q", "u_apb.request_write_q", "u_apb.request_data_q"]
+reason = "the APB request is held in pclk registers while the request level is up, and clk reads it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.response_data_q", "u_apb.response_error_q"]
+reason = "the answer is held in clk registers while the acknowledge is up, and pclk reads it after the synchronized acknowledge"
