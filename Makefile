@@ -1,0 +1,75 @@
+# dmap build: synthesis and the layout flow, stage by stage under build/dmap
+
+include flow/config.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+RUN ?= build/dmap
+LOGS = $(RUN)/logs
+REPORTS = $(RUN)/reports
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+# A stage is redone when the content of its inputs changes, not their dates: each stage
+# depends on a stamp that holds a hash of its files and settings, and the stamp is written
+# only when that hash moves.
+define stamp
+$(shell mkdir -p $(RUN) && sum="$$(cat $(2) /dev/null 2>/dev/null | sha256sum | cut -c1-32) $$(echo '$(3)' | sha256sum | cut -c1-32)" && \
+	if [ "$$(cat $(RUN)/$(1).stamp 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $(RUN)/$(1).stamp; fi)$(RUN)/$(1).stamp
+endef
+
+# Runs a step with its log, and shows the end of the log when it fails.
+logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+
+SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc
+SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+.PHONY: all synth floorplan scan pdn place early cts check check-bad-floorplan ci clean
+.DELETE_ON_ERROR:
+
+all: place
+
+# synthesis
+synth: $(RUN)/synth.v
+$(RUN)/synth.v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(SYNTHESIZE) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES))
+	mkdir -p $(REPORTS)/synth
+	$(call logged,SYNTH_NETLIST=$@ SYNTH_REPORT_DIR=$(REPORTS)/synth $(SYNTHESIZE),synth)
+	grep -h "FLOW-040" $(LOGS)/synth.log || true
+
+# floorplan: outline, macros, pins and taps
+floorplan: $(RUN)/2_floorplan.odb
+$(RUN)/2_floorplan.odb: $(RUN)/synth.v $(call stamp,floorplan,$(SETUP_FILES) flow/floorplan.tcl, \
+		$(SETUP_WORDS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE))
+	$(call logged,SYNTH_NETLIST=$< OUTPUT_DB=$@ $(LAYOUT) flow/floorplan.tcl,2_floorplan)
+	grep -h "^floorplan:" $(LOGS)/2_floorplan.log
+
+# scan flops in place of plain ones
+scan: $(RUN)/3_scan.odb
+$(RUN)/3_scan.odb: $(RUN)/2_floorplan.odb $(call stamp,scan,$(SETUP_FILES) flow/scan.tcl,$(SETUP_WORDS))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ SCAN_STEP=swap $(LAYOUT) flow/scan.tcl,3_scan)
+	grep -h "^scan:" $(LOGS)/3_scan.log
+
+# power grid
+pdn: $(RUN)/4_pdn.odb
+$(RUN)/4_pdn.odb: $(RUN)/3_scan.odb $(call stamp,pdn,$(SETUP_FILES) flow/pdn.tcl,$(SETUP_WORDS) $(POWER_STRAP_PITCH) $(MESH_PITCH))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ $(LAYOUT) flow/pdn.tcl,4_pdn)
+
+# placement, chain stitching and repair
+place: $(RUN)/5_place.odb
+$(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/place.tcl flow/scan.tcl,$(SETUP_WORDS) $(PLACE_DENSITY) $(SCAN_CHAINS))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/5_place.def REPORT_DIR=$(REPORTS)/place $(LAYOUT) flow/place.tcl,5_place)
+	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/5_place.log
+
+# sign-off's early checks on the placed layout
+early: $(RUN)/5_place.odb
+	signoff run signoff/dmap.toml --early $(RUN)/5_place.def
+
+# floorplan targets held against the placed layout
+check: $(RUN)/5_place.odb
+	$(call logged,INPUT_DB=$< FLOORPLAN_DB=$(RUN)/2_floorplan.odb $(LAYOUT) flow/check_floorplan.tcl,check_floorplan)
+	grep -h "^check" $(LOGS)/check_floorplan.log
+
+ci: early check
+
+clean:
+	rm -rf $(RUN)

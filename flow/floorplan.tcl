@@ -1,0 +1,135 @@
+# dmap floorplan: outline, macros, pins and taps
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.27
+# Macro corners sit on this grid: it holds whole sites and rows, and the M4 and M5 tracks.
+set macro_step 2.16
+set halo $::env(MACRO_HALO)
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# macros by kind
+set banks {}
+set line_macros {}
+set detail_macros {}
+foreach name [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+        lappend banks $inst
+    } elseif {$master eq "fakeram7_2048x39" && [string match -nocase *detail* [$inst getName]]} {
+        lappend detail_macros $inst
+    } elseif {$master eq "fakeram7_2048x39"} {
+        lappend line_macros $inst
+    }
+}
+if {[llength $banks] != 8 || [llength $detail_macros] != 1 || [llength $line_macros] < 3 || [llength $line_macros] % 2 == 0} {
+    error "floorplan: expected 8 table banks, 1 detail macro and an odd number of line macros,\
+           found [llength $banks], [llength $detail_macros] and [llength $line_macros]"
+}
+set line_macros [concat $line_macros $detail_macros]
+
+# core size
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_width [snap [expr {sqrt($core_area * $::env(CORE_ASPECT))}] $macro_step]
+set core_height [snap [expr {$core_area / $core_width}] $macro_step]
+set margin $::env(CORE_MARGIN)
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# bands, west to east
+# The width that the macros leave goes to the bands and to the channels between facing pins
+# by these weights. Pairs stand back to back, one halo apart on each side, so that no
+# short rows remain between them.
+lassign [master_size fakeram_256x128] bank_width bank_height
+lassign [master_size fakeram7_2048x39] line_width line_height
+set line_pairs [expr {[llength $line_macros] / 2}]
+set fixed_width [expr {4 * $bank_width + 2 * $line_pairs * $line_width + 2 * $halo * $line_pairs}]
+set weights {west 0.5 gamut_channel 1.5 middle 2.0 line_channel 2.0 east 1.5}
+set weight_sum [expr {[dict get $weights west] + 2 * [dict get $weights gamut_channel] \
+    + [dict get $weights middle] + $line_pairs * [dict get $weights line_channel] + [dict get $weights east]}]
+set unit [expr {($core_width - $fixed_width) / $weight_sum}]
+set gamut_channel [expr {[dict get $weights gamut_channel] * $unit}]
+set line_channel [expr {[dict get $weights line_channel] * $unit}]
+puts [format "floorplan: channels %.1f um in the gamut band, %.1f um in the line store" $gamut_channel $line_channel]
+
+# Each pair is a mirrored macro with its pins facing east and a plain one facing west.
+proc place_pair {left right x y width channel} {
+    place_macro -macro_name [$left getName] -location [list [snap $x $::macro_step] [snap $y $::macro_step]] -orientation MY
+    set x_right [expr {$x + $width + $channel}]
+    place_macro -macro_name [$right getName] -location [list [snap $x_right $::macro_step] [snap $y $::macro_step]] -orientation R0
+    expr {$x_right + $width}
+}
+
+# gamut: two pairs north and two south of the interpolator's channel
+set spare_height [expr {$core_height - 2 * $bank_height}]
+set north_row [expr {$core_top - 0.3 * $spare_height - $bank_height}]
+set south_row [expr {$core_bottom + 0.2 * $spare_height}]
+set x [expr {$core_left + [dict get $weights west] * $unit}]
+set pair_start $x
+foreach {left right} [lrange $banks 0 3] {
+    set x [expr {[place_pair $left $right $x $north_row $bank_width $gamut_channel] + 2 * $halo}]
+}
+set x $pair_start
+foreach {left right} [lrange $banks 4 7] {
+    set x [expr {[place_pair $left $right $x $south_row $bank_width $gamut_channel] + 2 * $halo}]
+}
+
+# line store: pairs standing north to south, the detail macro easternmost
+set line_row [expr {$core_bottom + 0.4 * ($core_height - $line_height)}]
+set line_band [expr {$line_pairs * (2 * $line_width + $line_channel) + ($line_pairs - 1) * 2 * $halo}]
+set x [expr {$core_right - [dict get $weights east] * $unit - $line_band}]
+foreach {left right} $line_macros {
+    set x [expr {[place_pair $left $right $x $line_row $line_width $line_channel] + 2 * $halo}]
+}
+foreach inst [concat $banks $line_macros] {
+    $inst setPlacementStatus FIRM
+}
+
+# pins
+# Video enters on the west edge and leaves on the east; APB and scan sit on the north edge.
+set_io_pin_constraint -region left:* -pin_names [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast}]
+set_io_pin_constraint -region right:* -pin_names [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set_io_pin_constraint -region top:* -pin_names [get_ports {apb_* pclk presetn scan_*}]
+set die_middle [expr {($core_right + $margin) / 2.0}]
+place_pin -pin_name clk -layer M5 -location [list [snap [expr {$die_middle - 2.0}] 0.048] 0] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [snap [expr {$die_middle + 2.0}] 0.048] 0] -force_to_die_boundary
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+
+# taps
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
+write_db $::env(OUTPUT_DB)

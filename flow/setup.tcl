@@ -1,0 +1,47 @@
+# libraries, corners and wires for every layout stage
+
+set_thread_count 8
+suppress_message STA 1212
+
+# corners
+# The macros have one typical view, which stands in at both corners under a wider derate.
+define_corners slow fast
+foreach file [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $file
+}
+foreach file [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $file
+}
+
+# design
+if {[info exists ::env(INPUT_DB)]} {
+    read_db $::env(INPUT_DB)
+} else {
+    read_lef $::env(TECH_LEF)
+    foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $file
+    }
+    read_verilog $::env(SYNTH_NETLIST)
+    link_design $::env(DESIGN_TOP)
+}
+
+# wires
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The kit leaves M8 and M9 without resistance, which stops any analysis of the grid there.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+if {[info exists ::env(INPUT_DB)]} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+}
+
+# cells
+# Repair keeps to the synthesis set: no scan flops or latches of its own, LVT flops only.
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_*
+    DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
+    SDF* DHL* DLL* ICG*
+}
+
+# constraints
+read_sdc $::env(FLOW_SDC)
