@@ -261,7 +261,6 @@ def flush_line_count(rows, taps):
 class Frame:
     def __init__(self, number, opened, config):
         self.number = number
-        self.opened = opened
         self.config = config
         self.width = config.width
         self.height = config.height
@@ -271,7 +270,6 @@ class Frame:
         self.row_first_slot = None
         self.last_row_first_slot = None
         self.line_start = opened
-        self.closed = None
         self.flush_start = None
         self.output_end = None
 
@@ -283,10 +281,9 @@ class Ingress:
     number of cycles later, which changes no decision here.
     """
 
-    def __init__(self, taps, report):
+    def __init__(self, taps):
         self.taps = taps
         self.edge_slots = taps + 4
-        self.report = report
         self.finished = []
         self.reset(0)
 
@@ -306,14 +303,14 @@ class Ingress:
         self.errors |= bit
 
     def advance(self, now):
-        """Let time run to cycle now: a frame with no pixel for 2 LP cycles times out."""
+        """Let time run up to cycle now, which has no pixel yet."""
         frame = self.frame
-        if frame is None:
+        if frame is None or now <= self.last_valid + 1:
             return
+        if frame.row is not None:
+            self.flag(GAP)
         fire = self.last_valid + 2 * self.line_period
         if fire < now:
-            if frame.row is not None:
-                self.flag(GAP)
             self.flag(TIMEOUT)
             self.in_line = False
             self.close_early(fire)
@@ -323,8 +320,6 @@ class Ingress:
         if t < self.ignore_until:
             return
         frame = self.frame
-        if frame is not None and frame.row is not None and t > self.last_valid + 1:
-            self.flag(GAP)
         self.last_valid = t
         line_start = not self.in_line
         self.in_line = not tlast
@@ -420,7 +415,6 @@ class Ingress:
         last = first + (lines - 1) * period
         self.flush_end = last + frame.width + self.edge_slots - 1
         self.last_slot = self.flush_end
-        frame.closed = t
         frame.flush_start = first
         frame.flush_period = period
         frame.flush_lines = lines
@@ -459,8 +453,7 @@ class Channel:
         self.core_release = None
         self.table = np.full((GRID, GRID, GRID, 3), -1, dtype=np.int64)
         self.table_files = {}
-        self.ingress = Ingress(taps, self.report)
-        self.frames = []
+        self.ingress = Ingress(taps)
         self.reset_registers()
 
     def reset_registers(self):
@@ -654,13 +647,15 @@ class Channel:
 
     def load_table(self, name):
         entries = self.table_file(name)
-        self.apb_write(ADDR_TABLE_INDEX, 0, 0)
+        refused = self.apb_write(ADDR_TABLE_INDEX, 0)
         for red in range(GRID):
             for green in range(GRID):
                 for blue in range(GRID):
                     r_value, g_value, b_value = entries[red, green, blue]
-                    self.apb_write(ADDR_TABLE_GB, (int(b_value) << 16) | int(g_value), 0)
-                    self.apb_write(ADDR_TABLE_R, int(r_value), 0)
+                    refused |= self.apb_write(ADDR_TABLE_GB, (int(b_value) << 16) | int(g_value))
+                    refused |= self.apb_write(ADDR_TABLE_R, int(r_value))
+        if refused:
+            self.report(f"load_table {name}: the model refuses some of its writes")
 
     def check_table(self, name, stride):
         entries = self.table_file(name)
@@ -678,7 +673,7 @@ class Channel:
 
     def line(self, width, y, seed, flags):
         count = width
-        tlast = width - 1
+        has_last = True
         tuser = set()
         gaps = {}
         for flag in flags:
@@ -687,12 +682,11 @@ class Channel:
                 tuser.add(0)
             elif name == "len":
                 count = parse_number(argument)
-                tlast = count - 1
             elif name == "notlast":
-                tlast = None
+                has_last = False
             elif name == "cut":
                 count = parse_number(argument)
-                tlast = None
+                has_last = False
             elif name == "gap":
                 position, _, cycles = argument.partition(":")
                 gaps[parse_number(position)] = gaps.get(parse_number(position), 0) + parse_number(cycles)
@@ -701,6 +695,7 @@ class Channel:
             else:
                 raise ModelError(f"unknown line flag {flag}")
 
+        tlast = count - 1 if has_last else None
         values = source_line(count, y, seed)
         ingress = self.ingress
         t = self.now
@@ -824,7 +819,11 @@ def run_scenario(path, taps, tables=None, clk_ps=740, report=None):
 
     outputs = []
     for frame in frames:
-        outputs.append((frame.number, process_frame(frame.rows, frame.config, taps)))
+        try:
+            words = process_frame(frame.rows, frame.config, taps)
+        except ModelError as error:
+            raise ModelError(f"{path}: frame {frame.number}: {error}") from None
+        outputs.append((frame.number, words))
     return outputs, messages
 
 

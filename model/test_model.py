@@ -221,7 +221,7 @@ class Source:
     """Drives an Ingress the way the testbench drives the port."""
 
     def __init__(self, width=16, height=16, taps=TAPS):
-        self.ingress = Ingress(taps, None)
+        self.ingress = Ingress(taps)
         self.ingress.config = model.Config(taps)
         self.ingress.config.width = width
         self.ingress.config.height = height
