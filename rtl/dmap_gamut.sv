@@ -249,8 +249,12 @@ module dmap_gamut
   logic [7:0] bank_address [8];
   logic [107:0] write_word;
   dmap_tag_t tag_1;
-  logic [23:0] fraction_1;
-  logic [2:0] base_1;
+  logic [7:0] fraction_r_1;
+  logic [7:0] fraction_g_1;
+  logic [7:0] fraction_b_1;
+  logic swap_r_1;
+  logic swap_g_1;
+  logic swap_b_1;
   logic [2:0] slot_1 [2];
 
   always_ff @(posedge clk) begin
@@ -268,8 +272,12 @@ module dmap_gamut
       bank_address[bank] <= tbl_request ? table_address : video_address[bank];
     end
     tag_1 <= slot_tag;
-    fraction_1 <= {slot_pixel[31:24], slot_pixel[7:0], slot_pixel[19:12]};
-    base_1 <= {index_r[0], index_g[0], index_b[0]};
+    fraction_r_1 <= slot_pixel[31:24];
+    fraction_g_1 <= slot_pixel[7:0];
+    fraction_b_1 <= slot_pixel[19:12];
+    swap_r_1 <= index_r[0];
+    swap_g_1 <= index_g[0];
+    swap_b_1 <= index_b[0];
     slot_1 <= video_slot;
   end
 
@@ -375,14 +383,22 @@ module dmap_gamut
 
   // stage 2: bank access
   dmap_tag_t tag_2;
-  logic [23:0] fraction_2;
-  logic [2:0] base_2;
+  logic [7:0] fraction_r_2;
+  logic [7:0] fraction_g_2;
+  logic [7:0] fraction_b_2;
+  logic swap_r_2;
+  logic swap_g_2;
+  logic swap_b_2;
   logic [2:0] slot_2 [8];
 
   always_ff @(posedge stage_clk[2]) begin
     tag_2 <= tag_1;
-    fraction_2 <= fraction_1;
-    base_2 <= base_1;
+    fraction_r_2 <= fraction_r_1;
+    fraction_g_2 <= fraction_g_1;
+    fraction_b_2 <= fraction_b_1;
+    swap_r_2 <= swap_r_1;
+    swap_g_2 <= swap_g_1;
+    swap_b_2 <= swap_b_1;
     for (int bank = 0; bank < 8; bank++) begin
       slot_2[bank] <= slot_1[bank&1];
     end
@@ -393,8 +409,12 @@ module dmap_gamut
   // Flush slots keep the old corners, so no unknown bank output enters the datapath.
   logic [35:0] corner_3 [8];
   dmap_tag_t tag_3;
-  logic [23:0] fraction_3;
-  logic [2:0] base_3;
+  logic [7:0] fraction_r_3;
+  logic [7:0] fraction_g_3;
+  logic [7:0] fraction_b_3;
+  logic swap_r_3;
+  logic swap_g_3;
+  logic [3:0] swap_b_3;
 
   always_ff @(posedge select_clk) begin
     for (int bank = 0; bank < 8; bank++) begin
@@ -402,10 +422,16 @@ module dmap_gamut
     end
   end
 
+  // The swap and fraction bits of the next lerp are copied per pair, to keep each one's load
+  // near 75 pins.
   always_ff @(posedge stage_clk[3]) begin
     tag_3 <= tag_2;
-    fraction_3 <= fraction_2;
-    base_3 <= base_2;
+    fraction_r_3 <= fraction_r_2;
+    fraction_g_3 <= fraction_g_2;
+    fraction_b_3 <= fraction_b_2;
+    swap_r_3 <= swap_r_2;
+    swap_g_3 <= swap_g_2;
+    swap_b_3 <= {4{swap_b_2}};
   end
 
   // stage 4: b swap and differences
@@ -413,8 +439,11 @@ module dmap_gamut
   logic [11:0] low_4 [12];
   logic [12:0] delta_4 [12];
   dmap_tag_t tag_4;
-  logic [23:0] fraction_4;
-  logic [1:0] base_4;
+  logic [7:0] fraction_r_4;
+  logic [7:0] fraction_g_4;
+  logic [7:0] fraction_b_4 [4];
+  logic swap_r_4;
+  logic swap_g_4;
 
   always_ff @(posedge stage_clk[4]) begin
     for (int pair = 0; pair < 4; pair++) begin
@@ -423,43 +452,54 @@ module dmap_gamut
         logic [11:0] odd;
         even = corner_3[2*pair][12*component+:12];
         odd = corner_3[2*pair+1][12*component+:12];
-        low_4[3*pair+component] <= base_3[0] ? odd : even;
-        delta_4[3*pair+component] <= base_3[0] ? difference(odd, even) : difference(even, odd);
+        low_4[3*pair+component] <= swap_b_3[pair] ? odd : even;
+        delta_4[3*pair+component] <= swap_b_3[pair] ? difference(odd, even) : difference(even, odd);
       end
+      fraction_b_4[pair] <= fraction_b_3;
     end
     tag_4 <= tag_3;
-    fraction_4 <= fraction_3;
-    base_4 <= base_3[2:1];
+    fraction_r_4 <= fraction_r_3;
+    fraction_g_4 <= fraction_g_3;
+    swap_r_4 <= swap_r_3;
+    swap_g_4 <= swap_g_3;
   end
 
   // stage 5: b products
   product_t product_5 [12];
   dmap_tag_t tag_5;
-  logic [15:0] fraction_5;
-  logic [1:0] base_5;
+  logic [7:0] fraction_r_5;
+  logic [7:0] fraction_g_5;
+  logic swap_r_5;
+  logic swap_g_5;
 
   always_ff @(posedge stage_clk[5]) begin
     for (int lane = 0; lane < 12; lane++) begin
-      product_5[lane] <= lerp_product(low_4[lane], delta_4[lane], fraction_4[7:0]);
+      product_5[lane] <= lerp_product(low_4[lane], delta_4[lane], fraction_b_4[lane/3]);
     end
     tag_5 <= tag_4;
-    fraction_5 <= fraction_4[23:8];
-    base_5 <= base_4;
+    fraction_r_5 <= fraction_r_4;
+    fraction_g_5 <= fraction_g_4;
+    swap_r_5 <= swap_r_4;
+    swap_g_5 <= swap_g_4;
   end
 
   // stage 6: b sums
   logic [11:0] result_6 [12];
   dmap_tag_t tag_6;
-  logic [15:0] fraction_6;
-  logic [1:0] base_6;
+  logic [7:0] fraction_r_6;
+  logic [7:0] fraction_g_6;
+  logic swap_r_6;
+  logic [1:0] swap_g_6;
 
   always_ff @(posedge stage_clk[6]) begin
     for (int lane = 0; lane < 12; lane++) begin
       result_6[lane] <= lerp_sum(product_5[lane]);
     end
     tag_6 <= tag_5;
-    fraction_6 <= fraction_5;
-    base_6 <= base_5;
+    fraction_r_6 <= fraction_r_5;
+    fraction_g_6 <= fraction_g_5;
+    swap_r_6 <= swap_r_5;
+    swap_g_6 <= {2{swap_g_5}};
   end
 
   // stage 7: g swap and differences
@@ -467,8 +507,9 @@ module dmap_gamut
   logic [11:0] low_7 [6];
   logic [12:0] delta_7 [6];
   dmap_tag_t tag_7;
-  logic [15:0] fraction_7;
-  logic base_7;
+  logic [7:0] fraction_r_7;
+  logic [7:0] fraction_g_7 [2];
+  logic swap_r_7;
 
   always_ff @(posedge stage_clk[7]) begin
     for (int pair = 0; pair < 2; pair++) begin
@@ -477,50 +518,51 @@ module dmap_gamut
         logic [11:0] odd;
         even = result_6[6*pair+component];
         odd = result_6[6*pair+3+component];
-        low_7[3*pair+component] <= base_6[0] ? odd : even;
-        delta_7[3*pair+component] <= base_6[0] ? difference(odd, even) : difference(even, odd);
+        low_7[3*pair+component] <= swap_g_6[pair] ? odd : even;
+        delta_7[3*pair+component] <= swap_g_6[pair] ? difference(odd, even) : difference(even, odd);
       end
+      fraction_g_7[pair] <= fraction_g_6;
     end
     tag_7 <= tag_6;
-    fraction_7 <= fraction_6;
-    base_7 <= base_6[1];
+    fraction_r_7 <= fraction_r_6;
+    swap_r_7 <= swap_r_6;
   end
 
   // stage 8: g products
   product_t product_8 [6];
   dmap_tag_t tag_8;
-  logic [7:0] fraction_8;
-  logic base_8;
+  logic [7:0] fraction_r_8;
+  logic swap_r_8;
 
   always_ff @(posedge stage_clk[8]) begin
     for (int lane = 0; lane < 6; lane++) begin
-      product_8[lane] <= lerp_product(low_7[lane], delta_7[lane], fraction_7[7:0]);
+      product_8[lane] <= lerp_product(low_7[lane], delta_7[lane], fraction_g_7[lane/3]);
     end
     tag_8 <= tag_7;
-    fraction_8 <= fraction_7[15:8];
-    base_8 <= base_7;
+    fraction_r_8 <= fraction_r_7;
+    swap_r_8 <= swap_r_7;
   end
 
   // stage 9: g sums
   logic [11:0] result_9 [6];
   dmap_tag_t tag_9;
-  logic [7:0] fraction_9;
-  logic base_9;
+  logic [7:0] fraction_r_9;
+  logic swap_r_9;
 
   always_ff @(posedge stage_clk[9]) begin
     for (int lane = 0; lane < 6; lane++) begin
       result_9[lane] <= lerp_sum(product_8[lane]);
     end
     tag_9 <= tag_8;
-    fraction_9 <= fraction_8;
-    base_9 <= base_8;
+    fraction_r_9 <= fraction_r_8;
+    swap_r_9 <= swap_r_8;
   end
 
   // stage 10: r swap and differences
   logic [11:0] low_10 [3];
   logic [12:0] delta_10 [3];
   dmap_tag_t tag_10;
-  logic [7:0] fraction_10;
+  logic [7:0] fraction_r_10;
 
   always_ff @(posedge stage_clk[10]) begin
     for (int component = 0; component < 3; component++) begin
@@ -528,11 +570,11 @@ module dmap_gamut
       logic [11:0] odd;
       even = result_9[component];
       odd = result_9[3+component];
-      low_10[component] <= base_9 ? odd : even;
-      delta_10[component] <= base_9 ? difference(odd, even) : difference(even, odd);
+      low_10[component] <= swap_r_9 ? odd : even;
+      delta_10[component] <= swap_r_9 ? difference(odd, even) : difference(even, odd);
     end
     tag_10 <= tag_9;
-    fraction_10 <= fraction_9;
+    fraction_r_10 <= fraction_r_9;
   end
 
   // stage 11: r products
@@ -541,7 +583,7 @@ module dmap_gamut
 
   always_ff @(posedge stage_clk[11]) begin
     for (int component = 0; component < 3; component++) begin
-      product_11[component] <= lerp_product(low_10[component], delta_10[component], fraction_10);
+      product_11[component] <= lerp_product(low_10[component], delta_10[component], fraction_r_10);
     end
     tag_11 <= tag_10;
   end
