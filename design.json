@@ -37,7 +37,7 @@
   "model": "model/dmap_model.py",
   "macros": ["fakeram_256x128", "fakeram7_2048x39"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dmap_func.sdc", "constraints/dmap_shift.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dmap_func.sdc"]},
   "goal": {"figure": "bench_mpixels_per_s", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -31,8 +31,6 @@ set_load 4 [all_outputs]
 set_case_analysis 0 [get_ports scan_en]
 # Chain inputs are parked low by the tester while scan_en is low.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# Chain outputs only matter while shifting, which the shift mode times.
-set_false_path -to [get_ports {scan_out[*]}]
 
 # video input, from the receiver next to the block
 set core_arrival [at_mean_arrival clk]
@@ -53,6 +51,12 @@ set_input_delay {*}$apb_arrival -max 4000 $apb_inputs
 set_input_delay {*}$apb_arrival -min 0 $apb_inputs
 set_output_delay {*}$apb_arrival -max 4000 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+
+# scan outputs
+set_output_delay {*}$core_arrival -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
+# Chain outputs are read by the tester only while shifting, which the shift mode times.
+set_false_path -to [get_ports {scan_out[*]}]
 
 # resets
 # Both resets are sampled only by synchronizers, which the crossing bounds below cover.
