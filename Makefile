@@ -24,7 +24,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place early cts check check-bad-floorplan ci clean
+.PHONY: all synth floorplan scan pdn place early check check-bad-floorplan picture ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -66,10 +66,25 @@ early: $(RUN)/5_place.odb
 
 # floorplan targets held against the placed layout
 check: $(RUN)/5_place.odb
-	$(call logged,INPUT_DB=$< FLOORPLAN_DB=$(RUN)/2_floorplan.odb $(LAYOUT) flow/check_floorplan.tcl,check_floorplan)
-	grep -h "^check" $(LOGS)/check_floorplan.log
+	$(call logged,INPUT_DB=$< SYNTH_NETLIST=$(RUN)/synth.v $(LAYOUT) flow/check_floorplan.tcl,check_floorplan)
+	grep -h "^check:" $(LOGS)/check_floorplan.log
 
-ci: early check
+# The check must fail on a damaged copy of the placement, for the damage it was given.
+check-bad-floorplan: $(RUN)/5_place.odb
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$(RUN)/bad_floorplan.odb $(LAYOUT) tests/cases/bad_floorplan.tcl,bad_floorplan)
+	if INPUT_DB=$(RUN)/bad_floorplan.odb SYNTH_NETLIST=$(RUN)/synth.v $(LAYOUT) flow/check_floorplan.tcl \
+		> $(LOGS)/check_bad_floorplan.log 2>&1; then echo "the check passed a damaged floorplan"; exit 1; fi
+	grep -h "^check: FAIL" $(LOGS)/check_bad_floorplan.log
+	grep -q "^check: FAIL facing_pairs" $(LOGS)/check_bad_floorplan.log
+	grep -q "^check: FAIL pin_sides" $(LOGS)/check_bad_floorplan.log
+
+ci: early check check-bad-floorplan
+
+# picture of the placed layout
+picture: $(RUN)/5_place.png
+$(RUN)/5_place.png: $(RUN)/5_place.odb flow/picture.tcl
+	$(call logged,INPUT_DEF=$(RUN)/5_place.def OUTPUT_PICTURE=$@ PICTURE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture)
 
 clean:
 	rm -rf $(RUN)

@@ -1,0 +1,24 @@
+# Generated test input for the floorplan check: a copy of the placed layout with two faults
+# that the check must report. One mirrored line macro is turned back to R0, so its pins face
+# away from its partner, and s_axis_tvalid is moved to the east edge. Run by
+# make check-bad-floorplan, which expects the facing_pairs and pin_sides items to fail.
+
+read_db $::env(INPUT_DB)
+set block [ord::get_db_block]
+
+# a line macro turned away from its partner
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [$inst getOrient] eq "MY"} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient R0
+        $inst setPlacementStatus FIRM
+        break
+    }
+}
+
+# a video input on the east edge
+set die [$block getDieArea]
+place_pin -pin_name s_axis_tvalid -layer M4 -force_to_die_boundary \
+    -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]]
+
+write_db $::env(OUTPUT_DB)
