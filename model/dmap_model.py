@@ -47,7 +47,9 @@ GRID = 17
 LINE_PERIOD_MAX = 65535
 
 # Timing estimates for what the specification leaves to the implementation.
-# They only place APB accesses, resets and IDLE in time, never output values.
+# They place APB accesses, resets and IDLE in time. A scenario that keeps APB
+# commands where their timing does not matter gets the same output with any
+# values here.
 APB_ACCESS_PCLK = 5
 CORE_RELEASE_PCLK = 4
 INPUT_HOLD_AFTER_RESET = 4
