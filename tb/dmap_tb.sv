@@ -1128,31 +1128,31 @@ module dmap_tb;
   // command loop
   task automatic run_command(input int index);
     int op;
-    longint a[5];
+    longint argument[5];
     logic [31:0] read_data;
     longint first_cycle;
     longint last_cycle;
     op = command_op[index];
-    a = command_argument[index];
+    argument = command_argument[index];
     current_source_line = command_source_line[index];
     case (op)
       OP_PCLK: begin
-        if (a[0] < 100) begin
+        if (argument[0] < 100) begin
           fail("pclk_ps below 100");
         end
-        pclk_period_ns = real'(a[0]) / 1000.0;
+        pclk_period_ns = real'(argument[0]) / 1000.0;
       end
       OP_APB_WRITE: begin
         quiet_video();
-        apb_write(12'(a[0]), 32'(a[1]), a[2] != 0);
+        apb_write(12'(argument[0]), 32'(argument[1]), argument[2] != 0);
       end
       OP_APB_READ: begin
         quiet_video();
-        apb_read(12'(a[0]), 32'(a[1]), 32'(a[2]), a[3] != 0, read_data);
+        apb_read(12'(argument[0]), 32'(argument[1]), 32'(argument[2]), argument[3] != 0, read_data);
       end
       OP_STATUS: begin
         quiet_video();
-        apb_read(ADDRESS_STATUS, 32'(a[1]), 32'(a[0]), 1'b0, read_data);
+        apb_read(ADDRESS_STATUS, 32'(argument[1]), 32'(argument[0]), 1'b0, read_data);
       end
       OP_LOAD_TABLE: begin
         quiet_video();
@@ -1160,20 +1160,26 @@ module dmap_tb;
       end
       OP_CHECK_TABLE: begin
         quiet_video();
-        check_table(command_text[index], int'(a[1]));
+        check_table(command_text[index], int'(argument[1]));
       end
-      OP_IDLE: idle_cycles(a[0]);
+      OP_IDLE: idle_cycles(argument[0]);
       OP_LINE: begin
-        send_line(int'(a[1]), int'(a[2]), line_count[index], line_tlast_at[index], line_sof[index],
+        send_line(int'(argument[1]), int'(argument[2]), line_count[index], line_tlast_at[index], line_sof[index],
                   line_tuser_at[index], line_gap_at[index], line_gap_cycles[index], first_cycle,
                   last_cycle);
       end
-      OP_FRAME: send_frame(int'(a[0]), int'(a[1]), int'(a[2]), int'(a[3]), int'(a[4]), 1'b0);
-      OP_WORKLOAD: run_workload(int'(a[0]), int'(a[1]), int'(a[2]), int'(a[3]), int'(a[4]));
-      OP_WAIT_IDLE: wait_idle(a[0]);
-      OP_RESET_CORE: scenario_reset(1'b1, 1'b0, int'(a[0]), 1'b1);
-      OP_RESET_APB: scenario_reset(1'b0, 1'b1, int'(a[0]), 1'b1);
-      OP_RESET_BOTH: scenario_reset(1'b1, 1'b1, int'(a[0]), 1'b1);
+      OP_FRAME: begin
+        send_frame(int'(argument[0]), int'(argument[1]), int'(argument[2]), int'(argument[3]),
+                   int'(argument[4]), 1'b0);
+      end
+      OP_WORKLOAD: begin
+        run_workload(int'(argument[0]), int'(argument[1]), int'(argument[2]), int'(argument[3]),
+                     int'(argument[4]));
+      end
+      OP_WAIT_IDLE: wait_idle(argument[0]);
+      OP_RESET_CORE: scenario_reset(1'b1, 1'b0, int'(argument[0]), 1'b1);
+      OP_RESET_APB: scenario_reset(1'b0, 1'b1, int'(argument[0]), 1'b1);
+      OP_RESET_BOTH: scenario_reset(1'b1, 1'b1, int'(argument[0]), 1'b1);
       default: fail("unknown command");
     endcase
   endtask
