@@ -202,7 +202,8 @@ module dmap_hdec_tb;
       failed += expected.size();
       $display("%0d columns never came", expected.size());
     end
-    $display("hdec TAPS=%0d: %0d passed, %0d failed", TAPS, passed, failed);
+    $display("TAPS %0d", TAPS);
+    $display("dmap_hdec_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "dmap_hdec_tb failed");
     $finish;

@@ -231,7 +231,8 @@ module dmap_vdec_tb;
       failed += expected.size();
       $display("%0d columns never came", expected.size());
     end
-    $display("vdec TAPS=%0d: %0d passed, %0d failed", TAPS, passed, failed);
+    $display("TAPS %0d", TAPS);
+    $display("dmap_vdec_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "dmap_vdec_tb failed");
     $finish;
