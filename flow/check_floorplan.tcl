@@ -250,7 +250,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         }
     }
     if {$step ne "end"} {
-        lappend broken $chain
+        lappend broken "$chain after $length flops at [expr {$net eq "NULL" ? "an open pin" : [$net getName]}]"
     }
     lappend lengths $length
 }

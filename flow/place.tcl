@@ -7,13 +7,20 @@ file mkdir $::env(REPORT_DIR)
 # rough placement, then chains
 global_placement -skip_nesterov_place -density $::env(PLACE_DENSITY)
 stitch_scan_chains $::env(SCAN_CHAINS)
+# The constraints name the lockup latches, which exist only from here on.
+read_sdc $::env(FLOW_SDC)
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # repair
+# Legalizing moves the cells that repair rebuilt, by up to some tens of um in the crowded
+# channels, so setup is repaired once more on the legal placement.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
