@@ -24,7 +24,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place early check check-bad-floorplan picture ci clean
+.PHONY: all synth floorplan scan pdn place cts early check check-bad-floorplan picture ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -59,6 +59,13 @@ place: $(RUN)/5_place.odb
 $(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/place.tcl flow/scan.tcl,$(SETUP_WORDS) $(PLACE_DENSITY) $(SCAN_CHAINS))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/5_place.def REPORT_DIR=$(REPORTS)/place $(LAYOUT) flow/place.tcl,5_place)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/5_place.log
+
+# clock tree and timing repair at both corners
+cts: $(RUN)/6_cts.odb
+$(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl,$(SETUP_WORDS) $(HOLD_MARGIN))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/6_cts.def REPORT_DIR=$(REPORTS)/cts $(LAYOUT) flow/cts.tcl,6_cts)
+	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/6_cts.log
+	cat $(REPORTS)/cts/clock_lead.txt
 
 # sign-off's early checks on the placed layout
 early: $(RUN)/5_place.odb

@@ -48,3 +48,6 @@ export SCAN_CHAINS = 16
 export SCAN_SKIP = *sync.stage*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export HOLD_MARGIN = 5
