@@ -92,7 +92,7 @@ proc stitch_scan_chains {count} {
                 set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
                 [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
                 [$latch findITerm D] connect $previous
-                set previous [odb::dbNet_create $block "scan_lockup_$chain"]
+                set previous [odb::dbNet_create $block "scan_lockup_${chain}_out"]
                 [$latch findITerm Q] connect $previous
                 lassign [$source getLocation] x y
                 $latch setLocation $x $y
