@@ -51,3 +51,4 @@ export MAX_ROUTING_LAYER = M7
 
 # clock tree
 export HOLD_MARGIN = 5
+export MACRO_CLOCK_LEAD = 100
