@@ -3,8 +3,6 @@
 source flow/setup.tcl
 
 set block [ord::get_db_block]
-set site_width 0.054
-set row_height 0.27
 # Macro corners sit on this grid: it holds whole sites and rows, and the M4 and M5 tracks.
 set macro_step 2.16
 set halo $::env(MACRO_HALO)
@@ -117,8 +115,7 @@ foreach inst [concat $banks $line_macros] {
     $inst setPlacementStatus FIRM
 }
 
-# pins
-# Video enters on the west edge and leaves on the east; APB and scan sit on the north edge.
+# pins by edge
 set_io_pin_constraint -region left:* -pin_names [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast}]
 set_io_pin_constraint -region right:* -pin_names [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
 set_io_pin_constraint -region top:* -pin_names [get_ports {apb_* pclk presetn scan_*}]
