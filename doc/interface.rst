@@ -69,7 +69,8 @@ even columns and Cr at odd ones, both from the even column, so that each line
 starts with Cb. Codes lie in 4 to 1019. A line has WIDTH/2 pixels, sent one
 every second cycle, and a frame ceil(R/2) lines, where R is the number of
 rows that the frame received (HEIGHT in normal operation). TVALID is 0 between
-pixels. TDATA, TUSER and TLAST hold their last values while TVALID is 0.
+pixels. TDATA holds its last value while TVALID is 0. TUSER and TLAST also
+hold, except that a core reset clears them with TVALID.
 
 Each HD pixel (x, y) leaves a fixed number of cycles after input pixel
 (2x, 2y), TAPS/2 + 2 line periods plus at most 64 cycles, as derived in the
@@ -84,7 +85,9 @@ crosses into ``clk``, where all registers live, and takes wait states
 100 MHz. PSLVERR is only valid with PREADY. A refused write changes nothing;
 a refused read returns 0.
 
-An access is refused (PSLVERR = 1) when:
+An access is taken in the first cycle in which PSEL is 1, so PENABLE is not
+read. A write returns PRDATA = 0. STATUS may be written at any time (bits that
+are read-only ignore the write). An access is refused (PSLVERR = 1) when:
 
 - the address is not in the map below, or not a multiple of 4;
 - it writes a read-only register, or reads a write-only one;
@@ -148,8 +151,8 @@ Run, stop and idle
 ~~~~~~~~~~~~~~~~~~
 
 Setting CTRL.RUN starts the channel at the next start of frame, and
-STATUS.IDLE falls in the same ``clk`` cycle as the write, before the APB
-access completes. Clearing RUN lets an open frame finish, or end by its
+STATUS.IDLE is 0 from the ``clk`` cycle after the write, before the APB access
+completes. Clearing RUN lets an open frame finish, or end by its
 timeout, and STATUS.IDLE rises once that frame's flush has left the
 pipeline. Configuration writes are accepted only while IDLE is 1, so frame
 size, coefficients, detail settings and table never change under a frame.
@@ -179,20 +182,21 @@ late. Both clocks must run during any reset.
    ===========  ============================  =============================================================
    reset        minimum length                effect
    ===========  ============================  =============================================================
-   ``rst_n``    8 ``pclk`` cycles (80 ns)     the ``clk`` domain: registers to their reset values, frame
-                                              closed, pipeline emptied; ``m_axis_tvalid`` is 0 within 4
-                                              ``clk`` cycles of ``rst_n`` falling; input ignored until 4
-                                              cycles after ``rst_n`` rises; the table keeps its contents
-                                              unless a table write was in progress, whose entry is then
-                                              unknown
-   ``presetn``  8 ``pclk`` cycles (80 ns)     the ``pclk`` domain: APB state machine idle, PREADY 0;
-                                              a transfer in progress is abandoned, and its register write
-                                              may or may not have taken effect
+   ``rst_n``    8 cycles of the slower clock  the ``clk`` domain: registers to their reset values, frame
+                (80 ns at the specified       closed, pipeline emptied; ``m_axis_tvalid``, ``m_axis_tuser``
+                clocks)                       and ``m_axis_tlast`` are 0 within 4 ``clk`` cycles of
+                                              ``rst_n`` falling; input ignored until 4 cycles after
+                                              ``rst_n`` rises; the table keeps its contents, and an entry
+                                              whose commit met the reset holds its old or its new value
+   ``presetn``  8 cycles of the slower clock  the ``pclk`` domain: APB state machine idle, PREADY 0; a
+                (80 ns at the specified       transfer in progress is abandoned; in ``clk`` a register
+                clocks)                       operation already issued finishes whole and its answer is
+                                              discarded, so the write takes effect wholly or not at all
    ===========  ============================  =============================================================
 
-An APB access that starts while ``rst_n`` is low, or before its release has
-reached ``pclk`` (up to three ``pclk`` cycles), completes at once with
-PSLVERR = 1. An access in progress when ``rst_n`` falls completes with
+An APB access that starts while ``rst_n`` is low as seen in ``pclk`` (the
+fall takes two to three ``pclk`` cycles to arrive, and so does the release)
+completes at once with PSLVERR = 1. An access in progress when ``rst_n`` falls completes with
 PSLVERR = 1 within four ``pclk`` cycles; the write it carried may or may not
 have taken effect before the reset. After either reset ends, the first APB
 access behaves normally: no half-finished handshake survives either reset.

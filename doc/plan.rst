@@ -98,7 +98,9 @@ a fraction ``f = c & 255``. The table holds entries T(r, g, b) for r, g, b
 from 0 to 16, each an (R', G', B') triplet of 12-bit codes. Grid point 16
 stands for code 4096.
 
-Interpolation runs along b, then g, then r, each lerp rounding to 12 bits::
+Interpolation runs along b, then g, then r, each lerp rounding to 12 bits
+and each level taking three pipeline cycles (swap and difference, product,
+add)::
 
     lerp(a, b, f) = a + (((b - a) * f + 128) >> 8)
 
@@ -149,8 +151,10 @@ computed once slot 2x + T has entered. The slots up to W + E - 1 give HD
 columns 0 to W/2 + 1. Columns W/2 and W/2 + 1 are pad columns, which carry
 no output but let the later stages finish the line.
 
-The filter is polyphase: the even and odd taps share T multipliers per
-component over the two cycles of a column.
+The filter is polyphase: the even taps are summed when slot 2x + T - 1 has
+entered and the odd taps when slot 2x + T has entered, so T multipliers per
+component serve both phases. The oldest of the 2T window positions is never a
+tap, so the delay line holds 2T - 1 pixels.
 
 Vertical decimator
 ~~~~~~~~~~~~~~~~~~
@@ -207,7 +211,9 @@ Detail recovery works on luma only. Its line macro holds, at address x, the
 luma of the previous two HD lines and the chroma sample of the later one:
 Y'(y-1) in [38:26], Y'(y) in [25:13] and C(y) in [12:0]. When HD line y+1
 arrives, column x reads the word, and writes back Y'(y), Y'(y+1) and
-C(y+1) in the next slot. Only columns below W/2 are read or written.
+C(y+1) in the next slot. Only columns below W/2 are read or written. HD line 0
+reads nothing and writes Y'(0), Y'(0), C(0), which gives the top clamp. The
+pad line reads but writes nothing, since the next frame starts with line 0.
 
 For output pixel (x, y), with the window L[j][i] = Y'[clamp(y+j)][clamp(x+i)]
 for j, i in -1, 0, 1, rows clamped to 0 to Yh-1 and columns to 0 to W/2-1::
@@ -264,12 +270,17 @@ Flush
 Once a frame closes, the ingress sends flush lines until HD line Yh (the pad
 line) has left the vertical decimator, that is rows R to ``T/2 + 2 Yh``:
 T/2 + 1 flush lines when R is even, T/2 + 2 when R is odd. The first flush
-line starts FP cycles after the first slot of the last row, or on the cycle
-after that row's last edge slot if that is later. Each further flush line
-starts FP cycles after the one before. A frame's flush therefore produces its
-last HD lines at the same instants as real rows at the measured period would
-have, and the input must leave T/2 + 3 line periods of vertical blanking
-between frames.
+line starts at the latest of three cycles: FP cycles after the first slot of
+the last row, the cycle after that row's last edge slot, and the cycle after
+the event that closed the frame (the last slot of row HEIGHT-1, the early
+start of frame, or the timeout). Each further flush line starts FP cycles
+after the one before. FP is the value when the frame closes. Flush slots carry
+their position like real ones (sol on slot 0, last on slot W-1, pad on the
+edge slots) and the flush tag on every slot, but never sof, and their pixel is
+a don't-care. In normal video LP is at least W + 32, so FP = LP, and a
+frame's flush produces its last HD lines at the same instants as real rows at
+the measured period would have. The input must therefore leave T/2 + 3 line
+periods of vertical blanking between frames.
 
 Latency
 ~~~~~~~
@@ -296,8 +307,9 @@ an open frame finish, flush included, and then stops the channel. A frame
 whose input stops also ends after two line periods without a pixel (the
 timeout below), so STATUS.IDLE rises within a bounded time even when the
 source has died. STATUS.IDLE is 1 exactly when RUN is 0, no frame is open, no
-flush is running and no valid slot, column or pixel is left in the pipeline.
-It falls in the cycle in which RUN is written to 1.
+flush, fill or edge run is going, and 128 cycles have passed since the last
+slot, which covers the drain of the pipeline. It is 0 from the cycle after the
+one in which RUN is written to 1, before that APB access completes.
 
 Errors
 ~~~~~~
@@ -331,9 +343,29 @@ the outcome is fixed, so that the reference model gives the same output.
    ==================  ====================================  ==========================================================
 
 Fill slots (SHORT_LINE, and a partial line closed by EARLY_SOF or TIMEOUT)
-carry copies of the last pixel received. Pixels that arrive while the channel
+carry copies of the last pixel accepted. Pixels that arrive while the channel
 is stopped, or before the first start of frame after RUN was set, are dropped
 without an error.
+
+The cycle-level rules behind the table are these. A line starts with the first
+pixel after a TLAST, after a timeout, or after reset. A TUSER pixel that opens
+a frame is row 0, pixel 0, even in the middle of an input line. A pixel is
+taken as the next slot unless its slot cycle already carries a fill or edge
+slot, in which case it is dropped (SHORT_HBLANK, raised once for the line); the
+first pixel that finds a free cycle becomes slot 0, and a line that loses all
+its pixels is no row at all. A missing TLAST is a LONG_LINE, and the next line
+is then dropped up to and including its TLAST. GAP is raised on every empty
+cycle from the line's first pixel to its TLAST or pixel W-1, but not while a
+long line's tail is dropped. The timeout count restarts at every TVALID, even
+for a dropped pixel, and fires at the 2 LP-th empty cycle in a row. The fill
+of a cut row starts on the cycle after the event that cut it, and a row with
+at least one accepted pixel counts in R. LP is measured at every line start of
+an open frame, a SHORT_HBLANK line's included, but not at an early TUSER
+pixel. A TUSER while a frame is open raises only EARLY_SOF, and a TUSER during
+a flush only SHORT_VBLANK, whatever RUN is; both drop the pixel. NO_SOF is
+raised at every later line start of a skipped frame and after a timeout, since
+those lines start with RUN = 1 and no frame open. The flag "a frame has opened"
+is cleared when RUN goes from 0 to 1.
 
 Resets
 ------
