@@ -1071,13 +1071,33 @@ module dmap_tb;
         probed = 1'b1;
         continue;
       end
+      // An access offered during an APB reset must be ignored: PREADY stays low and the
+      // write never lands. It is withdrawn before the release.
+      if (apb && !core && sweep_fallen) begin
+        case (edges_after(sweep_fall_count))
+          4: begin
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = 1'b1;
+            apb_paddr = ADDRESS_DETAIL_GAIN;
+            apb_pwdata = old_value ^ 32'h0F0F;
+            probed = 1'b1;
+          end
+          5: apb_penable = probed;
+          7: begin
+            apb_psel = 1'b0;
+            apb_penable = 1'b0;
+          end
+          default: ;
+        endcase
+      end
       pclk_step();
       if (apb && sweep_fallen && !sweep_released && edges_after(sweep_fall_count) >= 4 &&
           edges_after(sweep_fall_count) <= 8 && apb_sampled_ready === 1'b1) begin
         fail($sformatf("%s: PREADY high during presetn", name));
       end
     end
-    if (core && !apb && !probed) begin
+    if (core != apb && !probed) begin
       fail($sformatf("%s: no access was tried during the reset", name));
     end
 

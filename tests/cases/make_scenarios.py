@@ -402,16 +402,17 @@ def program(taps):
     scenario.frame(4096, 16, 40, 4200, vertical_blanking(taps) + 1)
     scenario.stop()
 
-    scenario.comment("narrowest frame at the shortest horizontal blanking, then a taller one")
+    scenario.comment("narrowest frame at the shortest horizontal blanking, then a taller one, both measured "
+                     "so that the flush at its floor period of W + 32 cycles must keep the latency")
     scenario.configure(16, 16, detail=(100, 30, 1, 50))
     scenario.run()
     scenario.idle(100)
-    scenario.frame(16, 16, 41, 48, vertical_blanking(taps) + 1)
+    scenario.command("run_workload", 16, 16, 41, 48, vertical_blanking(taps) + 1)
     scenario.stop()
     scenario.write(FRAME_SIZE, frame_size(16, 22))
     scenario.run()
     scenario.idle(100)
-    scenario.frame(16, 22, 42, 48, vertical_blanking(taps) + 1)
+    scenario.command("run_workload", 16, 22, 42, 48, vertical_blanking(taps) + 1)
     scenario.stop()
     scenario.status(ERRORS, 0)
     return scenario
