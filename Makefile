@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL = /bin/bash
 RUN ?= build/dmap
