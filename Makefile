@@ -3,6 +3,7 @@
 include flow/config.mk
 include tools/tools.mk
 include tools/sim.mk
+.DEFAULT_GOAL := all
 
 SHELL = /bin/bash
 RUN ?= build/dmap
