@@ -523,10 +523,12 @@ module dmap_tb;
   longint latency_excess_first = 0;
   bit latency_excess_first_known = 1'b0;
 
+  // From here on TVALID, TUSER and TLAST stay 0 and TDATA holds until the next transfer.
   function automatic void reset_reached();
     int threshold;
     armed = 1'b1;
-    have_last = 1'b0;
+    have_last = 1'b1;
+    last_word = {2'b00, m_axis_tdata};
     last_valid = 1'b0;
     dropping_cut_frame = 1'b0;
     cut_frame_seen = 1'b0;
@@ -616,8 +618,9 @@ module dmap_tb;
           dropped_count++;
         end
       end else if (core_low_edges > 4) begin
-        if (m_axis_tvalid) begin
-          fail("m_axis_tvalid high more than four cycles into a core reset");
+        if (m_axis_tvalid || word != last_word) begin
+          fail($sformatf("output %06h with m_axis_tvalid %0d more than four cycles into a core reset, %06h before",
+                         word, m_axis_tvalid, last_word));
         end
       end else begin
         if (m_axis_tvalid) begin
@@ -741,6 +744,9 @@ module dmap_tb;
     apb_transfer(1'b1, address, data, read_data, error, waits);
     if (error !== expected_error) begin
       fail($sformatf("APB write %03h = %08h: PSLVERR %0d, expected %0d", address, data, error, expected_error));
+    end
+    if (read_data !== 32'h0) begin
+      fail($sformatf("APB write %03h = %08h: PRDATA %08h, expected 0", address, data, read_data));
     end
   endtask
 

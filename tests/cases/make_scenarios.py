@@ -451,39 +451,42 @@ def errors(taps):
     scenario.status(ERRORS | FRAME, 0)
 
     cases = [
-        ("short line: TLAST on pixel 19 of row 5", {5: "len=20"}, SHORT_LINE, SHORT_LINE),
-        ("long line: TLAST on pixel 39 of row 5", {5: "len=40"}, LONG_LINE, LONG_LINE),
+        ("short line: TLAST on pixel 19 of row 5", {5: "len=20"}, SHORT_LINE),
+        ("long line: TLAST on pixel 39 of row 5", {5: "len=40"}, LONG_LINE),
         ("missing TLAST on row 5: row 6 is dropped up to its TLAST and the frame times out",
-         {5: "notlast"}, LONG_LINE | TIMEOUT, LONG_LINE | TIMEOUT),
-        ("gap of three cycles after pixel 10 of row 5", {5: "gap=10:3"}, GAP | SHORT_LINE | LONG_LINE, GAP),
+         {5: "notlast"}, LONG_LINE | TIMEOUT),
+        ("gap of three cycles after pixel 10 of row 5", {5: "gap=10:3"}, GAP),
         ("gap of one cycle after pixel 0 of row 0 and after pixel 30 of row 15", {0: "gap=0:1", 15: "gap=30:1"},
-         GAP | SHORT_LINE | LONG_LINE, GAP),
+         GAP),
     ]
     seed = 52
-    for text, flags, mask, value in cases:
+    for text, flags, value in cases:
         scenario.comment(text)
         scenario.rows(width, seed, period, range(16), flags)
         scenario.idle(period * blank)
-        scenario.status(mask, value)
+        scenario.status(ERRORS, value)
         scenario.clear_errors()
         seed += 1
 
-    scenario.comment("short horizontal blanking: row 6 starts 5 cycles after the TLAST of row 5")
+    scenario.comment("short horizontal blanking: row 6 starts 5 cycles after the TLAST of row 5 and loses "
+                     "the pixels that meet its edge slots, and row 7 follows row 6 by the usual period, "
+                     "within two of the short line periods that row 6 measured")
     scenario.rows(width, seed, period, range(5))
     scenario.line(width, 5, seed)
     scenario.idle(5)
     scenario.line(width, 6, seed)
-    scenario.idle(2 * period - 2 * width - 5)
+    scenario.idle(period - width)
     scenario.rows(width, seed, period, range(7, 16), sof=False)
     scenario.idle(period * blank)
-    scenario.status(SHORT_HBLANK, SHORT_HBLANK)
+    scenario.status(ERRORS, SHORT_HBLANK | SHORT_LINE)
     scenario.clear_errors()
     seed += 1
 
-    scenario.comment("early start of frame between lines: the first frame closes with 8 rows, the second is skipped")
+    scenario.comment("early start of frame between lines: the first frame closes with 8 rows, the second is "
+                     "skipped and its later lines raise NO_SOF")
     scenario.rows(width, seed, period, range(8))
     scenario.frame(width, 16, seed + 1, period, blank)
-    scenario.status(EARLY_SOF, EARLY_SOF)
+    scenario.status(ERRORS, EARLY_SOF | NO_SOF)
     scenario.clear_errors()
     scenario.frame(width, 16, seed + 2, period, blank)
     scenario.status(ERRORS, 0)
@@ -492,7 +495,7 @@ def errors(taps):
     scenario.comment("early start of frame inside row 3, on pixel 10")
     scenario.rows(width, seed, period, range(16), {3: "tuser=10"})
     scenario.idle(period * blank)
-    scenario.status(EARLY_SOF, EARLY_SOF)
+    scenario.status(ERRORS, EARLY_SOF | NO_SOF)
     scenario.clear_errors()
     scenario.frame(width, 16, seed + 1, period, blank)
     scenario.status(ERRORS, 0)
@@ -501,7 +504,7 @@ def errors(taps):
     scenario.comment("missing start of frame: a whole frame without TUSER is dropped")
     scenario.rows(width, seed, period, range(16), sof=False)
     scenario.idle(period * blank)
-    scenario.status(NO_SOF, NO_SOF)
+    scenario.status(ERRORS, NO_SOF)
     scenario.clear_errors()
     scenario.frame(width, 16, seed + 1, period, blank)
     scenario.status(ERRORS, 0)
@@ -510,7 +513,7 @@ def errors(taps):
     scenario.comment("short vertical blanking: the next start of frame meets the flush")
     scenario.frame(width, 16, seed, period, 1)
     scenario.frame(width, 16, seed + 1, period, blank)
-    scenario.status(SHORT_VBLANK, SHORT_VBLANK)
+    scenario.status(ERRORS, SHORT_VBLANK | NO_SOF)
     scenario.clear_errors()
     scenario.frame(width, 16, seed + 2, period, blank)
     scenario.stop()
