@@ -1137,18 +1137,27 @@ module dmap_tb;
     end
   endtask
 
+  // The sweep runs at the specified APB clock and again at a fast one, which moves the
+  // transfer's phases against the core clock.
   task automatic sweep_resets();
     int steps;
-    steps = int'($ceil(7.0 * pclk_period_ns / period_ns));
-    scenario_reset(1'b1, 1'b1, 16, 1'b0);
-    repeat (6) pclk_step();
-    apb_at_edge = 1'b1;
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int step = 0; step < steps; step++) begin
-        sweep_step(kind, step);
+    real periods[2] = '{10.0, 1.5};
+    foreach (periods[index]) begin
+      pclk_period_ns = periods[index];
+      steps = int'($ceil(7.0 * pclk_period_ns / period_ns));
+      scenario_reset(1'b1, 1'b1, 16, 1'b0);
+      repeat (6) pclk_step();
+      apb_at_edge = 1'b1;
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int step = 0; step < steps; step++) begin
+          sweep_step(kind, step);
+        end
       end
+      $display("reset sweep at a pclk period of %0.1f ns: %0d steps for each of core, APB and both",
+               pclk_period_ns, steps);
     end
-    $display("reset sweep: %0d steps for each of core, APB and both", steps);
+    pclk_period_ns = 10.0;
+    repeat (2) pclk_step();
   endtask
 
   // command loop
@@ -1223,7 +1232,7 @@ module dmap_tb;
     // watchdog
     limit_ns = 2.0 * watchdog_ns + 20000.0;
     if ($test$plusargs("sweep_resets")) begin
-      limit_ns += 3.0 * $ceil(7.0 * pclk_period_ns / period_ns) * 60.0 * pclk_period_ns;
+      limit_ns += 3.0 * ($ceil(70.0 / period_ns) * 600.0 + $ceil(10.5 / period_ns) * 90.0);
     end
     fork
       begin

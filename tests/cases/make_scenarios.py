@@ -671,9 +671,9 @@ def reset_apb(taps):
     scenario.rows(width, 80, period, range(8, 16))
     scenario.idle(period * blank)
 
-    scenario.comment("APB reset between frames, at the fast APB clock, while running")
+    scenario.comment("APB reset between frames while running, at the fast APB clock and its minimum of 8 cycles")
     scenario.pclk(FAST_PCLK_PS)
-    scenario.command("reset_apb", 54)
+    scenario.command("reset_apb", 8)
     scenario.read(CTRL, 1)
     scenario.read(HCOEF, twelve_bits(horizontal[0]))
     scenario.write(DETAIL_GAIN, 0x2020, 1)
@@ -730,8 +730,9 @@ def reset_both(taps):
     scenario.idle(100)
     scenario.frame(width, 16, 94, period, blank)
 
-    scenario.comment("both resets while stopped")
+    scenario.comment("both resets while stopped, at the fast APB clock and its minimum of 8 cycles")
     scenario.stop()
+    scenario.pclk(FAST_PCLK_PS)
     scenario.command("reset_both", 8)
     scenario.idle(100)
     scenario.reset_values()
