@@ -2,7 +2,7 @@
 // Each reset reaches each domain that uses it through its own synchronizer, and the scan
 // chains are stitched after synthesis, so scan_out is tied low here.
 module dmap #(
-  parameter int TAPS = 8
+  parameter int TAPS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -89,3 +89,20 @@ reason = "the APB request is held in pclk registers while the request level is u
 scheme = "qualified"
 from = ["u_apb.response_data_q", "u_apb.response_error_q"]
 reason = "the answer is held in clk registers while the acknowledge is up, and pclk reads it after the synchronized acknowledge"
+
+# power: ten whole 120p line periods of the workload, every unit busy
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access is taken in the first cycle in which PSEL is 1, so that an access whose setup phase falls inside the synchronized APB reset cannot hang; PENABLE adds nothing to that"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has a field in bits 31 and 30"

@@ -1,6 +1,5 @@
-// Simulation model of the ASAP7 clock gate cell used by dmap_clock_gate.
-// The enable is taken on the falling edge, which equals the cell's latch for
-// enables that change only after a rising edge.
+// Simulation model of the ASAP7 clock gate cell used by dmap_clock_gate: a
+// latch that is open while the clock is low, and an AND with the clock.
 module ICGx2_ASAP7_75t_L (
   output wire GCLK,
   input  wire ENA,
@@ -10,8 +9,9 @@ module ICGx2_ASAP7_75t_L (
 
   reg enable_latched;
 
-  always @(negedge CLK)
-    enable_latched <= ENA | SE;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
 
