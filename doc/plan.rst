@@ -41,7 +41,10 @@ for every four input pixels.
    =====================  ================  ===============================================  ===================  ============
 
 TAPS is a parameter of ``dmap`` (4 to 10, even), set once from the first
-synthesis and never overridden at the top. The macros are
+synthesis and never overridden at the top. The first synthesis gave 42,258
+cells at TAPS = 8 and 49,890 at TAPS = 10, so TAPS = 10, the setting nearest
+the planned 84,000 cells, is the design's. It gives a 20-tap horizontal and a
+10-tap vertical filter, and 8 + 9 + 1 = 18 macros. The macros are
 ``fakeram_256x128`` for the table banks and ``fakeram7_2048x39`` for the line
 stores. Each sits behind a wrapper (``dmap_table_ram``, ``dmap_line_ram``),
 as do the clock gates (``dmap_clock_gate``) and synchronizers
@@ -416,10 +419,12 @@ replace them with measured ones.
 Area
 ~~~~
 
-The macros take 8 x 16.72 x 84 + 8 x 20.33 x 166.6 = 38,332 um2. With about
-13,000 um2 of standard cells, 62% utilization gives a core of about 82,000
-um2, close to 400 x 200 um. The floorplan is recomputed from the first
-synthesis.
+At TAPS = 10 the macros take 8 x 16.72 x 84 + 10 x 20.33 x 166.6 = 45,106
+um2. The plan's 13,000 um2 of standard cells came out near 7,000 um2 at the
+first synthesis (ASAP7 cells of about 0.14 um2 on average), so the macros are
+about 87% of the cell and macro area. At 62% utilization the core is about
+84,000 um2, close to 410 x 205 um. The layout's run records give the outline
+that the flow computes.
 
 Timing
 ~~~~~~
