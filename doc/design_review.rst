@@ -41,10 +41,16 @@ or run that covers it. Rows whose test does not exist yet say so.
          about 30 ps at FF against 58 ps of                ps ahead at FF; about 3,000 hold buffers        yet)
          hold; 2,400 to 7,700 hold buffers that            budgeted in the macro channels.
          no budget held.
-   R7    84,000 cells plus repair, scan, hold    medium    TAPS is set at the first synthesis to bring     run table: synthesized and
-         and tree growth reach 97,000 to                   synthesized cells nearest 84,000; layout        placed cell counts per run
-         116,000 cells, against about 110,000              growth is held near 20% and tracked per run.
+   R7    84,000 cells plus repair, scan, hold    medium    TAPS is set at the first synthesis to bring     first synthesis: 42,258 cells at
+         and tree growth reach 97,000 to                   synthesized cells nearest 84,000; layout        TAPS = 8, 49,890 at TAPS = 10;
+         116,000 cells, against about 110,000              growth is held near 20% and tracked per run.    run table: cell counts per run
          for one level in the sign-off command.
+   R8    TAPS = 10 (set by R7) adds two line     medium    The floorplan is derived again for five         layout run records; bench runs
+         macros (18 in all) and four pipeline              facing pairs of line macros; the vertical       at TAPS = 10 (latency 59 cycles
+         taps: the line-store band widens, the             blanking rule is T/2 + 3 = 8 line periods;      beyond the lines, 5 to spare)
+         vertical blanking need grows, and the             the pipeline depth P = 45 stays below
+         latency budget for the pipeline falls             60 - T = 50.
+         to 50 cycles.
    S1    An APB table read-back during video     high      TABLE_READ is a configuration write and is      bench run ``table`` (TABLE_READ
          needs a bank port in a cycle that a               refused unless STATUS.IDLE is 1.                refused while running)
          pixel also needs: a wrong corner or
