@@ -1,0 +1,66 @@
+# Verification targets: test cases from the model, the bench in Verilator,
+# the unit testbenches and the sign-off command's function checks.
+# The Makefile includes this file; the targets run from the project's root.
+
+DESIGN_TAPS := $(shell sed -n 's/.*parameter int TAPS = \([0-9]*\).*/\1/p' rtl/dmap.sv)
+CASES = $(sort $(dir $(wildcard tests/cases/*/scenario.txt)))
+BENCH_DIR = build/bench
+BENCH_MODELS = sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram7_2048x39.v
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4
+
+.PHONY: cases cases-check model-test bench unit signoff-function
+
+# tables, scenarios and expected outputs, all generated
+cases:
+	python3 model/make_tables.py
+	python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS)
+	for case in $(CASES); do \
+		python3 model/dmap_model.py --taps $(DESIGN_TAPS) $$case/scenario.txt > $$case/expected.hex.tmp && \
+		mv $$case/expected.hex.tmp $$case/expected.hex || exit 1; \
+	done
+
+# The committed cases must be what the generators give today.
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases && cp -r tests model build/cases/
+	cd build/cases && python3 model/make_tables.py > /dev/null
+	cd build/cases && python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS) > /dev/null
+	cd build/cases && for case in $(CASES); do \
+		python3 model/dmap_model.py --taps $(DESIGN_TAPS) $$case/scenario.txt > $$case/expected.hex || exit 1; \
+	done
+	diff -r -q tests/cases build/cases/tests/cases
+
+model-test:
+	python3 model/test_model.py
+
+# every bench run of design.json in Verilator, as the sign-off command builds it
+bench:
+	mkdir -p $(BENCH_DIR)
+	$(VERILATOR_BUILD) --top-module dmap_tb $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) \
+		--Mdir $(BENCH_DIR) -o dmap_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+	$(BENCH_RUNS) | { failed=0; while read -r plusargs; do \
+		name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',_'); \
+		$(BENCH_DIR)/dmap_tb $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+		last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | grep -v '^ *$$' | tail -1); \
+		if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$name"; else echo "FAIL  $$name: $$last"; failed=1; fi; \
+	done; exit $$failed; }
+	grep -h "^FIGURE" $(BENCH_DIR)/test_workload.log
+
+# unit testbenches, each against the specification's formulas
+UNITS = gamut hdec vdec matrix detail egress ingress regs
+unit:
+	mkdir -p build/unit
+	failed=0; for unit in $(UNITS); do \
+		$(VERILATOR_BUILD) --top-module dmap_$${unit}_tb $(RTL_FILES) $(BENCH_MODELS) tests/unit/dmap_$${unit}_tb.sv \
+			--Mdir build/unit/$$unit -o tb > build/unit/$$unit.build.log 2>&1 && \
+		build/unit/$$unit/tb > build/unit/$$unit.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -qE "PASS|, 0 failed" build/unit/$$unit.log && \
+				! grep -qE "(^|[^A-Za-z_])FAIL" build/unit/$$unit.log; then echo "pass  $$unit"; \
+		else echo "FAIL  $$unit (build/unit/$$unit.log)"; failed=1; fi; \
+	done; exit $$failed
+
+# the sign-off command's function group
+signoff-function:
+	signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
