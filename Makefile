@@ -97,3 +97,5 @@ $(RUN)/5_place.png: $(RUN)/5_place.odb flow/picture.tcl
 
 clean:
 	rm -rf $(RUN)
+
+include checks/checks.mk

@@ -1,0 +1,90 @@
+# Measurements of the layout that the sign-off command leaves to the project
+
+include tools/measure.mk
+
+MEASURE_DIR = build/measure
+# The newest layout database from placement on: the final one once the flow has written it
+# last, and otherwise the stage that a rerun has reached.
+ifndef MEASURE_DB
+MEASURE_DB := $(shell ls -t $(RUN)/final.odb $(RUN)/[5-9]_*.odb 2>/dev/null | head -1)
+endif
+MACRO_MODELS = sim/fakeram_256x128.v sim/fakeram7_2048x39.v
+SCAN_TIMEOUT = 600
+
+# Runs a check into its log and prints its verdict. It fails unless the check exits 0 and
+# prints a PASS line, so a crash, a time-out or a missing file never passes.
+verdict = mkdir -p $(MEASURE_DIR) && { ( $(3) ) > $(MEASURE_DIR)/$(2).log 2>&1; status=$$?; \
+	grep -h "^$(1)\w*: " $(MEASURE_DIR)/$(2).log || echo "$(1): FAIL no verdict (exit $$status), see $(MEASURE_DIR)/$(2).log"; \
+	[ $$status -eq 0 ] && grep -q "^$(1)\w*: PASS" $(MEASURE_DIR)/$(2).log && ! grep -q "^$(1)\w*: FAIL" $(MEASURE_DIR)/$(2).log; }
+
+# The same check on a bad input must fail, for the reason that the input was made for.
+refused = if $(call verdict,$(1),$(2),$(3)); then echo "$(1) passed a bad input"; exit 1; fi; \
+	grep -q "^$(1)\w*: FAIL.*$(4)" $(MEASURE_DIR)/$(2).log && echo "$(1) fails on the bad input, as it must"
+
+# A damaged copy of the database, from a script under tests/cases.
+damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEASURE_LAYOUT) $(1) > $(2:.odb=.log) 2>&1 || \
+	{ tail -20 $(2:.odb=.log); exit 1; }
+
+.PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share
+.PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad measure-bad
+
+measure: scan-shift scan-balance clock-gating slvt-share
+measure-bad: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad
+
+# database checks
+scan-balance:
+	@$(call verdict,scan_balance,scan_balance,MEASURE_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/scan_balance.tcl)
+
+clock-gating:
+	@$(call verdict,clock_gating,clock_gating,MEASURE_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/clock_gating.tcl)
+
+slvt-share:
+	@$(call verdict,slvt_share,slvt_share,MEASURE_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/slvt_share.tcl)
+
+scan-balance-bad:
+	@$(call damaged,tests/cases/bad_scan_chains.tcl,$(MEASURE_DIR)/bad_scan_chains.odb)
+	@$(call refused,scan_balance,scan_balance_bad,MEASURE_DB=$(MEASURE_DIR)/bad_scan_chains.odb \
+		$(MEASURE_LAYOUT) checks/scan_balance.tcl,spread)
+
+clock-gating-bad:
+	@$(call damaged,tests/cases/bad_clock_gating.tcl,$(MEASURE_DIR)/bad_clock_gating.odb)
+	@$(call refused,clock_gating,clock_gating_bad,MEASURE_DB=$(MEASURE_DIR)/bad_clock_gating.odb \
+		$(MEASURE_LAYOUT) checks/clock_gating.tcl,of flops gated)
+
+slvt-share-bad:
+	@$(call damaged,tests/cases/bad_slvt_share.tcl,$(MEASURE_DIR)/bad_slvt_share.odb)
+	@$(call refused,slvt_share,slvt_share_bad,MEASURE_DB=$(MEASURE_DIR)/bad_slvt_share.odb \
+		$(MEASURE_LAYOUT) checks/slvt_share.tcl,SLVT)
+
+# The database's path and a hash of its content, rewritten only when either changes. It
+# stands in for the database in the rules below, which must never start the layout flow.
+$(MEASURE_DIR)/database.stamp: measure-database
+	@test -f "$(MEASURE_DB)" || { echo "no layout database: '$(MEASURE_DB)'"; exit 1; }
+	@mkdir -p $(MEASURE_DIR) && echo "$(MEASURE_DB) $$(sha256sum < $(MEASURE_DB) | cut -c1-32)" > $@.part && \
+		if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
+# netlists for simulation
+# The kit has cell models for RVT only. Every threshold of a cell has the same function, so
+# the simulated copy of a netlist names the RVT cells.
+$(MEASURE_DIR)/%.v: $(MEASURE_DIR)/%.layout.v
+	sed -e 's/_ASAP7_75t_S\?L /_ASAP7_75t_R /' $< > $@
+
+$(MEASURE_DIR)/dmap.layout.v: $(MEASURE_DIR)/database.stamp checks/write_netlist.tcl
+	MEASURE_DB=$(MEASURE_DB) OUTPUT_NETLIST=$@ $(MEASURE_LAYOUT) checks/write_netlist.tcl > $(MEASURE_DIR)/netlist.log 2>&1 || \
+		{ tail -20 $(MEASURE_DIR)/netlist.log; exit 1; }
+
+$(MEASURE_DIR)/bad_scan_shift.layout.v: $(MEASURE_DIR)/database.stamp checks/write_netlist.tcl tests/cases/bad_scan_shift.tcl
+	@$(call damaged,tests/cases/bad_scan_shift.tcl,$(MEASURE_DIR)/bad_scan_shift.odb)
+	MEASURE_DB=$(MEASURE_DIR)/bad_scan_shift.odb OUTPUT_NETLIST=$@ $(MEASURE_LAYOUT) checks/write_netlist.tcl \
+		> $(MEASURE_DIR)/bad_scan_shift_netlist.log 2>&1 || { tail -20 $(MEASURE_DIR)/bad_scan_shift_netlist.log; exit 1; }
+
+# scan shift
+# The harness shifts for the longest chain that the database can hold plus its compared bits.
+scan_shift = timeout $(SCAN_TIMEOUT) $(SIMULATE_SCAN) $(1) \
+	+scan_flops=$$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) +longest=$$(( $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) / 8 + 64 ))
+
+scan-shift: $(MEASURE_DIR)/dmap.v tests/scan/dmap_scan_tb.sv
+	@$(call verdict,scan_shift,scan_shift,$(call scan_shift,$<))
+
+scan-shift-bad: $(MEASURE_DIR)/bad_scan_shift.v tests/scan/dmap_scan_tb.sv
+	@$(call refused,scan_shift,scan_shift_bad,$(call scan_shift,$<),chain 5)
