@@ -9,6 +9,8 @@ SYNTHESIS_VERSION = gatesyn --version
 # place and route, and its database as DEF for the open tools and sign-off
 LAYOUT = laypnr -no_splash -threads $(THREADS) -exit
 LAYOUT_VERSION = laypnr --version
+# the layout tool's own steps, sourced by the flow's stages by name
+export LAYOUT_HOOKS = tools/hooks
 
 # simulation
 SIMULATE = poppy sim
