@@ -220,7 +220,7 @@ proc next_in_chain {net chain} {
             if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
                 return $inst
             }
-            if {[regexp {^(BUF|INV|HB)} $master]} {
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend nets [$output getNet]

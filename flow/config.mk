@@ -50,5 +50,21 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
-export HOLD_MARGIN = 5
-export MACRO_CLOCK_LEAD = 100
+# Timing aims at sign-off's reading, which already holds what switching neighbours take from
+# hold, so no margin is added on top.
+export HOLD_MARGIN = 0
+# The macros' lead is aimed at the fast corner, where their input hold binds; it comes out about
+# twice as large at the slow corner.
+export MACRO_CLOCK_LEAD = 60
+export MACRO_TAP_ROUNDS = 4
+
+# routing
+export ROUTING_ADJUSTMENT = 0.25
+export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# ECO
+export ECO_HOLD_MARGIN = 0
+
+# GDS
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)

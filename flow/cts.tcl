@@ -1,6 +1,7 @@
 # dmap clock tree, with the port budgets moved onto it and timing repaired at both corners
 
 source flow/setup.tcl
+source flow/scan.tcl
 file mkdir $::env(REPORT_DIR)
 
 set block [ord::get_db_block]
@@ -45,32 +46,57 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # macros on an early branch
-# Each macro gets a buffer of its own beside its clock pin, fed from a tree buffer of its
-# clock. The tap is picked by its arrival and distance, then picked again from the lead that
-# the macro actually gets, because the wire to a far tap costs more than its distance says.
-set flop_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "name == CLK"]
-set flop_arrival [mean [lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
-set macro_target [expr {$flop_arrival - $::env(MACRO_CLOCK_LEAD)}]
+# Each macro gets a buffer of its own beside its clock pin, fed from a tree buffer of its clock.
+# The lead is judged at the fast corner, where hold binds, against the registers that drive or
+# read the macro. A tap is moved only while the move brings the lead nearer its aim, because
+# the wire to a far tap costs more than its distance says.
+proc register_clock_pins {cells} {
+    set clock_pins {}
+    foreach cell $cells {
+        if {[string match {*DFF*} [get_property $cell ref_name]] || [string match {SDF*} [get_property $cell ref_name]]} {
+            lappend clock_pins [get_pins -of_objects $cell -filter "name == CLK"]
+        }
+    }
+    lsort -unique $clock_pins
+}
+
+proc neighbour_clock_pins {macro} {
+    set name [$macro getName]
+    set starts [get_fanin -flat -startpoints_only -only_cells -to [get_pins -quiet "$name/*_in*"]]
+    set ends [get_fanout -flat -endpoints_only -only_cells -from [get_pins -quiet "$name/rd_out*"]]
+    register_clock_pins [concat $starts $ends]
+}
+
+proc arrival {pin property} {
+    get_property [get_pins $pin] $property
+}
+
+proc macro_lead {entry property} {
+    set macro [dict get $entry macro]
+    set flops [mean [lmap pin [dict get $entry neighbours] {get_property $pin $property}]]
+    expr {$flops - [arrival "[$macro getName]/clk" $property]}
+}
+
 set taps {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf* [$inst getName]]} {
-        set arrival [get_property [get_pins "[$inst getName]/Y"] arrival_max_rise]
-        lappend taps [list $inst [tree_root [[$inst findITerm Y] getNet]] $arrival]
+        lappend taps [list $inst [tree_root [[$inst findITerm Y] getNet]] \
+            [arrival "[$inst getName]/Y" arrival_min_rise]]
     }
 }
 
-proc pick_tap {root x y target} {
+# The cost counts one um of wire like a quarter of a ps of missed arrival.
+proc pick_tap {root x y target {skip {}}} {
     set best ""
     set best_cost 1e12
     foreach tap $::taps {
         lassign $tap inst tap_root arrival
-        if {$tap_root ne $root} {
+        if {$tap_root ne $root || [$inst getName] in $skip} {
             continue
         }
         lassign [$inst getLocation] tap_x tap_y
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        # One um of wire counts like half a ps of missed lead.
-        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+        set cost [expr {abs($arrival - $target) + 0.25 * $distance}]
         if {$cost < $best_cost} {
             set best $tap
             set best_cost $cost
@@ -79,53 +105,79 @@ proc pick_tap {root x y target} {
     return $best
 }
 
+proc hang {buffer tap} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[[lindex $tap 0] findITerm Y] getNet]
+}
+
+set lead_aim $::env(MACRO_CLOCK_LEAD)
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set macro_buffers {}
+set macro_entries {}
 set index 0
 foreach entry $macro_clocks {
     lassign $entry macro root
     set pin_box [[$macro findITerm clk] getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set tap [pick_tap $root $x $y [expr {$macro_target - 30.0}]]
     set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
     set net [odb::dbNet_create $block "macro_clock_$index"]
-    [$buffer findITerm A] connect [[[lindex $tap 0] findITerm Y] getNet]
     [$buffer findITerm Y] connect $net
     [$macro findITerm clk] connect $net
     set outside [expr {$x <= [[$macro getBBox] xMin] ? -4 : 4}]
     $buffer setLocation [expr {$x + [ord::microns_to_dbu $outside]}] $y
     $buffer setPlacementStatus PLACED
-    lappend macro_buffers [list $macro $buffer $root $x $y [lindex $tap 2]]
+    lappend macro_entries [dict create macro $macro buffer $buffer root $root x $x y $y tap {}]
     incr index
 }
 detailed_placement
-for {set round 0} {$round < 3} {incr round} {
+estimate_parasitics -placement
+set flop_arrival [mean [lmap pin [register_clock_pins [all_registers -edge_triggered -clock clk]] {get_property $pin arrival_min_rise}]]
+
+# first taps, from the mean register arrival less the lead and the buffer's own delay
+set updated {}
+foreach entry $macro_entries {
+    dict set entry neighbours [neighbour_clock_pins [dict get $entry macro]]
+    set tap [pick_tap [dict get $entry root] [dict get $entry x] [dict get $entry y] [expr {$flop_arrival - $lead_aim - 15.0}]]
+    hang [dict get $entry buffer] $tap
+    dict set entry tap $tap
+    lappend updated $entry
+}
+set macro_entries $updated
+
+# The lead is aimed 10 ps over its floor, and a tap moves only if the move gains.
+for {set round 0} {$round < $::env(MACRO_TAP_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set moved 0
     set updated {}
-    foreach entry $macro_buffers {
-        lassign $entry macro buffer root x y tap_arrival
-        set arrival [get_property [get_pins "[$macro getName]/clk"] arrival_max_rise]
-        set miss [expr {$arrival - $macro_target}]
-        if {abs($miss) > 10.0} {
-            set tap [pick_tap $root $x $y [expr {$tap_arrival - $miss}]]
-            set source [[[lindex $tap 0] findITerm Y] getNet]
-            if {$source ne [[$buffer findITerm A] getNet]} {
-                [$buffer findITerm A] disconnect
-                [$buffer findITerm A] connect $source
-                set tap_arrival [lindex $tap 2]
+    foreach entry $macro_entries {
+        set lead [macro_lead $entry arrival_min_rise]
+        set miss [expr {$lead_aim + 10.0 - $lead}]
+        if {abs($miss) > 8.0} {
+            set old_tap [dict get $entry tap]
+            set tap [pick_tap [dict get $entry root] [dict get $entry x] [dict get $entry y] \
+                [expr {[lindex $old_tap 2] - $miss}] [list [[lindex $old_tap 0] getName]]]
+            hang [dict get $entry buffer] $tap
+            estimate_parasitics -placement
+            set new_lead [macro_lead $entry arrival_min_rise]
+            if {abs($lead_aim + 10.0 - $new_lead) < abs($miss)} {
+                dict set entry tap $tap
                 incr moved
+            } else {
+                hang [dict get $entry buffer] $old_tap
             }
         }
-        lappend updated [list $macro $buffer $root $x $y $tap_arrival]
+        lappend updated $entry
     }
-    set macro_buffers $updated
+    set macro_entries $updated
     puts "cts: round $round moved $moved macro clock taps"
     if {$moved == 0} {
         break
     }
 }
+
+# chains by clock leaf
+reorder_scan_chains $::env(SCAN_CHAINS)
+estimate_parasitics -placement
 
 # The port budgets count from the registers' mean clock arrival, which exists only now.
 set ::clock_tree_built 1
@@ -142,16 +194,36 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-# macro clock lead
-set macro_pins [get_pins -of_objects [get_cells * -filter "ref_name =~ fakeram*"] -filter "name == clk"]
-set flop_pins [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "name == CLK"]
+# clock report
+# Late arrivals come from the slow corner and early ones from the fast corner. Port registers
+# are held to the mean arrival of their clock, as the port budgets count from it.
 set report [open $::env(REPORT_DIR)/clock_lead.txt w]
-# Late arrivals come from the slow corner and early ones from the fast corner.
+set port_registers [dict create \
+    clk [register_clock_pins [concat \
+        [get_fanout -flat -endpoints_only -only_cells -from [get_ports {s_axis_*}]] \
+        [get_fanin -flat -startpoints_only -only_cells -to [get_ports {m_axis_*}]]]] \
+    pclk [register_clock_pins [concat \
+        [get_fanout -flat -endpoints_only -only_cells -from [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]] \
+        [get_fanin -flat -startpoints_only -only_cells -to [get_ports {apb_prdata* apb_pready apb_pslverr}]]]]]
 foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-    set macros [mean [lmap pin $macro_pins {get_property $pin $property}]]
-    set flops [mean [lmap pin $flop_pins {get_property $pin $property}]]
-    puts $report [format "%s: macro clock pins %.1f ps, flop clock pins %.1f ps, lead %.1f ps" $corner $macros $flops [expr {$flops - $macros}]]
+    foreach clock {clk pclk} {
+        set arrivals [lmap pin [register_clock_pins [all_registers -edge_triggered -clock $clock]] {get_property $pin $property}]
+        set mean_arrival [mean $arrivals]
+        set offsets [lmap pin [dict get $port_registers $clock] {expr {abs([get_property $pin $property] - $mean_arrival)}}]
+        puts $report [format "%s %s: registers %.1f ps mean, %.1f to %.1f ps; %d port registers at most %.1f ps off the mean" \
+            $corner $clock $mean_arrival [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [llength $offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    set leads [lmap entry $macro_entries {macro_lead $entry $property}]
+    puts $report [format "%s: macro lead over their own registers %.1f ps mean, %.1f to %.1f ps" $corner \
+        [mean $leads] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
+foreach entry $macro_entries {
+    puts $report [format "macro %s: lead %.1f ps slow, %.1f ps fast, over %d registers" [[dict get $entry macro] getName] \
+        [macro_lead $entry arrival_max_rise] [macro_lead $entry arrival_min_rise] [llength [dict get $entry neighbours]]]
+}
+set hold_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] hold*]]
+puts $report "hold buffers: $hold_buffers"
 close $report
 
 # reports

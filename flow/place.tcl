@@ -10,6 +10,40 @@ stitch_scan_chains $::env(SCAN_CHAINS)
 # The constraints name the lockup latches, which exist only from here on.
 read_sdc $::env(FLOW_SDC)
 
+# port buffers
+# Every switching port gets a buffer of its own. buffer_ports passes by the inputs held by case
+# analysis (scan_in) and the outputs that the chains drive, so those get one here.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getSigType] in {POWER GROUND} || [$port getName] in {clk pclk} || $net eq "NULL"} {
+        continue
+    }
+    if {[llength [lsearch -all -inline -not -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] BUF*]] == 0} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+    set port_net [odb::dbNet_create $block "port_net_$port_buffers"]
+    $port disconnect
+    $port connect $port_net
+    if {[$port getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells "port_buffer_$port_buffers"]
+    incr port_buffers
+}
+puts "place: $port_buffers ports buffered by hand"
+
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 

@@ -172,3 +172,165 @@ if {[info exists ::env(SCAN_STEP)] && $::env(SCAN_STEP) eq "swap"} {
     swap_scan_flops
     write_db $::env(OUTPUT_DB)
 }
+
+# The element that takes the chain on from a net: a scan flop by SI, a lockup latch by D, or the
+# scan_out port, through the buffers and inverters that repair put on the way.
+proc chain_successor {net chain} {
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {"scan_out\[$chain\]" in [lmap port [$net getBTerms] {$port getName}]} {
+            return end
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$pin eq "SI" || ($pin eq "D" && [string match DLL* $master])} {
+                return $inst
+            }
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    error "scan: chain $chain breaks at net [$net getName]"
+}
+
+proc chain_elements {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set elements {}
+    while {[set next [chain_successor $net $chain]] ne "end"} {
+        lappend elements $next
+        set net [[$next findITerm [expr {[string match DLL* [[$next getMaster] getName]] ? "Q" : "QN"}]] getNet]
+    }
+    return $elements
+}
+
+# Buffers and inverters left with no reader once the chain no longer passes them.
+proc remove_unread_buffers {nets} {
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {[llength [$net getBTerms]] > 0 || [llength [lsearch -all -inline -not -glob [lmap iterm [$net getITerms] {
+                expr {[$iterm isOutputSignal] ? "driver" : "reader"}}] driver]] > 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                set input [[$inst findITerm A] getNet]
+                odb::dbInst_destroy $inst
+                if {$input ne "NULL"} {
+                    lappend nets $input
+                }
+            }
+        }
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+proc nearest {points x y} {
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach point $points {
+        set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
+}
+
+# Once the tree stands, each chain takes its clk flops again leaf by leaf. The flops of one clock
+# leaf follow each other in a nearest-neighbour walk, and the leaves follow in a walk of their
+# own. A step between flops of one leaf sees almost no skew, so shift hold needs no buffer
+# there. Chains keep their flops, so their balance stays. The buffers at the scan ports stay.
+proc reorder_scan_chains {count} {
+    set block [ord::get_db_block]
+    set steps 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set elements [chain_elements $chain]
+        set lockup [lsearch -glob [lmap inst $elements {[$inst getMaster] getName}] DLL*]
+        set segment [lrange $elements [expr {$lockup + 1}] end]
+        if {[llength $segment] < 2} {
+            continue
+        }
+
+        # the segment's source and its end at scan_out
+        set first_si [[lindex $segment 0] findITerm SI]
+        if {$lockup >= 0} {
+            set source [[[lindex $elements $lockup] findITerm Q] getNet]
+        } else {
+            set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set readers [lsearch -all -inline -not [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+            if {[llength $readers] == 1 && [string match BUF* [[[[lindex $readers 0] getInst] getMaster] getName]]} {
+                set source [[[[lindex $readers 0] getInst] findITerm Y] getNet]
+            }
+        }
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set sink $port
+        set driver [[$port getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set sink [[$driver getInst] findITerm A]
+        }
+
+        # leaves and their flops
+        set leaves [dict create]
+        foreach inst $segment {
+            lassign [$inst getLocation] x y
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+        }
+        set groups {}
+        dict for {leaf flops} $leaves {
+            set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / [llength $flops]}]
+            lappend groups [list $flops $x $y]
+        }
+        lassign [[lindex $segment 0] getLocation] x y
+        set order {}
+        while {[llength $groups] > 0} {
+            set index [nearest $groups $x $y]
+            set flops [lindex $groups $index 0]
+            set groups [lreplace $groups $index $index]
+            while {[llength $flops] > 0} {
+                set next [nearest $flops $x $y]
+                lassign [lindex $flops $next] inst x y
+                lappend order $inst
+                set flops [lreplace $flops $next $next]
+            }
+        }
+
+        # stitch again
+        set old_nets {}
+        foreach inst $segment {
+            set si [$inst findITerm SI]
+            lappend old_nets [$si getNet]
+            $si disconnect
+        }
+        if {$sink eq $port} {
+            lappend old_nets [$port getNet]
+            $port disconnect
+        } else {
+            lappend old_nets [$sink getNet]
+            $sink disconnect
+        }
+        set previous $source
+        foreach inst $order {
+            [$inst findITerm SI] connect $previous
+            set previous [[$inst findITerm QN] getNet]
+            incr steps
+        }
+        $sink connect $previous
+        remove_unread_buffers [lsort -unique [lsearch -all -inline -not $old_nets $source]]
+    }
+    puts "scan: $steps chain steps taken again leaf by leaf"
+}

@@ -45,3 +45,13 @@ set_dont_use {
 
 # constraints
 read_sdc $::env(FLOW_SDC)
+
+# tool steps
+# The build may name a folder of steps of the layout tool's own (LAYOUT_HOOKS). A stage sources
+# the file of a name there where it calls flow_hook, and runs without it where there is none.
+proc flow_hook {name} {
+    if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)/$name.tcl]
+    }
+}
+flow_hook setup
