@@ -23,10 +23,10 @@ endef
 # Runs a step with its log, and shows the end of the log when it fails.
 logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 
-SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc
+SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts early check check-bad-floorplan picture ci clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan picture ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,10 +64,41 @@ $(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/plac
 
 # clock tree and timing repair at both corners
 cts: $(RUN)/6_cts.odb
-$(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(MACRO_CLOCK_LEAD))
+$(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl flow/scan.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(MACRO_CLOCK_LEAD) $(MACRO_TAP_ROUNDS))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/6_cts.def REPORT_DIR=$(REPORTS)/cts $(LAYOUT) flow/cts.tcl,6_cts)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/6_cts.log
 	cat $(REPORTS)/cts/clock_lead.txt
+
+# global routing and its repair
+grt: $(RUN)/7_grt.odb
+$(RUN)/7_grt.odb: $(RUN)/6_cts.odb $(call stamp,grt,$(SETUP_FILES) flow/global_route.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS)/grt $(LAYOUT) flow/global_route.tcl,7_grt)
+	grep -h "^worst slack\|^tns\|^Design area\|overflow" $(LOGS)/7_grt.log | tail -8
+
+# detailed routing
+route: $(RUN)/8_route.odb
+$(RUN)/8_route.odb: $(RUN)/7_grt.odb $(call stamp,route,$(SETUP_FILES) flow/detail_route.tcl,$(SETUP_WORDS) $(ROUTING_ADJUSTMENT))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS)/route $(LAYOUT) flow/detail_route.tcl,8_route)
+	grep -h "DRT-9[0-9]*\|violations" $(LOGS)/8_route.log | tail -4
+
+# timing ECO on the routed database
+eco: $(RUN)/9_eco.odb
+$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl,$(SETUP_WORDS) $(ECO_HOLD_MARGIN))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/9_eco.def REPORT_DIR=$(REPORTS)/eco $(LAYOUT) flow/eco.tcl,9_eco)
+	grep -h "^eco:" $(LOGS)/9_eco.log
+
+# fill and the final database, DEF and timing
+final: $(RUN)/final.def
+$(RUN)/final.def: $(RUN)/9_eco.odb $(call stamp,final,$(SETUP_FILES) flow/finish.tcl,$(SETUP_WORDS) $(FILL_CELLS))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$(RUN)/final.odb OUTPUT_DEF=$@ OUTPUT_SPEF=$(RUN)/final.spef REPORT_DIR=$(REPORTS)/final $(LAYOUT) flow/finish.tcl,10_final)
+	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/10_final.log
+
+# GDS: the final DEF with the kit's cell layouts
+gds: $(RUN)/final.gds
+$(RUN)/final.gds: $(RUN)/final.def flow/gds.py
+	$(call logged,klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN_TOP) -rd tech_file=$(KLAYOUT_TECH) \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -r flow/gds.py,11_gds)
+	grep -h "^gds:" $(LOGS)/11_gds.log
 
 # sign-off's early checks on the placed layout
 early: $(RUN)/5_place.odb
@@ -89,13 +120,17 @@ check-bad-floorplan: $(RUN)/5_place.odb
 
 ci: early check check-bad-floorplan
 
-# picture of the placed layout
-picture: $(RUN)/5_place.png
+# pictures of the placed and the routed layout, before fill
+picture: $(RUN)/5_place.png $(RUN)/9_eco.png
 $(RUN)/5_place.png: $(RUN)/5_place.odb flow/picture.tcl
 	$(call logged,INPUT_DEF=$(RUN)/5_place.def OUTPUT_PICTURE=$@ PICTURE_RESOLUTION=0.25 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture)
+$(RUN)/9_eco.png: $(RUN)/9_eco.odb flow/picture.tcl
+	$(call logged,INPUT_DEF=$(RUN)/9_eco.def OUTPUT_PICTURE=$@ PICTURE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture_final)
 
 clean:
 	rm -rf $(RUN)
+
 
 include checks/checks.mk

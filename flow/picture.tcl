@@ -5,4 +5,14 @@ foreach file [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $file
 }
 read_def $::env(INPUT_DEF)
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(OUTPUT_PICTURE)
+
+# Metal is drawn only on the layers named in PICTURE_LAYERS, because the grid and the cells' own
+# M1 would otherwise hide every cell outline.
+set shown [expr {[info exists ::env(PICTURE_LAYERS)] ? $::env(PICTURE_LAYERS) : {}}]
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $shown} {
+        lappend options -display_option [list "Layers/[$layer getName]" false]
+    }
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(OUTPUT_PICTURE)

@@ -1,0 +1,50 @@
+# dmap timing ECO on the routed database, judged on extracted wires
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+file mkdir $::env(REPORT_DIR)
+set_propagated_clock [all_clocks]
+
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef $::env(REPORT_DIR)/eco.spef
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slacks {} {
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# routed timing
+extract
+lassign [slacks] setup_before hold_before
+puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+
+# Repair runs only where the routed wires miss, so that a clean route stays untouched.
+if {$setup_before < 0 || $hold_before < $::env(ECO_HOLD_MARGIN)} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt \
+        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    check_wiring
+    extract
+}
+
+# reports
+lassign [slacks] setup_after hold_after
+puts [format "eco: after, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(REPORT_DIR)/setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(REPORT_DIR)/hold.txt
+report_tns -digits 1
+report_design_area
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
