@@ -26,7 +26,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan picture ci clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -118,7 +118,21 @@ check-bad-floorplan: $(RUN)/5_place.odb
 	grep -q "^check: FAIL facing_pairs" $(LOGS)/check_bad_floorplan.log
 	grep -q "^check: FAIL pin_sides" $(LOGS)/check_bad_floorplan.log
 
-ci: early check check-bad-floorplan
+# routing and slack held against the final layout
+ROUTE_REPORTS = $(REPORTS)/route/route_drc.rpt $(REPORTS)/eco/route_drc.rpt
+check-route: $(RUN)/final.def
+	$(call logged,INPUT_DB=$(RUN)/final.odb INPUT_SPEF=$(RUN)/final.spef ROUTE_REPORTS="$(ROUTE_REPORTS)" $(LAYOUT) flow/check_route.tcl,check_route)
+	grep -h "^check:" $(LOGS)/check_route.log
+
+# The check must fail on a copy of the final layout that lost the wires of one net.
+check-bad-route: $(RUN)/final.def
+	$(call logged,INPUT_DB=$(RUN)/final.odb OUTPUT_DB=$(RUN)/bad_route.odb $(LAYOUT) tests/cases/bad_route.tcl,bad_route)
+	if INPUT_DB=$(RUN)/bad_route.odb INPUT_SPEF=$(RUN)/final.spef ROUTE_REPORTS="$(ROUTE_REPORTS)" $(LAYOUT) flow/check_route.tcl \
+		> $(LOGS)/check_bad_route.log 2>&1; then echo "the check passed a damaged route"; exit 1; fi
+	grep -h "^check: FAIL" $(LOGS)/check_bad_route.log
+	grep -q "^check: FAIL unrouted" $(LOGS)/check_bad_route.log
+
+ci: early check check-bad-floorplan check-route check-bad-route
 
 # pictures of the placed and the routed layout, before fill
 picture: $(RUN)/5_place.png $(RUN)/9_eco.png

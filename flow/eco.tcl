@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/setup.tcl
 file mkdir $::env(REPORT_DIR)
+file delete -force $::env(REPORT_DIR)/route_drc.rpt
 set_propagated_clock [all_clocks]
 
 proc extract {} {
