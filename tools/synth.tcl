@@ -1,6 +1,11 @@
 # gatesyn script for dmap at the slow corner
 
-set_thread_count 8
+# The netlist is the same at any thread count, so a shared machine may ask for fewer.
+if {[info exists ::env(SYNTH_THREADS)]} {
+    set_thread_count $::env(SYNTH_THREADS)
+} else {
+    set_thread_count 8
+}
 
 # libraries
 # LVT comes first, so that its units hold, and the macros' typical views last.
@@ -41,7 +46,12 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # SLVT must stay under 35% of cells: pricing its leakage higher than the default keeps it
 # near a tenth without losing the clock.
 set_layout_estimate -figures {leak_price 0.3}
-synthesize -effort high -goal balanced
+
+# The inner stages go beside the netlist and guide the equivalence checker. They leave the
+# netlist as it was, byte for byte.
+set stages [file rootname $::env(SYNTH_NETLIST)]_stages
+file delete -force $stages
+synthesize -effort high -goal balanced -stages $stages
 
 report_results
 report_cell_usage > $::env(SYNTH_REPORT_DIR)/cells.txt
