@@ -146,5 +146,6 @@ $(RUN)/9_eco.png: $(RUN)/9_eco.odb flow/picture.tcl
 clean:
 	rm -rf $(RUN)
 
+include tools/equiv.mk
 
 include checks/checks.mk
