@@ -51,12 +51,13 @@ export MAX_ROUTING_LAYER = M7
 
 # clock tree
 # Timing aims at sign-off's reading, which already holds what switching neighbours take from
-# hold, so no margin is added on top.
-export HOLD_MARGIN = 0
+# hold. A margin just under 0 stops repair from padding the ends that meet hold narrowly.
+export HOLD_MARGIN = -1
 # The macros' lead is aimed at the fast corner, where their input hold binds; it comes out about
 # twice as large at the slow corner.
 export MACRO_CLOCK_LEAD = 60
 export MACRO_TAP_ROUNDS = 4
+export MACRO_CLOCK_LEAD_SLOW_LIMIT = 170
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

@@ -77,15 +77,18 @@ proc macro_lead {entry property} {
     expr {$flops - [arrival "[$macro getName]/clk" $property]}
 }
 
-set taps {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-        lappend taps [list $inst [tree_root [[$inst findITerm Y] getNet]] \
-            [arrival "[$inst getName]/Y" arrival_min_rise]]
+# tree buffers with their root and their arrival at the fast corner
+proc collect_taps {} {
+    set ::taps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf* [$inst getName]]} {
+            lappend ::taps [list $inst [tree_root [[$inst findITerm Y] getNet]] \
+                [arrival "[$inst getName]/Y" arrival_min_rise]]
+        }
     }
 }
 
-# The cost counts one um of wire like a quarter of a ps of missed arrival.
+# The cost counts one um of wire like half a ps of missed arrival.
 proc pick_tap {root x y target {skip {}}} {
     set best ""
     set best_cost 1e12
@@ -96,7 +99,7 @@ proc pick_tap {root x y target {skip {}}} {
         }
         lassign [$inst getLocation] tap_x tap_y
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        set cost [expr {abs($arrival - $target) + 0.25 * $distance}]
+        set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
         if {$cost < $best_cost} {
             set best $tap
             set best_cost $cost
@@ -134,6 +137,7 @@ estimate_parasitics -placement
 set flop_arrival [mean [lmap pin [register_clock_pins [all_registers -edge_triggered -clock clk]] {get_property $pin arrival_min_rise}]]
 
 # first taps, from the mean register arrival less the lead and the buffer's own delay
+collect_taps
 set updated {}
 foreach entry $macro_entries {
     dict set entry neighbours [neighbour_clock_pins [dict get $entry macro]]
@@ -144,36 +148,45 @@ foreach entry $macro_entries {
 }
 set macro_entries $updated
 
-# The lead is aimed 10 ps over its floor, and a tap moves only if the move gains.
-for {set round 0} {$round < $::env(MACRO_TAP_ROUNDS)} {incr round} {
-    estimate_parasitics -placement
-    set moved 0
-    set updated {}
-    foreach entry $macro_entries {
-        set lead [macro_lead $entry arrival_min_rise]
-        set miss [expr {$lead_aim + 10.0 - $lead}]
-        if {abs($miss) > 8.0} {
+# The lead is aimed 10 ps over its floor, and a tap moves only if the move gains. A far tap
+# gave one bank 146 ps of wire at the slow corner, which doubled its lead there and broke
+# setup into it, so no move may take the slow lead over MACRO_CLOCK_LEAD_SLOW_LIMIT.
+proc tune_macro_taps {entries} {
+    collect_taps
+    set aim [expr {$::env(MACRO_CLOCK_LEAD) + 10.0}]
+    for {set round 0} {$round < $::env(MACRO_TAP_ROUNDS)} {incr round} {
+        estimate_parasitics -placement
+        set moved 0
+        set updated {}
+        foreach entry $entries {
+            set lead [macro_lead $entry arrival_min_rise]
+            set miss [expr {$aim - $lead}]
             set old_tap [dict get $entry tap]
-            set tap [pick_tap [dict get $entry root] [dict get $entry x] [dict get $entry y] \
-                [expr {[lindex $old_tap 2] - $miss}] [list [[lindex $old_tap 0] getName]]]
-            hang [dict get $entry buffer] $tap
-            estimate_parasitics -placement
-            set new_lead [macro_lead $entry arrival_min_rise]
-            if {abs($lead_aim + 10.0 - $new_lead) < abs($miss)} {
-                dict set entry tap $tap
-                incr moved
-            } else {
-                hang [dict get $entry buffer] $old_tap
+            set old_arrival [arrival "[[lindex $old_tap 0] getName]/Y" arrival_min_rise]
+            if {abs($miss) > 8.0} {
+                set tap [pick_tap [dict get $entry root] [dict get $entry x] [dict get $entry y] \
+                    [expr {$old_arrival - $miss}] [list [[lindex $old_tap 0] getName]]]
+                hang [dict get $entry buffer] $tap
+                estimate_parasitics -placement
+                set slow_lead [macro_lead $entry arrival_max_rise]
+                if {abs($aim - [macro_lead $entry arrival_min_rise]) < abs($miss) && $slow_lead <= $::env(MACRO_CLOCK_LEAD_SLOW_LIMIT)} {
+                    dict set entry tap $tap
+                    incr moved
+                } else {
+                    hang [dict get $entry buffer] $old_tap
+                }
             }
+            lappend updated $entry
         }
-        lappend updated $entry
+        set entries $updated
+        puts "cts: round $round moved $moved macro clock taps"
+        if {$moved == 0} {
+            break
+        }
     }
-    set macro_entries $updated
-    puts "cts: round $round moved $moved macro clock taps"
-    if {$moved == 0} {
-        break
-    }
+    return $entries
 }
+set macro_entries [tune_macro_taps $macro_entries]
 
 # chains by clock leaf
 reorder_scan_chains $::env(SCAN_CHAINS)
@@ -191,6 +204,18 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+detailed_placement
+
+# Setup repair moves register clocks a little where a path misses narrowly, which left some
+# macros under their lead at TAPS = 10, so the taps are tuned once more and the macro
+# branches are then kept out of repair's reach.
+set macro_entries [tune_macro_taps $macro_entries]
+foreach entry $macro_entries {
+    [dict get $entry buffer] setDoNotTouch 1
+    [[[dict get $entry buffer] findITerm Y] getNet] setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 

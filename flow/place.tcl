@@ -11,8 +11,10 @@ stitch_scan_chains $::env(SCAN_CHAINS)
 read_sdc $::env(FLOW_SDC)
 
 # port buffers
-# Every switching port gets a buffer of its own. buffer_ports passes by the inputs held by case
-# analysis (scan_in) and the outputs that the chains drive, so those get one here.
+# Every switching port gets a buffer of its own, kept out of repair's reach, because repair
+# removed a few of them in later stages (rst_n and scan_out[2] at TAPS = 10). buffer_ports
+# passes by the inputs held by case analysis and the outputs that the chains drive, so those
+# get one here.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 set block [ord::get_db_block]
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
@@ -22,25 +24,27 @@ foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND} || [$port getName] in {clk pclk} || $net eq "NULL"} {
         continue
     }
-    if {[llength [lsearch -all -inline -not -glob [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}] BUF*]] == 0} {
-        continue
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength [lsearch -all -inline -not -glob $masters BUF*]] > 0} {
+        set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
+        set port_net [odb::dbNet_create $block "port_net_$port_buffers"]
+        $port disconnect
+        $port connect $port_net
+        if {[$port getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $port_net
+            [$buffer findITerm Y] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $port_net
+        }
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+        incr port_buffers
     }
-    set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$port_buffers"]
-    set port_net [odb::dbNet_create $block "port_net_$port_buffers"]
-    $port disconnect
-    $port connect $port_net
-    if {[$port getIoType] eq "INPUT"} {
-        [$buffer findITerm A] connect $port_net
-        [$buffer findITerm Y] connect $net
-    } else {
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $port_net
+    foreach iterm [[$port getNet] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
     }
-    set pin_box [[lindex [$port getBPins] 0] getBBox]
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells "port_buffer_$port_buffers"]
-    incr port_buffers
 }
 puts "place: $port_buffers ports buffered by hand"
 

@@ -316,11 +316,13 @@ proc reorder_scan_chains {count} {
             lappend old_nets [$si getNet]
             $si disconnect
         }
+        # The port buffer is kept from repair, so it is freed while its input moves.
         if {$sink eq $port} {
             lappend old_nets [$port getNet]
             $port disconnect
         } else {
             lappend old_nets [$sink getNet]
+            [$sink getInst] setDoNotTouch 0
             $sink disconnect
         }
         set previous $source
@@ -330,6 +332,9 @@ proc reorder_scan_chains {count} {
             incr steps
         }
         $sink connect $previous
+        if {$sink ne $port} {
+            [$sink getInst] setDoNotTouch 1
+        }
         remove_unread_buffers [lsort -unique [lsearch -all -inline -not $old_nets $source]]
     }
     puts "scan: $steps chain steps taken again leaf by leaf"
