@@ -2,6 +2,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+include verify.mk
 include tools/sim.mk
 .DEFAULT_GOAL := all
 
@@ -26,7 +27,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -100,6 +101,28 @@ $(RUN)/final.gds: $(RUN)/final.def flow/gds.py
 		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -r flow/gds.py,11_gds)
 	grep -h "^gds:" $(LOGS)/11_gds.log
 
+# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+VIEWS = $(RUN)/views
+views: $(RUN)/final.gds
+	mkdir -p $(VIEWS)
+	for kind in lef netlist spef; do \
+		$(call logged,INPUT_DB=$(RUN)/final.odb VIEWS_DIR=$(VIEWS) VIEW_KIND=$$kind $(LAYOUT) flow/views.tcl,views_$$kind); \
+	done
+	for corner in slow fast; do \
+		$(call logged,INPUT_DB=$(RUN)/final.odb VIEWS_DIR=$(VIEWS) VIEW_KIND=liberty VIEW_CORNER=$$corner \
+			VIEW_SDC=constraints/dmap_func.sdc $(LAYOUT) flow/views.tcl,views_liberty_$$corner); \
+	done
+	cp $(RUN)/final.gds $(VIEWS)/dmap.gds
+	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
+# Every level from a clean checkout to GDS, the whole sign-off command and the project's own
+# measurements. A sign-off that is not a pass leaves make failing, after the measurements.
+signoff: views
+	signoff run signoff/dmap.toml -j 4 --out build/signoff/dmap; status=$$?; \
+	$(MAKE) --no-print-directory measure; measured=$$?; \
+	[ $$status -eq 0 ] && [ $$measured -eq 0 ]
+
 # sign-off's early checks on the placed layout
 early: $(RUN)/5_place.odb
 	signoff run signoff/dmap.toml --early $(RUN)/5_place.def
@@ -132,7 +155,7 @@ check-bad-route: $(RUN)/final.def
 	grep -h "^check: FAIL" $(LOGS)/check_bad_route.log
 	grep -q "^check: FAIL unrouted" $(LOGS)/check_bad_route.log
 
-ci: early check check-bad-floorplan check-route check-bad-route
+ci-flow: early check check-bad-floorplan check-route check-bad-route
 
 # pictures of the placed and the routed layout, before fill
 picture: $(RUN)/5_place.png $(RUN)/9_eco.png

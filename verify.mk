@@ -64,3 +64,21 @@ unit:
 # the sign-off command's function group
 signoff-function:
 	signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
+
+# The test command: every target below runs even when an earlier one fails, and the
+# closing line counts them.
+CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults \
+	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route \
+	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
+.PHONY: ci
+ci:
+	@passed=0; failed=0; failures=""; \
+	for target in $(CI_TARGETS); do \
+		echo "== make $$target"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); result=pass; \
+		else failed=$$((failed + 1)); failures="$$failures $$target"; result=FAIL; fi; \
+		echo "== $$result make $$target ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	[ -z "$$failures" ] || echo "failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
