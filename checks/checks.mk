@@ -10,6 +10,7 @@ MEASURE_DB := $(shell ls -t $(RUN)/final.odb $(RUN)/[5-9]_*.odb 2>/dev/null | he
 endif
 MACRO_MODELS = sim/fakeram_256x128.v sim/fakeram7_2048x39.v
 SCAN_TIMEOUT = 600
+POWER_TIMEOUT = 5400
 
 # Runs a check into its log and prints its verdict. It fails unless the check exits 0 and
 # prints a PASS line, so a crash, a time-out or a missing file never passes.
@@ -19,17 +20,17 @@ verdict = mkdir -p $(MEASURE_DIR) && { ( $(3) ) > $(MEASURE_DIR)/$(2).log 2>&1; 
 
 # The same check on a bad input must fail, for the reason that the input was made for.
 refused = if $(call verdict,$(1),$(2),$(3)); then echo "$(1) passed a bad input"; exit 1; fi; \
-	grep -q "^$(1)\w*: FAIL.*$(4)" $(MEASURE_DIR)/$(2).log && echo "$(1) fails on the bad input, as it must"
+	grep -q "^$(4)" $(MEASURE_DIR)/$(2).log && echo "$(1) fails on the bad input, as it must"
 
 # A damaged copy of the database, from a script under tests/cases.
 damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEASURE_LAYOUT) $(1) > $(2:.odb=.log) 2>&1 || \
 	{ tail -20 $(2:.odb=.log); exit 1; }
 
-.PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share
-.PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad measure-bad
+.PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases
+.PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad measure-bad
 
-measure: scan-shift scan-balance clock-gating slvt-share
-measure-bad: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad
+measure: scan-shift scan-balance clock-gating slvt-share power
+measure-bad: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad
 
 # database checks
 scan-balance:
@@ -44,17 +45,17 @@ slvt-share:
 scan-balance-bad:
 	@$(call damaged,tests/cases/bad_scan_chains.tcl,$(MEASURE_DIR)/bad_scan_chains.odb)
 	@$(call refused,scan_balance,scan_balance_bad,MEASURE_DB=$(MEASURE_DIR)/bad_scan_chains.odb \
-		$(MEASURE_LAYOUT) checks/scan_balance.tcl,spread)
+		$(MEASURE_LAYOUT) checks/scan_balance.tcl,scan_balance: FAIL.*spread)
 
 clock-gating-bad:
 	@$(call damaged,tests/cases/bad_clock_gating.tcl,$(MEASURE_DIR)/bad_clock_gating.odb)
 	@$(call refused,clock_gating,clock_gating_bad,MEASURE_DB=$(MEASURE_DIR)/bad_clock_gating.odb \
-		$(MEASURE_LAYOUT) checks/clock_gating.tcl,of flops gated)
+		$(MEASURE_LAYOUT) checks/clock_gating.tcl,clock_gating: FAIL.*of flops gated)
 
 slvt-share-bad:
 	@$(call damaged,tests/cases/bad_slvt_share.tcl,$(MEASURE_DIR)/bad_slvt_share.odb)
 	@$(call refused,slvt_share,slvt_share_bad,MEASURE_DB=$(MEASURE_DIR)/bad_slvt_share.odb \
-		$(MEASURE_LAYOUT) checks/slvt_share.tcl,SLVT)
+		$(MEASURE_LAYOUT) checks/slvt_share.tcl,slvt_share: FAIL.*SLVT)
 
 # The database's path and a hash of its content, rewritten only when either changes. It
 # stands in for the database in the rules below, which must never start the layout flow.
@@ -87,4 +88,56 @@ scan-shift: $(MEASURE_DIR)/dmap.v tests/scan/dmap_scan_tb.sv
 	@$(call verdict,scan_shift,scan_shift,$(call scan_shift,$<))
 
 scan-shift-bad: $(MEASURE_DIR)/bad_scan_shift.v tests/scan/dmap_scan_tb.sv
-	@$(call refused,scan_shift,scan_shift_bad,$(call scan_shift,$<),chain 5)
+	@$(call refused,scan_shift,scan_shift_bad,$(call scan_shift,$<),scan_shift: FAIL chain 5)
+
+# power
+# Each workload runs twice on the netlist: once to find its window in the testbench's log,
+# and once more recording activity over that window alone.
+POWER_DIR = $(MEASURE_DIR)/power
+POWER_CASES ?= tests/power/cases.txt
+POWER_SCOPE = dmap_power_top.bench.dut
+# idle window: 50,000 cycles at 0.740 ns
+POWER_IDLE_NS = 37000
+TYPICAL_LIB_FILES = $(call kit_libs,TT)
+# The sign-off command's typical parasitics, from a run that read this layout's DEF.
+SIGNOFF_SPEF = $(shell python3 checks/signoff_spef.py $(MEASURE_DB))
+power_case = $(word 2,$(shell grep '^$(1) ' $(2)))
+power_reports = $(foreach workload,idle 60p 120p,$(POWER_DIR)/$(call power_case,$(workload),$(1)).rpt)
+power_arguments = --idle $(word 1,$(1)) --p60 $(word 2,$(1)) --p120 $(word 3,$(1))
+
+# Every step takes minutes, so make must keep what it built on the way.
+.PRECIOUS: $(POWER_DIR)/%.run.log $(POWER_DIR)/%.net.saif $(POWER_DIR)/%.pin.saif $(POWER_DIR)/%.rpt
+
+power-cases:
+	python3 tests/power/make_power_cases.py
+
+$(POWER_DIR)/%.run.log: $(MEASURE_DIR)/dmap.v tests/cases/%/scenario.txt tests/power/dmap_power_top.sv
+	mkdir -p $(POWER_DIR)
+	timeout $(POWER_TIMEOUT) $(SIMULATE_POWER) $< +test=$* +period_ns=$(SIM_PERIOD_NS) > $@.part 2>&1 || \
+		{ tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+$(POWER_DIR)/%.net.saif: $(POWER_DIR)/%.run.log
+	window=($$(python3 checks/power_window.py --idle-ns $(POWER_IDLE_NS) $<)) && \
+	timeout $(POWER_TIMEOUT) $(SIMULATE_POWER) $(MEASURE_DIR)/dmap.v +test=$* +period_ns=$(SIM_PERIOD_NS) \
+		+power_to_ps=$${window[1]} $(call recorded_activity,$@.part,$(POWER_SCOPE),$${window[0]}) \
+		> $(POWER_DIR)/$*.activity.log 2>&1 || { tail -20 $(POWER_DIR)/$*.activity.log; exit 1; }
+	grep -q "^POWER window_end_ns" $(POWER_DIR)/$*.activity.log
+	mv $@.part $@
+
+$(POWER_DIR)/%.pin.saif: $(POWER_DIR)/%.net.saif checks/saif_pins.py
+	python3 checks/saif_pins.py --scope $(subst .,/,$(POWER_SCOPE)) --netlist $(MEASURE_DIR)/dmap.v $< $@.part
+	mv $@.part $@
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.pin.saif $(MEASURE_DIR)/database.stamp checks/power.tcl
+	MEASURE_DB=$(MEASURE_DB) TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF_FILE="$(SIGNOFF_SPEF)" \
+		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) ACTIVITY_FILE=$< $(MEASURE_LAYOUT) checks/power.tcl > $@.part 2>&1 || \
+		{ tail -20 $@.part; exit 1; }
+	mv $@.part $@
+
+power: $(call power_reports,$(POWER_CASES))
+	@$(call verdict,power,power,python3 checks/power.py $(call power_arguments,$(call power_reports,$(POWER_CASES))))
+
+power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
+	@$(call refused,power,power_bad,python3 checks/power.py \
+		$(call power_arguments,$(call power_reports,tests/cases/bad_power_cases.txt)),power_idle: FAIL)
