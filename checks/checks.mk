@@ -129,8 +129,13 @@ $(POWER_DIR)/%.pin.saif: $(POWER_DIR)/%.net.saif checks/saif_pins.py
 	python3 checks/saif_pins.py --scope $(subst .,/,$(POWER_SCOPE)) --netlist $(MEASURE_DIR)/dmap.v $< $@.part
 	mv $@.part $@
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.pin.saif $(MEASURE_DIR)/database.stamp checks/power.tcl
-	MEASURE_DB=$(MEASURE_DB) TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF_FILE="$(SIGNOFF_SPEF)" \
+# The parasitics in use, rewritten only when they change, as when sign-off has run since.
+$(POWER_DIR)/parasitics.stamp: measure-database
+	@mkdir -p $(POWER_DIR) && echo "$(SIGNOFF_SPEF)" > $@.part && \
+		if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.pin.saif $(MEASURE_DIR)/database.stamp $(POWER_DIR)/parasitics.stamp checks/power.tcl
+	MEASURE_DB=$(MEASURE_DB) TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF_FILE="$$(cat $(POWER_DIR)/parasitics.stamp)" \
 		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) ACTIVITY_FILE=$< $(MEASURE_LAYOUT) checks/power.tcl > $@.part 2>&1 || \
 		{ tail -20 $@.part; exit 1; }
 	mv $@.part $@

@@ -11,6 +11,12 @@ IDLE_CYCLES = 60000
 P60_LINE_CYCLES = 10000
 
 
+def write_if_changed(path, text):
+    """Keeps the file's date when its content stays, since every power run depends on it."""
+    if not path.exists() or path.read_text() != text:
+        path.write_text(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default="tests/cases")
@@ -47,10 +53,10 @@ def main():
         folder = cases / name
         folder.mkdir(exist_ok=True)
         scenario = folder / "scenario.txt"
-        scenario.write_text("\n".join(lines) + "\n")
+        write_if_changed(scenario, "\n".join(lines) + "\n")
         expected = subprocess.run([sys.executable, arguments.model, "--taps", taps[1], str(scenario)],
                                   check=True, capture_output=True, text=True).stdout
-        (folder / "expected.hex").write_text(expected)
+        write_if_changed(folder / "expected.hex", expected)
         print(f"{folder}: {len(lines)} lines, {sum(1 for line in expected.splitlines() if line and not line.startswith('#'))} transfers")
     return 0
 
