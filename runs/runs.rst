@@ -10,18 +10,18 @@ real tracks, and DRC is the router's markers.
 
 .. table::
 
-   ===  ==========================  ==========  ========  ========  ===========  ========  =====  ======  ========  =======
-   run  record                      stage       WNS (ps)  TNS (ps)  hold (ps)    overflow  DRC    cells   area um2  commit
-   ===  ==========================  ==========  ========  ========  ===========  ========  =====  ======  ========  =======
-   001  001-taps8-first-route       GDS         +58.6     0         -7.8         0         0      51,289  46,533    ae8a784
-   002  002-taps10-first-tree       clock tree  -9.9      -148      +1.0                            73,858  55,804    c52d010
-   003  003-taps10-skew-limit       clock tree  -57.5     -10,789   +1.0                                    55,946    c52d010
-   004  004-taps10-chains-by-leaf   global      -27.9     -520      -0.9         0                          55,573    c52d010
-   005  005-taps10-signoff-aim      GDS         +1.6      0         +5.2         0         0      73,285  55,953    8a3c823
-   006  006-taps10-retune-far-tap   clock tree  -240.3    -547,068  +0.2                                              8a3c823
-   007  007-taps10-near-taps        GDS         +1.7      0         +5.2         0         0      72,593  55,766    8a3c823
-   008  008-taps10-lead-ceiling     GDS         +21.3     0         +5.1         0         0      69,609  55,599    8e4ce06
-   ===  ==========================  ==========  ========  ========  ===========  ========  =====  ======  ========  =======
+   ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
+   run  record                     stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  cells   area um2  commit
+   ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
+   001  001-taps8-first-route      GDS         +58.6     0         -7.8       0         0    51,289  46,533    ae8a784
+   002  002-taps10-first-tree      clock tree  -9.9      -148      +1.0                      73,858  55,804    c52d010
+   003  003-taps10-skew-limit      clock tree  -57.5     -10,789   +1.0                              55,946    c52d010
+   004  004-taps10-chains-by-leaf  global      -27.9     -520      -0.9       0                      55,573    c52d010
+   005  005-taps10-signoff-aim     GDS         +1.6      0         +5.2       0         0    73,285  55,953    8a3c823
+   006  006-taps10-retune-far-tap  clock tree  -240.3    -547,068  +0.2                                        8a3c823
+   007  007-taps10-near-taps       GDS         +1.7      0         +5.2       0         0    72,593  55,766    8a3c823
+   008  008-taps10-lead-ceiling    GDS         +21.3     0         +5.1       0         0    69,609  55,599    8e4ce06
+   ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 on
 they are sign-off's reading as the layout tool foretells it, which was 70 ps
