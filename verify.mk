@@ -17,6 +17,7 @@ VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 
 cases:
 	python3 model/make_tables.py
 	python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS)
+	python3 tests/power/make_power_cases.py
 	for case in $(CASES); do \
 		python3 model/dmap_model.py --taps $(DESIGN_TAPS) $$case/scenario.txt > $$case/expected.hex.tmp && \
 		mv $$case/expected.hex.tmp $$case/expected.hex || exit 1; \
@@ -27,6 +28,7 @@ cases-check:
 	rm -rf build/cases && mkdir -p build/cases && cp -r tests model build/cases/
 	cd build/cases && python3 model/make_tables.py > /dev/null
 	cd build/cases && python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS) > /dev/null
+	cd build/cases && python3 tests/power/make_power_cases.py > /dev/null
 	cd build/cases && for case in $(CASES); do \
 		python3 model/dmap_model.py --taps $(DESIGN_TAPS) $$case/scenario.txt > $$case/expected.hex || exit 1; \
 	done
