@@ -24,26 +24,49 @@ extract
 lassign [slacks] setup_before hold_before
 puts [format "eco: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# Repair runs only where the routed wires miss, so that a clean route stays untouched.
-if {$setup_before < 0 || $hold_before < $::env(ECO_HOLD_MARGIN)} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-    detailed_placement
-    check_placement
-    global_route -end_incremental
-    detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-    check_wiring
-    extract
+# port buffers
+# Placement keeps the port buffers out of repair's reach, but here they may be sized: where a
+# chain end moved after the tree, a scan_out buffer was left driving 200 um of wire.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach port [$block getBTerms] {
+    if {[$port getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[$iterm getInst] isDoNotTouch]} {
+            [$iterm getInst] setDoNotTouch 0
+            lappend port_buffers [$iterm getInst]
+        }
+    }
 }
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement
+global_route -end_incremental
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+check_wiring
+extract
 
 # reports
 lassign [slacks] setup_after hold_after
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(REPORT_DIR)/setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(REPORT_DIR)/hold.txt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/electrical.txt
+set cells [lsearch -all -inline -not -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] {*TAPCELL*}]
+set cells [lsearch -all -inline -glob $cells {*_ASAP7_75t_*}]
+puts [format "eco: %d of %d standard cells SLVT, %.1f%%" [llength [lsearch -all -glob $cells *_SL]] [llength $cells] \
+    [expr {100.0 * [llength [lsearch -all -glob $cells *_SL]] / [llength $cells]}]]
 report_tns -digits 1
 report_design_area
 
