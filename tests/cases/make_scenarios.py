@@ -138,8 +138,8 @@ class Scenario:
         self.read(ID, ID_VALUE)
         self.read(TAPS_REGISTER, self.taps)
 
-    def load(self, table):
-        self.pclk(FAST_PCLK_PS)
+    def load(self, table, period=FAST_PCLK_PS):
+        self.pclk(period)
         self.command("load_table", table)
 
     def coefficients(self, horizontal, vertical):
@@ -207,8 +207,8 @@ def vertical_blanking(taps):
 def workload(taps):
     scenario = Scenario("workload", taps, "UHD 120p line timing through the PQ table: throughput, latency and power")
     scenario.start()
-    scenario.load("pq_sdr")
-    scenario.pclk(SLOW_PCLK_PS)
+    # The power run must not clock pclk faster than its constraint, so the table loads at 10 ns.
+    scenario.load("pq_sdr", SLOW_PCLK_PS)
     scenario.configure(3840, 16)
     scenario.run()
     scenario.idle(200)
