@@ -461,3 +461,12 @@ IR drop
 The limit is 3% of the supply on each rail. The grid runs from M1 rails
 through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
 sites. The integration notes state the bump pitch assumed for the analysis.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the change that set TAPS = 10. The die outline that
+62% utilization gave at the floorplan is 416.88 x 209.52 um (core 412.56 x
+205.20 um, 2.16 um from the die edge on every side). A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and
+goes through the review again.
