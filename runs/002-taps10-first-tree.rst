@@ -44,5 +44,6 @@ hold margin to 0. Run 003 first tried a tighter skew limit instead.
    hold buffers                         7,469
    ===================================  ===========  ===========
 
-Not checked: routing and sign-off. Made from commit c52d010 with the
-placement and tree scripts of f04ffd7 before the chain restitching.
+The picture shows the placement after the tree and its hold buffers. Not
+checked: routing and sign-off. Made from commit c52d010 with the placement
+and tree scripts of f04ffd7 before the chain restitching.

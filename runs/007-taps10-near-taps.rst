@@ -35,4 +35,5 @@ slow-corner lead over 170 ps.
    router markers                    0            0
    ================================  ===========  ===========
 
-Not checked: sign-off.
+The picture shows the routed layout before fill, with the metal hidden. Not
+checked: sign-off.
