@@ -16,7 +16,10 @@ repair on every routed layout rather than only where timing misses::
    eco: 27773 of 69594 standard cells SLVT, 39.9%
 
 The clock tree, the macro taps and the routing of run 008 stand. The router
-closed the ECO's changes at 0 markers.
+closed the ECO's changes at 0 markers. The 96 clock gates sit 22.4 um from
+their registers at the median and 29.2 um on average. The farthest is the
+frame size registers' gate (106.5 um), whose 26 registers feed the whole
+datapath.
 
 A first try also gave spare slack back to slower flavours in the ECO, to
 bring SLVT under the specification's 35%. The layout tool's power recovery
