@@ -27,7 +27,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco vt early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -88,9 +88,15 @@ $(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tc
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/9_eco.def REPORT_DIR=$(REPORTS)/eco $(LAYOUT) flow/eco.tcl,9_eco)
 	grep -h "^eco:" $(LOGS)/9_eco.log
 
+# spare setup slack given back from SLVT to LVT, for the specification's SLVT share
+vt: $(RUN)/9_vt.odb
+$(RUN)/9_vt.odb: $(RUN)/9_eco.odb $(call stamp,vt,$(SETUP_FILES) flow/vt_recovery.tcl,$(SETUP_WORDS) $(VT_RECOVERY_FLOOR) $(VT_RECOVERY_SHARE))
+	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS)/vt $(LAYOUT) flow/vt_recovery.tcl,9_vt)
+	grep -h "^vt:" $(LOGS)/9_vt.log
+
 # fill and the final database, DEF and timing
 final: $(RUN)/final.def
-$(RUN)/final.def: $(RUN)/9_eco.odb $(call stamp,final,$(SETUP_FILES) flow/finish.tcl,$(SETUP_WORDS) $(FILL_CELLS))
+$(RUN)/final.def: $(RUN)/9_vt.odb $(call stamp,final,$(SETUP_FILES) flow/finish.tcl,$(SETUP_WORDS) $(FILL_CELLS))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$(RUN)/final.odb OUTPUT_DEF=$@ OUTPUT_SPEF=$(RUN)/final.spef REPORT_DIR=$(REPORTS)/final $(LAYOUT) flow/finish.tcl,10_final)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/10_final.log
 

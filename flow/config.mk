@@ -66,6 +66,12 @@ export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_A
 # ECO
 export ECO_HOLD_MARGIN = 0
 
+# SLVT recovery
+# Cells go back to LVT in order of slack until SLVT is 34% of the standard cells, one point
+# under the limit, while the flow's worst setup slack stays at 10 ps or more.
+export VT_RECOVERY_FLOOR = 10
+export VT_RECOVERY_SHARE = 34
+
 # GDS
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
