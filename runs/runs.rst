@@ -22,6 +22,7 @@ real tracks, and DRC is the router's markers.
    007  007-taps10-near-taps       GDS         +1.7      0         +5.2       0         0    72,593  55,766    8a3c823
    008  008-taps10-lead-ceiling    GDS         +21.3     0         +5.1       0         0    69,609  55,599    8e4ce06
    009  009-taps10-port-buffers    GDS         +23.0     0         +5.1       0         0    69,612  55,599    b92f110
+   010  010-taps10-slvt-recovery   GDS         +17.3     0         +5.1       0         0    69,594  55,599    9809fdd
    ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 on
