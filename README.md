@@ -24,17 +24,17 @@ otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 0.740 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +94.0 ps (func, SS); shift +588.7 ps | sign-off, runs 008/009 |
-| hold | no negative slack at SS, TT and FF | +10.6 ps (FF), +18.2 ps (TT), +32.6 ps (SS) | sign-off, runs 008/009 |
-| port skew | 5% of the period or 30 ps | 28.9 ps | sign-off, run 009 |
+| clock `clk` | 0.740 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +94.0 ps (func, SS); shift +588.7 ps | sign-off, run 010 |
+| hold | no negative slack at SS, TT and FF | +10.6 ps (FF), +18.2 ps (TT), +32.6 ps (SS) | sign-off, run 010 |
+| port skew | 5% of the period or 30 ps | 28.9 ps | sign-off, run 010 |
 | size | TAPS 4 to 10, nearest 84,000 cells | TAPS = 10: 49,872 synthesized cells (42,258 at TAPS = 8); 69,594 placed (no fill or taps) | synthesis; run 009 |
 | outline and utilization | about 2:1, 62% at the floorplan | die 416.88 x 209.52 um, core 412.56 x 205.20 um; 62.0% at the floorplan, 65.7% routed | run 009 |
 | macros | 16 at TAPS = 8 | 18 at TAPS = 10 (8 table banks, 10 line stores) | run 009 |
 | routing | M1 to M7 for signals, no violation | 0 router markers, no overflow; M8 and M9 power only | sign-off, run 009 |
-| DRC | no class of error beyond a stock block's | pass (0 judged markers; 77,159 stock markers in 16 rules) | sign-off, run 008 (not run again after runs 009 and 010) |
-| LVS | pass | pass | sign-off, run 008; see run 010 |
-| IR drop | at most 3% per rail | 1.37% (9.6 mV), fed at the block's M9 pins | sign-off, run 009 |
-| power at TT, workload | measured | 137.5 mW, of which 107.2 mW macros (the macros' figures are estimates) | sign-off, run 009 |
+| DRC | no class of error beyond a stock block's | pass (0 judged markers; 77,159 stock markers in 16 rules) | sign-off, run 008 (not run again on runs 009 and 010) |
+| LVS | pass | pass | sign-off, run 010 |
+| IR drop | at most 3% per rail | 1.37% (9.6 mV), fed along the block's M9 power pins | sign-off, run 010 |
+| power at TT, workload | measured | 137.3 mW, of which about 107 mW macros (the macros' figures are estimates) | sign-off, run 010 |
 | idle power | at most 15% of 120p | 8.5% (2.55 of 29.91 mW standard-cell power) | own script, run 008 layout |
 | 60p power | at most 60% of 120p | 54.8% (16.39 of 29.91 mW) | own script, run 008 layout |
 | SLVT share | at most 35% of cells | 32.7% (22,773 of 69,594) | own script, run 010 |
@@ -46,7 +46,7 @@ otherwise.
 | bench | every run passes | 10 of 10 runs, in Verilator and in the four-state simulator | sign-off function group |
 | coverage | 90% of lines and branches | 100% and 100% | sign-off function group |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off function group |
-| equivalence | netlists equal to the RTL | synthesized and layout netlists proved | sign-off run 008; `make equiv`, `make equiv-layout` |
+| equivalence | netlists equal to the RTL | synthesized and layout netlists proved | sign-off, run 010; `make equiv`, `make equiv-layout` |
 
 ## Open items
 
