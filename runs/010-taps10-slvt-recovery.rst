@@ -48,4 +48,6 @@ a cell, and run 008's DRC passed with all three flavours mixed), gate-level
 simulation, mutants, coverage and the crossings, grid and routing checks,
 whose inputs the swap does not touch. The own scan shift simulation and the
 power ratios were not run again either; the chain balance, gating and SLVT
-scripts were. Made from commit 9809fdd.
+scripts were. The layout picture is run 009's
+(``009-taps10-port-buffers.png``): a swap changes no shape that shows at
+that scale. Made from commit 9809fdd.
