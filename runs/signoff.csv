@@ -1,9 +1,9 @@
 name,figure,value
-dmap,bench_cycles,327176
+dmap,bench_cycles,925525
 dmap,bench_latency_slack_cycles,5
 dmap,bench_mpixels_per_s,1351.4
-dmap,bench_power_from_ns,178160
-dmap,bench_power_to_ns,211460
+dmap,bench_power_from_ns,620937
+dmap,bench_power_to_ns,654237
 dmap,cell_area_um2,9970.42
 dmap,core_area_um2,84657.3
 dmap,die_area_um2,87344.7
