@@ -48,6 +48,19 @@ otherwise.
 | mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off function group |
 | equivalence | netlists equal to the RTL | synthesized and layout netlists proved | sign-off, run 010; `make equiv`, `make equiv-layout` |
 
+## Closed
+
+- Specification, interface description and design review (`doc/`), with the
+  RTL frozen at TAPS = 10 and the die outline of 416.88 x 209.52 um.
+- RTL, reference model, testbench and its ten runs, all passing; coverage and
+  mutants above their bars.
+- Layout from synthesis to GDS at full size, with timing met at every corner
+  and mode, no router marker, DRC and LVS passing (run 008), IR drop and the
+  power ratios within their limits.
+- The project's own checks: scan shift and balance, gated flops, SLVT share,
+  power ratios, floorplan and routing targets, equivalence with the RTL, each
+  seen to fail on a damaged input.
+
 ## Open items
 
 - **Whole sign-off on the final layout.** Run 008's whole run failed on
@@ -99,8 +112,10 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   bench runs, the four-state check after reset, the sign-off command's
   function checks (lock, design, bench, coverage, mutants), the flow at full
   size, the early sign-off checks on the placed layout, the floorplan check
-  and equivalence of the netlists with the RTL. `.ci/run` installs what it
-  needs and calls it.
+  and equivalence of the netlists with the RTL. The flow runs from
+  synthesis to GDS, with the routing check. `.ci/run` installs what it needs
+  and calls it; in a clean clone of commit 5b3935f it passed 20 of 20
+  targets in about 35 minutes.
 - `make signoff` rebuilds everything from a clean checkout to GDS and runs
   the whole sign-off command and the project's own measurements.
 - `make cases` regenerates the tables, the scenarios and the expected
