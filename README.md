@@ -24,7 +24,7 @@ otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock `clk` | 0.740 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +94.0 ps at SS and +221.2 ps at FF (func); +588.7 ps and +662.9 ps (shift) | sign-off, run 010 |
+| clock `clk` | 0.740 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +94.0 ps at SS and +220.9 ps at FF (func); +588.7 ps and +662.9 ps (shift) | sign-off, run 010 |
 | hold | no negative slack at SS, TT and FF | +10.6 ps (FF), +18.2 ps (TT), +32.6 ps (SS), the same in func and shift | sign-off, run 010 |
 | port skew | 5% of the period or 30 ps | 28.9 ps | sign-off, run 010 |
 | size | TAPS 4 to 10, nearest 84,000 cells | TAPS = 10: 49,872 synthesized cells (42,258 at TAPS = 8); 69,594 placed (no fill or taps) | synthesis; run 009 |
