@@ -1,7 +1,7 @@
 # Gyeongsan-DMAP channel, from the specification
 kind = "block"
 kit = "asap7"
-cells = 168000                  # ceiling, twice the planned 84,000
+cells = 100000                  # ceiling, twice the 49,872 cells of the first synthesis at TAPS = 10
 
 [limits]
 ir_drop_pct = 3                 # static drop per rail
@@ -58,3 +58,8 @@ min = 1188
 [[goal]]
 figure = "bench_latency_slack_cycles"
 min = 0
+
+# frozen outline: 416.88 x 209.52 um, from 62% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 87345
