@@ -27,7 +27,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds eco vt early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -65,10 +65,10 @@ $(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/plac
 
 # clock tree and timing repair at both corners
 cts: $(RUN)/6_cts.odb
-$(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl flow/scan.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(MACRO_CLOCK_LEAD) $(MACRO_TAP_ROUNDS) $(MACRO_CLOCK_LEAD_SLOW_LIMIT))
+$(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl flow/scan.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(MACRO_CLOCK_LEAD) $(CLOCK_SKEW_LIMIT))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/6_cts.def REPORT_DIR=$(REPORTS)/cts $(LAYOUT) flow/cts.tcl,6_cts)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/6_cts.log
-	cat $(REPORTS)/cts/clock_lead.txt
+	cat $(REPORTS)/cts/clock_tree.txt $(REPORTS)/cts/clock_lead.txt
 
 # global routing and its repair
 grt: $(RUN)/7_grt.odb
@@ -84,19 +84,13 @@ $(RUN)/8_route.odb: $(RUN)/7_grt.odb $(call stamp,route,$(SETUP_FILES) flow/deta
 
 # timing ECO on the routed database
 eco: $(RUN)/9_eco.odb
-$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl,$(SETUP_WORDS) $(ECO_HOLD_MARGIN))
+$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl,$(SETUP_WORDS) $(HOLD_MARGIN))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/9_eco.def REPORT_DIR=$(REPORTS)/eco $(LAYOUT) flow/eco.tcl,9_eco)
 	grep -h "^eco:" $(LOGS)/9_eco.log
 
-# spare setup slack given back from SLVT to LVT, for the specification's SLVT share
-vt: $(RUN)/9_vt.odb
-$(RUN)/9_vt.odb: $(RUN)/9_eco.odb $(call stamp,vt,$(SETUP_FILES) flow/vt_recovery.tcl,$(SETUP_WORDS) $(VT_RECOVERY_FLOOR) $(VT_RECOVERY_SHARE))
-	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS)/vt $(LAYOUT) flow/vt_recovery.tcl,9_vt)
-	grep -h "^vt:" $(LOGS)/9_vt.log
-
 # fill and the final database, DEF and timing
 final: $(RUN)/final.def
-$(RUN)/final.def: $(RUN)/9_vt.odb $(call stamp,final,$(SETUP_FILES) flow/finish.tcl,$(SETUP_WORDS) $(FILL_CELLS))
+$(RUN)/final.def: $(RUN)/9_eco.odb $(call stamp,final,$(SETUP_FILES) flow/finish.tcl,$(SETUP_WORDS) $(FILL_CELLS))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$(RUN)/final.odb OUTPUT_DEF=$@ OUTPUT_SPEF=$(RUN)/final.spef REPORT_DIR=$(REPORTS)/final $(LAYOUT) flow/finish.tcl,10_final)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/10_final.log
 

@@ -50,27 +50,18 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
-# Timing aims at sign-off's reading, which already holds what switching neighbours take from
-# hold. A margin just under 0 stops repair from padding the ends that meet hold narrowly.
-export HOLD_MARGIN = -1
-# The macros' lead is aimed at the fast corner, where their input hold binds; it comes out about
-# twice as large at the slow corner.
-export MACRO_CLOCK_LEAD = 60
-export MACRO_TAP_ROUNDS = 4
-export MACRO_CLOCK_LEAD_SLOW_LIMIT = 170
+# Timing aims at sign-off's own reading, so the hold margin is what the block keeps for flat
+# timing at the chip, which reads a block's internal hold 4 to 6 ps worse than the block alone.
+export HOLD_MARGIN = 7
+# The macros' lead is built at the slow corner, and comes out a little under half of it at the
+# fast corner, where their input hold binds and the plan asks for 60 ps.
+export MACRO_CLOCK_LEAD = 130
+# The tree builder keeps part of the limit back for what legalizing and routing add.
+export CLOCK_SKEW_LIMIT = 25
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25
 export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
-
-# ECO
-export ECO_HOLD_MARGIN = 0
-
-# SLVT recovery
-# Cells go back to LVT in order of slack until SLVT is 34% of the standard cells, one point
-# under the limit, while the flow's worst setup slack stays at 10 ps or more.
-export VT_RECOVERY_FLOOR = 10
-export VT_RECOVERY_SHARE = 34
 
 # GDS
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt

@@ -10,9 +10,7 @@ proc extract {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set spef $::env(REPORT_DIR)/eco.spef
     write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    read_parasitics $spef
 }
 
 proc slacks {} {
@@ -45,7 +43,7 @@ foreach port [$block getBTerms] {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 global_route -end_incremental

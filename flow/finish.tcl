@@ -21,9 +21,7 @@ write_def $::env(OUTPUT_DEF)
 # extracted timing
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUTPUT_SPEF)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(OUTPUT_SPEF)
-}
+read_parasitics $::env(OUTPUT_SPEF)
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(REPORT_DIR)/setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(REPORT_DIR)/hold.txt
 report_clock_skew > $::env(REPORT_DIR)/skew.txt
@@ -32,3 +30,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
+
+# scan enable
+# Case analysis holds scan_en in both modes, so no check times it. Its latest and earliest
+# arrivals at the scan inputs and clock gates stand here, against the shift period of 10 ns.
+report_checks -unconstrained -from [get_ports scan_en] -path_delay max -corner slow -fields {slew cap fanout} \
+    -digits 1 > $::env(REPORT_DIR)/scan_enable.txt
+report_checks -unconstrained -from [get_ports scan_en] -path_delay min -corner fast -fields {slew cap fanout} \
+    -digits 1 >> $::env(REPORT_DIR)/scan_enable.txt

@@ -10,6 +10,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
 
 # repair
+# The port budgets count from the mean clock arrival, read again here on the routed wires.
+estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup

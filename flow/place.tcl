@@ -51,6 +51,9 @@ puts "place: $port_buffers ports buffered by hand"
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# scan enable
+build_scan_enable_tree
+
 # repair
 # Legalizing moves the cells that repair rebuilt, by up to some tens of um in the crowded
 # channels, so setup is repaired once more on the legal placement.

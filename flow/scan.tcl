@@ -339,3 +339,101 @@ proc reorder_scan_chains {count} {
     }
     puts "scan: $steps chain steps taken again leaf by leaf"
 }
+
+# scan enable tree
+# scan_en reaches every scan flop and clock gate. Repair buffers a net of that size as a long
+# chain, so the tree is built here, level by level: the loads are split at the median of their
+# longer side until a group fits one buffer, which sits at the group's centre, and the buffers
+# of a level are grouped again the same way. The tree is kept out of repair's reach.
+proc split_groups {points size} {
+    if {[llength $points] <= $size} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+}
+
+# The loads behind a net, through the buffers and inverter pairs that placement put on it,
+# which go. Every load must see the net's own polarity.
+proc unbuffered_loads {net {inverted 0}} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master] || [string match INV* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            lappend loads {*}[unbuffered_loads $output [expr {$inverted ^ [string match INV* $master]}]]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        } elseif {$inverted} {
+            error "scan: [$inst getName] takes scan_en inverted"
+        } else {
+            lappend loads [list $iterm {*}[$inst getLocation]]
+        }
+    }
+    return $loads
+}
+
+proc build_scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm scan_en] getNet]
+    set readers [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $readers] == 1 && [string match BUF* [[[[lindex $readers 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $readers 0] getInst] findITerm Y] getNet]
+    }
+    set loads [unbuffered_loads $net]
+    foreach load $loads {
+        [lindex $load 0] disconnect
+    }
+    if {[llength $loads] < 2} {
+        error "scan: [$net getName] has [llength $loads] loads, not the scan inputs"
+    }
+
+    # leaves of up to 24 loads, then levels of up to 12 buffers, then one root
+    set level 0
+    set tree {}
+    while {[llength $loads] > 1} {
+        if {$level == 0} {
+            set size 24
+            set cell BUFx4_ASAP7_75t_R
+        } elseif {[llength $loads] > 12} {
+            set size 12
+            set cell BUFx8_ASAP7_75t_R
+        } else {
+            set size 12
+            set cell BUFx12_ASAP7_75t_R
+        }
+        set master [[ord::get_db] findMaster $cell]
+        set drivers {}
+        foreach group [split_groups $loads $size] {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            set name "scan_enable_${level}_[llength $drivers]"
+            set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+            set output [odb::dbNet_create $block $name]
+            [$buffer findITerm Y] connect $output
+            foreach load $group {
+                [lindex $load 0] connect $output
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend tree $buffer $output
+            lappend drivers [list [$buffer findITerm A] $x $y]
+        }
+        puts "scan: scan_en level $level, [llength $drivers] $cell for [llength $loads] loads"
+        set loads $drivers
+        incr level
+    }
+    [lindex $loads 0 0] connect $net
+    foreach object [concat $tree $net] {
+        $object setDoNotTouch 1
+    }
+}

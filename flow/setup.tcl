@@ -46,6 +46,19 @@ set_dont_use {
 # constraints
 read_sdc $::env(FLOW_SDC)
 
+# Extracted wires at both corners. The port budgets count from the mean clock arrival, so the
+# constraints are read again once the wires are in, and the wires after them, since a load set
+# by the constraints is timed wrongly until the parasitics are read again.
+proc read_parasitics {spef} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    read_sdc $::env(FLOW_SDC)
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
 # tool steps
 # The build may name a folder of steps of the layout tool's own (LAYOUT_HOOKS). A stage sources
 # the file of a name there where it calls flow_hook, and runs without it where there is none.
