@@ -28,6 +28,7 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 
 .PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases
 .PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad measure-bad
+.PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
 measure: scan-shift scan-balance clock-gating slvt-share power
 measure-bad: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad
@@ -146,3 +147,47 @@ power: $(call power_reports,$(POWER_CASES))
 power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
 	@$(call refused,power,power_bad,python3 checks/power.py \
 		$(call power_arguments,$(call power_reports,tests/cases/bad_power_cases.txt)),power_idle: FAIL)
+
+# hand-off views
+# The Liberty view at each corner is timed as one instance in a wrapper, and the block from its
+# database with the parasitics written beside it, each corner in sessions of its own.
+HANDOFF_VIEWS = $(RUN)/views
+VIEWS_CHECK_DIR = $(MEASURE_DIR)/views
+VIEWS_SPEF = $(MEASURE_DB:.odb=.spef)
+VIEW_CORNERS = slow fast
+
+# The sessions of one corner: the Liberty view in folder $(2) and the database, logged to folder $(1).
+view_sessions = VIEW_CORNER=$(3) VIEW_SDC=constraints/dmap_func.sdc VIEW_WORK=$(1) VIEW_LEF=$(HANDOFF_VIEWS)/dmap.lef \
+	VIEW_LIBERTY=$(2)/dmap_$(3).lib MEASURE_DB=$(MEASURE_DB) SPEF_FILE=$(VIEWS_SPEF) VIEW_READING=liberty \
+	$(MEASURE_LAYOUT) checks/views_timing.tcl > $(1)/$(3)_liberty.log 2>&1 && \
+	VIEW_CORNER=$(3) VIEW_SDC=constraints/dmap_func.sdc VIEW_WORK=$(1) MEASURE_DB=$(MEASURE_DB) SPEF_FILE=$(VIEWS_SPEF) \
+	VIEW_READING=database $(MEASURE_LAYOUT) checks/views_timing.tcl > $(1)/$(3)_database.log 2>&1
+views_timing = mkdir -p $(1) && $(foreach corner,$(VIEW_CORNERS),$(call view_sessions,$(1),$(2),$(corner)) && ) \
+	python3 checks/views_timing.py --logs $(1) $(VIEW_CORNERS)
+
+views-check: views-timing views-lef
+views-check-bad: views-timing-bad views-lef-bad
+
+views-timing:
+	@$(call verdict,views_timing,views_timing,$(call views_timing,$(VIEWS_CHECK_DIR),$(HANDOFF_VIEWS)))
+
+views-lef:
+	@$(call verdict,views_lef,views_lef,MEASURE_DB=$(MEASURE_DB) VIEW_LEF=$(HANDOFF_VIEWS)/dmap.lef \
+		$(MEASURE_LAYOUT) checks/views_lef.tcl)
+
+# Damaged copies of the real views, written at each run: the slow Liberty view with one hold
+# arc 50 ps longer, and the LEF with one video input on the east edge.
+VIEWS_BAD_DIR = $(VIEWS_CHECK_DIR)/bad
+VIEWS_TIMING_BAD = views_timing: FAIL.*slow hold s_axis_tdata\[0\] rise +[45][0-9]\.
+
+views-timing-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@python3 tests/cases/bad_views_liberty.py $(HANDOFF_VIEWS)/dmap_slow.lib $(VIEWS_BAD_DIR)/dmap_slow.lib
+	@cp $(HANDOFF_VIEWS)/dmap_fast.lib $(VIEWS_BAD_DIR)/dmap_fast.lib
+	@$(call refused,views_timing,views_timing_bad,$(call views_timing,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR)),$(VIEWS_TIMING_BAD))
+
+views-lef-bad:
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@python3 tests/cases/bad_views_lef.py $(HANDOFF_VIEWS)/dmap.lef $(VIEWS_BAD_DIR)/dmap.lef
+	@$(call refused,views_lef,views_lef_bad,MEASURE_DB=$(MEASURE_DB) VIEW_LEF=$(VIEWS_BAD_DIR)/dmap.lef \
+		$(MEASURE_LAYOUT) checks/views_lef.tcl,views_lef: FAIL.*s_axis_tdata\[0\] on the east)
