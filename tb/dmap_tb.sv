@@ -503,6 +503,9 @@ module dmap_tb;
   int resets_started = 0;
   int sofs_sent = 0;
   int core_low_edges = 0;
+  longint core_fall_cycle = 0;
+  int output_column = 0;
+  int output_line_resets = 0;
   bit armed = 1'b0;
   bit dropping_cut_frame = 1'b0;
   bit cut_frame_seen = 1'b0;
@@ -530,6 +533,7 @@ module dmap_tb;
     have_last = 1'b1;
     last_word = {2'b00, m_axis_tdata};
     last_valid = 1'b0;
+    output_column = 0;
     dropping_cut_frame = 1'b0;
     cut_frame_seen = 1'b0;
     threshold = sofs_sent;
@@ -543,6 +547,11 @@ module dmap_tb;
                        expected_column[expected_index]));
       end
     end
+  endfunction
+
+  function automatic string reset_output_message(input string name, input logic value);
+    return $sformatf("%s is %b at cycle %0d, clk edge %0d of the core reset that fell in cycle %0d; expected 0 from edge 5",
+                     name, value, cycle, core_low_edges, core_fall_cycle);
   endfunction
 
   function automatic void measure_latency(input int line, input int column);
@@ -609,6 +618,9 @@ module dmap_tb;
     end else begin
       core_low_edges = 0;
     end
+    if (core_low_edges == 1) begin
+      core_fall_cycle = cycle;
+    end
     if (core_low_edges == 5) begin
       reset_reached();
     end
@@ -618,9 +630,14 @@ module dmap_tb;
           dropped_count++;
         end
       end else if (core_low_edges > 4) begin
-        if (m_axis_tvalid || word != last_word) begin
-          fail($sformatf("output %06h with m_axis_tvalid %0d more than four cycles into a core reset, %06h before",
-                         word, m_axis_tvalid, last_word));
+        // Edge 5 is the first to sample the outputs as they are four cycles after the fall,
+        // wherever in its cycle rst_n fell.
+        assert (m_axis_tvalid === 1'b0) else fail(reset_output_message("m_axis_tvalid", m_axis_tvalid));
+        assert (m_axis_tuser === 1'b0) else fail(reset_output_message("m_axis_tuser", m_axis_tuser));
+        assert (m_axis_tlast === 1'b0) else fail(reset_output_message("m_axis_tlast", m_axis_tlast));
+        if (word != last_word) begin
+          fail($sformatf("m_axis_tdata changed from %05h to %05h at cycle %0d, during a core reset",
+                         last_word[19:0], m_axis_tdata, cycle));
         end
       end else begin
         if (m_axis_tvalid) begin
@@ -630,6 +647,7 @@ module dmap_tb;
           take_transfer(word);
           last_word = word;
           have_last = 1'b1;
+          output_column = m_axis_tlast ? 0 : output_column + 1;
         end else if (have_last && word != last_word) begin
           fail($sformatf("output changed from %06h to %06h while m_axis_tvalid was low", last_word, word));
         end
@@ -920,10 +938,28 @@ module dmap_tb;
     latency_excess_first_known = 1'b1;
   endtask
 
-  // resets from the scenario, asserted just after a pclk edge
+  // Resets from the scenario fall just after a pclk edge. A core reset ordered while an output
+  // line leaves falls instead just after a clk edge that starts one of its pixels, so that
+  // m_axis_tvalid is 1 as rst_n drops. It then runs to the next pclk edge before the count
+  // starts, so it is never shorter than asked and releases on a pclk edge like the others.
   task automatic scenario_reset(input bit core, input bit apb, input int length, input bit counted);
+    bit in_line;
     quiet_video();
-    if (!apb_at_edge) begin
+    in_line = core && armed && output_column > 0;
+    if (in_line) begin
+      if (m_axis_tvalid !== 1'b1) begin
+        clk_step();
+      end
+      if (m_axis_tvalid !== 1'b1) begin
+        fail($sformatf("no HD pixel in cycle %0d, inside an output line after column %0d", cycle,
+                       output_column - 1));
+      end
+      if (m_axis_tlast === 1'b0) begin
+        output_line_resets++;
+      end
+      $display("core reset at cycle %0d falls on HD pixel %0d of an output line, m_axis_tvalid %b, m_axis_tlast %b",
+               cycle, output_column, m_axis_tvalid, m_axis_tlast);
+    end else if (!apb_at_edge) begin
       pclk_step();
     end
     if (core && counted) begin
@@ -934,6 +970,9 @@ module dmap_tb;
     end
     if (apb) begin
       presetn = 1'b0;
+    end
+    if (in_line) begin
+      pclk_step();
     end
     repeat (length) pclk_step();
     rst_n = 1'b1;
@@ -1259,6 +1298,10 @@ module dmap_tb;
     end
     $display("transfers: %0d received, %0d matched, %0d dropped around core resets", received_count,
              expected_index, dropped_count);
+    $display("core resets in the middle of an output line: %0d", output_line_resets);
+    if (test == "reset_core" && output_line_resets == 0) begin
+      fail("no core reset fell in the middle of an output line");
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

@@ -623,9 +623,15 @@ def reset_core(taps):
     restart(scenario, width, stride=499)
     scenario.frame(width, 16, 72, period, blank)
 
-    scenario.comment("core reset in the horizontal blanking after row 11, while HD line 2 leaves")
-    scenario.rows(width, 73, period, range(12))
-    scenario.idle(80)
+    # HD line y starts to leave TAPS/2 + 2 line periods after row 2y starts, plus a fixed excess
+    # of at most 64 cycles (59 at TAPS = 10), and takes W cycles. So a reset ordered 25 cycles
+    # after the TLAST of the row that starts such a line meets it near its middle.
+    row = 11 + (taps // 2 + 1) % 2
+    scenario.comment(f"core reset in the horizontal blanking after row {row}, in the middle of HD line "
+                     f"{(row - taps // 2 - 2) // 2}")
+    scenario.rows(width, 73, period, range(row))
+    scenario.line(width, row, 73)
+    scenario.idle(25)
     scenario.command("reset_core", 8)
     restart(scenario, width, (10, 60, 0, 1000))
     scenario.frame(width, 16, 74, period, blank)
