@@ -31,8 +31,11 @@ switch $kind {
         write_verilog $views/$::env(DESIGN_TOP).v
     }
     spef {
+        # The kit has one set of extraction rules, so both corners take the same wires.
         extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        write_spef $views/$::env(DESIGN_TOP).spef
+        foreach corner {slow fast} {
+            write_spef $views/$::env(DESIGN_TOP)_$corner.spef
+        }
     }
     liberty {
         # The chip times the block from its own drivers, so the view is written from the
