@@ -37,14 +37,16 @@ or run that covers it. Rows whose test does not exist yet say so.
    R5    W = 4094 gives 2,047 HD pixels, so the  medium    WIDTH is a multiple of 4 from 16 to 4096;       bench run ``program`` (refused
          last pixel has Cb without Cr and the              other values are refused with PSLVERR.          FRAME_SIZE writes)
          next line starts with Cb again.
-   R6    Banks clocked 50 ps early at SS have    medium    All 16 macros on an early branch, at least 60   first clock-tree run (not run
-         about 30 ps at FF against 58 ps of                ps ahead at FF; about 3,000 hold buffers        yet)
-         hold; 2,400 to 7,700 hold buffers that            budgeted in the macro channels.
-         no budget held.
+   R6    Banks clocked 50 ps early at SS have    medium    All 16 macros on an early branch, at least 60   clock-tree reports of layout
+         about 30 ps at FF against 58 ps of                ps ahead at FF; about 3,000 hold buffers        runs 011 and 012 (18 macros at
+         hold; 2,400 to 7,700 hold buffers that            budgeted in the macro channels.                 TAPS = 10, 61.9 to 76.6 ps
+         no budget held.                                                                                   ahead at FF; 2,701 hold buffers
+                                                                                                           in run 012)
    R7    84,000 cells plus repair, scan, hold    medium    TAPS is set at the first synthesis to bring     first synthesis: 42,258 cells at
          and tree growth reach 97,000 to                   synthesized cells nearest 84,000; layout        TAPS = 8, 49,890 at TAPS = 10;
-         116,000 cells, against about 110,000              growth is held near 20% and tracked per run.    run table: cell counts per run
-         for one level in the sign-off command.
+         116,000 cells, against about 110,000              growth is held near 20% and tracked per run.    run table: cell counts per run;
+         for one level in the sign-off command.                                                            run 012's record: 16.6% growth,
+                                                                                                           by cause
    R8    TAPS = 10 (set by R7) adds two line     medium    The floorplan is derived again for five         layout run records; bench runs
          macros (18 in all) and four pipeline              facing pairs of line macros; the vertical       at TAPS = 10 (latency 59 cycles
          taps: the line-store band widens, the             blanking rule is T/2 + 3 = 8 line periods;      beyond the lines, 5 to spare)
