@@ -4,7 +4,8 @@ Layout runs
 One row per run of the layout flow on ``dmap``. Slacks are the flow's own
 reading at the stage reached (extracted wires from the ECO on); the sign-off
 figures of the runs that went through the sign-off command are in their
-records. Cells count every instance but fill and taps, macros included. Area
+records. Cells count every instance but fill and taps, macros included up to run
+009 and left out from run 010 on. Area
 is the flow's design area (cells and macros). Overflow is counted against the
 real tracks, and DRC is the router's markers.
 
@@ -23,8 +24,14 @@ real tracks, and DRC is the router's markers.
    008  008-taps10-lead-ceiling    GDS         +21.3     0         +5.1       0         0    69,609  55,599    8e4ce06
    009  009-taps10-port-buffers    GDS         +23.0     0         +5.1       0         0    69,612  55,599    b92f110
    010  010-taps10-slvt-recovery   GDS         +17.3     0         +5.1       0         0    69,594  55,599    9809fdd
+   011  011-taps10-tree-and-aim    GDS         +32.5     0         +11.6      0         0    65,041  55,299    bf455e8
+   012  012-taps10-normal-effort   GDS         +23.4     0         +12.1      0         0    58,154  54,467    bf455e8
    ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
-The flow's slacks of run 001 are those of plain extraction. From run 005 on
-they are sign-off's reading as the layout tool foretells it, which was 70 ps
-more pessimistic on setup than the sign-off command itself.
+The flow's slacks of run 001 are those of plain extraction. From run 005 to
+run 010 they are sign-off's reading as the layout tool foretells it, which
+was 70 ps more pessimistic on setup than the sign-off command itself. From
+run 011 on the tool aims at a sign-off by tables alone and reads setup
+within 7 ps and hold within 0.2 ps of the command. Run 011 is commit
+bf455e8's flow at high effort, with leaves of 40 loads on the scan enable
+tree.
