@@ -26,7 +26,7 @@ refused = if $(call verdict,$(1),$(2),$(3)); then echo "$(1) passed a bad input"
 damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEASURE_LAYOUT) $(1) > $(2:.odb=.log) 2>&1 || \
 	{ tail -20 $(2:.odb=.log); exit 1; }
 
-.PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases
+.PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases power-views
 .PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
@@ -136,13 +136,39 @@ $(POWER_DIR)/parasitics.stamp: measure-database
 		if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.pin.saif $(MEASURE_DIR)/database.stamp $(POWER_DIR)/parasitics.stamp checks/power.tcl
+	window=$$(python3 checks/power_window.py --idle-ns $(POWER_IDLE_NS) $(POWER_DIR)/$*.run.log) && \
 	MEASURE_DB=$(MEASURE_DB) TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF_FILE="$$(cat $(POWER_DIR)/parasitics.stamp)" \
-		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) ACTIVITY_FILE=$< $(MEASURE_LAYOUT) checks/power.tcl > $@.part 2>&1 || \
-		{ tail -20 $@.part; exit 1; }
+		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) ACTIVITY_FILE=$< ACTIVITY_WINDOW="$$window" \
+		$(MEASURE_LAYOUT) checks/power.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
 	mv $@.part $@
 
-power: $(call power_reports,$(POWER_CASES))
-	@$(call verdict,power,power,python3 checks/power.py $(call power_arguments,$(call power_reports,$(POWER_CASES))))
+# The summary quotes the clock gating check on the same database. Its own verdict stays with
+# the clock-gating target, so a failing share is quoted here and does not stop the table.
+$(POWER_DIR)/clock_gating.log: $(MEASURE_DIR)/database.stamp checks/clock_gating.tcl
+	mkdir -p $(POWER_DIR)
+	MEASURE_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/clock_gating.tcl > $@ 2>&1 || true
+
+POWER_SUMMARY = $(POWER_DIR)/summary.txt
+power: $(call power_reports,$(POWER_CASES)) $(POWER_DIR)/clock_gating.log
+	@rm -f $(POWER_SUMMARY)
+	@$(call verdict,power,power,python3 checks/power.py $(call power_arguments,$(call power_reports,$(POWER_CASES))) \
+		--summary $(POWER_SUMMARY) --clock-gating $(POWER_DIR)/clock_gating.log)
+
+# The activity, reports and summary of the last power run go out with the hand-off views. The
+# summary must name the database of this run, so that no older figures are sent.
+POWER_VIEWS = $(RUN)/views/power
+power_view_files = $(call power_reports,$(POWER_CASES)) $(patsubst %.rpt,%.pin.saif,$(call power_reports,$(POWER_CASES))) \
+	$(POWER_SUMMARY)
+
+power-views:
+	@for file in $(power_view_files); do \
+		test -f $$file || { echo "power-views: no $$file, make power writes it"; exit 1; }; \
+	done
+	@grep -qxF "Database: $(MEASURE_DB)" $(POWER_SUMMARY) || \
+		{ echo "power-views: $(POWER_SUMMARY) is not of $(MEASURE_DB)"; exit 1; }
+	mkdir -p $(POWER_VIEWS)
+	cp $(power_view_files) $(POWER_VIEWS)/
+	ls -l $(POWER_VIEWS)
 
 power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
 	@$(call refused,power,power_bad,python3 checks/power.py \

@@ -2,41 +2,139 @@
 """Standard-cell power of the idle, 60p and 120p workloads, and their ratios to 120p."""
 
 import argparse
+import re
 import sys
+from pathlib import Path
 
 GROUPS = ("Sequential", "Combinational", "Clock")
+PARTS = ("internal", "switching", "leakage", "total")
 ANNOTATED_MIN_PCT = 95.0
 IDLE_LIMIT_PCT = 15.0
 IDLE_PLAN_PCT = 10.0
 P60_LIMIT_PCT = 60.0
+CHANNELS = 4
+
+WORKLOADS = ("idle", "60p", "120p")
+LIMITS_PCT = {"idle": IDLE_LIMIT_PCT, "60p": P60_LIMIT_PCT}
+WINDOWS = {
+    "idle": "the end of a run that loads the table, sets RUN and sends nothing",
+    "60p": "input rows TAPS/2 + 2 to the end of the last row, 10,000 cycles a line",
+    "120p": "input rows TAPS/2 + 2 to the end of the last row, 5,000 cycles a line",
+}
 
 
-def standard_cell_mw(path):
-    """Sum of the sequential, combinational and clock groups, with the parasitics used."""
+def read_report(path):
+    """Power parts in mW of the standard cells and of the macros, with what the run read."""
     groups = {}
-    parasitics = None
-    pins = None
-    annotated = None
+    found = {}
     with open(path) as file:
         for line in file:
             fields = line.split()
-            if line.startswith("parasitics:"):
-                parasitics = line.split(":", 1)[1].strip()
+            if line.startswith(("parasitics:", "activity:", "database:")):
+                found[fields[0][:-1]] = line.split(":", 1)[1].strip()
+            elif line.startswith("window:") and len(fields) >= 3:
+                found["window"] = (float(fields[1]), float(fields[2]))
+            elif line.startswith("period:"):
+                found["period"] = float(fields[1])
             elif line.startswith("pins:"):
-                pins = int(fields[1])
+                found["pins"] = int(fields[1])
             elif line.startswith("Annotated") and fields[-2:] == ["pin", "activities."]:
-                annotated = int(fields[1])
+                found["annotated"] = int(fields[1])
             elif fields and fields[0] in GROUPS + ("Macro", "Total") and len(fields) >= 5:
-                groups[fields[0]] = float(fields[4]) * 1e3
-    missing = [name for name in GROUPS + ("Total",) if name not in groups]
-    missing += [name for name, value in (("parasitics", parasitics), ("pins", pins), ("Annotated", annotated))
-                if value is None]
+                groups[fields[0]] = [float(value) * 1e3 for value in fields[1:5]]
+    needed = ("parasitics", "activity", "window", "period", "pins", "annotated")
+    missing = [name for name in GROUPS + ("Macro", "Total") if name not in groups]
+    missing += [name for name in needed if name not in found]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)} line in the power report")
     # Pins without activity would fall back to a default toggle rate and hide a bad file.
-    if annotated < ANNOTATED_MIN_PCT / 100.0 * pins:
-        raise ValueError(f"{path}: activity on {annotated} of {pins} pins")
-    return sum(groups[name] for name in GROUPS), parasitics
+    if found["annotated"] < ANNOTATED_MIN_PCT / 100.0 * found["pins"]:
+        raise ValueError(f"{path}: activity on {found['annotated']} of {found['pins']} pins")
+
+    cells = [sum(groups[name][index] for name in GROUPS) for index in range(len(PARTS))]
+    found["cells"] = dict(zip(PARTS, cells))
+    found["macros"] = dict(zip(PARTS, groups["Macro"]))
+    found["report"] = path
+    return found
+
+
+def table(title, header, rows):
+    """A reStructuredText simple table."""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [f".. table:: {title}", ""]
+    for index, row in enumerate([header] + rows):
+        cells = [str(cell).ljust(width) for cell, width in zip(row, widths)]
+        if index < 2:
+            lines.append("   " + rule)
+        lines.append("   " + "  ".join(cells).rstrip())
+    lines += ["   " + rule, ""]
+    return lines
+
+
+def summary(reports, clock_gating, estimate):
+    p120 = reports["120p"]["cells"]["total"]
+    first = reports["120p"]
+    lines = [
+        "dmap power at TT",
+        "================",
+        "",
+        f"Database: {first['database']}",
+        f"Parasitics: {first['parasitics']}{estimate}",
+        f"Clock gating: {clock_gating}",
+        "",
+    ]
+
+    rows = []
+    for workload in WORKLOADS:
+        cells = reports[workload]["cells"]
+        share = f"{100.0 * cells['total'] / p120:.1f}"
+        if workload in LIMITS_PCT:
+            share += f" (limit {LIMITS_PCT[workload]:.0f})"
+        rows.append([workload] + [f"{cells[part]:.3f}" for part in PARTS] + [share])
+    lines += table("Standard cells, mW", ["workload", "internal", "switching", "leakage", "total",
+                                          "% of 120p"], rows)
+
+    rows = []
+    for workload in WORKLOADS:
+        cells = reports[workload]["cells"]["total"]
+        macros = reports[workload]["macros"]["total"]
+        rows.append([workload, f"{macros:.3f}", f"{cells + macros:.3f}", f"{CHANNELS * cells:.3f}",
+                     f"{CHANNELS * (cells + macros):.3f}"])
+    lines += table("Macros and the chip's four channels, mW",
+                   ["workload", "macros (estimate)", "block (estimate)", "4 channels, cells",
+                    "4 channels with macros (estimate)"], rows)
+    lines += [
+        "The macros have typical abstract views only, so their power and every figure that",
+        "holds it are estimates. The limits apply to standard cells alone.",
+        "",
+    ]
+
+    rows = []
+    for workload in WORKLOADS:
+        report = reports[workload]
+        start, end = report["window"]
+        cycles = round((end - start) * 1000.0 / report["period"])
+        rows.append([workload, f"{start:.1f}", f"{end:.1f}", f"{end - start:.1f}", f"{cycles:,}",
+                     Path(report["activity"]).name])
+    lines += table("Windows", ["workload", "start (ns)", "end (ns)", "length (ns)", "clk cycles",
+                               "activity (SAIF)"], rows)
+    for workload in WORKLOADS:
+        lines.append(f"- {workload}: {WINDOWS[workload]}, report {Path(reports[workload]['report']).name}")
+    lines.append("")
+    return "\n".join(lines)
+
+
+def clock_gating_verdict(path):
+    """The clock gating check's verdict line, quoted from its log."""
+    if path is None:
+        return "not measured"
+    try:
+        text = Path(path).read_text()
+    except OSError:
+        return f"no log {path}"
+    verdict = re.search(r"^clock_gating: (.*)$", text, re.M)
+    return verdict[1] if verdict else f"no verdict in {path}"
 
 
 def main():
@@ -44,23 +142,35 @@ def main():
     parser.add_argument("--idle", required=True, help="power report of the idle workload")
     parser.add_argument("--p60", required=True, help="power report of the UHD 60p workload")
     parser.add_argument("--p120", required=True, help="power report of the UHD 120p workload")
+    parser.add_argument("--summary", help="table of the figures to write")
+    parser.add_argument("--clock-gating", help="log of the clock gating check, quoted in the table")
     arguments = parser.parse_args()
 
     try:
-        idle, parasitics = standard_cell_mw(arguments.idle)
-        p60, _ = standard_cell_mw(arguments.p60)
-        p120, _ = standard_cell_mw(arguments.p120)
+        reports = {"idle": read_report(arguments.idle), "60p": read_report(arguments.p60),
+                   "120p": read_report(arguments.p120)}
     except (OSError, ValueError) as error:
         print(f"power: FAIL {error}")
         return 1
+    idle, p60, p120 = (reports[workload]["cells"]["total"] for workload in WORKLOADS)
     if p120 <= 0.0:
         print("power: FAIL no power at 120p")
         return 1
 
     # Figures on parasitics from placement are estimates, and say so.
+    parasitics = reports["120p"]["parasitics"]
     estimate = "" if parasitics.startswith("extracted") else " (estimate)"
     print(f"power: {idle:.3f} mW idle, {p60:.3f} mW 60p, {p120:.3f} mW 120p at TT, "
           f"parasitics {parasitics}{estimate}")
+    for workload in WORKLOADS:
+        cells = reports[workload]["cells"]
+        macros = reports[workload]["macros"]["total"]
+        print(f"power_parts: {workload} cells {cells['internal']:.3f} internal, {cells['switching']:.3f} switching, "
+              f"{cells['leakage']:.3f} leakage mW; macros {macros:.3f} mW (estimate)")
+
+    if arguments.summary:
+        Path(arguments.summary).write_text(summary(reports, clock_gating_verdict(arguments.clock_gating), estimate))
+        print(f"power: table in {arguments.summary}")
 
     failed = False
     idle_pct = 100.0 * idle / p120

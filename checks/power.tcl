@@ -27,6 +27,12 @@ if {$::env(SPEF_FILE) ne ""} {
     puts "parasitics: estimated from placement"
 }
 
+# activity over the workload's window
 read_saif -scope $::env(ACTIVITY_SCOPE) $::env(ACTIVITY_FILE)
+lassign $::env(ACTIVITY_WINDOW) window_start window_end
+puts "database: $::env(MEASURE_DB)"
+puts "activity: $::env(ACTIVITY_FILE)"
+puts [format "window: %.1f %.1f ns" [expr {$window_start / 1000.0}] [expr {$window_end / 1000.0}]]
+puts [format "period: %.1f ps" [get_property [get_clocks clk] period]]
 puts "pins: [llength [get_pins -of_objects [get_nets *]]] on nets"
 report_power -digits 6
