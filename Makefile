@@ -117,12 +117,13 @@ views: $(RUN)/final.gds
 	ls -l $(VIEWS)
 
 # Every level from a clean checkout to GDS, the whole sign-off command and the project's own
-# measurements. A sign-off that is not a pass leaves make failing, after the measurements.
-# SIGNOFF_FLAGS passes --record or --release on to the command.
+# measurements, with the views held against the block and the power reports added to them. A
+# sign-off that is not a pass leaves make failing, after the measurements. SIGNOFF_FLAGS passes
+# --record or --release on to the command.
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run signoff/dmap.toml -j 4 --out build/signoff/dmap $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory measure; measured=$$?; \
+	$(MAKE) --no-print-directory measure views-check power-views; measured=$$?; \
 	[ $$status -eq 0 ] && [ $$measured -eq 0 ]
 
 # sign-off's early checks on the placed layout
