@@ -101,7 +101,7 @@ $(RUN)/final.gds: $(RUN)/final.def flow/gds.py
 		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -r flow/gds.py,11_gds)
 	grep -h "^gds:" $(LOGS)/11_gds.log
 
-# hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# hand-off views: the routed database, GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
 VIEWS = $(RUN)/views
 views: $(RUN)/final.gds
 	mkdir -p $(VIEWS)
@@ -113,6 +113,7 @@ views: $(RUN)/final.gds
 			VIEW_SDC=constraints/dmap_func.sdc $(LAYOUT) flow/views.tcl,views_liberty_$$corner); \
 	done
 	cp $(RUN)/final.gds $(VIEWS)/dmap.gds
+	cp $(RUN)/final.odb $(VIEWS)/dmap.odb
 	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
