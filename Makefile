@@ -114,6 +114,7 @@ views: $(RUN)/final.gds
 	done
 	cp $(RUN)/final.gds $(VIEWS)/dmap.gds
 	cp $(RUN)/final.odb $(VIEWS)/dmap.odb
+	cp $(RUN)/final.def $(VIEWS)/dmap.def
 	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 
