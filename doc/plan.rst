@@ -413,18 +413,22 @@ behind gates.
 Budgets
 -------
 
-The figures below are the plan's estimates. The run records in ``runs/``
-replace them with measured ones.
+The plan's estimates stand below beside what the layout runs measured. A
+figure that names a run comes from that run's record in ``runs/``. Figures of
+paths through the macros rest on their typical-only timing views, and the
+macros' power and drop on assumed figures, so those remain estimates.
 
 Area
 ~~~~
 
 At TAPS = 10 the macros take 8 x 16.72 x 84 + 10 x 20.33 x 166.6 = 45,106
-um2. The plan's 13,000 um2 of standard cells came out near 7,000 um2 at the
-first synthesis (ASAP7 cells of about 0.14 um2 on average), so the macros are
-about 87% of the cell and macro area. At 62% utilization the core is about
-84,000 um2, close to 410 x 205 um. The layout's run records give the outline
-that the flow computes.
+um2. The plan's 13,000 um2 of standard cells came out near 7,400 um2 at the
+first synthesis (49,872 cells, about 0.15 um2 on average), so the macros are
+about 86% of the cell and macro area. At 62% utilization the core is 412.56
+x 205.20 um (84,657 um2). Layout grows the cells to 58,154 (16.6% over
+synthesis, run 012), within the review's 20%: 2,701 hold buffers, 859 clock
+buffers, 585 buffers of the scan enable tree, 175 port buffers and a net
+3,979 cells of setup and electrical repair. The routed core is 64% full.
 
 Timing
 ~~~~~~
@@ -434,15 +438,31 @@ The period is 740 ps, less 22 ps of uncertainty. The table read cycle holds
 the capture register, which leaves about 400 ps. The multipliers are split
 over two pipeline stages each. Video inputs have 740 - 300 - 22 = 418 ps to
 reach their first register, and outputs leave a register with 318 ps to the
-port.
+port. Sign-off reads a setup slack of 30.4 ps at SS and 223.6 ps at FF in
+``func`` and 578 ps in ``shift`` (run 012).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the ``clk`` pin at the middle of the south edge,
+registers and macros in one pass, with a skew limit of 25 ps. The registers'
+arrivals spread 16.6 ps at SS and 19.9 ps at FF, and the port registers sit
+within 5.8 ps of the mean arrival that the port budgets count from (run 012).
+Their mean insertion delay is 443 ps at SS, because the registers wait for
+the macros' early branch. Clock gates are placed with their registers, 5.4
+um from their centre at the median.
 
 Hold
 ~~~~
 
-The macros need 50 ps of input hold at every corner. All 16 macros sit on an
-early branch of the clock tree, at least 60 ps ahead of the flops around them
-at the fast corner, and the rest of the repair is budgeted at about 3,000
-buffers in the macro channels.
+The macros need 50 ps of input hold at every corner (55 ps with the derate
+of their typical-only view). All 18 macros sit on an early branch of the
+clock tree, built 130 ps ahead of the registers around them at SS, which
+comes out at 61.9 to 76.6 ps ahead at FF (run 012). The plan budgeted about
+3,000 hold buffers for the rest; the layout uses 2,701. The flow repairs
+hold with a margin of 7 ps, since flat timing at the chip reads a block's
+internal hold 4 to 6 ps worse than the block alone. Sign-off's hold slack is
+11.9 ps at FF (run 012).
 
 Power
 ~~~~~
@@ -453,14 +473,15 @@ stay at most 15% and 60p at most 60% of 120p. With every stage gated by its
 valid, idle is mostly the clock tree and the valid pipeline, planned below
 10%, and 60p is close to the idle share plus half of the rest. The macros add
 3 mW per table bank and 1.5 mW per line macro (estimates) to the IR-drop
-figure.
+figure. The measured figures are in the integration notes.
 
 IR drop
 ~~~~~~~
 
 The limit is 3% of the supply on each rail. The grid runs from M1 rails
 through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
-sites. The integration notes state the bump pitch assumed for the analysis.
+sites. The integration notes state the feed that the analysis assumes and
+the drop that it found.
 
 RTL freeze
 ----------

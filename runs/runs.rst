@@ -26,6 +26,8 @@ real tracks, and DRC is the router's markers.
    010  010-taps10-slvt-recovery   GDS         +17.3     0         +5.1       0         0    69,594  55,599    9809fdd
    011  011-taps10-tree-and-aim    GDS         +32.5     0         +11.6      0         0    65,041  55,299    bf455e8
    012  012-taps10-normal-effort   GDS         +23.4     0         +12.1      0         0    58,154  54,467    bf455e8
+   013  013-taps10-whole-signoff   GDS         +23.4     0         +12.1      0         0    58,154  54,467    6056382
+   014  014-taps10-views           views                                                                       d623879
    ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -34,4 +36,5 @@ was 70 ps more pessimistic on setup than the sign-off command itself. From
 run 011 on the tool aims at a sign-off by tables alone and reads setup
 within 7 ps and hold within 0.2 ps of the command. Run 011 is commit
 bf455e8's flow at high effort, with leaves of 40 loads on the scan enable
-tree.
+tree. Run 013 rebuilt run 012's layout from a clean checkout and signed it
+off (SIGNOFF PASS); run 014 held its hand-off views against it.
