@@ -473,15 +473,19 @@ stay at most 15% and 60p at most 60% of 120p. With every stage gated by its
 valid, idle is mostly the clock tree and the valid pipeline, planned below
 10%, and 60p is close to the idle share plus half of the rest. The macros add
 3 mW per table bank and 1.5 mW per line macro (estimates) to the IR-drop
-figure. The measured figures are in the integration notes.
+figure. On the routed block idle came to 9.3% and 60p to 55.1% of 120p
+(2.53, 14.93 and 27.08 mW of standard-cell power, run 013), and 97.2% of the
+flops sit behind gates. The integration notes give the parts of each figure
+and the macros' estimate.
 
 IR drop
 ~~~~~~~
 
 The limit is 3% of the supply on each rail. The grid runs from M1 rails
 through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
-sites. The integration notes state the feed that the analysis assumes and
-the drop that it found.
+sites. With every M9 strap fed along its length the drop is 1.36% (9.5 mV,
+run 013). The integration notes state that feed and what of the 3% it leaves
+to the chip's own grid.
 
 RTL freeze
 ----------
