@@ -38,7 +38,11 @@ SIGNOFF_FLAGS=--record``. The flow rebuilt run 012's layout byte for byte
    SIGNOFF PASS dmap: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own scripts then ran in the same build, as ``make signoff``
-runs them::
+runs them. To save time, the gate-level simulations of the scan shift and
+the three power workloads had been started in the same build with ``make -j
+4 power scan-shift`` while the sign-off command ran, so ``make signoff``'s
+measurement step found them built and read the power again with sign-off's
+typical parasitics::
 
    scan_shift: PASS 16 chains of 580 to 581 flops, 9292 in all, each read back at scan_out
    scan_balance: PASS 16 chains of 580 to 581 flops (spread 0.2%, limit 5%), 9292 scan flops
@@ -72,6 +76,11 @@ output: bit 1 of the filtered chroma is dropped by the egress, whose rounding
 to 10 bits (``(v + 4) >> 3``) never carries out of bits 1 and 0, and the
 matrix's valid, if its reset were lost, would differ only in the second cycle
 of a reset, when detail recovery is held in reset and reads nothing.
+
+At commit d623879, on the same build, ``make views measure views-check
+power-views`` wrote the views and ran the measurements again with the
+scripts that give the power parts (run 014 and the integration notes); the
+verdicts and figures above did not change.
 
 Commit d623879 and later changed only records, documents, the measurement
 scripts and the view targets of the Makefile; the flow and its inputs are
