@@ -27,7 +27,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff growth clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -127,6 +127,10 @@ signoff: views
 	signoff run signoff/dmap.toml -j 4 --out build/signoff/dmap $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory measure views-check power-views; measured=$$?; \
 	[ $$status -eq 0 ] && [ $$measured -eq 0 ]
+
+# cells that layout added to the synthesized netlist, by cause
+growth: $(RUN)/final.def
+	python3 flow/growth.py $(RUN)/final.def $(RUN)/synth.v
 
 # sign-off's early checks on the placed layout
 early: $(RUN)/5_place.odb
