@@ -82,6 +82,16 @@ power-views`` wrote the views and ran the measurements again with the
 scripts that give the power parts (run 014 and the integration notes); the
 verdicts and figures above did not change.
 
+The release run, ``signoff run signoff/dmap.toml --release``, then ran on
+the same build at commit d623879, with the release bars, under which nothing
+may be open. It passed every check, and its figures lay within 2% of those
+just recorded::
+
+   PASS  mutants      2 of 2 items passed, 4206 s
+   PASS  drc          3 of 3 items passed, 4312 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS dmap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Commit d623879 and later changed only records, documents, the measurement
 scripts and the view targets of the Makefile; the flow and its inputs are
 those of 6056382. The layout picture is run 012's
