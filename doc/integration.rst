@@ -132,9 +132,10 @@ the end of the frame for 60p (90,000 cycles) and 120p (45,000 cycles).
 The macros' figure is an estimate, from their typical abstract views, and it
 hardly moves with the load, since their clock toggles in every cycle. The
 sign-off command's reading of the 120p workload gives the macros 107.2 mW of
-134.6 mW in all. The two estimates differ, and until a characterized view
-exists the chip should budget the larger one, 134.6 mW a channel and about
-540 mW for four at 120p.
+134.6 mW in all: the same Liberty figure (68.2 mW) plus the specification's
+3 mW per table bank and 1.5 mW per line macro (39 mW), which its limits add
+for the drop. Until a characterized view exists the chip should budget the
+larger figure, 134.6 mW a channel and about 540 mW for four at 120p.
 
 Scan
 ----
@@ -177,8 +178,7 @@ Nothing in the block's sign-off is open. These are what the chip should
 know:
 
 - The macros' timing and power rest on typical-only views, with a wider
-  derate for their timing. Their power is an estimate, and two estimates of
-  it differ (see Power).
+  derate for their timing. Their power is an estimate (see Power).
 - The drop of 1.36% holds for a feed along every M9 strap. A sparser feed
   needs the analysis again with the chip's bumps.
 - The mean insertion delay of 447 ps at SS is longer than a tree of this

@@ -83,11 +83,12 @@ here so that a reader can weigh them:
   differ only in the second cycle of a reset, while detail recovery is held
   in reset (run 013's record gives the reasoning; a short simulation showed
   no output change in either).
-- **Macro power.** The macros have typical-only abstract views. Sign-off
-  puts them at 107.2 mW of the 134.6 mW workload power, while the project's
-  power script, from the same Liberty and its own activity, gives 67.9 mW at 120p.
-  Both are estimates, and the difference is not explained yet. The IR drop
-  rests on 3 mW per table bank and 1.5 mW per line macro.
+- **Macro power.** The macros have typical-only abstract views, so their
+  power is an estimate. Sign-off puts them at 107.2 mW of the 134.6 mW
+  workload power: 68.2 mW from their Liberty views plus the specification's
+  3 mW per table bank and 1.5 mW per line macro (39 mW), which the limits
+  add for the drop. The project's power script gives the Liberty part
+  alone, 67.9 mW at 120p, and it hardly moves with the load.
 - **Glitch power** is left out: the activity comes from simulations without
   cell delays.
 - **Sampled checks.** The layout deck ran on 177 of the die's 882 windows, as
