@@ -19,3 +19,6 @@ SIMULATION_VERSION = poppy --version
 # equivalence
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_VERSION = eqcheck --version
+
+# synthesis summary: cells, registers and the estimated clock, from the synthesis log
+synthesis_summary = grep -h "FLOW-040" $(1) || true
