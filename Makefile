@@ -37,7 +37,7 @@ synth: $(RUN)/synth.v
 $(RUN)/synth.v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(SYNTHESIZE) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES))
 	mkdir -p $(REPORTS)/synth
 	$(call logged,SYNTH_NETLIST=$@ SYNTH_REPORT_DIR=$(REPORTS)/synth $(SYNTHESIZE),synth)
-	grep -h "FLOW-040" $(LOGS)/synth.log || true
+	$(call synthesis_summary,$(LOGS)/synth.log)
 
 # floorplan: outline, macros, pins and taps
 floorplan: $(RUN)/2_floorplan.odb

@@ -25,12 +25,15 @@ foreach inst [$block getInsts] {
 
 # tree
 # Clock wires are estimated on M5, where the tree runs, rather than at the kit's average,
-# which would double their resistance. The skew limit holds the registers together and keeps
-# repair from spending skew on data paths.
+# which would double their resistance. The layout hook adds the tool's own tree options: a
+# skew limit of CLOCK_SKEW_LIMIT, which holds the registers together and keeps repair from
+# spending skew on data paths, and the macros' pin latency built as skew.
 set_wire_rc -clock -layer M5
+set ::tree_options {}
+flow_hook clock_tree
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew $::env(CLOCK_SKEW_LIMIT) -latency_as_skew
+    {*}$::tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -12,6 +12,6 @@ global_route
 # route
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-check_wiring
+flow_hook route_check
 
 write_db $::env(OUTPUT_DB)

@@ -52,7 +52,7 @@ foreach inst $port_buffers {
 }
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-check_wiring
+flow_hook route_check
 extract
 
 # reports

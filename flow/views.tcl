@@ -61,7 +61,7 @@ switch $kind {
         write_spef $parasitics
         read_spef -corner $corner $parasitics
         file delete $parasitics
-        write_timing_model -corner $corner -library_name $::env(DESIGN_TOP)_$corner \
+        write_timing_model -library_name $::env(DESIGN_TOP)_$corner \
             $views/$::env(DESIGN_TOP)_$corner.lib
     }
     default {
