@@ -2,12 +2,11 @@
 ========================================
 
 The hold failures of run 002 looked like skew, so the tree was built with a
-skew limit of 20 ps (an option of the layout tool's own). The builder kept
-44 ps back for what legalizing and routing may add, which used up the limit::
-
-   [INFO CTS-0911] The tree is balanced: 44 ps are kept back for what cells, legalizing and routing
-   may add to a tree with skew on purpose (they mostly add less), which takes up the limit of 20 ps.
-   [INFO CTS-0901]  Latency 354.1 - 371.3 ps, skew 17.2 ps, largest slew at a register 44.9 ps
+skew limit of 20 ps (an option of the layout tool's own). The builder's log
+said that it kept 44 ps back for what cells, legalizing and routing may add to
+a tree with skew on purpose, which took up the whole limit, and it gave a
+latency of 354.1 to 371.3 ps, a skew of 17.2 ps and a largest slew at a
+register of 44.9 ps.
 
 The registers' arrivals still spread over 64 ps at the fast corner once the
 gates and repair were in, the hold failures stayed at 3,183 endpoints, and

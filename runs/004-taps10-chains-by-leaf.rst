@@ -19,13 +19,12 @@ the mean clock arrival, and flop-to-flop data paths across gated branches.
 
 Global routing then read setup far worse than the placement estimate: it
 started 86 ps short and repair left it 27.9 ps short, with 2,833 more hold
-buffers. The path was in the vertical decimator's adders::
+buffers. The path was in the vertical decimator's adders, from
+``u_vdec.pair_sum[1][1][7]`` to ``u_vdec.half_sum[1][23]`` with a slack of
+-28.7 ps, so it needed a period of 768.7 ps.
 
-   [INFO LPN-0116] The worst path runs from u_vdec.pair_sum[1][1][7]$_DFF_P_/CLK to
-   u_vdec.half_sum[1][23]$_DFF_P_/D, with slack -28.740. It needs a period of 768.740 of clk.
-
-The repair itself pointed at the cause: it stopped where a step gained less
-area than it cost, while cells fill under a tenth of the core (RSZ-9933).
+The repair's log pointed at the cause: it stopped where a step gained less
+area than it cost, while cells fill under a tenth of the core.
 Run 005 lets repair spend area on the period.
 
 .. table::

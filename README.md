@@ -31,7 +31,7 @@ another run; run records are in `runs/`.
 | hold | no negative slack at any corner | +11.9 ps (FF), +19.4 ps (TT), +34.0 ps (SS), the same in func and shift; the flow keeps 7 ps for flat timing at the chip | sign-off |
 | port skew | 5% of the period or 30 ps | 20.7 ps | sign-off |
 | clock tree | registers balanced; macros 60 ps ahead at FF (plan) | registers spread 16.6 ps at SS and 19.9 ps at FF; every macro 61.9 to 76.6 ps ahead at FF; mean insertion 447 ps at SS | flow's tree report, run 012; sign-off |
-| size | TAPS 4 to 10, nearest 84,000 cells | TAPS = 10: 49,872 synthesized cells; 58,154 placed (16.6% over synthesis, review R7: about 20%) | sign-off; run 012 |
+| size | TAPS 4 to 10, nearest 84,000 cells | TAPS = 10. Synthesis reports 49,890 cells with the 18 macros; sign-off's figure `synth_cells` is 49,872 (the netlist without macros) and its size check counts 49,743 logic cells of the 100,000 planned; `make growth` counts 58,172 placed cells with the macros (16.6% over synthesis, review R7: about 20%) and the SLVT script 58,154 standard cells | synthesis log; sign-off; own scripts, run 012 |
 | hold buffers | about 3,000 (plan) | 2,701 | run 012 |
 | outline and utilization | about 2:1, 62% at the floorplan; die at most 87,345 um2 | die 416.88 x 209.52 um (87,345 um2), core 412.56 x 205.20 um; 62.0% at the floorplan, 64.3% routed | sign-off |
 | macros | 16 at TAPS = 8 | 18 at TAPS = 10 (8 table banks, 10 line stores) | sign-off |
