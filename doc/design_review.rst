@@ -82,3 +82,55 @@ table read cycle (about 400 ps of slack), pin counts per edge, the power
 ratios (idle 5 to 10%, 60p at most 57.5%) and the macro area (38,332 um2).
 IR drop is thin against 3% at about 1.5 W/mm2 in the gamut band and depends
 on the bump pitch, which the integration notes state.
+
+Release 1.1: output checksum
+----------------------------
+
+The change that adds OUT_CHECKSUM and OUT_FRAMES was read once more in the
+same way, from the requirements, the changed plan and interface description
+and the change itself, before its RTL. The reading worked frame ends, cuts,
+resets, stops and the APB crossing through cycle by cycle.
+
+.. table:: Findings on the output checksum
+
+   ====  ======================================  ========  ==============================================  =================================
+   id    failing case                            severity  fix                                             covered by
+   ====  ======================================  ========  ==============================================  =================================
+   C1    A complete frame N is followed by a     medium    Both events leave the ingress from registers    unit bench ``checksum`` (next
+         TUSER in the first free cycle after               of one stage, so they keep the framer's         frame opened and cut before the
+         its flush and a second TUSER at once:             order; an opening and a cut in one cycle give   previous one's last line leaves)
+         frame N+1 opens and is cut while N's              the cut to the opening frame.
+         last line is still leaving. If the
+         cut reached the unit ahead of the
+         opening, N would be taken as cut and
+         never counted.
+   C2    The unit adds about 95 flops. Added to  medium    The ECO puts each new flop ahead of the         scan shift simulation through
+         one chain they break the 5% balance,              nearest flop of a chain with room, and no       every chain and the chain
+         and left out they are untested.                   chain grows by more than 4% of the shortest.    balance script, on the ECO layout
+                                                           The new gates take ``scan_en`` as their test
+                                                           enable.
+   C3    At 16 x 16 with the shortest line       low       The rule is stated without it: equal            none needed; the wrap needs
+         period and vertical blanking, complete            OUT_FRAMES values prove a consistent pair if    65,535 frames between reads
+         frames end about 800 cycles apart, so             the three reads take less than 65,535 frames.
+         the claim of 1,000 cycles was wrong.
+   C4    A read that meets a frame end had its   low       The outcome is given at the ports: an access    bench command
+         outcome defined at the register file,             starting after the frame's last transfer        ``read_output_registers_after_frame``
+         which the ports cannot show.                      returns the new values, one completing before   (the first access after a frame
+                                                           it the old ones, one in between either, and     ends)
+                                                           both registers always change together.
+   C5    A timeout that fires in the cycle of    low       A frame for which the ingress raises TIMEOUT    unit bench ``checksum`` (cuts by
+         the frame's last slot left it open               or EARLY_SOF is cut, whatever the cycle, and    timeout and early start of frame
+         whether the frame was complete or cut.            the model follows the raised bit.               in the last two rows); the tie
+                                                                                                           itself is not run at the top
+   C6    The worked example called its four      low       Reworded: chroma 512 as Cb, Cr, Cb, Cr.         model test of the example
+         chroma samples Cb.
+   ====  ======================================  ========  ==============================================  =================================
+
+The reading found these sound: the CRC and both examples (recomputed), the
+need for a cut flag (a loss in either of the last two rows still sends
+HEIGHT/2 lines), the parity pairing (the output is never two frames
+behind), skipped and refused frames (they open nothing), stops with and
+without the source, the stability of HEIGHT until the store, every reset
+case, the single-cycle store of both registers, the line count at 4096 x
+4096, and that the unit feeds nothing back into the output path.
+

@@ -113,6 +113,10 @@ Registers
    0x010   FRAME_SIZE       cfg     [12:0] WIDTH (16 to 4096, a multiple of 4),                   0x08700F00
                                     [28:16] HEIGHT (16 to 4096, even); other values refused
    0x014   LINE_PERIOD      RO      [15:0] last measured line period LP                           0x0000FFFF
+   0x018   OUT_CHECKSUM     RO      [31:0] CRC-32 of the last complete output frame (release      0x00000000
+                                    1.1 on)
+   0x01C   OUT_FRAMES       RO      [15:0] complete output frames since the core reset, wrapping  0x00000000
+                                    (release 1.1 on)
    0x020   DETAIL_GAIN      cfg     [7:0] GAIN_FLAT, [15:8] GAIN_EDGE                             0
    0x024   DETAIL_CORE      cfg     [7:0] CORE, [29:16] EDGE_THR                                  0
    0x040   HCOEF[k]         cfg     [11:0] coefficient h[k], at 0x040 + 4k for k < 2 TAPS         see below
@@ -156,6 +160,53 @@ completes. Clearing RUN lets an open frame finish, or end by its
 timeout, and STATUS.IDLE rises once that frame's flush has left the
 pipeline. Configuration writes are accepted only while IDLE is 1, so frame
 size, coefficients, detail settings and table never change under a frame.
+
+Output checksum
+~~~~~~~~~~~~~~~
+
+From release 1.1 on, OUT_CHECKSUM and OUT_FRAMES let system test check the
+output of a channel without capturing it. OUT_CHECKSUM is the CRC-32 of the
+``m_axis_tdata`` words of the last complete output frame, in the order in
+which they leave, and OUT_FRAMES counts complete output frames since the
+core reset, from 0xFFFF back to 0.
+
+The CRC is the one of IEEE 802.3 (polynomial 0x04C11DB7, initial value
+0xFFFFFFFF, reflected, final inversion), taken over 20-bit words instead of
+bytes. Each word is shifted in from bit 0 to bit 19::
+
+    crc = 0xFFFFFFFF
+    for each word d of the frame:
+        for i in 0 .. 19:
+            if ((crc ^ (d >> i)) & 1) crc = (crc >> 1) ^ 0xEDB88320
+            else                      crc = crc >> 1
+    OUT_CHECKSUM = crc ^ 0xFFFFFFFF
+
+Fed with 8-bit words, the same loop gives the well-known check value
+0xCBF43926 for the ASCII string "123456789". As an example over 20-bit words,
+the four words 0x80040, 0x80040, 0x803AC, 0x803AC (two black pixels and two
+white ones, chroma 512 as Cb, Cr, Cb, Cr) give 0xB4E50370.
+
+A frame is complete when its input frame closed because HEIGHT rows had
+been received and the ingress raised neither TIMEOUT nor EARLY_SOF for it.
+Its output then holds HEIGHT/2 lines, and the frame's words run from the
+transfer with TUSER to the transfer with TLAST of HD line HEIGHT/2 - 1. A
+frame for which the ingress raised TIMEOUT or EARLY_SOF (a source loss, a
+stop with the source gone, or a second start of frame) is cut short, even
+where the timeout falls in the cycle of the frame's last slot. So is a frame
+in flight when ``rst_n`` is asserted. A cut frame changes neither register.
+
+Both registers change together, in the first ``clk`` cycle after the one in
+which the complete frame's last HD pixel is on the output (TVALID and TLAST
+high). An access whose first PSEL cycle starts after that cycle returns the
+new values, and one that completes before it the old ones. An access in
+between may return either, but OUT_FRAMES and OUT_CHECKSUM always change in
+the same cycle. ``rst_n`` sets both to 0, and ``presetn`` leaves them
+unchanged.
+
+Software reads a consistent pair with three reads: OUT_FRAMES, then
+OUT_CHECKSUM, then OUT_FRAMES again. When the two OUT_FRAMES values are
+equal, OUT_CHECKSUM belongs to that frame, provided the three reads take
+less than 65,535 frames. Otherwise software reads again.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~

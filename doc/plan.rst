@@ -370,6 +370,51 @@ raised at every later line start of a skipped frame and after a timeout, since
 those lines start with RUN = 1 and no frame open. The flag "a frame has opened"
 is cleared when RUN goes from 0 to 1.
 
+Output checksum
+---------------
+
+Release 1.1 adds ``dmap_checksum``, which computes OUT_CHECKSUM and
+OUT_FRAMES (see the interface description, Output checksum) beside the
+egress. It only observes the output registers and two events of the
+ingress, so the output's timing and latency are those of release 1.0.
+
+The unit follows the output. A transfer with TUSER starts a frame: the CRC
+restarts from 0xFFFFFFFF with that word and the line count from 0. Every
+further transfer updates the CRC by its 20 bits in one cycle, and every
+transfer with TLAST ends a line. When the line that ends is line HEIGHT/2 - 1,
+the frame has all its output lines, and the unit stores the inverted CRC,
+including that last word, in OUT_CHECKSUM and adds one to OUT_FRAMES, unless
+the frame was cut. HEIGHT is the register's value, which cannot change while
+a frame is in flight, because configuration writes are refused until the
+flush has drained.
+
+The line count alone cannot tell a cut frame: a frame whose source is lost
+in one of its last two rows still sends HEIGHT/2 lines, the last completed by
+replication. So the unit also takes the ingress's opening of a frame (its
+first slot, with sof) and its early close (the TIMEOUT or EARLY_SOF pulse),
+and keeps one cut flag for the frame open at the ingress and one for the
+frame before it. Both events leave the ingress from registers of the same
+stage, so they reach the unit in the order in which the framer saw them. An
+opening and a cut in the same cycle cannot belong to one frame, since a
+frame is cut only after it has opened, so the cut belongs to the frame that
+opens: the open frame's flag moves to the previous one and the new flag is
+set. The next frame can open at the ingress before the last
+lines of the previous one have left, because only the flush must end first,
+so the unit counts frame openings at the ingress and frame starts at the
+output, each as a parity bit. When the two are equal the frame that ends at
+the output is the one open at the ingress, and otherwise the one before it.
+A frame closes and flushes over at least TAPS/2 + 1 flush lines before the
+one after it can open, so the output is never two frames behind.
+
+A core reset empties the pipeline and returns the unit to its reset state,
+so the frame in flight is lost and counts as cut. The unit's registers
+sit behind clock gates whose enables include the synchronized reset, with
+``scan_en`` as their test enable. The change is made on release 1.0's
+routed database, so its flops are stitched into the existing chains, each
+ahead of the nearest flop of a chain that has room, and no chain grows by
+more than 4% of the shortest, which keeps the 16 chains within 5% of each
+other.
+
 Resets
 ------
 
