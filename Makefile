@@ -102,21 +102,27 @@ $(RUN)/final.gds: $(RUN)/final.def flow/gds.py
 	grep -h "^gds:" $(LOGS)/11_gds.log
 
 # hand-off views: the routed database, GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
-VIEWS = $(RUN)/views
-views: $(RUN)/final.gds
-	mkdir -p $(VIEWS)
+# The views of the final layout in folder $(1), logged in folder $(1)/logs.
+define write_views
+	mkdir -p $(1)/views $(1)/logs
 	for kind in lef netlist spef; do \
-		$(call logged,INPUT_DB=$(RUN)/final.odb VIEWS_DIR=$(VIEWS) VIEW_KIND=$$kind $(LAYOUT) flow/views.tcl,views_$$kind); \
+		INPUT_DB=$(1)/final.odb VIEWS_DIR=$(1)/views VIEW_KIND=$$kind $(LAYOUT) flow/views.tcl > $(1)/logs/views_$$kind.log 2>&1 || \
+			{ tail -40 $(1)/logs/views_$$kind.log; exit 1; }; \
 	done
 	for corner in slow fast; do \
-		$(call logged,INPUT_DB=$(RUN)/final.odb VIEWS_DIR=$(VIEWS) VIEW_KIND=liberty VIEW_CORNER=$$corner \
-			VIEW_SDC=constraints/dmap_func.sdc $(LAYOUT) flow/views.tcl,views_liberty_$$corner); \
+		INPUT_DB=$(1)/final.odb VIEWS_DIR=$(1)/views VIEW_KIND=liberty VIEW_CORNER=$$corner VIEW_SDC=constraints/dmap_func.sdc \
+			$(LAYOUT) flow/views.tcl > $(1)/logs/views_liberty_$$corner.log 2>&1 || \
+			{ tail -40 $(1)/logs/views_liberty_$$corner.log; exit 1; }; \
 	done
-	cp $(RUN)/final.gds $(VIEWS)/dmap.gds
-	cp $(RUN)/final.odb $(VIEWS)/dmap.odb
-	cp $(RUN)/final.def $(VIEWS)/dmap.def
-	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
+	cp $(1)/final.gds $(1)/views/dmap.gds
+	cp $(1)/final.odb $(1)/views/dmap.odb
+	cp $(1)/final.def $(1)/views/dmap.def
+	cp constraints/dmap_func.sdc constraints/dmap_shift.sdc $(1)/views/
+	ls -l $(1)/views
+endef
+
+views: $(RUN)/final.gds
+	$(call write_views,$(RUN))
 
 # Every level from a clean checkout to GDS, the whole sign-off command and the project's own
 # measurements, with the views held against the block and the power reports added to them. A
@@ -176,7 +182,98 @@ $(RUN)/9_eco.png: $(RUN)/9_eco.odb flow/picture.tcl
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture_final)
 
 clean:
-	rm -rf $(RUN)
+	rm -rf $(RUN) $(CHECKSUM)
+
+# release 1.1: the output checksum, an ECO on release 1.0's routed database
+# Release 1.0's RTL, scripts and database stay as they are. The changed RTL, model, bench and
+# cases are patches in eco/, applied to a copy of the tree, and the ECO script takes the
+# synthesized change into a copy of release 1.0's final database.
+CHECKSUM = build/eco
+CHECKSUM_SOURCE = $(CHECKSUM)/source
+CHECKSUM_PATCHES = eco/checksum_rtl.patch eco/checksum_bench.patch
+CHECKSUM_TREE = rtl model tb tests sim design.json
+CHECKSUM_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(CHECKSUM)/design.json"))["files"]))')
+
+define checksum_stamp
+$(shell mkdir -p $(CHECKSUM) && sum="$$(cat $(2) /dev/null 2>/dev/null | sha256sum | cut -c1-32) $$(echo '$(3)' | sha256sum | cut -c1-32)" && \
+	if [ "$$(cat $(CHECKSUM)/$(1).stamp 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $(CHECKSUM)/$(1).stamp; fi)$(CHECKSUM)/$(1).stamp
+endef
+checksum_logged = mkdir -p $(CHECKSUM)/logs && ( $(1) ) > $(CHECKSUM)/logs/$(2).log 2>&1 || { tail -40 $(CHECKSUM)/logs/$(2).log; exit 1; }
+
+.PHONY: checksum-source checksum-verify checksum-function checksum-synth checksum-layout checksum-gds checksum-views checksum-signoff
+
+# the patched copy, and a design description that points into it
+checksum-source: $(CHECKSUM)/design.json
+$(CHECKSUM)/design.json: $(call checksum_stamp,source,$(CHECKSUM_PATCHES) eco/relocate.py $(sort $(shell find $(CHECKSUM_TREE) -type f)))
+	rm -rf $(CHECKSUM_SOURCE) && mkdir -p $(CHECKSUM_SOURCE) && cp -r $(CHECKSUM_TREE) $(CHECKSUM_SOURCE)/
+	for patch in $(CHECKSUM_PATCHES); do patch -p1 -s -d $(CHECKSUM_SOURCE) < $$patch || exit 1; done
+	python3 eco/relocate.py $(CHECKSUM_SOURCE) > $@
+
+checksum-synth: $(CHECKSUM)/synth.v
+$(CHECKSUM)/synth.v: $(CHECKSUM)/design.json $(call checksum_stamp,synth,tools/synth.tcl $(SYNTH_SDC),$(SYNTHESIZE) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES))
+	mkdir -p $(CHECKSUM)/reports/synth
+	$(call checksum_logged,RTL_FILES="$(CHECKSUM_RTL)" SYNTH_NETLIST=$@ SYNTH_REPORT_DIR=$(CHECKSUM)/reports/synth $(SYNTHESIZE),synth)
+	$(call synthesis_summary,$(CHECKSUM)/logs/synth.log)
+
+# The changed model, cases, bench and the unit benches of the changed modules, run inside the
+# patched copy, whose bench reads its cases from beside itself.
+# The release's case check leaves the register files out, so the model writes each case's
+# expected output and register file again here, and both must equal the patched ones.
+CHECKSUM_UNITS = regs checksum
+checksum-verify: $(CHECKSUM)/design.json
+	$(MAKE) --no-print-directory -C $(CHECKSUM_SOURCE) -f $(CURDIR)/verify.mk model-test cases-check bench unit \
+		UNITS="$(CHECKSUM_UNITS)" RTL_FILES="$$(cd $(CHECKSUM_SOURCE) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+	rm -rf $(CHECKSUM)/cases && mkdir -p $(CHECKSUM)/cases
+	cd $(CHECKSUM_SOURCE) && for case in tests/cases/*/registers.txt; do \
+		name=$$(basename $$(dirname $$case)); \
+		python3 model/dmap_model.py --taps $(DESIGN_TAPS) --registers $(CURDIR)/$(CHECKSUM)/cases/$$name.registers.txt \
+			tests/cases/$$name/scenario.txt > $(CURDIR)/$(CHECKSUM)/cases/$$name.expected.hex || exit 1; \
+		cmp $$case $(CURDIR)/$(CHECKSUM)/cases/$$name.registers.txt && \
+		cmp tests/cases/$$name/expected.hex $(CURDIR)/$(CHECKSUM)/cases/$$name.expected.hex || exit 1; \
+		echo "registers  $$name"; \
+	done
+
+# the sign-off command's quick function checks of the ECO configuration
+checksum-function: $(CHECKSUM)/design.json
+	signoff run signoff/dmap_checksum.toml --only lock,design,bench -j 4 --out build/signoff/checksum-function
+
+# the new registers' cones, and the ECO on release 1.0's final database
+$(CHECKSUM)/cones.tcl: $(CHECKSUM)/synth.v $(RUN)/synth.v flow/eco_cones.py
+	python3 flow/eco_cones.py --released $(RUN)/synth.v --changed $(CHECKSUM)/synth.v \
+		--lef $(CELL_LEFS) $(MACRO_LEFS) --output $@
+
+checksum-layout: $(CHECKSUM)/final.def
+$(CHECKSUM)/final.def: $(RUN)/final.def $(CHECKSUM)/cones.tcl $(call checksum_stamp,layout,$(SETUP_FILES) flow/eco_checksum.tcl flow/scan.tcl, \
+		$(SETUP_WORDS) $(FILL_CELLS) $(SCAN_CHAINS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+	$(call checksum_logged,INPUT_DB=$(RUN)/final.odb INPUT_SPEF=$(RUN)/final.spef ECO_CONES=$(CHECKSUM)/cones.tcl \
+		OUTPUT_DB=$(CHECKSUM)/final.odb OUTPUT_DEF=$@ OUTPUT_SPEF=$(CHECKSUM)/final.spef REPORT_DIR=$(CHECKSUM)/reports \
+		$(LAYOUT) flow/eco_checksum.tcl,layout)
+	grep -h "^eco_checksum:" $(CHECKSUM)/logs/layout.log
+
+checksum-gds: $(CHECKSUM)/final.gds
+$(CHECKSUM)/final.gds: $(CHECKSUM)/final.def flow/gds.py
+	$(call checksum_logged,klayout -zz -rd def_file=$< -rd gds_file=$@ -rd top=$(DESIGN_TOP) -rd tech_file=$(KLAYOUT_TECH) \
+		-rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" -r flow/gds.py,gds)
+	grep -h "^gds:" $(CHECKSUM)/logs/gds.log
+
+checksum-views: $(CHECKSUM)/final.gds
+	$(call write_views,$(CHECKSUM))
+
+# the ECO layout, with its own cells marked in red
+$(CHECKSUM)/picture.png: $(CHECKSUM)/final.def flow/picture.tcl flow/mark_picture.py
+	$(call checksum_logged,INPUT_DEF=$< OUTPUT_PICTURE=$(CHECKSUM)/layout.png PICTURE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture)
+	python3 flow/mark_picture.py --die-um 416.88 209.52 $(CHECKSUM)/layout.png $(CHECKSUM)/reports/eco_cells.txt $@
+
+# From a clean checkout: release 1.0's database, the patched copy, the ECO, its views, the whole
+# sign-off command on the ECO configuration, then the project's own measurements of the ECO
+# layout with the changed bench.
+CHECKSUM_MEASURE = MEASURE_DB=$(CHECKSUM)/final.odb MEASURE_DIR=$(CHECKSUM)/measure \
+	HANDOFF_VIEWS=$(CHECKSUM)/views POWER_VIEWS=$(CHECKSUM)/views/power SIM_BENCH=$(CHECKSUM_SOURCE)/tb/dmap_tb.sv
+checksum-signoff: checksum-views
+	signoff run signoff/dmap_checksum.toml -j 4 --out build/signoff/dmap-checksum $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) --no-print-directory measure views-check power-views $(CHECKSUM_MEASURE); measured=$$?; \
+	[ $$status -eq 0 ] && [ $$measured -eq 0 ]
 
 include tools/equiv.mk
 

@@ -15,4 +15,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list "Layers/[$layer getName]" false]
     }
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(OUTPUT_PICTURE)
+# The picture covers the die exactly, so that places can be marked on it afterwards.
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
+save_image -area $area -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(OUTPUT_PICTURE)
