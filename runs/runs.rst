@@ -28,6 +28,7 @@ real tracks, and DRC is the router's markers.
    012  012-taps10-normal-effort   GDS         +23.4     0         +12.1      0         0    58,154  54,467    bf455e8
    013  013-taps10-whole-signoff   GDS         +23.4     0         +12.1      0         0    58,154  54,467    6056382
    014  014-taps10-views           views                                                                       d623879
+   015  015-release-1.0.1          GDS         +23.4     0         +12.1      0         0    58,154  54,467    d35b50f
    ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -37,4 +38,6 @@ run 011 on the tool aims at a sign-off by tables alone and reads setup
 within 7 ps and hold within 0.2 ps of the command. Run 011 is commit
 bf455e8's flow at high effort, with leaves of 40 loads on the scan enable
 tree. Run 013 rebuilt run 012's layout from a clean checkout and signed it
-off (SIGNOFF PASS); run 014 held its hand-off views against it.
+off (SIGNOFF PASS); run 014 held its hand-off views against it. Run 015 is
+release 1.0.1, whose flow keeps to OpenROAD's commands and rebuilt the same
+layout byte for byte.
