@@ -200,7 +200,7 @@ $(shell mkdir -p $(CHECKSUM) && sum="$$(cat $(2) /dev/null 2>/dev/null | sha256s
 endef
 checksum_logged = mkdir -p $(CHECKSUM)/logs && ( $(1) ) > $(CHECKSUM)/logs/$(2).log 2>&1 || { tail -40 $(CHECKSUM)/logs/$(2).log; exit 1; }
 
-.PHONY: checksum-source checksum-verify checksum-function checksum-synth checksum-layout checksum-gds checksum-views checksum-signoff
+.PHONY: checksum-source checksum-verify checksum-function checksum-synth checksum-layout checksum-check-route checksum-gds checksum-views checksum-signoff
 
 # the patched copy, and a design description that points into it
 checksum-source: $(CHECKSUM)/design.json
@@ -249,6 +249,13 @@ $(CHECKSUM)/final.def: $(RUN)/final.def $(CHECKSUM)/cones.tcl $(call checksum_st
 		OUTPUT_DB=$(CHECKSUM)/final.odb OUTPUT_DEF=$@ OUTPUT_SPEF=$(CHECKSUM)/final.spef REPORT_DIR=$(CHECKSUM)/reports \
 		$(LAYOUT) flow/eco_checksum.tcl,layout)
 	grep -h "^eco_checksum:" $(CHECKSUM)/logs/layout.log
+
+# routing and slack of the ECO layout, held as the release's are
+checksum-check-route: $(CHECKSUM)/final.def
+	$(call checksum_logged,INPUT_DB=$(CHECKSUM)/final.odb INPUT_SPEF=$(CHECKSUM)/final.spef \
+		ROUTE_REPORTS="$(CHECKSUM)/reports/route_drc_1.rpt $(CHECKSUM)/reports/route_drc_2.rpt" \
+		$(LAYOUT) flow/check_route.tcl,check_route)
+	grep -h "^check:" $(CHECKSUM)/logs/check_route.log
 
 checksum-gds: $(CHECKSUM)/final.gds
 $(CHECKSUM)/final.gds: $(CHECKSUM)/final.def flow/gds.py
