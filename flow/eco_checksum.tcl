@@ -451,6 +451,32 @@ foreach iterm $register_loads {
     }
 }
 
+# The release's nets take one small buffer each, which drives all the new loads, so that their
+# drivers, the output registers among them, see almost the load they had. A large first cell of
+# a cone put straight on m_axis_tuser slowed its port buffer past the slew limit. The taps are
+# held from repair, which buffers after them where the new loads need it.
+set taps {}
+set tap_loads [dict create]
+foreach iterm $register_loads {
+    dict lappend tap_loads [[$iterm getNet] getName] $iterm
+}
+dict for {name loads} $tap_loads {
+    set net [$block findNet $name]
+    set tap [eco_inst "eco_tap_[llength $taps]" BUFx2_ASAP7_75t_L]
+    set output [eco_net "tap_[llength $taps]"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    join_net [$tap findITerm A] $net
+    [$tap findITerm Y] connect $output
+    $tap setLocation {*}[centre [lmap iterm $loads {$iterm getInst}]]
+    $tap setPlacementStatus PLACED
+    $tap setDoNotTouch 1
+    lappend taps $tap
+}
+puts "eco_checksum: [llength $taps] release nets tapped by a buffer each"
+
 # scan chains
 # Each new flop goes into the chain whose nearest flop stands closest, just ahead of that flop,
 # as long as the chain stays within 4% of the shortest, which keeps the 5% balance.
