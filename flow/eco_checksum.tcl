@@ -364,12 +364,37 @@ check_placement
 # clock and scan enable
 # A new clock gate joins the clock net of the nearest release gate on clk, so that it sees the
 # same arrival.
+# A leaf net that also clocks a port register is left alone, so that no port's timing moves. The
+# port registers sit behind the port buffers.
+set port_leaves [dict create]
+foreach port [$block getBTerms] {
+    if {![regexp {^(s_axis|m_axis)_} [$port getName]]} {
+        continue
+    }
+    set nets [list [$port getNet]]
+    foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend nets [[$inst findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]] getNet]
+        }
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set clock [[$iterm getInst] findITerm CLK]
+            if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+                dict set port_leaves [[$clock getNet] getName] 1
+            }
+        }
+    }
+}
+puts "eco_checksum: [dict size $port_leaves] leaf nets clock port registers"
 set clk_gates {}
 set scan_flops {}
 dict for {name entry} $released {
     set inst [lindex $entry 0]
     set master [lindex $entry 3]
-    if {[string match ICG* $master] && [clock_port [$inst findITerm CLK]] eq "clk"} {
+    if {[string match ICG* $master] && [clock_port [$inst findITerm CLK]] eq "clk" &&
+            ![dict exists $port_leaves [[[$inst findITerm CLK] getNet] getName]]} {
         lappend clk_gates $inst
     }
     if {[string match SDF* $master]} {
@@ -451,8 +476,8 @@ foreach iterm $register_loads {
     }
 }
 
-# The release's nets take one small buffer each, which drives all the new loads, so that their
-# drivers, the output registers among them, see almost the load they had. A large first cell of
+# The release's nets take one small buffer each, placed at their driver, which drives all the
+# new loads, so that the drivers, the output registers among them, see almost the load they had. A large first cell of
 # a cone put straight on m_axis_tuser slowed its port buffer past the slew limit. The taps are
 # held from repair, which buffers after them where the new loads need it.
 set taps {}
@@ -470,7 +495,7 @@ dict for {name loads} $tap_loads {
     }
     join_net [$tap findITerm A] $net
     [$tap findITerm Y] connect $output
-    $tap setLocation {*}[centre [lmap iterm $loads {$iterm getInst}]]
+    $tap setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
     $tap setPlacementStatus PLACED
     $tap setDoNotTouch 1
     lappend taps $tap
