@@ -159,6 +159,51 @@ access takes about five ``pclk`` cycles, so a full load takes about 0.5 ms.
 Coefficients, frame size and detail settings are also written while idle, and
 then CTRL.RUN is set. The channel starts at the next start of frame.
 
+Output checksum (release 1.1)
+-----------------------------
+
+Release 1.1 adds two read-only registers, with which system test can check
+each channel's output without capturing it: OUT_CHECKSUM (0x018), the CRC-32
+of the last complete output frame, and OUT_FRAMES (0x01C), the count of
+complete frames since the core reset. The interface description (Output
+checksum) gives the CRC's definition with a worked example, which frames
+count, when both registers change and how to read a consistent pair:
+OUT_FRAMES, then OUT_CHECKSUM, then OUT_FRAMES again, retried until the two
+counts agree. A frame cut short by a source loss, a stop with the source gone
+or a core reset changes neither register, and an APB reset leaves both as
+they were.
+
+The registers only observe the output, so the video ports, their timing and
+the latency are those of release 1.0. The change was made as an ECO on
+release 1.0's routed database, so every release 1.0 cell keeps its place and
+the pins, outline, grid and clock tree are unchanged. The figures that moved
+are in the table below, from run 016.
+
+.. table:: Release 1.1 against release 1.0 (sign-off)
+
+   ==================================  =====================  =====================
+   figure                              release 1.0 (run 013)  release 1.1 (run 016)
+   ==================================  =====================  =====================
+   setup slack, func SS                +30.4 ps               +22.9 ps
+   hold slack, func FF                 +11.9 ps               +11.8 ps
+   port skew, func SS                  20.7 ps                20.1 ps
+   clock skew                          36.2 ps                60.7 ps
+   ``clk`` to ``m_axis_tdata[0]``,     589.9 ps               602.7 ps
+   late, SS (Liberty view)
+   ``clk`` to ``m_axis_tdata[0]``,     517.3 ps               528.0 ps
+   early, SS (Liberty view)
+   power, 120p workload                134.6 mW               134.8 mW
+   standard cells, idle / 60p / 120p   2.53 / 14.93 / 27.08   2.55 / 15.04 / 27.29
+   (mW)
+   scan chains                         580 to 581 flops       580 to 604 flops
+   gated flops                         97.2%                  97.3%
+   ==================================  =====================  =====================
+
+The output registers now also drive a small buffer each into the checksum
+unit, so the outputs leave about 11 to 13 ps later; the chip's formatter
+should take its budget from release 1.1's views. The new flops are in chains
+11 to 15, so those chains are up to 24 flops longer.
+
 Hand-off views
 --------------
 
@@ -169,7 +214,9 @@ corner (the kit has one set of extraction rules, so both are the same
 extraction), and the SDC of ``func`` and ``shift``. The routed database is
 ``build/dmap/final.odb``. ``make views-check`` compares the Liberty views with
 the block's own timing at each corner and holds the LEF to the frozen outline
-and the planned pin sides.
+and the planned pin sides. Release 1.1's views come from the ECO database,
+by ``make checksum-views``, under ``build/eco/views``, and
+``make checksum-signoff`` checks them the same way.
 
 Open items
 ----------

@@ -474,6 +474,8 @@ x 205.20 um (84,657 um2). Layout grows the cells to 58,154 (16.6% over
 synthesis, run 012), within the review's 20%: 2,701 hold buffers, 859 clock
 buffers, 585 buffers of the scan enable tree, 175 port buffers and a net
 3,979 cells of setup and electrical repair. The routed core is 64% full.
+Release 1.1's ECO adds 968 cells, which brings the block to 59,122 standard
+cells and 64.5% (run 016).
 
 Timing
 ~~~~~~
@@ -484,7 +486,8 @@ the capture register, which leaves about 400 ps. The multipliers are split
 over two pipeline stages each. Video inputs have 740 - 300 - 22 = 418 ps to
 reach their first register, and outputs leave a register with 318 ps to the
 port. Sign-off reads a setup slack of 30.4 ps at SS and 223.6 ps at FF in
-``func`` and 578 ps in ``shift`` (run 012).
+``func`` and 578 ps in ``shift`` (run 012). In release 1.1 the checksum's
+CRC update is the worst path at SS, with 22.9 ps (run 016).
 
 Clock tree
 ~~~~~~~~~~

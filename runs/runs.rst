@@ -11,25 +11,26 @@ real tracks, and DRC is the router's markers.
 
 .. table::
 
-   ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
-   run  record                     stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  cells   area um2  commit
-   ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
-   001  001-taps8-first-route      GDS         +58.6     0         -7.8       0         0    51,289  46,533    ae8a784
-   002  002-taps10-first-tree      clock tree  -9.9      -148      +1.0                      73,858  55,804    c52d010
-   003  003-taps10-skew-limit      clock tree  -57.5     -10,789   +1.0                              55,946    c52d010
-   004  004-taps10-chains-by-leaf  global      -27.9     -520      -0.9       0                      55,573    c52d010
-   005  005-taps10-signoff-aim     GDS         +1.6      0         +5.2       0         0    73,285  55,953    8a3c823
-   006  006-taps10-retune-far-tap  clock tree  -240.3    -547,068  +0.2                                        8a3c823
-   007  007-taps10-near-taps       GDS         +1.7      0         +5.2       0         0    72,593  55,766    8a3c823
-   008  008-taps10-lead-ceiling    GDS         +21.3     0         +5.1       0         0    69,609  55,599    8e4ce06
-   009  009-taps10-port-buffers    GDS         +23.0     0         +5.1       0         0    69,612  55,599    b92f110
-   010  010-taps10-slvt-recovery   GDS         +17.3     0         +5.1       0         0    69,594  55,599    9809fdd
-   011  011-taps10-tree-and-aim    GDS         +32.5     0         +11.6      0         0    65,041  55,299    bf455e8
-   012  012-taps10-normal-effort   GDS         +23.4     0         +12.1      0         0    58,154  54,467    bf455e8
-   013  013-taps10-whole-signoff   GDS         +23.4     0         +12.1      0         0    58,154  54,467    6056382
-   014  014-taps10-views           views                                                                       d623879
-   015  015-release-1.0.1          GDS         +23.4     0         +12.1      0         0    58,154  54,467    d35b50f
-   ===  =========================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
+   ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
+   run  record                        stage       WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  cells   area um2  commit
+   ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
+   001  001-taps8-first-route         GDS         +58.6     0         -7.8       0         0    51,289  46,533    ae8a784
+   002  002-taps10-first-tree         clock tree  -9.9      -148      +1.0                      73,858  55,804    c52d010
+   003  003-taps10-skew-limit         clock tree  -57.5     -10,789   +1.0                              55,946    c52d010
+   004  004-taps10-chains-by-leaf     global      -27.9     -520      -0.9       0                      55,573    c52d010
+   005  005-taps10-signoff-aim        GDS         +1.6      0         +5.2       0         0    73,285  55,953    8a3c823
+   006  006-taps10-retune-far-tap     clock tree  -240.3    -547,068  +0.2                                        8a3c823
+   007  007-taps10-near-taps          GDS         +1.7      0         +5.2       0         0    72,593  55,766    8a3c823
+   008  008-taps10-lead-ceiling       GDS         +21.3     0         +5.1       0         0    69,609  55,599    8e4ce06
+   009  009-taps10-port-buffers       GDS         +23.0     0         +5.1       0         0    69,612  55,599    b92f110
+   010  010-taps10-slvt-recovery      GDS         +17.3     0         +5.1       0         0    69,594  55,599    9809fdd
+   011  011-taps10-tree-and-aim       GDS         +32.5     0         +11.6      0         0    65,041  55,299    bf455e8
+   012  012-taps10-normal-effort      GDS         +23.4     0         +12.1      0         0    58,154  54,467    bf455e8
+   013  013-taps10-whole-signoff      GDS         +23.4     0         +12.1      0         0    58,154  54,467    6056382
+   014  014-taps10-views              views                                                                       d623879
+   015  015-release-1.0.1             GDS         +23.4     0         +12.1      0         0    58,154  54,467    d35b50f
+   016  016-release-1.1-checksum-eco  ECO         +14.5     0         +12.1      0         0    59,122  54,592    5631bb8
+   ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
 run 010 they are sign-off's reading as the layout tool foretells it, which
@@ -40,4 +41,9 @@ bf455e8's flow at high effort, with leaves of 40 loads on the scan enable
 tree. Run 013 rebuilt run 012's layout from a clean checkout and signed it
 off (SIGNOFF PASS); run 014 held its hand-off views against it. Run 015 is
 release 1.0.1, whose flow keeps to OpenROAD's commands and rebuilt the same
-layout byte for byte.
+layout byte for byte: ``final.def`` has the SHA-256
+``71b90d09546996f35430ac55233eca4a5ddae1cb31e77f0e82c999ba711794d6`` after the
+change, as run 013's had before it. Run 016 is release 1.1, the output
+checksum as an ECO on that database; its slacks are the ECO script's reading
+after the second round, and sign-off read +22.9 ps of setup and +11.8 ps of
+hold.

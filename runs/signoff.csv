@@ -17,3 +17,21 @@ dmap,setup_slack_ns,0.03042
 dmap,synth_cells,49872
 dmap,timed_endpoints,40414
 dmap,wire_length_um,627810
+dmap-checksum,bench_cycles,925768
+dmap-checksum,bench_latency_slack_cycles,5
+dmap-checksum,bench_mpixels_per_s,1351.4
+dmap-checksum,bench_power_from_ns,620937
+dmap-checksum,bench_power_to_ns,654237
+dmap-checksum,cell_area_um2,8963.35
+dmap-checksum,core_area_um2,84657.3
+dmap-checksum,die_area_um2,87344.7
+dmap-checksum,excepted_endpoints,346
+dmap-checksum,exceptions,18
+dmap-checksum,hold_slack_ns,0.011844
+dmap-checksum,max_delays_ns,0.74
+dmap-checksum,period_ns,0.74
+dmap-checksum,power_mw,134.827
+dmap-checksum,setup_slack_ns,0.022869
+dmap-checksum,synth_cells,49069
+dmap-checksum,timed_endpoints,40808
+dmap-checksum,wire_length_um,660963
