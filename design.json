@@ -16,6 +16,7 @@
     "rtl/dmap_egress.sv",
     "rtl/dmap_apb.sv",
     "rtl/dmap_regs.sv",
+    "rtl/dmap_checksum.sv",
     "rtl/dmap.sv"
   ],
   "inc": [],

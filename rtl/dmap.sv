@@ -229,6 +229,26 @@ module dmap #(
     .m_axis_tlast(m_axis_tlast)
   );
 
+  // output checksum
+  logic [31:0] out_checksum;
+  logic [15:0] out_frames;
+
+  dmap_checksum u_checksum (
+    .clk(clk),
+    .srst(srst),
+    .test_enable(test_enable),
+    .cfg_height(cfg_height),
+    .slot_valid(slot_valid),
+    .slot_tag(slot_tag),
+    .error_set(error_set),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .out_checksum(out_checksum),
+    .out_frames(out_frames)
+  );
+
   // registers
   logic        req_valid;
   logic [11:0] req_address;
@@ -286,6 +306,8 @@ module dmap #(
     .busy(busy),
     .line_period(line_period),
     .error_set(error_set),
+    .out_checksum(out_checksum),
+    .out_frames(out_frames),
     .tbl_request(tbl_request),
     .tbl_write(tbl_write),
     .tbl_r(tbl_r),

@@ -34,6 +34,8 @@ module dmap_regs #(
   input  logic                   busy,
   input  logic [15:0]            line_period,
   input  logic [7:0]             error_set,
+  input  logic [31:0]            out_checksum,
+  input  logic [15:0]            out_frames,
 
   output logic                   tbl_request,
   output logic                   tbl_write,
@@ -58,6 +60,8 @@ module dmap_regs #(
   localparam int WORD_STATUS = 3;
   localparam int WORD_FRAME_SIZE = 4;
   localparam int WORD_LINE_PERIOD = 5;
+  localparam int WORD_OUT_CHECKSUM = 6;
+  localparam int WORD_OUT_FRAMES = 7;
   localparam int WORD_DETAIL_GAIN = 8;
   localparam int WORD_DETAIL_CORE = 9;
   localparam int WORD_HCOEF = 16;
@@ -100,6 +104,8 @@ module dmap_regs #(
   logic                    is_status;
   logic                    is_frame_size;
   logic                    is_line_period;
+  logic                    is_out_checksum;
+  logic                    is_out_frames;
   logic                    is_detail_gain;
   logic                    is_detail_core;
   logic                    is_table_index;
@@ -120,6 +126,8 @@ module dmap_regs #(
   assign is_status = aligned & (word == 10'(WORD_STATUS));
   assign is_frame_size = aligned & (word == 10'(WORD_FRAME_SIZE));
   assign is_line_period = aligned & (word == 10'(WORD_LINE_PERIOD));
+  assign is_out_checksum = aligned & (word == 10'(WORD_OUT_CHECKSUM));
+  assign is_out_frames = aligned & (word == 10'(WORD_OUT_FRAMES));
   assign is_detail_gain = aligned & (word == 10'(WORD_DETAIL_GAIN));
   assign is_detail_core = aligned & (word == 10'(WORD_DETAIL_CORE));
   assign is_table_index = aligned & (word == 10'(WORD_TABLE_INDEX));
@@ -138,7 +146,7 @@ module dmap_regs #(
 
   assign is_config = is_frame_size | is_detail_gain | is_detail_core | (|is_hcoef) | (|is_vcoef)
                    | is_table_index | is_table_gb | is_table_r | is_table_read;
-  assign is_read_only = is_id | is_taps | is_line_period;
+  assign is_read_only = is_id | is_taps | is_line_period | is_out_checksum | is_out_frames;
   assign is_mapped = is_config | is_read_only | is_ctrl | is_status;
 
   // value checks
@@ -430,6 +438,8 @@ module dmap_regs #(
     read_word |= {32{is_status}} & {16'd0, error_q, 6'd0, busy, idle};
     read_word |= {32{is_frame_size}} & {3'd0, height_q, 3'd0, width_q};
     read_word |= {32{is_line_period}} & {16'd0, line_period};
+    read_word |= {32{is_out_checksum}} & out_checksum;
+    read_word |= {32{is_out_frames}} & {16'd0, out_frames};
     read_word |= {32{is_detail_gain}} & {16'd0, gain_edge_q, gain_flat_q};
     read_word |= {32{is_detail_core}} & {2'd0, edge_threshold_q, 8'd0, core_q};
     for (int k = 0; k < HCOEF_COUNT; k++) begin
