@@ -5,6 +5,7 @@ import argparse
 import math
 import os
 import sys
+import zlib
 from pathlib import Path
 
 # We use no BLAS, so stop numpy from starting a thread per core at import.
@@ -20,6 +21,8 @@ ADDR_CTRL = 0x008
 ADDR_STATUS = 0x00C
 ADDR_FRAME_SIZE = 0x010
 ADDR_LINE_PERIOD = 0x014
+ADDR_OUT_CHECKSUM = 0x018
+ADDR_OUT_FRAMES = 0x01C
 ADDR_DETAIL_GAIN = 0x020
 ADDR_DETAIL_CORE = 0x024
 ADDR_HCOEF = 0x040
@@ -45,6 +48,9 @@ ERROR_MASK = 0xFF00
 
 GRID = 17
 LINE_PERIOD_MAX = 65535
+
+# IEEE 802.3 polynomial 0x04C11DB7, bit-reversed for the right-shifting register
+CRC_POLYNOMIAL = 0xEDB88320
 
 # Timing estimates for what the specification leaves to the implementation.
 # They place APB accesses, resets and IDLE in time. A scenario that keeps APB
@@ -203,6 +209,26 @@ def egress(luma, chroma):
     return luma10, chroma10
 
 
+def output_checksum(words, width=20):
+    """CRC-32 of IEEE 802.3 over words of width bits, each shifted in from bit 0.
+
+    zlib runs the same reflected register over bytes taken from bit 0, so the
+    whole bytes of the bit stream go through it and the odd bits go one by one.
+    """
+    words = np.asarray(words, dtype=np.uint64).ravel()
+    shifts = np.arange(width, dtype=np.uint64)
+    register = 0xFFFFFFFF
+    chunk = 32768
+    for start in range(0, len(words), chunk):
+        bits = ((words[start:start + chunk, None] >> shifts) & np.uint64(1)).astype(np.uint8).ravel()
+        whole = len(bits) - len(bits) % 8
+        packed = np.packbits(bits[:whole], bitorder="little").tobytes()
+        register = zlib.crc32(packed, register ^ 0xFFFFFFFF) ^ 0xFFFFFFFF
+        for bit in bits[whole:]:
+            register = (register >> 1) ^ CRC_POLYNOMIAL if (register ^ int(bit)) & 1 else register >> 1
+    return register ^ 0xFFFFFFFF
+
+
 def output_words(luma10, chroma10):
     """Output transfers as 22-bit words: TUSER [21], TLAST [20], TDATA [19:0]."""
     words = (chroma10 << 10) | luma10
@@ -274,6 +300,27 @@ class Frame:
         self.line_start = opened
         self.flush_start = None
         self.output_end = None
+        self.cut = False
+        self.words = None
+        self.checksum = None
+
+    def output(self, taps):
+        """Output words of the frame, (ceil(R/2), W/2), computed once."""
+        if self.words is None:
+            try:
+                self.words = process_frame(self.rows, self.config, taps)
+            except ModelError as error:
+                raise ModelError(f"frame {self.number}: {error}") from None
+        return self.words
+
+    def complete(self):
+        """True when the frame closed on its HEIGHT-th row."""
+        return not self.cut and len(self.rows) == self.height
+
+    def output_checksum(self, taps):
+        if self.checksum is None:
+            self.checksum = output_checksum(self.output(taps) & 0xFFFFF)
+        return self.checksum
 
 
 class Ingress:
@@ -400,8 +447,12 @@ class Ingress:
             self.close(frame, t)
 
     def close_early(self, t):
-        """Close on EARLY_SOF or TIMEOUT: a partial row is completed by fill."""
+        """Close on EARLY_SOF or TIMEOUT: a partial row is completed by fill.
+
+        The frame is cut even when the fill completes its HEIGHT-th row.
+        """
         frame = self.frame
+        frame.cut = True
         if frame.row is not None and frame.count > 0:
             self.end_row(frame, t)
             if self.frame is None:
@@ -456,6 +507,9 @@ class Channel:
         self.table = np.full((GRID, GRID, GRID, 3), -1, dtype=np.int64)
         self.table_files = {}
         self.ingress = Ingress(taps)
+        self.core_resets = []
+        self.register_lines = []
+        self.armed = []
         self.reset_registers()
 
     def reset_registers(self):
@@ -500,7 +554,8 @@ class Channel:
         """Kind of a register: ro, rw, w1c, cfg, cfg_wo, or None when not in the map."""
         fixed = {
             ADDR_ID: "ro", ADDR_TAPS: "ro", ADDR_CTRL: "rw", ADDR_STATUS: "w1c",
-            ADDR_FRAME_SIZE: "cfg", ADDR_LINE_PERIOD: "ro", ADDR_DETAIL_GAIN: "cfg",
+            ADDR_FRAME_SIZE: "cfg", ADDR_LINE_PERIOD: "ro", ADDR_OUT_CHECKSUM: "ro",
+            ADDR_OUT_FRAMES: "ro", ADDR_DETAIL_GAIN: "cfg",
             ADDR_DETAIL_CORE: "cfg", ADDR_TABLE_INDEX: "cfg", ADDR_TABLE_GB: "cfg",
             ADDR_TABLE_R: "cfg", ADDR_TABLE_READ: "cfg_wo",
         }
@@ -592,6 +647,10 @@ class Channel:
             return (config.height << 16) | config.width
         if address == ADDR_LINE_PERIOD:
             return self.ingress.line_period
+        if address == ADDR_OUT_CHECKSUM:
+            return self.output_registers(self.now)[1]
+        if address == ADDR_OUT_FRAMES:
+            return self.output_registers(self.now)[0]
         if address == ADDR_DETAIL_GAIN:
             return (config.gain_edge << 8) | config.gain_flat
         if address == ADDR_DETAIL_CORE:
@@ -639,6 +698,77 @@ class Channel:
         if value is None:
             return 0, 0, 0
         return value, 0, 0xFFFFFFFF
+
+    # output checksum
+
+    def output_registers(self, time):
+        """(OUT_FRAMES, OUT_CHECKSUM) in a clk cycle, from the frames whose output ended before it."""
+        since = max((reset for reset in self.core_resets if reset <= time), default=-1)
+        complete = [frame for frame in self.ingress.finished
+                    if frame.complete() and since < frame.output_end < time]
+        if not complete:
+            return 0, 0
+        return len(complete) & 0xFFFF, complete[-1].output_checksum(self.taps)
+
+    def frame_end_near(self, first, last):
+        """A complete frame whose output ends between two cycles, give or take the pipeline estimate."""
+        for frame in self.ingress.finished:
+            if frame.complete() and first - CUT_MARGIN <= frame.output_end <= last + CUT_MARGIN:
+                return frame
+        return None
+
+    def read_output_registers(self):
+        start = self.now
+        frames, first_error, _ = self.apb_read(ADDR_OUT_FRAMES)
+        checksum, checksum_error, _ = self.apb_read(ADDR_OUT_CHECKSUM)
+        again, again_error, _ = self.apb_read(ADDR_OUT_FRAMES)
+        if (first_error, checksum_error, again_error) != (0, 0, 0):
+            self.report("read_output_registers: the reads may meet the core reset")
+        frame = self.frame_end_near(start, self.now)
+        if frame is not None:
+            self.report(f"read_output_registers: output frame {frame.number} ends during the reads")
+        if frames != again:
+            self.report("read_output_registers: OUT_FRAMES changes between the reads")
+        self.register_lines.append((again, checksum))
+
+    def arm_output_registers(self, line):
+        self.register_lines.append(None)
+        self.armed.append((self.now, len(self.register_lines) - 1, line))
+
+    def armed_target(self, start):
+        """The next complete output frame after a cycle, and the frame before it that
+        sends all its lines although it was cut."""
+        lookalike = None
+        for frame in self.ingress.finished:
+            if frame.output_end <= start:
+                continue
+            if frame.complete():
+                return frame, lookalike
+            if lookalike is None and (len(frame.rows) + 1) // 2 == frame.height // 2:
+                lookalike = frame
+        return None, lookalike
+
+    def settle_armed_reads(self, final=False):
+        """Fill in the armed reads whose frame is known, and wait until they are over."""
+        pending = []
+        ready = self.now
+        for start, index, line in self.armed:
+            target, lookalike = self.armed_target(start)
+            if lookalike is not None:
+                self.report(f"read_output_registers_after_frame (line {line}): cut frame {lookalike.number} "
+                            "sends all its lines first")
+            if target is None:
+                if final:
+                    raise ModelError(f"read_output_registers_after_frame (line {line}): no complete frame follows")
+                self.report(f"read_output_registers_after_frame (line {line}): the frame it waits for has not "
+                            "closed before this APB command")
+                pending.append((start, index, line))
+                continue
+            self.register_lines[index] = self.output_registers(target.output_end + 1)
+            ready = max(ready, target.output_end + 1 + self.pclk_cycles(1 + 3 * APB_ACCESS_PCLK))
+        self.armed = pending
+        if not final and ready > self.now:
+            self.advance(ready - self.now)
 
     # tables
 
@@ -739,6 +869,7 @@ class Channel:
         self.ingress.advance(self.now)
         length = self.pclk_cycles(cycles)
         if core:
+            self.core_resets.append(self.now)
             self.cut_frames(self.now)
             self.ingress.reset(self.now + length + INPUT_HOLD_AFTER_RESET)
             self.reset_registers()
@@ -764,6 +895,7 @@ class Channel:
         for frame in ingress.finished:
             if frame.output_end > self.now:
                 self.report(f"the scenario ends before output frame {frame.number} has left")
+        self.settle_armed_reads(final=True)
         return ingress.finished
 
 
@@ -797,8 +929,12 @@ def parse_number(text):
     return int(text, 16) if text.lower().startswith("0x") else int(text)
 
 
-def run_scenario(path, taps, tables=None, clk_ps=740, report=None):
-    """Execute a scenario and return its output frames, each (number, words)."""
+def run_scenario(path, taps, tables=None, clk_ps=740, report=None, registers=None):
+    """Execute a scenario and return its output frames, each (number, words).
+
+    A registers list, when given, receives (OUT_FRAMES, OUT_CHECKSUM) for each
+    read_output_registers and read_output_registers_after_frame command.
+    """
     path = Path(path)
     if tables is None:
         tables = path.resolve().parent.parent / "tables"
@@ -815,23 +951,28 @@ def run_scenario(path, taps, tables=None, clk_ps=740, report=None):
         for line_number, text in enumerate(handle, 1):
             tokens = text.split("#", 1)[0].split()
             if tokens:
-                execute(channel, tokens, note)
+                execute(channel, tokens, note, line_number)
     line_number = "end"
-    frames = channel.finish()
-
-    outputs = []
-    for frame in frames:
-        try:
-            words = process_frame(frame.rows, frame.config, taps)
-        except ModelError as error:
-            raise ModelError(f"{path}: frame {frame.number}: {error}") from None
-        outputs.append((frame.number, words))
+    try:
+        frames = channel.finish()
+        outputs = [(frame.number, frame.output(taps)) for frame in frames]
+    except ModelError as error:
+        raise ModelError(f"{path}: {error}") from None
+    if registers is not None:
+        registers.extend(channel.register_lines)
     return outputs, messages
 
 
-def execute(channel, tokens, note):
+# Commands that use the APB, so they wait for armed reads to finish
+APB_COMMANDS = ("apb_write", "apb_read", "status", "load_table", "check_table", "wait_idle",
+                "read_output_registers", "read_output_registers_after_frame")
+
+
+def execute(channel, tokens, note, line=None):
     command, arguments = tokens[0], tokens[1:]
     numbers = lambda: [parse_number(a) for a in arguments]
+    if command in APB_COMMANDS:
+        channel.settle_armed_reads()
     if command == "pclk_ps":
         channel.pclk_ps = numbers()[0]
     elif command == "apb_write":
@@ -865,6 +1006,10 @@ def execute(channel, tokens, note):
         channel.wait_idle(numbers()[0])
     elif command in ("reset_core", "reset_apb", "reset_both"):
         channel.reset(command != "reset_apb", command != "reset_core", numbers()[0])
+    elif command == "read_output_registers":
+        channel.read_output_registers()
+    elif command == "read_output_registers_after_frame":
+        channel.arm_output_registers(line)
     else:
         raise ModelError(f"unknown command {command}")
 
@@ -876,19 +1021,26 @@ def main():
     parser.add_argument("--tables", help="folder of the table files (default: tables beside the case folder)")
     parser.add_argument("--clk-ps", type=int, default=740)
     parser.add_argument("--strict", action="store_true", help="fail where the scenario and the model disagree")
+    parser.add_argument("--registers", help="file for the OUT_FRAMES and OUT_CHECKSUM values that the scenario reads")
     options = parser.parse_args()
     if options.taps not in (4, 6, 8, 10):
         parser.error("TAPS must be 4, 6, 8 or 10")
 
     report = lambda message: print(f"warning: {message}", file=sys.stderr)
+    registers = []
     try:
-        outputs, messages = run_scenario(options.scenario, options.taps, options.tables, options.clk_ps, report)
+        outputs, messages = run_scenario(options.scenario, options.taps, options.tables, options.clk_ps, report,
+                                         registers)
     except (ModelError, OSError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
 
     scenario = Path(options.scenario)
-    lines = [f"# Generated by model/dmap_model.py from {scenario.parent.name}/{scenario.name} with TAPS={options.taps}; do not edit"]
+    header = f"# Generated by model/dmap_model.py from {scenario.parent.name}/{scenario.name} with TAPS={options.taps}; do not edit"
+    if options.registers:
+        values = [f"{frames:04x} {checksum:08x}" for frames, checksum in registers]
+        Path(options.registers).write_text("\n".join([header] + values) + "\n")
+    lines = [header]
     for number, words in outputs:
         lines.append(f"# frame {number}")
         lines.extend(f"{word:06x}" for word in words.ravel())

@@ -565,6 +565,106 @@ def test_core_reset_cuts_open_frame():
     assert [number for number, _ in outputs] == [0, 2]
 
 
+# Output checksum
+
+def plain_checksum(words, width=20):
+    """The CRC loop of the interface description, bit by bit."""
+    crc = 0xFFFFFFFF
+    for word in words:
+        for i in range(width):
+            if (crc ^ (word >> i)) & 1:
+                crc = (crc >> 1) ^ 0xEDB88320
+            else:
+                crc = crc >> 1
+    return crc ^ 0xFFFFFFFF
+
+
+def test_checksum_worked_example():
+    # two black pixels and two white ones at Cb = 512
+    words = [0x80040, 0x80040, 0x803AC, 0x803AC]
+    assert plain_checksum(words) == 0xB4E50370
+    assert model.output_checksum(words) == 0xB4E50370
+
+
+def test_checksum_check_value():
+    text = list(b"123456789")
+    assert plain_checksum(text, 8) == 0xCBF43926
+    assert model.output_checksum(text, 8) == 0xCBF43926
+
+
+def test_checksum_matches_plain_loop():
+    generator = np.random.default_rng(7)
+    for count in (0, 1, 3, 40, 32771):
+        words = generator.integers(0, 1 << 20, size=count)
+        assert model.output_checksum(words) == plain_checksum(words.tolist())
+
+
+def run_text(lines, taps=TAPS):
+    registers = []
+    with tempfile.TemporaryDirectory() as folder:
+        path = Path(folder) / "scenario.txt"
+        path.write_text("\n".join(lines) + "\n")
+        outputs, messages = model.run_scenario(path, taps, TABLES, registers=registers)
+    return outputs, messages, registers
+
+
+def frame_rows(seed, first, last, period=64):
+    lines = []
+    for y in range(first, last):
+        lines += [f"line 16 {y} {seed} {'sof' if y == 0 else '-'}", f"idle {period - 16}"]
+    return lines
+
+
+def test_cut_frames_change_nothing():
+    lines = [
+        "reset_both 8", "idle 64", "pclk_ps 1500", "load_table identity",
+        "apb_write 0x010 0x00100010 0", "apb_write 0x008 1 0",
+        "read_output_registers",
+        "frame 16 16 1 64 8",
+        "read_output_registers",
+    ]
+    # source lost in the last row: the timeout closes the frame with 16 rows
+    lines += frame_rows(2, 0, 15) + ["line 16 15 2 cut=5", "idle 1500", "read_output_registers"]
+    # early start of frame in row 14: 15 rows, still 8 output lines
+    lines += frame_rows(3, 0, 14) + ["line 16 14 3 tuser=4", "idle 1500", "read_output_registers"]
+    lines += ["read_output_registers_after_frame", "frame 16 16 4 64 8", "read_output_registers"]
+    # core reset with a frame in flight
+    lines += frame_rows(5, 0, 6) + ["reset_core 8", "idle 64", "read_output_registers"]
+    lines += ["apb_write 0x010 0x00100010 0", "apb_write 0x008 1 0", "frame 16 16 6 64 8",
+              "read_output_registers"]
+    outputs, messages, registers = run_text(lines)
+    assert messages == []
+    assert [number for number, _ in outputs] == [0, 1, 2, 4, 6]
+    assert all(words.shape == (8, 8) for _, words in outputs)
+    checksums = {number: plain_checksum((words & 0xFFFFF).ravel().tolist()) for number, words in outputs}
+    assert registers == [
+        (0, 0), (1, checksums[0]), (1, checksums[0]), (1, checksums[0]),
+        (2, checksums[4]), (2, checksums[4]), (0, 0), (1, checksums[6]),
+    ]
+
+
+def test_read_after_frame_waits_for_the_next_complete_frame():
+    lines = [
+        "reset_both 8", "idle 64", "pclk_ps 1500", "load_table identity",
+        "apb_write 0x010 0x00100010 0", "apb_write 0x008 1 0",
+        "read_output_registers_after_frame", "frame 16 16 1 64 8", "frame 16 16 2 64 8",
+        "read_output_registers_after_frame", "frame 16 16 3 64 8", "idle 2000", "apb_write 0x008 0 0",
+    ]
+    outputs, messages, registers = run_text(lines)
+    assert messages == []
+    checksums = [plain_checksum((words & 0xFFFFF).ravel().tolist()) for _, words in outputs]
+    assert registers == [(1, checksums[0]), (3, checksums[2])]
+
+
+def test_output_registers_read_only():
+    channel = Channel(TAPS, TABLES)
+    channel.advance(1000)
+    assert channel.apb_read(model.ADDR_OUT_CHECKSUM)[:2] == (0, 0)
+    assert channel.apb_read(model.ADDR_OUT_FRAMES)[:2] == (0, 0)
+    assert channel.apb_write(model.ADDR_OUT_CHECKSUM, 1) is True
+    assert channel.apb_write(model.ADDR_OUT_FRAMES, 1) is True
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0
