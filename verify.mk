@@ -19,7 +19,8 @@ cases:
 	python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS)
 	python3 tests/power/make_power_cases.py
 	for case in $(CASES); do \
-		python3 model/dmap_model.py --taps $(DESIGN_TAPS) $$case/scenario.txt > $$case/expected.hex.tmp && \
+		python3 model/dmap_model.py --taps $(DESIGN_TAPS) --registers $$case/registers.txt \
+			$$case/scenario.txt > $$case/expected.hex.tmp && \
 		mv $$case/expected.hex.tmp $$case/expected.hex || exit 1; \
 	done
 
@@ -30,7 +31,8 @@ cases-check:
 	cd build/cases && python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS) > /dev/null
 	cd build/cases && python3 tests/power/make_power_cases.py > /dev/null
 	cd build/cases && for case in $(CASES); do \
-		python3 model/dmap_model.py --taps $(DESIGN_TAPS) $$case/scenario.txt > $$case/expected.hex || exit 1; \
+		python3 model/dmap_model.py --taps $(DESIGN_TAPS) --registers $$case/registers.txt \
+			$$case/scenario.txt > $$case/expected.hex || exit 1; \
 	done
 	diff -r -q tests/cases build/cases/tests/cases
 

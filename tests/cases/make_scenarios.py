@@ -12,6 +12,8 @@ CTRL = 0x008
 STATUS = 0x00C
 FRAME_SIZE = 0x010
 LINE_PERIOD = 0x014
+OUT_CHECKSUM = 0x018
+OUT_FRAMES = 0x01C
 DETAIL_GAIN = 0x020
 DETAIL_CORE = 0x024
 HCOEF = 0x040
@@ -40,6 +42,9 @@ ERRORS = 0xFF00
 
 FAST_PCLK_PS = 1500
 SLOW_PCLK_PS = 10000
+
+# pipeline depth of the plan, from the input register to the output register
+PIPELINE_CYCLES = 45
 
 
 def frame_size(width, height):
@@ -102,6 +107,12 @@ class Scenario:
 
     def status(self, mask, value):
         self.command("status", f"0x{mask:04X}", f"0x{value:04X}")
+
+    def output_registers(self):
+        self.command("read_output_registers")
+
+    def output_registers_after_frame(self):
+        self.command("read_output_registers_after_frame")
 
     def clear_errors(self):
         self.write(STATUS, ERRORS)
@@ -177,6 +188,8 @@ class Scenario:
         for k in range(self.taps):
             self.read(VCOEF + 4 * k, 1024 if k in (self.taps // 2 - 1, self.taps // 2) else 0)
         self.read(TABLE_INDEX, 0)
+        self.read(OUT_CHECKSUM, 0)
+        self.read(OUT_FRAMES, 0)
 
     def save(self, folder):
         path = folder / self.name / "scenario.txt"
@@ -213,6 +226,7 @@ def workload(taps):
     scenario.run()
     scenario.idle(200)
     scenario.command("run_workload", 3840, 16, 1, 5000, vertical_blanking(taps) + 1)
+    scenario.output_registers()
     scenario.stop()
     scenario.status(ERRORS, 0)
     return scenario
@@ -226,8 +240,12 @@ def p60(taps):
     scenario.configure(3840, 16, detail=(64, 32, 2, 600))
     scenario.run()
     scenario.idle(200)
+    scenario.output_registers()
+    scenario.comment("the first APB access after the 120p frame's last HD pixel reads its checksum")
+    scenario.output_registers_after_frame()
     scenario.command("run_workload", 3840, 16, 2, 5000, vertical_blanking(taps))
     scenario.command("run_workload", 3840, 16, 3, 10000, vertical_blanking(taps))
+    scenario.output_registers()
     scenario.stop()
     scenario.status(ERRORS, 0)
     return scenario
@@ -243,19 +261,20 @@ def table(taps):
     scenario.read(TABLE_R, 0)
 
     scenario.comment("addresses outside the map, unaligned addresses, read-only and write-only registers")
-    unmapped = [0x018, 0x01C, 0x028, 0x03C, HCOEF + 8 * taps, 0x09C, VCOEF + 4 * taps, 0x0DC, 0x0F0,
-                0x100, 0x400, 0xFFC]
+    unmapped = [0x028, 0x03C, HCOEF + 8 * taps, 0x09C, VCOEF + 4 * taps, 0x0DC, 0x0F0, 0x100, 0x400, 0xFFC]
     for address in unmapped:
         scenario.read(address, 0, ALL, 1)
         scenario.write(address, 0x12345678, 1)
     for address in (0x001, 0x002, 0x003, 0x00A, 0x0E2, 0x0EF):
         scenario.read(address, 0, ALL, 1)
         scenario.write(address, 0x1, 1)
-    for address in (ID, TAPS_REGISTER, LINE_PERIOD):
+    for address in (ID, TAPS_REGISTER, LINE_PERIOD, OUT_CHECKSUM, OUT_FRAMES):
         scenario.write(address, 0x5A5A5A5A, 1)
     scenario.read(ID, ID_VALUE)
     scenario.read(TAPS_REGISTER, taps)
     scenario.read(LINE_PERIOD, 0xFFFF)
+    scenario.read(OUT_CHECKSUM, 0)
+    scenario.read(OUT_FRAMES, 0)
     scenario.read(TABLE_READ, 0, ALL, 1)
     scenario.comment("writes to the read-only bits of STATUS change nothing")
     scenario.write(STATUS, 0xFFFFFFFF)
@@ -333,6 +352,7 @@ def table(taps):
     scenario.idle(100)
     scenario.frame(32, 16, 22, 96, vertical_blanking(taps) + 1)
     scenario.stop()
+    scenario.output_registers()
     scenario.status(ERRORS, 0)
     return scenario
 
@@ -393,6 +413,7 @@ def program(taps):
         scenario.idle(100)
         scenario.frame(64, 16, seed, 160, vertical_blanking(taps) + 1)
         scenario.stop()
+        scenario.output_registers()
         seed += 1
 
     scenario.comment("widest frame: the right edge at HD column 2047")
@@ -401,6 +422,7 @@ def program(taps):
     scenario.idle(100)
     scenario.frame(4096, 16, 40, 4200, vertical_blanking(taps) + 1)
     scenario.stop()
+    scenario.output_registers()
 
     scenario.comment("narrowest frame at the shortest horizontal blanking, then a taller one, both measured "
                      "so that the flush at its floor period of W + 32 cycles must keep the latency")
@@ -409,11 +431,13 @@ def program(taps):
     scenario.idle(100)
     scenario.command("run_workload", 16, 16, 41, 48, vertical_blanking(taps) + 1)
     scenario.stop()
+    scenario.output_registers()
     scenario.write(FRAME_SIZE, frame_size(16, 22))
     scenario.run()
     scenario.idle(100)
     scenario.command("run_workload", 16, 22, 42, 48, vertical_blanking(taps) + 1)
     scenario.stop()
+    scenario.output_registers()
     scenario.status(ERRORS, 0)
     return scenario
 
@@ -449,11 +473,13 @@ def errors(taps):
     scenario.comment("clean frame")
     scenario.frame(width, 16, 51, period, blank)
     scenario.status(ERRORS | FRAME, 0)
+    scenario.output_registers()
 
     cases = [
         ("short line: TLAST on pixel 19 of row 5", {5: "len=20"}, SHORT_LINE),
         ("long line: TLAST on pixel 39 of row 5", {5: "len=40"}, LONG_LINE),
-        ("missing TLAST on row 5: row 6 is dropped up to its TLAST and the frame times out",
+        ("missing TLAST on row 5: row 6 is dropped up to its TLAST and the frame times out, so it sends "
+         "all its HD lines but is not counted",
          {5: "notlast"}, LONG_LINE | TIMEOUT),
         ("gap of three cycles after pixel 10 of row 5", {5: "gap=10:3"}, GAP),
         ("gap of one cycle after pixel 0 of row 0 and after pixel 30 of row 15", {0: "gap=0:1", 15: "gap=30:1"},
@@ -466,6 +492,7 @@ def errors(taps):
         scenario.idle(period * blank)
         scenario.status(ERRORS, value)
         scenario.clear_errors()
+        scenario.output_registers()
         seed += 1
 
     scenario.comment("short horizontal blanking: row 6 starts 5 cycles after the TLAST of row 5 and loses "
@@ -480,6 +507,7 @@ def errors(taps):
     scenario.idle(period * blank)
     scenario.status(ERRORS, SHORT_HBLANK | SHORT_LINE)
     scenario.clear_errors()
+    scenario.output_registers()
     seed += 1
 
     scenario.comment("early start of frame between lines: the first frame closes with 8 rows, the second is "
@@ -488,6 +516,7 @@ def errors(taps):
     scenario.frame(width, 16, seed + 1, period, blank)
     scenario.status(ERRORS, EARLY_SOF | NO_SOF)
     scenario.clear_errors()
+    scenario.output_registers()
     scenario.frame(width, 16, seed + 2, period, blank)
     scenario.status(ERRORS, 0)
     seed += 3
@@ -497,6 +526,7 @@ def errors(taps):
     scenario.idle(period * blank)
     scenario.status(ERRORS, EARLY_SOF | NO_SOF)
     scenario.clear_errors()
+    scenario.output_registers()
     scenario.frame(width, 16, seed + 1, period, blank)
     scenario.status(ERRORS, 0)
     seed += 2
@@ -506,6 +536,7 @@ def errors(taps):
     scenario.idle(period * blank)
     scenario.status(ERRORS, NO_SOF)
     scenario.clear_errors()
+    scenario.output_registers()
     scenario.frame(width, 16, seed + 1, period, blank)
     scenario.status(ERRORS, 0)
     seed += 2
@@ -515,9 +546,11 @@ def errors(taps):
     scenario.frame(width, 16, seed + 1, period, blank)
     scenario.status(ERRORS, SHORT_VBLANK | NO_SOF)
     scenario.clear_errors()
+    scenario.output_registers()
     scenario.frame(width, 16, seed + 2, period, blank)
     scenario.stop()
     scenario.status(ERRORS, 0)
+    scenario.output_registers()
     return scenario
 
 
@@ -542,6 +575,7 @@ def stop(taps):
     scenario.command("wait_idle", 20000)
     scenario.status(ERRORS | FRAME | IDLE, GAP | TIMEOUT | IDLE)
     scenario.clear_errors()
+    scenario.output_registers()
 
     scenario.comment("the table takes writes again once idle")
     scenario.write(TABLE_INDEX, 0x00040404)
@@ -567,10 +601,12 @@ def stop(taps):
     scenario.idle(period * blank)
     scenario.command("wait_idle", 20000)
     scenario.status(ERRORS | FRAME | IDLE, IDLE)
+    scenario.output_registers()
 
     scenario.comment("while stopped, a frame is dropped without an error")
     scenario.frame(width, 16, 62, period, blank)
     scenario.status(ERRORS | FRAME | IDLE, IDLE)
+    scenario.output_registers()
 
     scenario.comment("input cut in row 0: the timeout counts from the preset line period of 65,535 cycles")
     scenario.run()
@@ -580,14 +616,42 @@ def stop(taps):
     scenario.command("wait_idle", 600000)
     scenario.status(ERRORS | FRAME | IDLE, GAP | TIMEOUT | IDLE)
     scenario.clear_errors()
+    scenario.output_registers()
 
     scenario.comment("a normal frame after the stops")
     scenario.run()
     scenario.idle(100)
     scenario.frame(width, 16, 64, period, blank)
+    scenario.output_registers()
+
+    period = 128
+    cut = 20
+    scenario.comment("source lost in row 15 with RUN still set: the frame closes by its timeout with all its "
+                     "HD lines and is not counted, and the next frame opens at the ingress while the cut "
+                     "frame's last HD line leaves")
+    scenario.rows(width, 65, period, range(15))
+    scenario.line(width, 15, 65, f"cut={cut}")
+    scenario.idle(start_in_last_line(taps, width, period, cut) - cut)
+    scenario.frame(width, 16, 66, period, blank)
+    scenario.status(ERRORS, GAP | TIMEOUT)
+    scenario.clear_errors()
+    scenario.output_registers()
     scenario.stop()
     scenario.status(ERRORS, 0)
     return scenario
+
+
+def start_in_last_line(taps, width, period, cut):
+    """Cycle, from the first pixel of row 15 of a 16-row frame cut there after the given pixels, at
+    which the next start of frame finds the flush over but HD line 7 still leaving."""
+    edge_slots = taps + 4
+    timeout = cut - 1 + 2 * period
+    last_edge_slot = timeout + (width - cut) + edge_slots
+    first_flush_line = max(period, last_edge_slot + 1)
+    last_flush_line = first_flush_line + (taps // 2) * period
+    flush_end = last_flush_line + width + edge_slots
+    last_pixel = last_flush_line + 2 * (width // 2 - 1) + taps + 4 + PIPELINE_CYCLES
+    return (flush_end + last_pixel) // 2
 
 
 def restart(scenario, width, detail=(40, 12, 3, 400), stride=None):
@@ -595,6 +659,7 @@ def restart(scenario, width, detail=(40, 12, 3, 400), stride=None):
     scenario.read(ID, 0, ALL, 1)
     scenario.idle(100)
     scenario.read(ID, ID_VALUE)
+    scenario.output_registers()
     scenario.reset_values()
     if stride:
         scenario.command("check_table", "hlg_sdr", stride)
@@ -615,13 +680,16 @@ def reset_core(taps):
     scenario.run()
     scenario.idle(100)
     scenario.frame(width, 16, 70, period, blank)
+    scenario.output_registers()
 
-    scenario.comment("core reset in row 10 after 30 pixels, with HD line 1 leaving")
+    scenario.comment("core reset in row 10 after 30 pixels, with HD line 1 leaving: both output registers "
+                     "return to 0 and the cut frame is not counted")
     scenario.rows(width, 71, period, range(10))
     scenario.line(width, 10, 71, "cut=30")
     scenario.command("reset_core", 8)
     restart(scenario, width, stride=499)
     scenario.frame(width, 16, 72, period, blank)
+    scenario.output_registers()
 
     # HD line y starts to leave TAPS/2 + 2 line periods after row 2y starts, plus a fixed excess
     # of at most 64 cycles (59 at TAPS = 10), and takes W cycles. So a reset ordered 25 cycles
@@ -635,6 +703,7 @@ def reset_core(taps):
     scenario.command("reset_core", 8)
     restart(scenario, width, (10, 60, 0, 1000))
     scenario.frame(width, 16, 74, period, blank)
+    scenario.output_registers()
 
     scenario.comment("core reset in the vertical blanking, during the flush")
     scenario.frame(width, 16, 75, period, 2)
@@ -644,10 +713,12 @@ def reset_core(taps):
 
     scenario.comment("core reset while stopped")
     scenario.stop()
+    scenario.output_registers()
     scenario.command("reset_core", 8)
     restart(scenario, width)
     scenario.frame(width, 16, 77, period, blank)
     scenario.stop()
+    scenario.output_registers()
     scenario.status(ERRORS, 0)
     return scenario
 
@@ -665,7 +736,7 @@ def reset_apb(taps):
     scenario.run()
     scenario.idle(100)
 
-    scenario.comment("APB reset in the horizontal blanking after row 7; the frame is not touched")
+    scenario.comment("APB reset in the horizontal blanking after row 7; the frame is not touched and counts")
     scenario.rows(width, 80, period, range(7))
     scenario.line(width, 7, 80)
     scenario.idle(10)
@@ -676,10 +747,13 @@ def reset_apb(taps):
     scenario.idle(20)
     scenario.rows(width, 80, period, range(8, 16))
     scenario.idle(period * blank)
+    scenario.output_registers()
 
-    scenario.comment("APB reset between frames while running, at the fast APB clock and its minimum of 8 cycles")
+    scenario.comment("APB reset between frames while running, at the fast APB clock and its minimum of 8 cycles; "
+                     "the output registers keep their values")
     scenario.pclk(FAST_PCLK_PS)
     scenario.command("reset_apb", 8)
+    scenario.output_registers()
     scenario.read(CTRL, 1)
     scenario.read(HCOEF, twelve_bits(horizontal[0]))
     scenario.write(DETAIL_GAIN, 0x2020, 1)
@@ -688,7 +762,9 @@ def reset_apb(taps):
     scenario.comment("APB reset while stopped, then a new setting")
     scenario.pclk(SLOW_PCLK_PS)
     scenario.stop()
+    scenario.output_registers()
     scenario.command("reset_apb", 8)
+    scenario.output_registers()
     scenario.read(DETAIL_CORE, (400 << 16) | 3)
     scenario.write(DETAIL_GAIN, 0x2050)
     scenario.read(DETAIL_GAIN, 0x2050)
@@ -696,6 +772,7 @@ def reset_apb(taps):
     scenario.idle(100)
     scenario.frame(width, 16, 82, period, blank)
     scenario.stop()
+    scenario.output_registers()
     scenario.status(ERRORS, 0)
     return scenario
 
@@ -712,6 +789,7 @@ def reset_both(taps):
     scenario.run()
     scenario.idle(100)
     scenario.frame(width, 16, 90, period, blank)
+    scenario.output_registers()
 
     scenario.comment("both resets in the horizontal blanking after row 11")
     scenario.rows(width, 91, period, range(12))
@@ -719,11 +797,13 @@ def reset_both(taps):
     scenario.command("reset_both", 8)
     scenario.idle(100)
     scenario.read(ID, ID_VALUE)
+    scenario.output_registers()
     scenario.reset_values()
     scenario.configure(width, 16)
     scenario.run()
     scenario.idle(100)
     scenario.frame(width, 16, 92, period, blank)
+    scenario.output_registers()
 
     scenario.comment("both resets in row 4, longer than the minimum")
     scenario.rows(width, 93, period, range(4))
@@ -738,6 +818,7 @@ def reset_both(taps):
 
     scenario.comment("both resets while stopped, at the fast APB clock and its minimum of 8 cycles")
     scenario.stop()
+    scenario.output_registers()
     scenario.pclk(FAST_PCLK_PS)
     scenario.command("reset_both", 8)
     scenario.idle(100)
@@ -747,6 +828,7 @@ def reset_both(taps):
     scenario.idle(100)
     scenario.frame(width, 16, 95, period, blank)
     scenario.stop()
+    scenario.output_registers()
     scenario.status(ERRORS, 0)
     return scenario
 
@@ -766,6 +848,7 @@ def reset_sweep(taps):
     scenario.read(DETAIL_GAIN, 0, ALL, 1)
     scenario.idle(100)
     scenario.read(DETAIL_GAIN, 0)
+    scenario.output_registers()
     return scenario
 
 
