@@ -1,4 +1,4 @@
-// Top-level testbench of dmap: runs tests/cases/<test>/scenario.txt and checks it against expected.hex
+// Top-level testbench of dmap: runs tests/cases/<test>/scenario.txt and checks it against expected.hex and registers.txt
 module dmap_tb;
 
   timeunit 1ns;
@@ -9,6 +9,9 @@ module dmap_tb;
   localparam logic [11:0] ADDRESS_TAPS = 12'h004;
   localparam logic [11:0] ADDRESS_CTRL = 12'h008;
   localparam logic [11:0] ADDRESS_STATUS = 12'h00C;
+  localparam logic [11:0] ADDRESS_FRAME_SIZE = 12'h010;
+  localparam logic [11:0] ADDRESS_OUT_CHECKSUM = 12'h018;
+  localparam logic [11:0] ADDRESS_OUT_FRAMES = 12'h01C;
   localparam logic [11:0] ADDRESS_DETAIL_GAIN = 12'h020;
   localparam logic [11:0] ADDRESS_TABLE_INDEX = 12'h0E0;
   localparam logic [11:0] ADDRESS_TABLE_GB = 12'h0E4;
@@ -16,6 +19,7 @@ module dmap_tb;
   localparam logic [11:0] ADDRESS_TABLE_READ = 12'h0EC;
   localparam logic [31:0] ID_VALUE = 32'h444D4150;
   localparam int TABLE_ENTRIES = 4913;
+  localparam int HEIGHT_RESET = 2160;
 
   // scenario commands
   localparam int OP_PCLK = 0;
@@ -32,6 +36,8 @@ module dmap_tb;
   localparam int OP_RESET_APB = 11;
   localparam int OP_RESET_BOTH = 12;
   localparam int OP_STATUS = 13;
+  localparam int OP_READ_REGISTERS = 14;
+  localparam int OP_READ_REGISTERS_AFTER_FRAME = 15;
 
   // limits of the bench itself
   localparam int APB_WAIT_LIMIT = 200;
@@ -142,9 +148,11 @@ module dmap_tb;
   logic apb_sampled_ready = 1'b0;
   logic apb_sampled_error = 1'b0;
   logic [31:0] apb_sampled_data = '0;
+  real pclk_rise_ns = 0.0;
 
   always @(posedge pclk) begin
     pclk_count <= pclk_count + 1;
+    pclk_rise_ns = $realtime;
     apb_sampled_ready <= apb_pready;
     apb_sampled_error <= apb_pslverr;
     apb_sampled_data <= apb_prdata;
@@ -249,6 +257,7 @@ module dmap_tb;
   int line_gap_cycles[$];
   bit line_sof[$];
   int core_reset_thresholds[$];
+  int register_reads = 0;
   real watchdog_ns = 0.0;
 
   function automatic bit parse_flags(input string text, input longint width, output int count,
@@ -364,6 +373,8 @@ module dmap_tb;
         "reset_apb": begin op = OP_RESET_APB; expected_words = 2; end
         "reset_both": begin op = OP_RESET_BOTH; expected_words = 2; end
         "status": begin op = OP_STATUS; expected_words = 3; end
+        "read_output_registers": begin op = OP_READ_REGISTERS; expected_words = 1; end
+        "read_output_registers_after_frame": begin op = OP_READ_REGISTERS_AFTER_FRAME; expected_words = 1; end
         default: fail($sformatf("%s line %0d: unknown command %s", path, source_line, words[0]));
       endcase
       if (words.size() != expected_words) begin
@@ -405,10 +416,16 @@ module dmap_tb;
       if (op == OP_RESET_CORE || op == OP_RESET_BOTH) begin
         core_reset_thresholds.push_back(sofs);
       end
+      // Each register read takes the next line of registers.txt.
+      if (op == OP_READ_REGISTERS || op == OP_READ_REGISTERS_AFTER_FRAME) begin
+        arguments[0] = longint'(register_reads);
+        register_reads++;
+      end
       case (op)
         OP_PCLK: pclk_ns = real'(arguments[0]) / 1000.0;
         OP_IDLE, OP_WAIT_IDLE: watchdog_ns += arguments[0] * period_ns;
         OP_APB_WRITE, OP_APB_READ, OP_STATUS: watchdog_ns += 20 * pclk_ns;
+        OP_READ_REGISTERS, OP_READ_REGISTERS_AFTER_FRAME: watchdog_ns += 60 * pclk_ns;
         OP_LOAD_TABLE: watchdog_ns += (2 * TABLE_ENTRIES + 1) * 20 * pclk_ns;
         OP_CHECK_TABLE: watchdog_ns += 4 * TABLE_ENTRIES * 20 * pclk_ns;
         OP_RESET_CORE, OP_RESET_APB, OP_RESET_BOTH: watchdog_ns += (arguments[0] + 4) * pclk_ns;
@@ -496,6 +513,72 @@ module dmap_tb;
              frame_expected_count.num());
   endtask
 
+  // expected output registers, one line for each register read of the scenario
+  logic [15:0] register_frames[$];
+  logic [31:0] register_checksum[$];
+
+  function automatic bit is_hex_digits(input string text, input int length);
+    byte character;
+    if (text.len() != length) begin
+      return 1'b0;
+    end
+    for (int position = 0; position < length; position++) begin
+      character = text.getc(position);
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+            (character >= "A" && character <= "F"))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic load_registers(input string path);
+    int file;
+    int source_line;
+    string text;
+    string words[$];
+    logic [63:0] frames;
+    logic [63:0] checksum;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s", path));
+    end
+    source_line = 0;
+    while (!$feof(file)) begin
+      text = "";
+      if ($fgets(text, file) == 0) begin
+        break;
+      end
+      source_line++;
+      if (source_line == 1 && (text.len() == 0 || text.getc(0) != "#")) begin
+        fail($sformatf("%s line 1: no header comment", path));
+      end
+      if (text.len() > 0 && text.getc(0) == "#") begin
+        continue;
+      end
+      split_words(text, words);
+      if (words.size() == 0) begin
+        continue;
+      end
+      if (words.size() != 2 || !is_hex_digits(words[0], 4) || !is_hex_digits(words[1], 8) ||
+          $sscanf(words[0], "%h", frames) != 1 || $sscanf(words[1], "%h", checksum) != 1) begin
+        fail($sformatf("%s line %0d: expected OUT_FRAMES as 4 and OUT_CHECKSUM as 8 hex digits", path,
+                       source_line));
+      end
+      register_frames.push_back(frames[15:0]);
+      register_checksum.push_back(checksum[31:0]);
+    end
+    $fclose(file);
+    if (source_line == 0) begin
+      fail($sformatf("%s is empty", path));
+    end
+    if (register_frames.size() != register_reads) begin
+      fail($sformatf("%s holds %0d register lines for the scenario's %0d register reads", path,
+                     register_frames.size(), register_reads));
+    end
+    $display("registers %s: %0d reads", path, register_reads);
+  endtask
+
   // output monitor
   int expected_index = 0;
   int received_count = 0;
@@ -525,6 +608,76 @@ module dmap_tb;
   longint latency_max = 0;
   longint latency_excess_first = 0;
   bit latency_excess_first_known = 1'b0;
+
+  // output checksum, from the words as they leave
+  int output_height = HEIGHT_RESET;
+  bit crc_open = 1'b0;
+  int crc_line = 0;
+  logic [31:0] crc_value = '0;
+  logic [15:0] own_frames = '0;
+  logic [31:0] own_checksum = '0;
+  int core_resets = 0;
+  longint complete_frames = 0;
+  real complete_ns = 0.0;
+
+  // CRC-32 of IEEE 802.3, reflected: each word is shifted in from bit 0
+  function automatic logic [31:0] crc_update(input logic [31:0] crc, input logic [19:0] data, input int bits);
+    for (int index = 0; index < bits; index++) begin
+      if ((crc[0] ^ data[index]) == 1'b1) begin
+        crc = (crc >> 1) ^ 32'hEDB88320;
+      end else begin
+        crc = crc >> 1;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic void crc_self_test();
+    logic [31:0] crc;
+    string text;
+    logic [19:0] words[4] = '{20'h80040, 20'h80040, 20'h803AC, 20'h803AC};
+    text = "123456789";
+    crc = 32'hFFFFFFFF;
+    for (int index = 0; index < text.len(); index++) begin
+      crc = crc_update(crc, 20'(text.getc(index)), 8);
+    end
+    if (~crc != 32'hCBF43926) begin
+      fail($sformatf("bench CRC of \"123456789\" is %08h, not cbf43926", ~crc));
+    end
+    crc = 32'hFFFFFFFF;
+    foreach (words[index]) begin
+      crc = crc_update(crc, words[index], 20);
+    end
+    if (~crc != 32'hB4E50370) begin
+      fail($sformatf("bench CRC of the four example words is %08h, not b4e50370", ~crc));
+    end
+  endfunction
+
+  // A frame counts once HEIGHT/2 lines have left since its TUSER with no core reset between.
+  // A frame that the source cut short in its last two rows looks the same at the output, so
+  // the bench compares its own figure only where its count and the model's agree.
+  function automatic bit track_checksum(input logic [21:0] word);
+    if (word[21]) begin
+      crc_open = 1'b1;
+      crc_line = 0;
+      crc_value = 32'hFFFFFFFF;
+    end
+    if (!crc_open) begin
+      return 1'b0;
+    end
+    crc_value = crc_update(crc_value, word[19:0], 20);
+    if (!word[20]) begin
+      return 1'b0;
+    end
+    if (crc_line < output_height / 2 - 1) begin
+      crc_line++;
+      return 1'b0;
+    end
+    crc_open = 1'b0;
+    own_frames++;
+    own_checksum = ~crc_value;
+    return 1'b1;
+  endfunction
 
   // From here on TVALID, TUSER and TLAST stay 0 and TDATA holds until the next transfer.
   function automatic void reset_reached();
@@ -620,6 +773,11 @@ module dmap_tb;
     end
     if (core_low_edges == 1) begin
       core_fall_cycle = cycle;
+      crc_open = 1'b0;
+      own_frames = '0;
+      own_checksum = '0;
+      output_height = HEIGHT_RESET;
+      core_resets++;
     end
     if (core_low_edges == 5) begin
       reset_reached();
@@ -645,6 +803,10 @@ module dmap_tb;
             fail("m_axis_tvalid high in two consecutive cycles");
           end
           take_transfer(word);
+          if (track_checksum(word)) begin
+            complete_frames++;
+            complete_ns = $realtime;
+          end
           last_word = word;
           have_last = 1'b1;
           output_column = m_axis_tlast ? 0 : output_column + 1;
@@ -727,11 +889,9 @@ module dmap_tb;
   endtask
 
   // APB master
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                              output logic [31:0] read_data, output bit error, output int waits);
-    if (!apb_at_edge) begin
-      pclk_step();
-    end
+  // The transfer's setup starts at once: the next pclk edge takes it.
+  task automatic apb_cycle(input bit write, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output bit error, output int waits);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -752,6 +912,14 @@ module dmap_tb;
     error = apb_sampled_error;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output int waits);
+    if (!apb_at_edge) begin
+      pclk_step();
+    end
+    apb_cycle(write, address, data, read_data, error, waits);
     apb_at_edge = 1'b1;
   endtask
 
@@ -800,7 +968,7 @@ module dmap_tb;
         return;
       end
     end
-    path = {"tests/cases/tables/", name, ".hex"};
+    path = {case_folder(), "tables/", name, ".hex"};
     file = $fopen(path, "r");
     if (file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -978,6 +1146,133 @@ module dmap_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     apb_at_edge = 1'b1;
+  endtask
+
+  // Output registers: three reads, OUT_FRAMES, OUT_CHECKSUM and OUT_FRAMES again, compared with
+  // the model's line in registers.txt and with the bench's own CRC when both count alike.
+  localparam int REGISTERS_IDLE = 0;
+  localparam int REGISTERS_ARMED = 1;
+  localparam int REGISTERS_READING = 2;
+  int register_state = REGISTERS_IDLE;
+  int register_reads_done = 0;
+  int register_reads_own = 0;
+  bit previous_known = 1'b0;
+  bit previous_compared = 1'b0;
+  logic [15:0] previous_own = '0;
+  logic [15:0] previous_model = '0;
+  int previous_resets = 0;
+
+  task automatic output_register_reads(input bit at_once, output logic [31:0] values[3]);
+    logic [11:0] addresses[3];
+    bit error;
+    int waits;
+    addresses = '{ADDRESS_OUT_FRAMES, ADDRESS_OUT_CHECKSUM, ADDRESS_OUT_FRAMES};
+    foreach (addresses[index]) begin
+      if (at_once) begin
+        apb_cycle(1'b0, addresses[index], 32'h0, values[index], error, waits);
+      end else begin
+        apb_transfer(1'b0, addresses[index], 32'h0, values[index], error, waits);
+      end
+      if (error !== 1'b0) begin
+        fail($sformatf("APB read %03h of the output registers: PSLVERR %0d", addresses[index], error));
+      end
+    end
+  endtask
+
+  function automatic void check_output_registers(input int index, input int source_line, input logic [31:0] values[3],
+                                                 input bit own_valid, input logic [15:0] frames,
+                                                 input logic [31:0] checksum, input int resets);
+    string place;
+    logic [15:0] model_frames;
+    bit alike;
+    place = $sformatf("output registers of scenario line %0d", source_line);
+    model_frames = register_frames[index];
+    if (values[0] !== values[2]) begin
+      fail($sformatf("%s: OUT_FRAMES read %08h before OUT_CHECKSUM and %08h after it", place, values[0],
+                     values[2]));
+    end
+    if (values[0] !== {16'h0, register_frames[index]} || values[1] !== register_checksum[index]) begin
+      fail($sformatf("%s: OUT_FRAMES %08h, OUT_CHECKSUM %08h; the model gives %04h %08h", place, values[0],
+                     values[1], register_frames[index], register_checksum[index]));
+    end
+    register_reads_done++;
+
+    // The bench can only count too many frames, never too few. So where both counts grew alike
+    // since the last read, with no core reset between, their last frames are the same one.
+    alike = frames == model_frames;
+    if (previous_known && resets == previous_resets && frames - previous_own == model_frames - previous_model) begin
+      alike = alike || frames != previous_own || previous_compared;
+    end
+    alike = alike && own_valid;
+    previous_known = own_valid;
+    previous_compared = alike;
+    previous_own = frames;
+    previous_model = model_frames;
+    previous_resets = resets;
+    if (!alike) begin
+      $display("%s: %04h %08h as the model; the bench counts %0d complete frames, so its own CRC is not compared",
+               place, values[0][15:0], values[1], frames);
+      return;
+    end
+    if (values[1] !== checksum) begin
+      fail($sformatf("%s: OUT_CHECKSUM %08h, but the bench's CRC of the last complete output frame is %08h", place,
+                     values[1], checksum));
+    end
+    register_reads_own++;
+    $display("%s: %04h %08h as the model and the bench's own CRC", place, values[0][15:0], values[1]);
+  endfunction
+
+  task automatic read_output_registers(input int index);
+    logic [31:0] values[3];
+    logic [15:0] frames;
+    logic [31:0] checksum;
+    int resets;
+    frames = own_frames;
+    checksum = own_checksum;
+    resets = core_resets;
+    output_register_reads(1'b0, values);
+    check_output_registers(index, current_source_line, values, armed, frames, checksum, resets);
+  endtask
+
+  // The first read's PSEL rises 1 ps after the clk edge that sampled the frame's last pixel,
+  // so that the next pclk edge takes it. The video commands go on meanwhile.
+  task automatic armed_register_reads(input int index, input int source_line, input longint start);
+    logic [31:0] values[3];
+    logic [15:0] frames;
+    logic [31:0] checksum;
+    int resets;
+    wait (complete_frames > start);
+    register_state = REGISTERS_READING;
+    frames = own_frames;
+    checksum = own_checksum;
+    resets = core_resets;
+    if (pclk_rise_ns + pclk_period_ns - $realtime < 0.002) begin
+      fail($sformatf("armed reads of scenario line %0d: a pclk edge falls within 2 ps of the frame's end", source_line));
+    end
+    #0.001;
+    output_register_reads(1'b1, values);
+    $display("output frame ended at %0.3f ns, armed reads of scenario line %0d ended at %0.3f ns", complete_ns,
+             source_line, $realtime);
+    check_output_registers(index, source_line, values, 1'b1, frames, checksum, resets);
+    register_state = REGISTERS_IDLE;
+  endtask
+
+  task automatic arm_register_reads(input int index);
+    int source_line;
+    longint start;
+    source_line = current_source_line;
+    start = complete_frames;
+    if (!armed) begin
+      fail("read_output_registers_after_frame before the first core reset");
+    end
+    register_state = REGISTERS_ARMED;
+    fork
+      armed_register_reads(index, source_line, start);
+    join_none
+  endtask
+
+  task automatic wait_register_reads();
+    wait (register_state == REGISTERS_IDLE);
   endtask
 
   task automatic wait_idle(input longint limit);
@@ -1208,6 +1503,9 @@ module dmap_tb;
     longint last_cycle;
     op = command_op[index];
     argument = command_argument[index];
+    if (!(op inside {OP_IDLE, OP_LINE, OP_FRAME, OP_WORKLOAD})) begin
+      wait_register_reads();
+    end
     current_source_line = command_source_line[index];
     case (op)
       OP_PCLK: begin
@@ -1219,6 +1517,9 @@ module dmap_tb;
       OP_APB_WRITE: begin
         quiet_video();
         apb_write(12'(argument[0]), 32'(argument[1]), argument[2] != 0);
+        if (12'(argument[0]) == ADDRESS_FRAME_SIZE && argument[2] == 0) begin
+          output_height = int'((argument[1] >> 16) & 64'h1FFF);
+        end
       end
       OP_APB_READ: begin
         quiet_video();
@@ -1254,19 +1555,42 @@ module dmap_tb;
       OP_RESET_CORE: scenario_reset(1'b1, 1'b0, int'(argument[0]), 1'b1);
       OP_RESET_APB: scenario_reset(1'b0, 1'b1, int'(argument[0]), 1'b1);
       OP_RESET_BOTH: scenario_reset(1'b1, 1'b1, int'(argument[0]), 1'b1);
+      OP_READ_REGISTERS: begin
+        quiet_video();
+        read_output_registers(int'(argument[0]));
+      end
+      OP_READ_REGISTERS_AFTER_FRAME: arm_register_reads(int'(argument[0]));
       default: fail("unknown command");
     endcase
   endtask
 
+  // case folder
+  // The cases lie beside the folder of this file, so that a patched copy of the tree, run from
+  // the project's root, reads its own cases.
+  function automatic string case_folder();
+    string source;
+    int cut;
+    source = `__FILE__;
+    cut = source.len() - 13;
+    if (cut <= 0 || source.substr(cut, source.len() - 1) != "tb/dmap_tb.sv") begin
+      return "tests/cases/";
+    end
+    return {source.substr(0, cut - 1), "tests/cases/"};
+  endfunction
+
   initial begin
     string test;
+    string cases;
     real limit_ns;
+    cases = case_folder();
     if (!$value$plusargs("test=%s", test)) begin
       fail("no +test=NAME given");
     end
     $display("test %s, clk period %0.3f ns", test, period_ns);
-    load_scenario({"tests/cases/", test, "/scenario.txt"});
-    load_expected({"tests/cases/", test, "/expected.hex"});
+    load_scenario({cases, test, "/scenario.txt"});
+    load_expected({cases, test, "/expected.hex"});
+    load_registers({cases, test, "/registers.txt"});
+    crc_self_test();
 
     // watchdog
     limit_ns = 2.0 * watchdog_ns + 20000.0;
@@ -1289,6 +1613,10 @@ module dmap_tb;
     quiet_video();
     idle_cycles(16);
     current_source_line = 0;
+    if (register_state == REGISTERS_ARMED) begin
+      fail("armed output register reads never started: no complete frame followed them");
+    end
+    wait_register_reads();
 
     // transfer count
     if (expected_index != expected_word.size()) begin
@@ -1299,6 +1627,11 @@ module dmap_tb;
     $display("transfers: %0d received, %0d matched, %0d dropped around core resets", received_count,
              expected_index, dropped_count);
     $display("core resets in the middle of an output line: %0d", output_line_resets);
+    $display("output register reads: %0d, of which %0d also matched the bench's own CRC", register_reads_done,
+             register_reads_own);
+    if (register_reads_done != register_reads) begin
+      fail($sformatf("%0d of %0d output register reads were made", register_reads_done, register_reads));
+    end
     if (test == "reset_core" && output_line_resets == 0) begin
       fail("no core reset fell in the middle of an output line");
     end
