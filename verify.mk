@@ -53,7 +53,7 @@ bench:
 	grep -h "^FIGURE" $(BENCH_DIR)/test_workload.log
 
 # unit testbenches, each against the specification's formulas
-UNITS = gamut hdec vdec matrix detail egress ingress regs
+UNITS = gamut hdec vdec matrix detail egress ingress regs checksum
 unit:
 	mkdir -p build/unit
 	failed=0; for unit in $(UNITS); do \

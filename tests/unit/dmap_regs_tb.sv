@@ -17,6 +17,8 @@ module dmap_regs_tb;
   localparam logic [11:0] STATUS = 12'h00C;
   localparam logic [11:0] FRAME_SIZE = 12'h010;
   localparam logic [11:0] LINE_PERIOD = 12'h014;
+  localparam logic [11:0] OUT_CHECKSUM = 12'h018;
+  localparam logic [11:0] OUT_FRAMES = 12'h01C;
   localparam logic [11:0] DETAIL_GAIN = 12'h020;
   localparam logic [11:0] DETAIL_CORE = 12'h024;
   localparam logic [11:0] HCOEF = 12'h040;
@@ -79,6 +81,8 @@ module dmap_regs_tb;
   logic [13:0]          cfg_edge_thr;
   logic                 busy = 1'b0;
   logic [15:0]          line_period = 16'hFFFF;
+  logic [31:0]          out_checksum = 32'hC0DE_F00D;
+  logic [15:0]          out_frames = 16'h0123;
   logic [7:0]           error_drive = '0;
   logic [7:0]           error_set;
   logic                 tbl_request;
@@ -110,6 +114,7 @@ module dmap_regs_tb;
     .cfg_vcoef(cfg_vcoef), .cfg_gain_flat(cfg_gain_flat), .cfg_gain_edge(cfg_gain_edge),
     .cfg_core(cfg_core), .cfg_edge_thr(cfg_edge_thr),
     .busy(busy), .line_period(line_period), .error_set(error_set),
+    .out_checksum(out_checksum), .out_frames(out_frames),
     .tbl_request(tbl_request), .tbl_write(tbl_write), .tbl_r(tbl_r), .tbl_g(tbl_g),
     .tbl_b(tbl_b), .tbl_write_data(tbl_write_data), .tbl_done(tbl_done),
     .tbl_read_data(tbl_read_data)
@@ -267,7 +272,8 @@ module dmap_regs_tb;
   endfunction
 
   function automatic logic is_mapped(input logic [11:0] address);
-    return address inside {ID, TAPS_REG, CTRL, STATUS, LINE_PERIOD} || is_config(address);
+    return address inside {ID, TAPS_REG, CTRL, STATUS, LINE_PERIOD, OUT_CHECKSUM, OUT_FRAMES}
+           || is_config(address);
   endfunction
 
   function automatic logic model_idle();
@@ -283,6 +289,8 @@ module dmap_regs_tb;
       STATUS: word = {16'd0, model_errors, 6'd0, busy, model_idle()};
       FRAME_SIZE: word = {3'd0, model_height, 3'd0, model_width};
       LINE_PERIOD: word = {16'd0, line_period};
+      OUT_CHECKSUM: word = out_checksum;
+      OUT_FRAMES: word = {16'd0, out_frames};
       DETAIL_GAIN: word = {16'd0, model_gain_edge, model_gain_flat};
       DETAIL_CORE: word = {2'd0, model_edge_thr, 8'd0, model_core};
       TABLE_INDEX: word = {11'd0, model_r, 3'd0, model_g, 3'd0, model_b};
@@ -310,7 +318,7 @@ module dmap_regs_tb;
     if (!write) begin
       return address == TABLE_READ;
     end
-    if (address inside {ID, TAPS_REG, LINE_PERIOD}) begin
+    if (address inside {ID, TAPS_REG, LINE_PERIOD, OUT_CHECKSUM, OUT_FRAMES}) begin
       return 1'b1;
     end
     if (is_config(address) && !model_idle()) begin
@@ -483,6 +491,7 @@ module dmap_regs_tb;
     STEP_ERRORS,
     STEP_CLASH,
     STEP_LINE_PERIOD,
+    STEP_OUTPUT,
     STEP_CHECK,
     STEP_MARK,
     STEP_COUNT,
@@ -538,6 +547,13 @@ module dmap_regs_tb;
         STEP_LINE_PERIOD: begin
           @(posedge clk);
           line_period <= next.data[15:0];
+          @(posedge clk);
+          @(posedge pclk);
+        end
+        STEP_OUTPUT: begin
+          @(posedge clk);
+          out_checksum <= next.data;
+          out_frames <= ~next.data[31:16];
           @(posedge clk);
           @(posedge pclk);
         end
@@ -633,13 +649,15 @@ module dmap_regs_tb;
     end
     write(HCOEF + 12'(4 * HCOEF_COUNT), 32'h5);
     write(VCOEF + 12'(4 * TAPS), 32'h5);
-    write(12'h018, 32'h5);
+    write(12'h028, 32'h5);
     write(12'hFFC, 32'h5);
 
     // read-only and write-only
     write(ID, 32'h0);
     write(TAPS_REG, 32'hF);
     write(LINE_PERIOD, 32'h1234);
+    write(OUT_CHECKSUM, 32'h0);
+    write(OUT_FRAMES, 32'h1);
     read(TABLE_READ);
 
     // values
@@ -748,6 +766,13 @@ module dmap_regs_tb;
     read(STATUS);
     step(STEP_LINE_PERIOD, $urandom());
     read(LINE_PERIOD);
+    for (int k = 0; k < 2; k++) begin
+      step(STEP_OUTPUT, $urandom());
+      read(OUT_FRAMES);
+      read(OUT_CHECKSUM);
+      write(OUT_CHECKSUM, $urandom());
+      read(OUT_CHECKSUM);
+    end
   endfunction
 
   function automatic void plan_commit();
