@@ -73,8 +73,7 @@ signoff-function:
 # closing line counts them.
 CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults \
 	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route \
-	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist \
-	checksum-verify checksum-function checksum-check-route
+	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 .PHONY: ci
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -66,8 +66,3 @@ export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_A
 # GDS
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-
-# release 1.1 ECO
-# Repair of the ECO's logic aims this far past zero setup slack, because routing the touched
-# nets again moved their slack by up to 6 ps after repair had stopped at zero.
-export ECO_SETUP_MARGIN = 15
