@@ -119,7 +119,7 @@ resets, stops and the APB crossing through cycle by cycle.
                                                            it the old ones, one in between either, and     ends)
                                                            both registers always change together.
    C5    A timeout that fires in the cycle of    low       A frame for which the ingress raises TIMEOUT    unit bench ``checksum`` (cuts by
-         the frame's last slot left it open               or EARLY_SOF is cut, whatever the cycle, and    timeout and early start of frame
+         the frame's last slot left it open                or EARLY_SOF is cut, whatever the cycle, and    timeout and early start of frame
          whether the frame was complete or cut.            the model follows the raised bit.               in the last two rows); the tie
                                                                                                            itself is not run at the top
    C6    The worked example called its four      low       Reworded: chroma 512 as Cb, Cr, Cb, Cr.         model test of the example
@@ -134,3 +134,50 @@ without the source, the stability of HEIGHT until the store, every reset
 case, the single-cycle store of both registers, the line count at 4096 x
 4096, and that the unit feeds nothing back into the output path.
 
+Release 1.2: checksum in the RTL
+--------------------------------
+
+When the checksum moved into the RTL, its input point, pipeline and place in
+the floorplan changed from release 1.1, so the change to the plan (Output
+checksum, Input and pipeline, and Floorplan) was read once more by a reader
+with no part in it, from the requirements and the plan alone, before the
+RTL. The reading worked the copy against the output register, the linear
+CRC split, the loop's timing and the ingress events through cycle by cycle.
+
+.. table:: Findings on the checksum in the RTL
+
+   ====  ========================================  ========  ==============================================  =================================
+   id    failing case                              severity  fix                                             covered by
+   ====  ========================================  ========  ==============================================  =================================
+   D1    The pipeline table loaded the parity and  medium    The ingress events load the opening parity and  unit bench ``checksum`` (cuts and
+         cut flags from the copy when its valid              both cut flags in whatever cycle they arrive,   openings while the output is
+         is 1. A source lost in row HEIGHT-2 of a            behind a gate enabled by an event or the        idle); bench run for a timeout in
+         3840 x 2160 frame times out while the               reset. Only the CRC, the line count and the     a frame's last slot
+         output is idle, so the cut would be lost            output parity follow the copy's valid.
+         and the cut frame counted.
+   D2    The table had the valid bits load only    low       The valid bits load in every cycle. TUSER,      unit bench ``checksum`` (one
+         when the rounding stage's valid is 1, so            TLAST and the word or its CRC part load when    transfer every second cycle,
+         TVALID would never fall and every word              the rounding stage's valid is 1.                against the reference loop)
+         would enter the CRC twice (0xD98F4126
+         for the worked example).
+   D3    Synthesis may merge the copy's valid,     low       Synthesis keeps every RTL register as its own   floorplan check
+         TUSER and TLAST with the output                     flop. The floorplan check holds each m_axis_*   ``output_registers``, seen
+         register's, which would load the port               output register to driving its port alone.      failing on a damaged placement
+         registers again as in release 1.1, and
+         equivalence would not see it.
+   D4    The region was said to lie beside the     low       Reworded: the placer puts the egress in that    none needed; the floorplan log
+         egress on the east edge, but the channel            channel (release 1.0), and the output           gives the region
+         it names is west of the detail macro.               register's wires cross the detail macro on M5
+                                                             to M7.
+   ====  ========================================  ========  ==============================================  =================================
+
+The reading found these sound: the CRC definition and both examples, the
+split A c xor B d on random pairs, the constant A 0xFFFFFFFF = 0x0BE26ED0,
+the heaviest rows (12 bits in A and in B), the cycle in which both registers
+change, the copy against the port through resets in any cycle, gaps, first
+words, back-to-back and cut frames and scan, the loop's depth (about four
+XOR levels, a select and one XOR), the ingress events' crossing of the die
+(about 300 to 400 ps of 630), the gated share and the chains' balance. It
+noted that storing the word instead of B d gives the same loop depth for 12
+fewer flops, which is true; B d is kept so that the loop has one XOR tree
+instead of two in parallel.

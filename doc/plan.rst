@@ -373,10 +373,12 @@ is cleared when RUN goes from 0 to 1.
 Output checksum
 ---------------
 
-Release 1.1 adds ``dmap_checksum``, which computes OUT_CHECKSUM and
-OUT_FRAMES (see the interface description, Output checksum) beside the
-egress. It only observes the output registers and two events of the
-ingress, so the output's timing and latency are those of release 1.0.
+``dmap_checksum`` computes OUT_CHECKSUM and OUT_FRAMES (see the interface
+description, Output checksum) beside the egress. Release 1.1 added it as an
+ECO on release 1.0's layout, and from release 1.2 on it is part of the RTL.
+It observes the egress and two events of the ingress and drives nothing but
+the register file, so the output's timing and latency are those of release
+1.0.
 
 The unit follows the output. A transfer with TUSER starts a frame: the CRC
 restarts from 0xFFFFFFFF with that word and the line count from 0. Every
@@ -409,11 +411,61 @@ one after it can open, so the output is never two frames behind.
 A core reset empties the pipeline and returns the unit to its reset state,
 so the frame in flight is lost and counts as cut. The unit's registers
 sit behind clock gates whose enables include the synchronized reset, with
-``scan_en`` as their test enable. The change is made on release 1.0's
-routed database, so its flops are stitched into the existing chains, each
-ahead of the nearest flop of a chain that has room, and no chain grows by
-more than 4% of the shortest, which keeps the 16 chains within 5% of each
-other.
+``scan_en`` as their test enable, and they are ordinary scan flops of the
+chains.
+
+Input and pipeline
+~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the unit read the output register itself, so every output
+register also drove a wire and a buffer into the unit, and the ports left
+about 13 ps later at SS. From release 1.2 on the unit reads the egress's
+rounding stage, whose registers are what the output register loads, and
+keeps its own copy of the output register: the valid, TUSER and TLAST bits
+load and reset exactly as the port's do, so in every cycle the copy holds
+what the port shows. The output register drives the ports alone, as in
+release 1.0.
+
+The copy does not hold the 20-bit word itself. The CRC over one word is
+linear in the CRC and the word, so the next CRC is A c xor B d, where c is
+the CRC, d the word, and A and B are fixed 32 x 32 and 32 x 20 matrices over
+GF(2) (20 steps of the reflected shift). The word's part B d is computed
+from the rounding stage and stored in 32 flops in place of the word. The
+CRC register then needs one parity tree of at most 12 of its own bits per
+bit (the heaviest row of A) and one more XOR with the stored part. A frame's
+first word restarts from the seed, which enters as the constant A
+0xFFFFFFFF = 0x0BE26ED0 through a 2:1 select after the tree, so the seed
+does not lengthen the loop. Release 1.1's update, a 20-step loop from a
+selected seed, was its worst path at SS (22.9 ps of slack, run 016).
+
+.. table:: Checksum pipeline
+
+   =====  ================================================  ================================================
+   cycle  registers                                         loaded
+   =====  ================================================  ================================================
+   0      egress rounding stage (codes, valid, sof, last)   from detail recovery
+   1      output register (ports) and the unit's copy       valid bits in every cycle; TUSER, TLAST and the
+                                                            word (port) or its part B d (copy) when the
+                                                            rounding stage's valid is 1; valid, TUSER and
+                                                            TLAST reset
+   2      CRC, line count, output parity                    from the copy, when its valid is 1
+   2      OUT_CHECKSUM and OUT_FRAMES                       at a complete frame's last TLAST: the CRC's
+                                                            next value inverted, and the count plus one
+   =====  ================================================  ================================================
+
+Both registers therefore change in the first ``clk`` cycle after the one in
+which the frame's last pixel is on the output, as in release 1.1.
+
+The ingress events take their own path. They leave registers of the
+ingress's slot stage and cross the die in one cycle, and the opening parity
+and the two cut flags load from them in whatever cycle they arrive, behind a
+gate enabled by an event or the reset, whatever the output is doing. A
+timeout in one of a frame's last two rows often arrives while the output is
+idle, and must still mark the frame as cut.
+
+Synthesis keeps every register of the RTL as its own flop, so the copy is
+never merged into the output register, and the floorplan check holds each
+``m_axis_*`` output register to driving its port alone.
 
 Resets
 ------
@@ -454,6 +506,32 @@ Configuration registers are gated by their write strobes. The enables reach
 every stage at full rate, so each stage gets its own copy of the valid
 register, placed with the gates it drives. At least 95% of flops must sit
 behind gates.
+
+Floorplan
+---------
+
+Data flows west to east, and the floorplan follows it in bands. The west
+edge holds the video input pins and the ingress. The eight table banks stand
+in four facing pairs, two pairs north and two south of a central channel
+that holds the interpolator. The horizontal decimator fills the middle band.
+The ten line stores stand north to south in five facing pairs, the detail
+macro easternmost, with the filter logic in the channels between facing
+pins. The east edge holds the matrix, detail recovery, the egress and the
+video output pins. APB and scan pins are on the north edge, and ``clk`` and
+``rst_n`` enter at the middle of the south edge. Macros block M1 to M4, so
+signals cross them on M5 to M7.
+
+The checksum unit's registers are placed in a region beside the egress,
+because their inputs are the egress's rounding stage. The placer puts the
+egress in the channel of the easternmost line store pair, west of the detail
+macro, because detail recovery feeds it from there, and the output
+register's wires cross the detail macro on M5 to M7 to the pins (release
+1.0, run 013). The floorplan script finds the region by query: that channel
+(the detail macro and the macro facing it), centred north to south on the
+output pins, and tall enough that the unit's registers fill a tenth of it,
+which leaves room for their logic. Other cells may also be placed there. The
+unit's two ingress events come from registers at the west edge and cross
+the die in one cycle.
 
 Budgets
 -------
