@@ -216,6 +216,11 @@ module dmap #(
     .out_chroma(out_chroma)
   );
 
+  logic        rounded_valid;
+  logic [19:0] rounded_data;
+  logic        rounded_first;
+  logic        rounded_last;
+
   dmap_egress u_egress (
     .clk(clk),
     .srst(srst),
@@ -226,7 +231,11 @@ module dmap #(
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast)
+    .m_axis_tlast(m_axis_tlast),
+    .rounded_valid(rounded_valid),
+    .rounded_data(rounded_data),
+    .rounded_first(rounded_first),
+    .rounded_last(rounded_last)
   );
 
   // output checksum
@@ -241,10 +250,10 @@ module dmap #(
     .slot_valid(slot_valid),
     .slot_tag(slot_tag),
     .error_set(error_set),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast),
+    .rounded_valid(rounded_valid),
+    .rounded_data(rounded_data),
+    .rounded_first(rounded_first),
+    .rounded_last(rounded_last),
     .out_checksum(out_checksum),
     .out_frames(out_frames)
   );

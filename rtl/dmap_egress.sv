@@ -16,7 +16,13 @@ module dmap_egress
   output logic [19:0] m_axis_tdata,
   output logic        m_axis_tvalid,
   output logic        m_axis_tuser,
-  output logic        m_axis_tlast
+  output logic        m_axis_tlast,
+
+  // the rounding stage, for the output checksum
+  output logic        rounded_valid,
+  output logic [19:0] rounded_data,
+  output logic        rounded_first,
+  output logic        rounded_last
 );
 
   // clip((value + 4) >> 3, 4, 1019)
@@ -80,5 +86,10 @@ module dmap_egress
       m_axis_tvalid <= code_valid;
     end
   end
+
+  assign rounded_valid = code_valid;
+  assign rounded_data = {code_chroma, code_luma};
+  assign rounded_first = code_first;
+  assign rounded_last = code_last;
 
 endmodule
