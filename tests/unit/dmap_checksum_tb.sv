@@ -1,4 +1,5 @@
-// Unit testbench of dmap_checksum: complete and cut frames, overlapping frames and reset.
+// Unit testbench of dmap_checksum: complete and cut frames, overlapping frames, reset and the
+// frame count's wrap.
 `timescale 1ns / 1ps
 
 module dmap_checksum_tb;
@@ -14,10 +15,10 @@ module dmap_checksum_tb;
   logic                  slot_valid = 1'b0;
   dmap_tag_t             slot_tag = '0;
   logic [ERROR_BITS-1:0] error_set = '0;
-  logic [19:0]           m_axis_tdata = '0;
-  logic                  m_axis_tvalid = 1'b0;
-  logic                  m_axis_tuser = 1'b0;
-  logic                  m_axis_tlast = 1'b0;
+  logic [19:0]           rounded_data = '0;
+  logic                  rounded_valid = 1'b0;
+  logic                  rounded_first = 1'b0;
+  logic                  rounded_last = 1'b0;
   logic [31:0]           out_checksum;
   logic [15:0]           out_frames;
 
@@ -29,10 +30,10 @@ module dmap_checksum_tb;
     .slot_valid(slot_valid),
     .slot_tag(slot_tag),
     .error_set(error_set),
-    .m_axis_tdata(m_axis_tdata),
-    .m_axis_tvalid(m_axis_tvalid),
-    .m_axis_tuser(m_axis_tuser),
-    .m_axis_tlast(m_axis_tlast),
+    .rounded_valid(rounded_valid),
+    .rounded_data(rounded_data),
+    .rounded_first(rounded_first),
+    .rounded_last(rounded_last),
     .out_checksum(out_checksum),
     .out_frames(out_frames)
   );
@@ -57,6 +58,8 @@ module dmap_checksum_tb;
   int counted = 0;
   int skipped = 0;
   int sent_lines = 0;
+  bit reached_last_count = 1'b0;
+  bit wrapped = 1'b0;
 
   // expected registers
   logic [31:0] expected_checksum = '0;
@@ -126,11 +129,14 @@ module dmap_checksum_tb;
   endtask
 
   // Output
-  // One transfer every second cycle, TDATA random between them and TUSER and TLAST held.
-  // The n-th frame out is the n-th frame opened, and its last TLAST updates the expected
-  // registers from the cycle after it, unless the frame was cut.
+  // The bench drives the egress's rounding stage, whose word is on the port one cycle later.
+  // One word every second cycle, TDATA random between them and TUSER and TLAST held. The n-th
+  // frame out is the n-th frame opened, and its last TLAST, on the port in the cycle after the
+  // rounding stage holds it, updates the expected registers from the cycle after that, unless
+  // the frame was cut.
   task automatic send_frame(input int lines);
     logic [31:0] crc;
+    bit          frame_end;
     if (started >= opened) begin
       $display("ERROR cycle %0d: output frame without an opening", cycle);
       errors++;
@@ -141,24 +147,29 @@ module dmap_checksum_tb;
     sent_lines = 0;
     for (int y = 0; y < lines; y++) begin
       for (int x = 0; x < LINE_PIXELS; x++) begin
-        m_axis_tvalid = 1'b1;
-        m_axis_tdata = 20'($urandom());
-        m_axis_tuser = (x == 0) && (y == 0);
-        m_axis_tlast = x == LINE_PIXELS - 1;
-        crc = crc_word(crc, m_axis_tdata, 20);
+        rounded_valid = 1'b1;
+        rounded_data = 20'($urandom());
+        rounded_first = (x == 0) && (y == 0);
+        rounded_last = x == LINE_PIXELS - 1;
+        crc = crc_word(crc, rounded_data, 20);
+        frame_end = x == LINE_PIXELS - 1 && y == int'(cfg_height) / 2 - 1;
         tick();
-        m_axis_tvalid = 1'b0;
-        m_axis_tdata = 20'($urandom());
-        if (x == LINE_PIXELS - 1 && y == int'(cfg_height) / 2 - 1) begin
+        rounded_valid = 1'b0;
+        rounded_data = 20'($urandom());
+        tick();
+        if (frame_end) begin
           if (ingress_cut[started - 1]) begin
             skipped++;
           end else begin
             expected_checksum = ~crc;
             expected_frames++;
             counted++;
+            if (expected_frames == 16'hFFFF)
+              reached_last_count = 1'b1;
+            if (expected_frames == 16'h0000 && reached_last_count)
+              wrapped = 1'b1;
           end
         end
-        tick();
       end
       sent_lines++;
       repeat (LINE_BLANK)
@@ -168,9 +179,9 @@ module dmap_checksum_tb;
 
   task automatic core_reset();
     srst = 1'b1;
-    m_axis_tvalid = 1'b0;
-    m_axis_tuser = 1'b0;
-    m_axis_tlast = 1'b0;
+    rounded_valid = 1'b0;
+    rounded_first = 1'b0;
+    rounded_last = 1'b0;
     repeat (3)
       tick();
     expected_checksum = '0;
@@ -274,11 +285,20 @@ module dmap_checksum_tb;
     repeat (5)
       tick();
 
-    if (errors == 0 && counted == 6 && skipped == 4 && out_frames == 16'd1) begin
+    // OUT_FRAMES from 0xFFFF back to 0, over 65,536 frames of 16 rows
+    cfg_height = 13'd16;
+    for (int frame = 0; frame < 65536; frame++) begin
+      open_frame();
+      send_frame(8);
+    end
+    repeat (5)
+      tick();
+
+    if (errors == 0 && counted == 65542 && skipped == 4 && wrapped && out_frames == 16'd1) begin
       $display("dmap_checksum_tb: PASS, %0d frames counted, %0d cut frames skipped", counted, skipped);
     end else begin
-      $display("dmap_checksum_tb: FAIL, %0d errors, %0d frames counted, %0d cut frames skipped", errors,
-               counted, skipped);
+      $display("dmap_checksum_tb: FAIL, %0d errors, %0d frames counted, %0d cut frames skipped, wrap %0d",
+               errors, counted, skipped, wrapped);
       $fatal(1);
     end
     $finish;
