@@ -41,8 +41,8 @@ $(RUN)/synth.v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(S
 
 # floorplan: outline, macros, pins and taps
 floorplan: $(RUN)/2_floorplan.odb
-$(RUN)/2_floorplan.odb: $(RUN)/synth.v $(call stamp,floorplan,$(SETUP_FILES) flow/floorplan.tcl, \
-		$(SETUP_WORDS) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE))
+$(RUN)/2_floorplan.odb: $(RUN)/synth.v $(call stamp,floorplan,$(SETUP_FILES) flow/floorplan.tcl flow/pins.tcl, \
+		$(SETUP_WORDS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE))
 	$(call logged,SYNTH_NETLIST=$< OUTPUT_DB=$@ $(LAYOUT) flow/floorplan.tcl,2_floorplan)
 	grep -h "^floorplan:" $(LOGS)/2_floorplan.log
 

@@ -31,6 +31,10 @@ export MACRO_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).le
 export SYNTH_SDC = constraints/dmap_func.sdc
 
 # floorplan
+# The core was sized at RTL freeze for 62% utilization at the floorplan and is frozen since:
+# later releases keep it, and their utilization follows their cells.
+export CORE_WIDTH = 412.56
+export CORE_HEIGHT = 205.20
 export CORE_UTILIZATION = 62
 export CORE_ASPECT = 2.0
 export CORE_MARGIN = 2.16

@@ -37,7 +37,7 @@ if {[llength $banks] != 8 || [llength $detail_macros] != 1 || [llength $line_mac
 }
 set line_macros [concat $line_macros $detail_macros]
 
-# core size
+# utilization
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -49,9 +49,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [snap [expr {sqrt($core_area * $::env(CORE_ASPECT))}] $macro_step]
-set core_height [snap [expr {$core_area / $core_width}] $macro_step]
+# The outline is frozen, so utilization follows the cells.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set core_left $margin
 set core_bottom $margin
@@ -115,14 +115,56 @@ foreach inst [concat $banks $line_macros] {
     $inst setPlacementStatus FIRM
 }
 
-# pins by edge
-set_io_pin_constraint -region left:* -pin_names [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tuser s_axis_tlast}]
-set_io_pin_constraint -region right:* -pin_names [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tuser m_axis_tlast}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {apb_* pclk presetn scan_*}]
-set die_middle [expr {($core_right + $margin) / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list [snap [expr {$die_middle - 2.0}] 0.048] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [snap [expr {$die_middle + 2.0}] 0.048] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
+# pins
+# The pins stay where release 1.0 put them, because the chip's floorplan and the views are
+# built around them: video in on the west edge, out on the east, APB and scan on the north,
+# clk and rst_n at the middle of the south edge.
+source flow/pins.tcl
+
+# checksum region
+# The checksum unit reads the egress's rounding stage, so its registers share the channel of
+# the easternmost line store pair with the egress, centred on the output pins. Synthesis keeps
+# only the registers' names, so the region is sized for them at 10%, which leaves room for
+# their logic. The region is inclusive: other cells may be placed in it too.
+set detail_box [[lindex $detail_macros 0] getBBox]
+set channel_left 0
+foreach inst $line_macros {
+    set box [$inst getBBox]
+    if {[$box xMax] < [$detail_box xMin] && [$box xMax] > $channel_left} {
+        set channel_left [$box xMax]
+    }
+}
+set channel_left [expr {[ord::dbu_to_microns $channel_left] + $halo}]
+set channel_right [expr {[ord::dbu_to_microns [$detail_box xMin]] - $halo}]
+set output_pins [lmap port [get_ports {m_axis_*}] {$block findBTerm [get_full_name $port]}]
+set output_y [expr {[tcl::mathop::+ {*}[lmap pin $output_pins {[[lindex [$pin getBPins] 0] getBBox] yCenter}]] \
+    / double([llength $output_pins])}]
+set output_y [ord::dbu_to_microns [expr {round($output_y)}]]
+set checksum_insts [lmap inst [$block getInsts] {
+    if {![string match u_checksum.* [$inst getName]]} continue
+    set inst
+}]
+set checksum_area 0.0
+foreach inst $checksum_insts {
+    set master [$inst getMaster]
+    set checksum_area [expr {$checksum_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+if {[llength $checksum_insts] == 0} {
+    error "floorplan: no cells of the checksum unit (u_checksum.*) in the netlist"
+}
+set row_height 0.27
+set checksum_height [snap [expr {$checksum_area / 0.10 / ($channel_right - $channel_left)}] $row_height]
+set checksum_bottom [snap [expr {$output_y - $checksum_height / 2.0}] $row_height]
+set region [odb::dbRegion_create $block checksum]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu $checksum_bottom] \
+    [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu [expr {$checksum_bottom + $checksum_height}]]
+foreach inst $checksum_insts {
+    $region addInst $inst
+}
+puts [format "floorplan: checksum region %.2f to %.2f x %.2f to %.2f um for %d registers of %.0f um2" \
+    $channel_left $channel_right $checksum_bottom [expr {$checksum_bottom + $checksum_height}] \
+    [llength $checksum_insts] $checksum_area]
 
 # taps
 tapcell -distance $::env(TAP_DISTANCE) \
