@@ -155,6 +155,7 @@ check-bad-floorplan: $(RUN)/5_place.odb
 	grep -h "^check: FAIL" $(LOGS)/check_bad_floorplan.log
 	grep -q "^check: FAIL facing_pairs" $(LOGS)/check_bad_floorplan.log
 	grep -q "^check: FAIL pin_sides" $(LOGS)/check_bad_floorplan.log
+	grep -q "^check: FAIL output_registers" $(LOGS)/check_bad_floorplan.log
 
 # routing and slack held against the final layout
 ROUTE_REPORTS = $(REPORTS)/route/route_drc.rpt $(REPORTS)/eco/route_drc.rpt

@@ -163,6 +163,98 @@ foreach name {clk rst_n} {
         [format "at x = %.1f um, the south edge's middle is %.1f um" $x $middle]
 }
 
+# output registers
+# Each video output is driven, through buffers and inverters alone, by a register whose net
+# feeds nothing but that path, the next scan flop (through buffers too) and the register's own
+# hold select, so that the port's timing is the register's own. Each path is followed from the
+# port back to the register, and then every load on it is accounted for.
+proc scan_only {inst depth} {
+    if {$depth == 0 || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} {
+            continue
+        }
+        if {![scan_only [$load getInst] [expr {$depth - 1}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+proc reaches_data_pin {inst register depth} {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isOutputSignal]} {
+                continue
+            }
+            if {[$load getInst] eq $register && [[$load getMTerm] getName] eq "D"} {
+                return 1
+            }
+            if {$depth > 1 && [reaches_data_pin [$load getInst] $register [expr {$depth - 1}]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+set shared {}
+set output_ports 0
+foreach port [$block getBTerms] {
+    if {![string match m_axis_* [$port getName]]} {
+        continue
+    }
+    incr output_ports
+    set net [$port getNet]
+    set path {}
+    set register {}
+    while {$register eq ""} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            lappend shared "[$port getName]: no driver"
+            break
+        }
+        lappend path $net [$driver getInst]
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[[$driver getInst] findITerm A] getNet]
+        } elseif {[regexp {^S?DFF|^SDF} $master]} {
+            set register [$driver getInst]
+        } else {
+            lappend shared "[$port getName]: driven by $master"
+            break
+        }
+    }
+    if {$register eq ""} {
+        continue
+    }
+    foreach {net driver} $path {
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] || [lsearch -exact $path $load] >= 0 || [[$iterm getMTerm] getName] eq "SI"} {
+                continue
+            }
+            if {![reaches_data_pin $load $register 3] && ![scan_only $load 3]} {
+                lappend shared "[$port getName]: [$load getName]"
+            }
+        }
+    }
+}
+result output_registers [expr {$output_ports == 23 && [llength $shared] == 0}] \
+    "$output_ports video outputs, [llength $shared] other loads or drivers on their paths[expr {[llength $shared] ? ": [join [lrange $shared 0 9] {, }]" : ""}]"
+
 # routing layers
 set top_signal $::env(MAX_ROUTING_LAYER)
 result signal_layers [expr {$top_signal eq "M7"}] "signals end at $top_signal"

@@ -1,7 +1,8 @@
-# Generated test input for the floorplan check: a copy of the placed layout with two faults
+# Generated test input for the floorplan check: a copy of the placed layout with three faults
 # that the check must report. One mirrored line macro is turned back to R0, so its pins face
-# away from its partner, and s_axis_tvalid is moved to the east edge. Run by
-# make check-bad-floorplan, which expects the facing_pairs and pin_sides items to fail.
+# away from its partner, s_axis_tvalid is moved to the east edge, and a buffer is hung on the
+# path from the m_axis_tvalid register to its port. Run by make check-bad-floorplan, which
+# expects the facing_pairs, pin_sides and output_registers items to fail.
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -20,5 +21,19 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 place_pin -pin_name s_axis_tvalid -layer M4 -force_to_die_boundary \
     -location [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [expr {([$die yMin] + [$die yMax]) / 2}]]]
+
+# a second load on an output register's path
+set port_net [[$block findBTerm m_axis_tvalid] getNet]
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] bad_output_tap]
+foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL"} {
+            [$tap findITerm A] connect [$input getNet]
+        } else {
+            [$tap findITerm A] connect $port_net
+        }
+    }
+}
 
 write_db $::env(OUTPUT_DB)
