@@ -1,10 +1,14 @@
 include = "signoff/dmap.limits.toml"
 design = "design.json"
 
+# the layout run under build/ (make's RUN), so that a trial layout can be judged in its own folder
+[vars]
+run = "dmap"
+
 [files]
-synth = "build/dmap/synth.v"
-def = "build/dmap/final.def"
-gds = "build/dmap/final.gds"
+synth = "build/$run/synth.v"
+def = "build/$run/final.def"
+gds = "build/$run/final.gds"
 
 # modes
 [[mode]]
