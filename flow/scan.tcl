@@ -1,6 +1,7 @@
 # scan flops and chains, by database edits
 
-# ASAP7 twins: SDFH and SDFL have the pins of DFFHQN and DFFLQN plus SE and SI.
+# ASAP7 twins: SDFH and SDFL have the pins of DFFHQN and DFFLQN plus SE and SI. A twin takes
+# the place and the placement group of the flop it replaces.
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 
 # Synchronizer flops stay plain and out of the chains: a chain through a first stage would
@@ -34,8 +35,12 @@ proc swap_scan_flops {} {
         set location [$inst getLocation]
         set orient [$inst getOrient]
         set status [$inst getPlacementStatus]
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set inst [odb::dbInst_create $block $twin $name]
+        if {$group ne "NULL"} {
+            $group addInst $inst
+        }
         dict for {pin net} $nets {
             if {$net ne "NULL"} {
                 [$inst findITerm $pin] connect $net
@@ -345,17 +350,17 @@ proc reorder_scan_chains {count} {
 # chain, so the tree is built here, level by level: the loads are split at the median of their
 # longer side until a group fits one buffer, which sits at the group's centre, and the buffers
 # of a level are grouped again the same way. The tree is kept out of repair's reach.
-proc split_groups {points size} {
-    if {[llength $points] <= $size} {
-        return [list $points]
-    }
+proc split_groups {points size {span 0}} {
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $size && ($span == 0 || [llength $points] == 1 || $width + $height <= $span)} {
+        return [list $points]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
     set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size] [split_groups [lrange $sorted $half end] $size]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_groups [lrange $sorted $half end] $size $span]
 }
 
 # The loads behind a net, through the buffers and inverter pairs that placement put on it,
@@ -397,12 +402,16 @@ proc build_scan_enable_tree {} {
         error "scan: [$net getName] has [llength $loads] loads, not the scan inputs"
     }
 
-    # leaves of up to 24 loads, then levels of up to 12 buffers, then one root
+    # leaves of up to 24 loads within 40 um, then levels of up to 12 buffers, then one root
+    # A leaf is split by span as well as by count, because a leaf whose loads lay 100 um apart
+    # left three clock gates' SE over the slow corner's slew limit in a trial layout.
     set level 0
     set tree {}
     while {[llength $loads] > 1} {
+        set span 0
         if {$level == 0} {
             set size 24
+            set span [ord::microns_to_dbu 40]
             set cell BUFx4_ASAP7_75t_R
         } elseif {[llength $loads] > 12} {
             set size 12
@@ -413,7 +422,7 @@ proc build_scan_enable_tree {} {
         }
         set master [[ord::get_db] findMaster $cell]
         set drivers {}
-        foreach group [split_groups $loads $size] {
+        foreach group [split_groups $loads $size $span] {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
             set name "scan_enable_${level}_[llength $drivers]"
