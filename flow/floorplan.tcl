@@ -121,11 +121,89 @@ foreach inst [concat $banks $line_macros] {
 # clk and rst_n at the middle of the south edge.
 source flow/pins.tcl
 
-# checksum region
-# The checksum unit reads the egress's rounding stage, so its registers share the channel of
-# the easternmost line store pair with the egress, centred on the output pins. Synthesis keeps
-# only the registers' names, so the region is sized for them at 10%, which leaves room for
-# their logic. The region is inclusive: other cells may be placed in it too.
+# egress and checksum regions
+# The egress's output registers belong beside the output pins, and the checksum unit reads the
+# egress's rounding stage. Both get a region in the channel of the easternmost line store pair:
+# the egress centred north to south on the output pins, the checksum unit just north of it.
+# The placer keeps other cells out of a region, so each region holds its whole unit: the cells
+# that keep the unit's name (registers and clock gates), and the logic that feeds only them,
+# found from those backwards, since synthesis keeps no other names. Each is sized for its
+# unit at half its area.
+proc unit_cells {block pattern} {
+    set unit [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            dict set unit [$inst getName] $inst
+        }
+    }
+    set grown 1
+    while {$grown} {
+        set grown 0
+        foreach inst [dict values $unit] {
+            foreach input [$inst getITerms] {
+                if {![$input isInputSignal] || [$input getNet] eq "NULL"} {
+                    continue
+                }
+                foreach driver [[$input getNet] getITerms] {
+                    set candidate [$driver getInst]
+                    if {![$driver isOutputSignal] || [dict exists $unit [$candidate getName]]} {
+                        continue
+                    }
+                    set master [$candidate getMaster]
+                    if {[$master isBlock] || [$master isSequential]} {
+                        continue
+                    }
+                    set private 1
+                    foreach output [$candidate getITerms] {
+                        if {![$output isOutputSignal]} {
+                            continue
+                        }
+                        if {[llength [[$output getNet] getBTerms]] > 0} {
+                            set private 0
+                        }
+                        foreach load [[$output getNet] getITerms] {
+                            if {[$load isInputSignal] && ![dict exists $unit [[$load getInst] getName]]} {
+                                set private 0
+                            }
+                        }
+                    }
+                    if {$private} {
+                        dict set unit [$candidate getName] $candidate
+                        set grown 1
+                    }
+                }
+            }
+        }
+    }
+    dict values $unit
+}
+
+proc unit_region {block name cells left right bottom} {
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    if {[llength $cells] == 0} {
+        error "floorplan: no cells for the $name region"
+    }
+    set height [snap [expr {$area / 0.50 / ($right - $left)}] 0.27]
+    if {$bottom eq "centre"} {
+        set bottom [snap [expr {$::output_y - $height / 2.0}] 0.27]
+    }
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+        [ord::microns_to_dbu $right] [ord::microns_to_dbu [expr {$bottom + $height}]]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "floorplan: %s region %.2f to %.2f x %.2f to %.2f um for %d cells of %.0f um2" \
+        $name $left $right $bottom [expr {$bottom + $height}] [llength $cells] $area]
+    expr {$bottom + $height}
+}
+
 set detail_box [[lindex $detail_macros 0] getBBox]
 set channel_left 0
 foreach inst $line_macros {
@@ -140,31 +218,8 @@ set output_pins [lmap port [get_ports {m_axis_*}] {$block findBTerm [get_full_na
 set output_y [expr {[tcl::mathop::+ {*}[lmap pin $output_pins {[[lindex [$pin getBPins] 0] getBBox] yCenter}]] \
     / double([llength $output_pins])}]
 set output_y [ord::dbu_to_microns [expr {round($output_y)}]]
-set checksum_insts [lmap inst [$block getInsts] {
-    if {![string match u_checksum.* [$inst getName]]} continue
-    set inst
-}]
-set checksum_area 0.0
-foreach inst $checksum_insts {
-    set master [$inst getMaster]
-    set checksum_area [expr {$checksum_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-}
-if {[llength $checksum_insts] == 0} {
-    error "floorplan: no cells of the checksum unit (u_checksum.*) in the netlist"
-}
-set row_height 0.27
-set checksum_height [snap [expr {$checksum_area / 0.10 / ($channel_right - $channel_left)}] $row_height]
-set checksum_bottom [snap [expr {$output_y - $checksum_height / 2.0}] $row_height]
-set region [odb::dbRegion_create $block checksum]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $channel_left] [ord::microns_to_dbu $checksum_bottom] \
-    [ord::microns_to_dbu $channel_right] [ord::microns_to_dbu [expr {$checksum_bottom + $checksum_height}]]
-foreach inst $checksum_insts {
-    $region addInst $inst
-}
-puts [format "floorplan: checksum region %.2f to %.2f x %.2f to %.2f um for %d registers of %.0f um2" \
-    $channel_left $channel_right $checksum_bottom [expr {$checksum_bottom + $checksum_height}] \
-    [llength $checksum_insts] $checksum_area]
+set egress_top [unit_region $block egress [unit_cells $block u_egress.*] $channel_left $channel_right centre]
+unit_region $block checksum [unit_cells $block u_checksum.*] $channel_left $channel_right $egress_top
 
 # taps
 tapcell -distance $::env(TAP_DISTANCE) \

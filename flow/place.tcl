@@ -48,8 +48,44 @@ foreach port [$block getBTerms] {
 }
 puts "place: $port_buffers ports buffered by hand"
 
+# port buffers at their pins
+# Global placement pulled a port's buffer toward the logic behind it, 40 to 60 um from the pin
+# in trial layouts, which put a long wire on the video outputs. Each buffer is held at the
+# core's edge beside its pin while the cells are spread, and legalizing then puts it on the
+# nearest free site.
+set core [$block getCoreArea]
+set port_buffer_insts {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getSigType] in {POWER GROUND} || [$port getName] in {clk pclk} || $net eq "NULL"} {
+        continue
+    }
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        set master [$buffer getMaster]
+        set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus FIRM
+        lappend port_buffer_insts $buffer
+    }
+}
+
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach buffer $port_buffer_insts {
+    $buffer setPlacementStatus PLACED
+}
+
+# The floorplan's regions have placed their units. They go now, because the placer keeps every
+# other cell out of a region, and clock, repair and hold buffers must be free to go in.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # scan enable
 build_scan_enable_tree
