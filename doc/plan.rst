@@ -521,17 +521,24 @@ video output pins. APB and scan pins are on the north edge, and ``clk`` and
 ``rst_n`` enter at the middle of the south edge. Macros block M1 to M4, so
 signals cross them on M5 to M7.
 
-The checksum unit's registers are placed in a region beside the egress,
-because their inputs are the egress's rounding stage. The placer puts the
-egress in the channel of the easternmost line store pair, west of the detail
-macro, because detail recovery feeds it from there, and the output
-register's wires cross the detail macro on M5 to M7 to the pins (release
-1.0, run 013). The floorplan script finds the region by query: that channel
-(the detail macro and the macro facing it), centred north to south on the
-output pins, and tall enough that the unit's registers fill a tenth of it,
-which leaves room for their logic. Other cells may also be placed there. The
-unit's two ingress events come from registers at the west edge and cross
-the die in one cycle.
+Pins, macros and the power grid are frozen as release 1.0 placed them. The
+core is the frozen 412.56 x 205.20 um, so utilization at the floorplan
+follows the cells: 62.0% in release 1.0 and 62.2% with the checksum unit.
+
+The egress and the checksum unit are placed by two regions in the channel of
+the easternmost line store pair, west of the detail macro, where detail
+recovery hands over its pixels. The egress's region is centred north to
+south on the output pins, so that the output registers sit beside them, and
+the checksum's region lies just north of it, beside the rounding stage that
+it reads. The floorplan script finds the channel, the pins and each unit's
+cells by query: the cells that keep the unit's name (registers and clock
+gates) and the logic that feeds only them. Each region is sized for its unit
+at half its area. The placer keeps every other cell out of a region, which
+would shut the unit off from clock and repair buffers, so the regions guide
+global placement only and are lifted before repair and the clock tree. Port
+buffers are held at the core's edge beside their pins while the cells are
+spread. The unit's two ingress events come from registers at the west edge
+and cross the die in one cycle.
 
 Budgets
 -------
