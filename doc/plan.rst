@@ -620,6 +620,30 @@ sites. With every M9 strap fed along its length the drop is 1.36% (9.5 mV,
 run 013). The integration notes state that feed and what of the 3% it leaves
 to the chip's own grid.
 
+Release 1.2 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 lays the block out anew with the checksum in its RTL, so the
+figures that release 1.1's ECO moved must come back to release 1.0's or
+better. The record of the release run compares them with both releases.
+
+.. table:: Release 1.2 targets
+
+   ================================================  ===========  ===========  ======================
+   figure                                            release 1.0  release 1.1  release 1.2 target
+   ================================================  ===========  ===========  ======================
+   sign-off clock skew                               36.2 ps      60.7 ps      at most 40 ps
+   register spread at SS (flow's tree report)        16.6 ps                   at most 20 ps
+   port skew, ``func`` at SS                         20.7 ps      20.1 ps      at most 20.7 ps
+   Liberty clock to ``m_axis_tdata[0]``, SS late     589.9 ps     602.7 ps     at most 593 ps
+   scan chain spread                                 0.2%         4.1%         at most 1%
+   setup at SS and hold at FF (sign-off)             +30.4 and    +22.9 and    positive
+                                                     +11.9 ps     +11.8 ps
+   ================================================  ===========  ===========  ======================
+
+Where setup or hold ends below release 1.0's, the record says where the
+margin went.
+
 RTL freeze
 ----------
 
