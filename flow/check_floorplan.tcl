@@ -165,9 +165,9 @@ foreach name {clk rst_n} {
 
 # output registers
 # Each video output is driven, through buffers and inverters alone, by a register whose net
-# feeds nothing but that path, the next scan flop (through buffers too) and the register's own
-# hold select, so that the port's timing is the register's own. Each path is followed from the
-# port back to the register, and then every load on it is accounted for.
+# feeds nothing but that path, the next scan flop or scan output (through buffers too) and the
+# register's own hold select, so that the port's timing is the register's own. Each path is
+# followed from the port back to the register, and then every load on it is accounted for.
 proc scan_only {inst depth} {
     if {$depth == 0 || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         return 0
@@ -175,6 +175,11 @@ proc scan_only {inst depth} {
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} {
         return 0
+    }
+    foreach port [$net getBTerms] {
+        if {![string match scan_out* [$port getName]]} {
+            return 0
+        }
     }
     foreach load [$net getITerms] {
         if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI"} {
@@ -246,7 +251,7 @@ foreach port [$block getBTerms] {
             if {[$iterm isOutputSignal] || [lsearch -exact $path $load] >= 0 || [[$iterm getMTerm] getName] eq "SI"} {
                 continue
             }
-            if {![reaches_data_pin $load $register 3] && ![scan_only $load 3]} {
+            if {![reaches_data_pin $load $register 3] && ![scan_only $load 8]} {
                 lappend shared "[$port getName]: [$load getName]"
             }
         }
