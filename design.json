@@ -62,7 +62,9 @@
       "+test=program",
       "+test=errors",
       "+test=stop",
+      "+test=timeout_last_slot",
       "+test=reset_core",
+      "+test=reset_core_hblank",
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_sweep +sweep_resets"

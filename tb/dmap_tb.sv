@@ -150,12 +150,21 @@ module dmap_tb;
   logic [31:0] apb_sampled_data = '0;
   real pclk_rise_ns = 0.0;
 
+  // A transfer's wait states end at the edge that samples PREADY high, or at the last edge that
+  // the bench waits for. The master sleeps until then instead of waking at every edge.
+  bit apb_waiting = 1'b0;
+  longint apb_setup_edge = 0;
+  event apb_wait_over;
+
   always @(posedge pclk) begin
     pclk_count <= pclk_count + 1;
     pclk_rise_ns = $realtime;
     apb_sampled_ready <= apb_pready;
     apb_sampled_error <= apb_pslverr;
     apb_sampled_data <= apb_prdata;
+    if (apb_waiting && (apb_pready === 1'b1 || pclk_count + 1 - apb_setup_edge > APB_WAIT_LIMIT)) begin
+      -> apb_wait_over;
+    end
   end
 
   task automatic clk_step();
@@ -589,6 +598,8 @@ module dmap_tb;
   longint core_fall_cycle = 0;
   int output_column = 0;
   int output_line_resets = 0;
+  int held_line_resets = 0;
+  int first_accesses_refused = 0;
   bit armed = 1'b0;
   bit dropping_cut_frame = 1'b0;
   bit cut_frame_seen = 1'b0;
@@ -822,14 +833,35 @@ module dmap_tb;
   logic [35:0] idle_data = 36'h5_3C2A_9B17;
   bit apb_at_edge = 1'b0;
 
+  bit source_quiet = 1'b0;
+
+  function automatic logic [35:0] next_noise(input logic [35:0] data);
+    return {data[34:0], data[35] ^ data[24]};
+  endfunction
+
+  // After the first idle cycle the noise comes from this block, so that an idle stretch is
+  // one delay instead of a wake-up in every cycle. It drives TDATA at the clock edge with a
+  // non-blocking assignment, as a register would, and only while TVALID is already 0.
+  always @(posedge clk) begin
+    if (source_quiet) begin
+      idle_data <= next_noise(idle_data);
+      s_axis_tdata <= next_noise(idle_data);
+    end
+  end
+
   task automatic idle_cycles(input longint count);
-    for (longint index = 0; index < count; index++) begin
+    if (count > 0) begin
       clk_step();
-      idle_data = {idle_data[34:0], idle_data[35] ^ idle_data[24]};
+      idle_data = next_noise(idle_data);
       s_axis_tvalid = 1'b0;
       s_axis_tuser = 1'b0;
       s_axis_tlast = 1'b0;
       s_axis_tdata = idle_data;
+    end
+    if (count > 1) begin
+      source_quiet = 1'b1;
+      #(real'(count - 1) * period_ns);
+      source_quiet = 1'b0;
     end
     apb_at_edge = 1'b0;
   endtask
@@ -899,28 +931,43 @@ module dmap_tb;
     apb_pwdata = write ? data : 32'h0;
     pclk_step();
     apb_penable = 1'b1;
-    waits = 0;
-    do begin
-      pclk_step();
-      waits++;
-      if (waits > APB_WAIT_LIMIT) begin
-        fail($sformatf("APB %s of %03h: no PREADY after %0d cycles", write ? "write" : "read", address,
-                       APB_WAIT_LIMIT));
-      end
-    end while (apb_sampled_ready !== 1'b1);
+    apb_setup_edge = pclk_count;
+    apb_waiting = 1'b1;
+    @(apb_wait_over);
+    apb_waiting = 1'b0;
+    #(pclk_period_ns / 8.0);
+    waits = int'(pclk_count - apb_setup_edge);
+    if (waits > APB_WAIT_LIMIT || apb_sampled_ready !== 1'b1) begin
+      fail($sformatf("APB %s of %03h: no PREADY after %0d cycles", write ? "write" : "read", address,
+                     APB_WAIT_LIMIT));
+    end
     read_data = apb_sampled_data;
     error = apb_sampled_error;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
   endtask
 
+  // An access set up before the first pclk edge after a core reset alone starts while the reset
+  // is still seen in pclk, so it must end at once: PSLVERR, PRDATA 0 and no wait state.
+  longint core_release_edge = -1;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output int waits);
+    bit after_core_reset;
     if (!apb_at_edge) begin
       pclk_step();
     end
+    after_core_reset = pclk_count == core_release_edge;
+    core_release_edge = -1;
     apb_cycle(write, address, data, read_data, error, waits);
     apb_at_edge = 1'b1;
+    if (after_core_reset && (waits != 1 || error !== 1'b1 || read_data !== 32'h0)) begin
+      fail($sformatf("APB %s of %03h in the first pclk cycle after a core reset: %0d wait states, PSLVERR %0d, PRDATA %08h",
+                     write ? "write" : "read", address, waits - 1, error, read_data));
+    end
+    if (after_core_reset) begin
+      first_accesses_refused++;
+    end
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expected_error);
@@ -1130,6 +1177,10 @@ module dmap_tb;
     end else if (!apb_at_edge) begin
       pclk_step();
     end
+    if (core && !apb && armed && !in_line && m_axis_tvalid === 1'b0 && m_axis_tlast === 1'b1) begin
+      held_line_resets++;
+      $display("core reset at cycle %0d falls while the output holds the TLAST of a line", cycle);
+    end
     if (core && counted) begin
       resets_started++;
     end
@@ -1146,6 +1197,7 @@ module dmap_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     apb_at_edge = 1'b1;
+    core_release_edge = core && !apb ? pclk_count : -1;
   endtask
 
   // Output registers: three reads, OUT_FRAMES, OUT_CHECKSUM and OUT_FRAMES again, compared with
@@ -1634,6 +1686,11 @@ module dmap_tb;
     end
     if (test == "reset_core" && output_line_resets == 0) begin
       fail("no core reset fell in the middle of an output line");
+    end
+    $display("core resets while the output held a line's TLAST: %0d", held_line_resets);
+    $display("accesses in the first pclk cycle after a core reset, refused at once: %0d", first_accesses_refused);
+    if (test == "reset_core_hblank" && (held_line_resets == 0 || first_accesses_refused == 0)) begin
+      fail("no core reset fell while the output held a line's TLAST, with an access in the first pclk cycle after it");
     end
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
