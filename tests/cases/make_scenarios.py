@@ -733,6 +733,15 @@ def timeout_last_slot(taps):
     scenario.clear_errors()
     scenario.output_registers()
 
+    scenario.comment("the last pixel comes in the cycle after the timeout, before any TLAST: it starts a line "
+                     "with RUN set and no frame open, so it raises NO_SOF and is dropped, and the frame is cut")
+    scenario.rows(width, 105, period, range(15))
+    scenario.line(width, 15, 105, f"gap={width - 2}:{2 * period}")
+    scenario.idle(period * blank)
+    scenario.status(ERRORS, GAP | TIMEOUT | NO_SOF)
+    scenario.clear_errors()
+    scenario.output_registers()
+
     scenario.comment("an early start of frame in place of the last pixel: the same cut by EARLY_SOF, and the "
                      "new frame is skipped")
     scenario.rows(width, 103, period, range(15))
