@@ -193,13 +193,15 @@ module dmap_ingress
     end
   end
 
-  // A line starts only after a TLAST, so the rest of a long line is dropped
-  // up to and including its TLAST.
+  // A line starts only after a TLAST, a timeout or reset, so the rest of a long line is
+  // dropped up to and including its TLAST.
   always_ff @(posedge clk) begin
     if (srst) begin
       after_last <= 1'b1;
     end else if (pixel) begin
       after_last <= input_last;
+    end else if (timeout) begin
+      after_last <= 1'b1;
     end
   end
 
