@@ -72,7 +72,7 @@ $(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tc
 
 # global routing and its repair
 grt: $(RUN)/7_grt.odb
-$(RUN)/7_grt.odb: $(RUN)/6_cts.odb $(call stamp,grt,$(SETUP_FILES) flow/global_route.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(ROUTING_ADJUSTMENT))
+$(RUN)/7_grt.odb: $(RUN)/6_cts.odb $(call stamp,grt,$(SETUP_FILES) flow/global_route.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTING_ADJUSTMENT))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS)/grt $(LAYOUT) flow/global_route.tcl,7_grt)
 	grep -h "^worst slack\|^tns\|^Design area\|overflow" $(LOGS)/7_grt.log | tail -8
 
@@ -84,7 +84,7 @@ $(RUN)/8_route.odb: $(RUN)/7_grt.odb $(call stamp,route,$(SETUP_FILES) flow/deta
 
 # timing ECO on the routed database
 eco: $(RUN)/9_eco.odb
-$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl,$(SETUP_WORDS) $(HOLD_MARGIN))
+$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(SETUP_MARGIN))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/9_eco.def REPORT_DIR=$(REPORTS)/eco $(LAYOUT) flow/eco.tcl,9_eco)
 	grep -h "^eco:" $(LOGS)/9_eco.log
 

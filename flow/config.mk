@@ -65,6 +65,9 @@ export CLOCK_SKEW_LIMIT = 25
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25
+# Repair on the global routes and on the routed database aims this far past zero setup slack:
+# detailed routing took 9 ps from the global routes' worst slack in a first release 1.2 run.
+export SETUP_MARGIN = 10
 export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # GDS

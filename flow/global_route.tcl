@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
