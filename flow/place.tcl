@@ -72,6 +72,36 @@ foreach port [$block getBTerms] {
     }
 }
 
+# output drivers
+# The output registers have only an inverted output, so each video output runs through an
+# inverter, which synthesis sized for area. An INVx1 drove the port buffer with 74 ps of slew
+# in trial t10, and register to port took 138 ps at SS. Every inverter or buffer between a
+# video output register and its port buffer is an x3 LVT cell, kept from repair.
+set output_drivers 0
+foreach port [$block getBTerms] {
+    if {![string match m_axis_* [$port getName]]} {
+        continue
+    }
+    set port_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+    set net [[$port_buffer findITerm A] getNet]
+    while {1} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(INV|BUF)x[0-9a-z]+_ASAP7_75t_[A-Z]+$} [[$driver getMaster] getName] -> kind]} {
+            break
+        }
+        $driver swapMaster [[ord::get_db] findMaster ${kind}x3_ASAP7_75t_L]
+        $driver setDoNotTouch 1
+        incr output_drivers
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "place: $output_drivers output drivers sized up"
+
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 foreach buffer $port_buffer_insts {
