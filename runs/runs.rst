@@ -30,6 +30,16 @@ real tracks, and DRC is the router's markers.
    014  014-taps10-views              views                                                                       d623879
    015  015-release-1.0.1             GDS         +23.4     0         +12.1      0         0    58,154  54,467    d35b50f
    016  016-release-1.1-checksum-eco  ECO         +14.5     0         +12.1      0         0    59,122  54,592    5631bb8
+   t1   017-release-1.2-trials        GDS         +21.1     0         +10.3      0         0    57,646  54,653    746aa79+
+   t2   017-release-1.2-trials        GDS         +34.4     0         +12.1      0         0    61,160  54,906    d3b80a9+
+   t3   017-release-1.2-trials        GDS         +43.8     0         +12.2      0         0    58,770  54,746    0e4ddec+
+   t4   017-release-1.2-trials        GDS         +11.0     0         +9.8       0         0    61,191  54,824    0e4ddec+
+   t5   017-release-1.2-trials        GDS         +32.4     0         +11.7      0         0    59,622  54,767    0e4ddec+
+   t6   017-release-1.2-trials        GDS         +11.7     0         +12.5      0         0    62,364  54,966    0e4ddec+
+   t7   017-release-1.2-trials        GDS         +17.0     0         +12.3      0         0    60,164  54,708    7f9eb86
+   t9   017-release-1.2-trials        GDS         +1.7      0         +10.4      0         0    62,075            631ba4a
+   t10  017-release-1.2-trials        GDS         +13.1     0         +9.2       0         0    62,281  54,913    18db665
+   t11  017-release-1.2-trials        GDS         +36.3     0         +11.4      0         0    58,967  54,660    e22dd25
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -46,4 +56,7 @@ layout byte for byte: ``final.def`` has the SHA-256
 change, as run 013's had before it. Run 016 is release 1.1, the output
 checksum as an ECO on that database; its slacks are the ECO script's reading
 after the second round, and sign-off read +22.9 ps of setup and +11.8 ps of
-hold.
+hold. Rows t1 to t10 are release 1.2's trial layouts (run 017); a commit
+with a ``+`` ran with the flow's next changes still uncommitted, as the
+record describes them, and t8, which built t7's layout again, has no row.
+From t1 on the cells are the standard cells that the ECO stage counts.
