@@ -374,8 +374,12 @@ def table(taps):
     scenario.write(CTRL, 1)
     scenario.status(IDLE, 0)
     scenario.idle(100)
-    scenario.frame(32, 16, 21, 96, vertical_blanking(taps) + 1)
-    scenario.read(LINE_PERIOD, 96, 0xFFFF)
+
+    # The odd period sets bit 0 of the measured line period. Seed 88 gives HD pixel (3, 0) a
+    # luma sum of 16,383 modulo 16,384 with an even blue, and a luma one higher there shows in
+    # the output, so the frame also checks the lowest bits of the matrix's carry-save sum.
+    scenario.frame(32, 16, 88, 97, vertical_blanking(taps) + 1)
+    scenario.read(LINE_PERIOD, 97, 0xFFFF)
     scenario.write(TABLE_R, 0x789, 1)
 
     scenario.comment("once idle, writes pass again and the new entry is used")
