@@ -121,9 +121,9 @@ SLVT cells.
 t10's tree, though, came out 38 ps longer than t7's at the output registers
 (1,227 clock buffers against 856, with single-fanout buffers that pad the
 branches to the skew limit), and the Liberty view's clock to
-``m_axis_tdata[0]`` rose to 603.9 ps, over the target of 593 ps. The tree's
-length moved between 412 and 465 ps of late latency over the trials with no
-change to its settings. The part from the register's clock pin to the port
+``m_axis_tdata[0]`` rose to 603.9 ps, over the target of 593 ps. The views'
+late ``clk`` latency at SS was 427.1 ps in t7, 465.4 ps in t10 and 417.5 ps
+in t11, with no change to the tree's settings. The part from the register's clock pin to the port
 did move with the flow: 138.5 ps in t10, of which an INVx1 on the register's
 QN took 43 ps and gave the port buffer 74 ps of input slew, which cost that
 buffer 60 ps. t11 sizes every inverter or buffer between an output register

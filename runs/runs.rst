@@ -40,6 +40,7 @@ real tracks, and DRC is the router's markers.
    t9   017-release-1.2-trials        GDS         +1.7      0         +10.4      0         0    62,075            631ba4a
    t10  017-release-1.2-trials        GDS         +13.1     0         +9.2       0         0    62,281  54,913    18db665
    t11  017-release-1.2-trials        GDS         +36.3     0         +11.4      0         0    58,967  54,660    e22dd25
+   018  018-release-1.2               GDS         +36.3     0         +11.4      0         0    58,967  54,660    e22dd25
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -59,4 +60,7 @@ after the second round, and sign-off read +22.9 ps of setup and +11.8 ps of
 hold. Rows t1 to t10 are release 1.2's trial layouts (run 017); a commit
 with a ``+`` ran with the flow's next changes still uncommitted, as the
 record describes them, and t8, which built t7's layout again, has no row.
-From t1 on the cells are the standard cells that the ECO stage counts.
+From t1 on the cells are the standard cells that the ECO stage counts. Run
+018 is release 1.2, t11's flow from a clean checkout, with the same
+``final.def`` (SHA-256 ``909bca93...daab0d2``); sign-off read +41.0 ps of
+setup and +10.9 ps of hold.
