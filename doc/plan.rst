@@ -556,12 +556,12 @@ At TAPS = 10 the macros take 8 x 16.72 x 84 + 10 x 20.33 x 166.6 = 45,106
 um2. The plan's 13,000 um2 of standard cells came out near 7,400 um2 at the
 first synthesis (49,872 cells, about 0.15 um2 on average), so the macros are
 about 86% of the cell and macro area. At 62% utilization the core is 412.56
-x 205.20 um (84,657 um2). Layout grows the cells to 58,154 (16.6% over
-synthesis, run 012), within the review's 20%: 2,701 hold buffers, 859 clock
-buffers, 585 buffers of the scan enable tree, 175 port buffers and a net
-3,979 cells of setup and electrical repair. The routed core is 64% full.
-Release 1.1's ECO adds 968 cells, which brings the block to 59,122 standard
-cells and 64.5% (run 016).
+x 205.20 um (84,657 um2), frozen since. In release 1.0 layout grew the cells
+to 58,154 (16.6% over synthesis, run 012), within the review's 20%. Release
+1.2 synthesizes to 50,353 cells and lays out 58,985 (17.1%, run 018): 2,569
+hold buffers, 871 clock buffers, 641 buffers of the scan enable tree, 175
+port buffers and a net 4,375 cells of setup and electrical repair. The
+routed core is 65% full.
 
 Timing
 ~~~~~~
@@ -571,20 +571,25 @@ The period is 740 ps, less 22 ps of uncertainty. The table read cycle holds
 the capture register, which leaves about 400 ps. The multipliers are split
 over two pipeline stages each. Video inputs have 740 - 300 - 22 = 418 ps to
 reach their first register, and outputs leave a register with 318 ps to the
-port. Sign-off reads a setup slack of 30.4 ps at SS and 223.6 ps at FF in
-``func`` and 578 ps in ``shift`` (run 012). In release 1.1 the checksum's
-CRC update is the worst path at SS, with 22.9 ps (run 016).
+port. Repair on the global routes and on the routed database aims 10 ps past
+zero setup slack, since detailed routing took up to 9 ps (run 017).
+Sign-off reads a setup slack of 41.0 ps at SS and 196.4 ps at FF in
+``func`` and 525 ps in ``shift`` (run 018); release 1.0 read 30.4 ps at
+SS. The worst path at SS runs from the vertical decimator into the matrix's
+Cb sum.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is built from the ``clk`` pin at the middle of the south edge,
-registers and macros in one pass, with a skew limit of 25 ps. The registers'
-arrivals spread 16.6 ps at SS and 19.9 ps at FF, and the port registers sit
-within 5.8 ps of the mean arrival that the port budgets count from (run 012).
-Their mean insertion delay is 443 ps at SS, because the registers wait for
-the macros' early branch. Clock gates are placed with their registers, 5.4
-um from their centre at the median.
+registers and macros in one pass, with a skew limit of 25 ps. In run 018 the
+registers' arrivals spread 14.0 ps at SS and 19.7 ps at FF in the flow's
+reading, the port registers sit within 3.4 ps of the mean arrival that the
+port budgets count from, and sign-off reads a clock skew of 32.7 ps
+and a port skew of 5.1 ps in ``func`` at SS. The mean insertion delay is 390 ps
+at SS, because the registers wait for the macros' early branch, and it
+moved by up to 48 ps between layouts of the same flow (run 017). Clock
+gates are placed with their registers.
 
 Hold
 ~~~~
@@ -592,11 +597,11 @@ Hold
 The macros need 50 ps of input hold at every corner (55 ps with the derate
 of their typical-only view). All 18 macros sit on an early branch of the
 clock tree, built 130 ps ahead of the registers around them at SS, which
-comes out at 61.9 to 76.6 ps ahead at FF (run 012). The plan budgeted about
-3,000 hold buffers for the rest; the layout uses 2,701. The flow repairs
+comes out at 60.2 to 74.3 ps ahead at FF (run 018). The plan budgeted about
+3,000 hold buffers for the rest; the layout uses 2,569. The flow repairs
 hold with a margin of 7 ps, since flat timing at the chip reads a block's
 internal hold 4 to 6 ps worse than the block alone. Sign-off's hold slack is
-11.9 ps at FF (run 012).
+10.9 ps at FF (run 018), at the APB input ``apb_paddr[3]``.
 
 Power
 ~~~~~
@@ -607,19 +612,20 @@ stay at most 15% and 60p at most 60% of 120p. With every stage gated by its
 valid, idle is mostly the clock tree and the valid pipeline, planned below
 10%, and 60p is close to the idle share plus half of the rest. The macros add
 3 mW per table bank and 1.5 mW per line macro (estimates) to the IR-drop
-figure. On the routed block idle came to 9.3% and 60p to 55.1% of 120p
-(2.53, 14.93 and 27.08 mW of standard-cell power, run 013), and 97.2% of the
-flops sit behind gates. The integration notes give the parts of each figure
-and the macros' estimate.
+figure. On the routed block of release 1.2 idle came to 10.1% and 60p to
+55.6% of 120p (2.84, 15.61 and 28.09 mW of standard-cell power, run 018),
+and 97.3% of the flops sit behind gates. Idle is just over the plan's 10%,
+since the tree and the larger SLVT share of release 1.2 add to it. The
+integration notes give the parts of each figure and the macros' estimate.
 
 IR drop
 ~~~~~~~
 
 The limit is 3% of the supply on each rail. The grid runs from M1 rails
 through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
-sites. With every M9 strap fed along its length the drop is 1.36% (9.5 mV,
-run 013). The integration notes state that feed and what of the 3% it leaves
-to the chip's own grid.
+sites. With every M9 strap fed along its length the drop is 1.75% (12.2 mV,
+run 018; release 1.0 had 1.36%). The integration notes state that feed and
+what of the 3% it leaves to the chip's own grid.
 
 Release 1.2 targets
 ~~~~~~~~~~~~~~~~~~~
