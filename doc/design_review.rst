@@ -120,8 +120,9 @@ resets, stops and the APB crossing through cycle by cycle.
                                                            both registers always change together.
    C5    A timeout that fires in the cycle of    low       A frame for which the ingress raises TIMEOUT    unit bench ``checksum`` (cuts by
          the frame's last slot left it open                or EARLY_SOF is cut, whatever the cycle, and    timeout and early start of frame
-         whether the frame was complete or cut.            the model follows the raised bit.               in the last two rows); the tie
-                                                                                                           itself is not run at the top
+         whether the frame was complete or cut.            the model follows the raised bit.               in the last two rows); bench run
+                                                                                                           ``timeout_last_slot`` (the tie,
+                                                                                                           release 1.2)
    C6    The worked example called its four      low       Reworded: chroma 512 as Cb, Cr, Cb, Cr.         model test of the example
          chroma samples Cb.
    ====  ======================================  ========  ==============================================  =================================
