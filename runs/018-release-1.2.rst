@@ -248,7 +248,7 @@ Release 1.1's ECO layout was rebuilt from a worktree of its commit::
 
    git worktree add ../dmap-1.1 5631bb8 && cd ../dmap-1.1 && make checksum-layout
 
-It rebuilt release 1.0's ``final.def`` (SHA-256 ``71b90d09...d794d6``) and
+It rebuilt release 1.0's ``final.def`` (SHA-256 ``71b90d09...711794d6``) and
 then the ECO's ``build/eco/final.def`` with the SHA-256
 ``764c228028311f1ec79d80b4c98a6e7ac61759f0423e80fb1a791f617c71dc08``, the
 same as run 016's clean build.
