@@ -7,6 +7,8 @@ macros and grid. Trial layouts t1 to t11 came before the release run (run
 018). Each ran the whole flow to GDS at eight threads, and t2 and t7 also
 went through the sign-off command's timing groups
 (``signoff run signoff/dmap.toml -D run=tN --only slack,electrical,clocks``).
+The trials up to t7 aimed at release 1.0's figures; the release's targets
+were written into the plan (Release 1.2 targets) after t7 and before t9.
 
 Frozen pins, macros and grid
 ----------------------------

@@ -97,6 +97,20 @@ Some of its items::
    DRC markers judged (stock)                      0 (74,072)       0 (75,146)       0 (74,358)
    ==============================================  ===============  ===============  ===============  ============
 
+The worst setup paths at SS in sign-off's report, register to register:
+
+.. table:: Worst setup paths, func SS
+
+   ======================================  =====================================  ========
+   from                                    to                                     slack
+   ======================================  =====================================  ========
+   ``u_vdec.vcol_pixel[14]``               ``u_matrix.cb_sum[9]``                 +41.0 ps
+   ``u_hdec.product[1][1][6]``             ``u_hdec.group_sum[0][1][24]``         +44.8 ps
+   ``u_matrix.held_tag[3]``                ``u_matrix.filter_cb[11]``             +44.9 ps
+   ``u_hdec.coef[3][3]``                   ``u_hdec.low_part[3][1][17]``          +45.9 ps
+   ``u_vdec.vcol_pixel[27]``               ``u_matrix.cr_carry[15]``              +45.9 ps
+   ======================================  =====================================  ========
+
 Every target of the release is met. Setup at SS is 10.6 ps better than
 release 1.0's, because repair now aims 10 ps past zero after routing; the
 worst path runs from the vertical decimator into the matrix's Cb sum, and
