@@ -186,7 +186,7 @@ interface description:
   registers with and without the mutant.
 
 The third draw (``--only mutants --seed 3`` on commit 631ba4a, which has
-release 1.2's RTL) caught 29 of 30 and 19 of 20 but left four survivors.
+release 1.2's RTL) caught 27 of 30 and 19 of 20, and left four survivors.
 Each was applied by hand as the check's mutated netlist builds it:
 
 - Bit 14 of the ingress's line count inverted. The inversion acts in every
@@ -212,9 +212,12 @@ Each was applied by hand as the check's mutated netlist builds it:
   recovery's outputs for six runs, the same in every cycle with and without
   this mutant and the one above.
 
-The draw was not run again after the ``table`` change; the two new catches
-rest on the hand-applied mutants, and ``make ci``'s default draw passed with
-the changed bench.
+The same draw run again with the changed bench (commit d789705) caught both,
+29 of 30 and 19 of 20, and left only the two that cannot be told apart::
+
+   PASS  mutants      2 of 2 items passed, 454 s
+         note: survivor 23 (all): rtl/dmap_detail.sv:58: the value after 'if (srst) begin' stuck at 0, in the logic of u_detail.second_line
+         note: survivor 99 (control): rtl/dmap_hdec.sv:95: u_hdec.even_taps stuck at 1 in 'even_taps || odd_taps', in the logic of u_hdec.event1
 
 Bench
 -----
