@@ -507,6 +507,81 @@ every stage at full rate, so each stage gets its own copy of the valid
 register, placed with the gates it drives. At least 95% of flops must sit
 behind gates.
 
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro's Liberty view charges its clock pin 1.345 pJ on every edge,
+whatever its chip enable is, so a macro on a free-running clock draws
+3.63 mW at 1.35 GHz even when it is never accessed. Every macro therefore
+has a clock gate of its own inside its wrapper (``dmap_table_ram``,
+``dmap_line_ram``). The gate is enabled by the macro's chip enable, so the
+macro is clocked in exactly the cycles that access it, and the chip enable
+still reaches the macro's ``ce_in`` pin as before.
+
+.. table:: Macro clock gate enables
+
+   ================  ==========================================  ====================================
+   macros            gate enable                                 accesses
+   ================  ==========================================  ====================================
+   table banks       ``chip_enable`` register of the gamut       every video slot that is not a flush
+                     mapper, one bit a bank                      slot (all eight banks); one bank for
+                                                                 a table read; one bank twice for a
+                                                                 table write (read, then write)
+   vertical line     ``chip_enable`` register of the vertical    on output rows every macro at each
+   stores            decimator, one bit a macro                  column (read); on every real row the
+                                                                 ring's macro one cycle later (write)
+   detail store      ``store_read | store_write``, one gate      each column of an output row (read)
+                     level from the detail unit's column and     and the next cycle (write); nothing
+                     entry registers                             on the top line and the pad line
+   ================  ==========================================  ====================================
+
+In the 120p window of the power run (width 3840, 5,000 cycles a line) the
+banks are read in 3,840 of 5,000 cycles (0.768 of the cycles). Each
+vertical line store is read at 1,920 columns of each output row and written
+at 1,920 columns of every row, one macro of nine in turn, which makes
+1,920 + 2 x 1,920 / 9 = 2,347 accesses in two rows of 10,000 cycles
+(0.235). The detail store is read and written at each of 1,920 columns of
+an output row (0.384). At 60p the same accesses spread over twice the
+cycles, and at idle there are none.
+
+Table writes and reads over APB happen only while the channel is idle, and
+each opens only the bank that holds the entry: one cycle for a read, two for
+a write, since a write is a read-modify-write of the bank word.
+
+A core reset alone sets every chip enable register to 0 once the reset has
+crossed its synchronizer, so the macros get no clock edge while ``rst_n`` is
+low. An access already issued in the two or three cycles before that
+finishes, as before, and the table keeps its contents. An APB reset alone
+does not touch the ``clk`` domain's registers. A table access already
+issued in ``clk`` finishes whole, and video accesses go on.
+
+The gates' test enable is tied low. The macros hold no scan flops, so shift
+needs no macro clock. In shift and capture each macro is clocked where its
+chip enable register, itself a scan flop, holds a 1, so the macros make
+random accesses during a scan test, as they did with a free-running clock.
+The table must be loaded again after a scan test.
+
+A gated macro sees no edge in a cycle without access, so it keeps its last
+read word instead of the unknown word that its simulation model gives after
+a cycle without chip enable. The wrapper keeps the property checked: in
+simulation only, it makes the read data unknown after any cycle without
+access, exactly as the model did with a free-running clock, so that the
+four-state runs still catch logic that uses read data from a cycle without
+access. Synthesis takes the read data straight from the macro. A copy of
+the RTL whose detail unit reads its window one cycle late passes the bench
+without this and fails it with it.
+
+The gate's enable is timed against the gate's own clock, which is early:
+the gates sit beside their macros on the macros' branch of the tree, 60 to
+74 ps ahead of the registers at FF and about 100 ps at SS. The enable is
+launched by the chip enable registers on the late clock, so setup loses the
+lead (about 740 - 100 - 22 ps remain for clock to output, wire and the
+gate's setup), and hold gains it. The table read cycle starts at the
+macro's clock, which now passes the gate. The tree balances the macro pins
+behind their gates, so the macros keep their lead, and the read cycle
+(218 ps of macro access, wire and the 3:1 select in 740 ps) keeps its
+margin of about 400 ps.
+
 Floorplan
 ---------
 
@@ -618,6 +693,31 @@ and 97.3% of the flops sit behind gates. Idle is just over the plan's 10%,
 since the tree and the larger SLVT share of release 1.2 add to it. The
 integration notes give the parts of each figure and the macros' estimate.
 
+The macros' views dominate the block. In release 1.2 every macro was
+clocked in every cycle and took 3.63 mW of clock power and 0.13 mW of
+leakage, 67.8 to 67.9 mW for the 18 at every load. With the macro clock
+gates a macro takes 0.13 mW plus 3.63 mW times its clock rate, which is its
+access rate (Macro clock gates). Release 1.3 is planned at these figures:
+
+.. table:: Planned macro power at TT, mW
+
+   ========  ====================  ========================  ===================  ======
+   window    8 table banks         9 vertical line stores    detail store         total
+   ========  ====================  ========================  ===================  ======
+   idle      1.03 (rate 0)         1.16 (rate 0)             0.13 (rate 0)        2.32
+   60p       12.19 (rate 0.384)    4.99 (rate 0.117)         0.83 (rate 0.192)    18.0
+   120p      23.34 (rate 0.768)    8.84 (rate 0.235)         1.52 (rate 0.384)    33.7
+   ========  ====================  ========================  ===================  ======
+
+The clock pins' activity must come from the simulation of the gated netlist,
+since a clock definition would clock every macro in every cycle. The
+measurement gives each macro kind's clock rate beside its access rate.
+With release 1.2's standard cells (2.84, 15.61 and 28.09 mW) the whole block
+comes to about 5.2, 33.6 and 61.8 mW, so idle is 8.4% and 60p 54% of 120p.
+The 18 gates clock in every cycle, while the tree no longer drives the
+macros' 25 fF clock pins in every cycle, about 0.3 mW at idle, so
+standard-cell idle is planned at 9.5% of 120p, within the plan's 10%.
+
 IR drop
 ~~~~~~~
 
@@ -649,6 +749,45 @@ better. The record of the release run compares them with both releases.
    ================================================  ===========  ===========  ======================
 
 Where setup or hold ends below release 1.0's, the record says where the
+margin went.
+
+Release 1.3 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 gates each macro's clock (Macro clock gates), removes detail
+recovery's unused ``second_line`` register and lays the block out anew in
+the frozen outline, with release 1.0's pins, macros and grid. What the block
+does at its ports, its latency and the cycle in which each pixel leaves stay
+as in release 1.2, and the locked testbench checks them. Whole-block power
+is that of the standard cells and the macros' views at TT, with the three
+activities of the power runs.
+
+.. table:: Release 1.3 targets
+
+   ===================================================  ======================  ======================
+   figure                                               release 1.2 (run 018)   release 1.3 target
+   ===================================================  ======================  ======================
+   whole block, idle share of 120p                      73.6% (70.6 of 96.0     at most 15%
+                                                        mW)
+   whole block, 60p share of 120p                       86.9% (83.4 of 96.0     at most 60%
+                                                        mW)
+   macros at 120p and at idle (views)                   67.9 and 67.8 mW        at most 48 and 3 mW,
+                                                                                within 10% of the plan
+                                                                                (33.7 and 2.32 mW)
+   sign-off workload power                              135.6 mW                at most 115 mW
+   standard cells, idle and 60p share of 120p           10.1% and 55.6%         at most 15% and 60%;
+                                                                                idle at most 10%
+   gated flops; macro clock pins behind a gate          97.3%; 0 of 18          at least 95%; 18 of 18
+   setup at SS and hold at FF (sign-off)                +41.0 and +10.9 ps      positive
+   sign-off clock skew; register spread at SS           32.7 and 14.0 ps        at most 40 and 20 ps
+   port skew, ``func`` at SS                            5.1 ps                  at most 20.7 ps
+   Liberty clock to ``m_axis_tdata[0]``, SS late        544.4 ps                at most 593 ps
+   scan chain spread                                    0.2%                    at most 1%
+   latency; throughput                                  6 lines + 59 cycles;    unchanged
+                                                        1,351.4 Mpixel/s
+   ===================================================  ======================  ======================
+
+Where setup or hold ends below release 1.2's, the record says where the
 margin went.
 
 RTL freeze
