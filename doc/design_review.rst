@@ -182,3 +182,67 @@ XOR levels, a select and one XOR), the ingress events' crossing of the die
 noted that storing the word instead of B d gives the same loop depth for 12
 fewer flops, which is true; B d is kept so that the loop has one XOR tree
 instead of two in parallel.
+
+Release 1.3: macro clock gates
+------------------------------
+
+Before the RTL of release 1.3, the plan's new macro clock gates, their
+planned power and the release's targets were read once more by one reader
+who had no part in them and had only the requirements and the plan. The
+reading worked the stale-read check, the gate's enable and the macros' lead
+against the early clock, the table read cycle, table access over APB,
+resets and scan, and the power figures through case by case.
+
+.. table:: Findings on the macro clock gates
+
+   ====  ========================================  ========  ==============================================  =================================
+   id    failing case                              severity  fix                                             covered by
+   ====  ========================================  ========  ==============================================  =================================
+   E1    The enable table said the detail store    medium    The row now gives line 0 writes only, lines 1   bench (every run compares the
+         does nothing on the top line and the pad            to Yh-1 read and then write, and the pad line   output); the gate follows the
+         line. Line 0 writes every column, and the           reads only. The gate is enabled by the store's  chip enable itself
+         pad line reads every column, so a gate              own chip enable, so it cannot differ from it.
+         built from the table would lose line 0
+         and the bottom clamp.
+   E2    The plan put the gates 60 to 74 ps ahead  medium    The lead is set and measured at the macros'     flow tree report (each macro's
+         of the registers and the macros behind              clock pins, and the gates sit one gate delay    lead at SS and FF); sign-off hold
+         them too, which cannot both hold. Were              earlier. The enable's setup budget loses that   at FF
+         the gates given the lead, every macro               delay as well, with over 500 ps left.
+         input's hold would lose the gate delay,
+         some 1,500 to 3,000 pins at 7 ps margin.
+   E3    The stale-read check made read data       low       The wrappers now make read data unknown after   ``make sim-stale-read`` (a copy
+         unknown only after a cycle without                  every cycle that is not a read, writes          that takes half the vertical
+         access. The vertical store written in a             included. Every consumer takes its data in the  taps a cycle late fails with the
+         row and the detail store are read and               cycle after the read.                           check and passes without it)
+         then written at the same address, so a
+         late read after the write still saw a
+         word and was never flagged.
+   E4    The targets gave release 1.2's latency    low       Corrected to 7 lines and 59 cycles.             bench ``workload``, ``p60``
+         as 6 lines and 59 cycles; the plan's
+         formula gives 7 lines at TAPS = 10.
+   E5    The access rates assumed a window in the  low       The plan states the frames (3840 x 16) and the  power measurement (clock rate
+         middle of a tall frame. A 16-row frame's            windows, and takes its access rates from the    and access rate per macro kind
+         window from row 0 reads the line stores             chip enables in release 1.2's simulation of     and window)
+         less (31.8 against 33.7 mW), and a whole            the same windows: 30.4 mW at 120p.
+         frame period less again.
+   E6    The 115 mW sign-off target was not        low       Derived: about 102 mW, and only if sign-off's   sign-off power figure; the
+         derived, and rests on sign-off taking the           power run takes the gated clock pins' activity  measurement gives clock rate
+         gated pins' activity from simulation.               from simulation, which its description says.    beside access rate
+   E7    A core reset was said to clear every      low       Both of the detail store's enable terms are     four-state bench runs
+         chip enable register, but the detail                qualified by valid bits that reset (the         ``reset_core``,
+         store has none. A term that held through            matrix's output valid and the entry valid), so  ``reset_core_hblank``; the idle
+         a reset would leave its gate open, 3.8 mW           the gate closes in reset. The plan says so.     window's clock rate 0
+         at idle.
+   ====  ========================================  ========  ==============================================  =================================
+
+The reading found these sound: the enable's setup at SS (about 550 ps
+after OCV and the gate delay) and hold at FF, the detail store's enable
+from logic (a new value arrives while the gate's latch is closed), the table
+read cycle (about 300 ps even with no lead), a table write against a core
+reset before, between and after its two cycles, TABLE_READ, an APB reset
+alone, a core reset during video, scan with the test enable tied low, and
+the power arithmetic (3.635 mW a macro at full rate; 2.32, 18.0 and 33.7 mW;
+5.16, 33.6 and 61.8 mW for the whole block, 8.4% and 54%). It left the
+standard-cell idle figure of 9.5% unchecked, since the plan does not give
+the gates' own clock power. The bounds of 48 and 3 mW stay as set beside the
+10% band around the plan's figures.

@@ -530,27 +530,42 @@ still reaches the macro's ``ce_in`` pin as before.
    vertical line     ``chip_enable`` register of the vertical    on output rows every macro at each
    stores            decimator, one bit a macro                  column (read); on every real row the
                                                                  ring's macro one cycle later (write)
-   detail store      ``store_read | store_write``, one gate      each column of an output row (read)
-                     level from the detail unit's column and     and the next cycle (write); nothing
-                     entry registers                             on the top line and the pad line
+   detail store      ``store_read | store_write``, one gate      each column of HD lines 1 to Yh-1:
+                     level from the detail unit's valid, tag     a read, and a write in the next
+                     and entry registers                         cycle; line 0 writes only, the pad
+                                                                 line reads only
    ================  ==========================================  ====================================
 
-In the 120p window of the power run (width 3840, 5,000 cycles a line) the
-banks are read in 3,840 of 5,000 cycles (0.768 of the cycles). Each
-vertical line store is read at 1,920 columns of each output row and written
-at 1,920 columns of every row, one macro of nine in turn, which makes
-1,920 + 2 x 1,920 / 9 = 2,347 accesses in two rows of 10,000 cycles
-(0.235). The detail store is read and written at each of 1,920 columns of
-an output row (0.384). At 60p the same accesses spread over twice the
-cycles, and at idle there are none.
+The power runs send frames of 3840 x 16 pixels, and each window runs from
+input row TAPS/2 + 2 to the end of the last row. In the middle of a tall
+frame at 120p (5,000 cycles a line) the banks would be read in 3,840 of
+5,000 cycles (0.768 of the cycles), each vertical line store at 1,920
+columns of each output row and, one macro of nine in turn, at 1,920 columns
+of every row (1,920 + 2 x 1,920 / 9 = 2,347 accesses in 10,000 cycles,
+0.235), and the detail store at each column of an output row twice
+(0.384). The windows of the 16-row frames hold fewer accesses, since they
+end in the frame's last rows. Their access rates, read from the chip
+enables in the simulation of release 1.2's layout (the same bench and
+windows), are the ones the plan uses:
+
+.. table:: Access rates in the power windows (release 1.2's simulation)
+
+   ========  ===========  =====================  ============
+   window    table banks  vertical line stores   detail store
+   ========  ===========  =====================  ============
+   idle      0            0                      0
+   60p       0.343        0.104                  0.171
+   120p      0.686        0.209                  0.342
+   ========  ===========  =====================  ============
 
 Table writes and reads over APB happen only while the channel is idle, and
 each opens only the bank that holds the entry: one cycle for a read, two for
 a write, since a write is a read-modify-write of the bank word.
 
 A core reset alone sets every chip enable register to 0 once the reset has
-crossed its synchronizer, so the macros get no clock edge while ``rst_n`` is
-low. An access already issued in the two or three cycles before that
+crossed its synchronizer, and the detail store's two enable terms are each
+qualified by a valid bit that resets, so the macros get no clock edge while
+``rst_n`` is low. An access already issued in the two or three cycles before that
 finishes, as before, and the table keeps its contents. An APB reset alone
 does not touch the ``clk`` domain's registers. A table access already
 issued in ``clk`` finishes whole, and video accesses go on.
@@ -565,22 +580,27 @@ A gated macro sees no edge in a cycle without access, so it keeps its last
 read word instead of the unknown word that its simulation model gives after
 a cycle without chip enable. The wrapper keeps the property checked: in
 simulation only, it makes the read data unknown after any cycle without
-access, exactly as the model did with a free-running clock, so that the
-four-state runs still catch logic that uses read data from a cycle without
-access. Synthesis takes the read data straight from the macro. A copy of
-the RTL whose detail unit reads its window one cycle late passes the bench
-without this and fails it with it.
+read, writes included. Every consumer takes its read data in the cycle
+after the read, so the four-state runs (the simulator's bench runs, and
+the same X values in the sign-off bench) still catch logic that uses read
+data from a later cycle. This is stricter than the model alone, which
+returned a word after a write. Synthesis takes the read data straight from
+the macro, so the netlist runs do not have the check. A copy of the RTL
+whose vertical decimator takes the second half of its taps from the macros
+one cycle after the read passes the bench without this and fails it with
+it.
 
-The gate's enable is timed against the gate's own clock, which is early:
-the gates sit beside their macros on the macros' branch of the tree, 60 to
-74 ps ahead of the registers at FF and about 100 ps at SS. The enable is
-launched by the chip enable registers on the late clock, so setup loses the
-lead (about 740 - 100 - 22 ps remain for clock to output, wire and the
-gate's setup), and hold gains it. The table read cycle starts at the
-macro's clock, which now passes the gate. The tree balances the macro pins
-behind their gates, so the macros keep their lead, and the read cycle
-(218 ps of macro access, wire and the 3:1 select in 740 ps) keeps its
-margin of about 400 ps.
+The macros keep their lead, measured at their own clock pins: 60 to 74 ps
+ahead of the registers at FF and about 130 ps at SS. The gate sits beside
+its macro one gate delay earlier again, so its enable is timed against an
+early clock. The enable is launched by the chip enable registers on the
+late clock, so setup loses the lead and the gate delay (about 740 - 22 -
+160 ps, less OCV, remain for clock to output, wire and the gate's setup),
+and hold gains them. The table read cycle starts at the macro's clock, so it
+keeps its margin of about 400 ps (218 ps of macro access, wire and the 3:1
+select in 740 ps). Hold at the macros' inputs is unchanged, as long as the
+lead at FF is. The flow's tree report gives each macro pin's lead at SS and
+FF.
 
 Floorplan
 ---------
@@ -701,22 +721,28 @@ access rate (Macro clock gates). Release 1.3 is planned at these figures:
 
 .. table:: Planned macro power at TT, mW
 
-   ========  ====================  ========================  ===================  ======
-   window    8 table banks         9 vertical line stores    detail store         total
-   ========  ====================  ========================  ===================  ======
-   idle      1.03 (rate 0)         1.16 (rate 0)             0.13 (rate 0)        2.32
-   60p       12.19 (rate 0.384)    4.99 (rate 0.117)         0.83 (rate 0.192)    18.0
-   120p      23.34 (rate 0.768)    8.84 (rate 0.235)         1.52 (rate 0.384)    33.7
-   ========  ====================  ========================  ===================  ======
+   ========  =============  ======================  ============  ======
+   window    8 table banks  9 vertical line stores  detail store  total
+   ========  =============  ======================  ============  ======
+   idle      1.03           1.16                    0.13          2.32
+   60p       11.01          4.56                    0.75          16.3
+   120p      20.98          8.00                    1.37          30.4
+   ========  =============  ======================  ============  ======
 
 The clock pins' activity must come from the simulation of the gated netlist,
 since a clock definition would clock every macro in every cycle. The
 measurement gives each macro kind's clock rate beside its access rate.
 With release 1.2's standard cells (2.84, 15.61 and 28.09 mW) the whole block
-comes to about 5.2, 33.6 and 61.8 mW, so idle is 8.4% and 60p 54% of 120p.
+comes to about 5.2, 31.9 and 58.4 mW, so idle is 8.8% and 60p 54.6% of 120p.
 The 18 gates clock in every cycle, while the tree no longer drives the
 macros' 25 fF clock pins in every cycle, about 0.3 mW at idle, so
 standard-cell idle is planned at 9.5% of 120p, within the plan's 10%.
+The sign-off workload run is a whole bench run at 120p line timing, table
+load included, so its macros clock at most at the 120p window's rates. At
+those rates the macros' views drop from 68.2 to at most about 31 mW, and
+the workload from 135.6 to about 99 mW, within the 115 mW target. That
+holds only when the sign-off power run takes the gated clock pins' activity
+from its simulation, which its description says it does.
 
 IR drop
 ~~~~~~~
@@ -773,7 +799,7 @@ activities of the power runs.
                                                         mW)
    macros at 120p and at idle (views)                   67.9 and 67.8 mW        at most 48 and 3 mW,
                                                                                 within 10% of the plan
-                                                                                (33.7 and 2.32 mW)
+                                                                                (30.4 and 2.32 mW)
    sign-off workload power                              135.6 mW                at most 115 mW
    standard cells, idle and 60p share of 120p           10.1% and 55.6%         at most 15% and 60%;
                                                                                 idle at most 10%
@@ -783,7 +809,7 @@ activities of the power runs.
    port skew, ``func`` at SS                            5.1 ps                  at most 20.7 ps
    Liberty clock to ``m_axis_tdata[0]``, SS late        544.4 ps                at most 593 ps
    scan chain spread                                    0.2%                    at most 1%
-   latency; throughput                                  6 lines + 59 cycles;    unchanged
+   latency; throughput                                  7 lines + 59 cycles;    unchanged
                                                         1,351.4 Mpixel/s
    ===================================================  ======================  ======================
 
