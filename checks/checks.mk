@@ -27,11 +27,11 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 	{ tail -20 $(2:.odb=.log); exit 1; }
 
 .PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases power-views
-.PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad measure-bad
+.PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
 measure: scan-shift scan-balance clock-gating slvt-share power
-measure-bad: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad
+measure-bad: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad
 
 # database checks
 scan-balance:
@@ -135,12 +135,15 @@ $(POWER_DIR)/parasitics.stamp: measure-database
 	@mkdir -p $(POWER_DIR) && echo "$(SIGNOFF_SPEF)" > $@.part && \
 		if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 
-$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.pin.saif $(MEASURE_DIR)/database.stamp $(POWER_DIR)/parasitics.stamp checks/power.tcl
-	window=$$(python3 checks/power_window.py --idle-ns $(POWER_IDLE_NS) $(POWER_DIR)/$*.run.log) && \
+# The power report of activity $(1), over the window found in the testbench log $(2), into $(3).
+power_report = window=$$(python3 checks/power_window.py --idle-ns $(POWER_IDLE_NS) $(2)) && \
 	MEASURE_DB=$(MEASURE_DB) TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" SPEF_FILE="$$(cat $(POWER_DIR)/parasitics.stamp)" \
-		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) ACTIVITY_FILE=$< ACTIVITY_WINDOW="$$window" \
-		$(MEASURE_LAYOUT) checks/power.tcl > $@.part 2>&1 || { tail -20 $@.part; exit 1; }
-	mv $@.part $@
+		ACTIVITY_SCOPE=$(subst .,/,$(POWER_SCOPE)) ACTIVITY_FILE=$(1) ACTIVITY_WINDOW="$$window" \
+		$(MEASURE_LAYOUT) checks/power.tcl > $(3).part 2>&1 || { tail -20 $(3).part; exit 1; }; \
+	mv $(3).part $(3)
+
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.pin.saif $(MEASURE_DIR)/database.stamp $(POWER_DIR)/parasitics.stamp checks/power.tcl
+	$(call power_report,$<,$(POWER_DIR)/$*.run.log,$@)
 
 # The summary quotes the clock gating check on the same database. Its own verdict stays with
 # the clock-gating target, so a failing share is quoted here and does not stop the table.
@@ -173,6 +176,18 @@ power-views:
 power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
 	@$(call refused,power,power_bad,python3 checks/power.py \
 		$(call power_arguments,$(call power_reports,tests/cases/bad_power_cases.txt)),power_idle: FAIL)
+
+# The 120p activity again without the clock pin of one macro, written at each run.
+POWER_BAD_DIR = $(POWER_DIR)/bad
+POWER_P120 = $(call power_case,120p,$(POWER_CASES))
+power_macros_bad_reports = $(wordlist 1,2,$(call power_reports,$(POWER_CASES))) $(POWER_BAD_DIR)/no_macro_clock.rpt
+
+power-macros-bad: $(call power_reports,$(POWER_CASES))
+	@mkdir -p $(POWER_BAD_DIR)
+	@python3 tests/cases/bad_power_saif.py $(POWER_DIR)/$(POWER_P120).pin.saif $(POWER_BAD_DIR)/no_macro_clock.pin.saif
+	@$(call power_report,$(POWER_BAD_DIR)/no_macro_clock.pin.saif,$(POWER_DIR)/$(POWER_P120).run.log,$(POWER_BAD_DIR)/no_macro_clock.rpt)
+	@$(call refused,power,power_macros_bad,python3 checks/power.py \
+		$(call power_arguments,$(power_macros_bad_reports)),power_macros: FAIL.*no activity on .*/clk in)
 
 # hand-off views
 # The Liberty view at each corner is timed as one instance in a wrapper, and the block from its

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the idle, 60p and 120p workloads, and their ratios to 120p."""
+"""Standard-cell power of the idle, 60p and 120p workloads and their ratios to 120p, with macro power by kind."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+NUMBER = re.compile(r"-?\d+(\.\d*)?([eE][-+]?\d+)?")
 
 GROUPS = ("Sequential", "Combinational", "Clock")
 PARTS = ("internal", "switching", "leakage", "total")
@@ -13,6 +15,17 @@ IDLE_LIMIT_PCT = 15.0
 IDLE_PLAN_PCT = 10.0
 P60_LIMIT_PCT = 60.0
 CHANNELS = 4
+
+# Each macro belongs to the kind of the first prefix that its instance name starts with.
+MACRO_KINDS = (
+    ("table bank", "u_gamut."),
+    ("vertical decimator line", "u_vdec."),
+    ("detail line", "u_detail."),
+)
+MACRO_COUNTS = ("clock_toggles", "clock_high", "enable_high")
+# figures that the report prints with six digits
+DENSITY_TOLERANCE = 1e-4
+MACRO_SUM_TOLERANCE = 1e-4
 
 WORKLOADS = ("idle", "60p", "120p")
 LIMITS_PCT = {"idle": IDLE_LIMIT_PCT, "60p": P60_LIMIT_PCT}
@@ -26,11 +39,18 @@ WINDOWS = {
 def read_report(path):
     """Power parts in mW of the standard cells and of the macros, with what the run read."""
     groups = {}
-    found = {}
+    found = {"macro_lines": [], "instance_power": {}}
     with open(path) as file:
         for line in file:
             fields = line.split()
-            if line.startswith(("parasitics:", "activity:", "database:")):
+            if line.startswith("macro:") and len(fields) >= 2:
+                pairs = dict(field.split("=", 1) for field in fields[2:] if "=" in field)
+                found["macro_lines"].append((fields[1], pairs))
+            elif line.startswith("activity_duration:") and len(fields) >= 2:
+                found["duration"] = fields[1]
+            elif len(fields) == 5 and all(NUMBER.fullmatch(field) for field in fields[:4]):
+                found["instance_power"][fields[4].replace("\\", "")] = float(fields[3]) * 1e3
+            elif line.startswith(("parasitics:", "activity:", "database:")):
                 found[fields[0][:-1]] = line.split(":", 1)[1].strip()
             elif line.startswith("window:") and len(fields) >= 3:
                 found["window"] = (float(fields[1]), float(fields[2]))
@@ -56,6 +76,76 @@ def read_report(path):
     found["macros"] = dict(zip(PARTS, groups["Macro"]))
     found["report"] = path
     return found
+
+
+def macro_kinds(report):
+    """Mean clock and access rates and summed power of each macro kind in one window.
+
+    The clock rate is rising edges at the macro clock pin per clk cycle, from the SAIF toggle
+    count, and the access rate the share of the window with the chip enable high."""
+    path = report["report"]
+    activity = Path(report["activity"]).name
+    if not report["macro_lines"]:
+        raise ValueError(f"{path}: no macro lines in the power report")
+    try:
+        duration = float(report.get("duration", "none"))
+    except ValueError:
+        raise ValueError(f"{path}: no duration of {activity}") from None
+    window = (report["window"][1] - report["window"][0]) * 1000.0
+    if abs(duration - window) > report["period"]:
+        raise ValueError(f"{path}: {activity} lasts {duration:.0f} ps, the window {window:.0f} ps")
+    cycles = duration / report["period"]
+
+    kinds = {kind: {"macros": 0, "clock": 0.0, "access": 0.0, "power": 0.0} for kind, _ in MACRO_KINDS}
+    for name, pairs in report["macro_lines"]:
+        kind = next((kind for kind, prefix in MACRO_KINDS if name.startswith(prefix)), None)
+        if kind is None:
+            raise ValueError(f"{path}: macro {name} is of no known kind")
+        counts = {}
+        for key in MACRO_COUNTS:
+            pin = pairs.get("enable_pin" if key.startswith("enable") else "clock_pin", "?")
+            value = pairs.get(key)
+            if value in (None, "none"):
+                raise ValueError(f"{path}: no activity on {name}/{pin} in {activity}")
+            if not value.isdigit():
+                raise ValueError(f"{path}: {key} of {name} cannot be parsed: {value}")
+            counts[key] = int(value)
+
+        # The report must have charged the clock pin with the counts of the file.
+        expected = counts["clock_toggles"] / duration * 1e12
+        try:
+            used = float(pairs.get("used_density", "none"))
+        except ValueError:
+            raise ValueError(f"{path}: used density of {name} cannot be parsed") from None
+        if pairs.get("used_origin") == "clock" or abs(used - expected) > DENSITY_TOLERANCE * max(expected, 1.0):
+            raise ValueError(f"{path}: {name} clock pin charged at {used:.5e}/s from "
+                             f"{pairs.get('used_origin')}, {activity} gives {expected:.5e}/s")
+
+        clock = counts["clock_toggles"] / 2.0 / cycles
+        access = counts["enable_high"] / duration
+        if clock > 1.0 + 1.0 / cycles or access > 1.0:
+            raise ValueError(f"{path}: {name} has clock rate {clock:.4f} and access rate {access:.4f}")
+        if name not in report["instance_power"]:
+            raise ValueError(f"{path}: no power of macro {name}")
+        figures = kinds[kind]
+        figures["macros"] += 1
+        figures["clock"] += clock
+        figures["access"] += access
+        figures["power"] += report["instance_power"][name]
+
+    if len(report["instance_power"]) != len(report["macro_lines"]):
+        raise ValueError(f"{path}: power of {len(report['instance_power'])} instances "
+                         f"for {len(report['macro_lines'])} macros")
+    total = sum(figures["power"] for figures in kinds.values())
+    group = report["macros"]["total"]
+    if abs(total - group) > MACRO_SUM_TOLERANCE * group:
+        raise ValueError(f"{path}: macro powers add to {total:.3f} mW, the Macro group is {group:.3f} mW")
+    for kind, figures in kinds.items():
+        if figures["macros"] == 0:
+            raise ValueError(f"{path}: no {kind} macro")
+        figures["clock"] /= figures["macros"]
+        figures["access"] /= figures["macros"]
+    return kinds
 
 
 def table(title, header, rows):
@@ -112,6 +202,22 @@ def summary(reports, clock_gating, estimate):
 
     rows = []
     for workload in WORKLOADS:
+        for kind, figures in reports[workload]["macro_kinds"].items():
+            rows.append([workload, kind, figures["macros"], f"{figures['clock']:.3f}", f"{figures['access']:.3f}",
+                         f"{figures['power']:.3f}"])
+    lines += table("Macros by kind", ["workload", "kind", "macros", "clock rate", "access rate",
+                                      "power (mW, estimate)"], rows)
+    lines += [
+        "The clock rate is the rising edges at a macro's clock pin per clk cycle, from the",
+        "toggle count in the SAIF, and the access rate is the share of the window with ce_in",
+        "high. Both are means over the macros of a kind, and the power is their sum. The",
+        "report takes each macro clock pin's activity from the SAIF, so a gated macro clock",
+        "shows as a clock rate below 1.",
+        "",
+    ]
+
+    rows = []
+    for workload in WORKLOADS:
         report = reports[workload]
         start, end = report["window"]
         cycles = round((end - start) * 1000.0 / report["period"])
@@ -152,6 +258,13 @@ def main():
     except (OSError, ValueError) as error:
         print(f"power: FAIL {error}")
         return 1
+    macros_failed = False
+    try:
+        for workload in WORKLOADS:
+            reports[workload]["macro_kinds"] = macro_kinds(reports[workload])
+    except ValueError as error:
+        print(f"power_macros: FAIL {error}")
+        macros_failed = True
     idle, p60, p120 = (reports[workload]["cells"]["total"] for workload in WORKLOADS)
     if p120 <= 0.0:
         print("power: FAIL no power at 120p")
@@ -168,11 +281,19 @@ def main():
         print(f"power_parts: {workload} cells {cells['internal']:.3f} internal, {cells['switching']:.3f} switching, "
               f"{cells['leakage']:.3f} leakage mW; macros {macros:.3f} mW (estimate)")
 
-    if arguments.summary:
+    if not macros_failed:
+        for workload in WORKLOADS:
+            figures = "; ".join(f"{kind} clock {values['clock']:.3f} access {values['access']:.3f} "
+                                f"{values['power']:.3f} mW" for kind, values in reports[workload]["macro_kinds"].items())
+            print(f"power_macro_kinds: {workload} {figures}")
+        count = len(reports["120p"]["macro_lines"])
+        print(f"power_macros: PASS clock pins of {count} macros charged from the SAIF in every window")
+
+    if arguments.summary and not macros_failed:
         Path(arguments.summary).write_text(summary(reports, clock_gating_verdict(arguments.clock_gating), estimate))
         print(f"power: table in {arguments.summary}")
 
-    failed = False
+    failed = macros_failed
     idle_pct = 100.0 * idle / p120
     verdict = "PASS" if idle_pct <= IDLE_LIMIT_PCT else "FAIL"
     plan = "within" if idle_pct < IDLE_PLAN_PCT else "over"
