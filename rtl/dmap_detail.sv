@@ -38,14 +38,11 @@ module dmap_detail
   logic        position_clk;
   logic [10:0] column_count;
   logic        top_line;
-  logic        second_line;
   logic [10:0] column_address;
   logic        line_top;
-  logic        line_second;
 
   assign column_address = ycc_tag.sol ? 11'd0 : column_count;
   assign line_top = ycc_tag.sol ? ycc_tag.sof : top_line;
-  assign line_second = ycc_tag.sol ? top_line : second_line;
 
   dmap_clock_gate u_position_gate (
     .clk(clk),
@@ -58,16 +55,16 @@ module dmap_detail
     if (srst) begin
       column_count <= 11'd0;
       top_line <= 1'b0;
-      second_line <= 1'b0;
     end else begin
       column_count <= column_address + 11'd1;
       top_line <= line_top;
-      second_line <= line_second;
     end
   end
 
   // Stage 1: store read
-  // The top line reads nothing, since its word is written from its own luma.
+  // The top line reads nothing, since its word is written from its own luma. At a line
+  // start the top line flag still holds the previous line's, so entry_second marks the
+  // frame's second line there, the only column where it is used.
 
   logic        entry_valid;
   logic        entry_clk;
@@ -94,7 +91,7 @@ module dmap_detail
     entry_pad <= ycc_tag.pad;
     entry_flush <= ycc_tag.flush;
     entry_top <= line_top;
-    entry_second <= line_second;
+    entry_second <= top_line;
     entry_address <= column_address;
     entry_luma <= ycc_luma;
     entry_chroma <= ycc_chroma;
