@@ -156,6 +156,7 @@ check-bad-floorplan: $(RUN)/5_place.odb
 	grep -q "^check: FAIL facing_pairs" $(LOGS)/check_bad_floorplan.log
 	grep -q "^check: FAIL pin_sides" $(LOGS)/check_bad_floorplan.log
 	grep -q "^check: FAIL output_registers" $(LOGS)/check_bad_floorplan.log
+	grep -q "^check: FAIL macro_clock_gates" $(LOGS)/check_bad_floorplan.log
 
 # routing and slack held against the final layout
 ROUTE_REPORTS = $(REPORTS)/route/route_drc.rpt $(REPORTS)/eco/route_drc.rpt

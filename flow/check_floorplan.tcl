@@ -260,6 +260,44 @@ foreach port [$block getBTerms] {
 result output_registers [expr {$output_ports == 23 && [llength $shared] == 0}] \
     "$output_ports video outputs, [llength $shared] other loads or drivers on their paths[expr {[llength $shared] ? ": [join [lrange $shared 0 9] {, }]" : ""}]"
 
+# macro clock gates
+# Each macro's clock pin is driven by a clock gate that drives nothing else and stands
+# beside the pin, at most MACRO_GATE_DISTANCE um away.
+set gated_macros 0
+set macro_count 0
+set ungated {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    incr macro_count
+    set clock_pin [$macro findITerm clk]
+    set net [$clock_pin getNet]
+    set gate {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        lappend ungated "[$macro getName]: clock from [expr {$gate eq "" ? "a port" : [[$gate getMaster] getName]}]"
+        continue
+    }
+    lassign [microns [$clock_pin getBBox]] pin_x0 pin_y0 pin_x1 pin_y1
+    lassign [microns [$gate getBBox]] gate_x0 gate_y0 gate_x1 gate_y1
+    set distance [expr {abs(($pin_x0 + $pin_x1 - $gate_x0 - $gate_x1) / 2.0) + abs(($pin_y0 + $pin_y1 - $gate_y0 - $gate_y1) / 2.0)}]
+    if {$loads != 1 || $distance > $::env(MACRO_GATE_DISTANCE)} {
+        lappend ungated [format "%s: gate %s with %d loads, %.1f um from the pin" [$macro getName] [$gate getName] $loads $distance]
+        continue
+    }
+    incr gated_macros
+}
+result macro_clock_gates [expr {$macro_count == 18 && $gated_macros == $macro_count}] \
+    "$gated_macros of $macro_count macros clocked by a gate of their own beside the clock pin[expr {[llength $ungated] ? ": [join [lrange $ungated 0 5] {, }]" : ""}]"
+
 # routing layers
 set top_signal $::env(MAX_ROUTING_LAYER)
 result signal_layers [expr {$top_signal eq "M7"}] "signals end at $top_signal"

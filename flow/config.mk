@@ -39,6 +39,7 @@ export CORE_UTILIZATION = 62
 export CORE_ASPECT = 2.0
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.16
+export MACRO_GATE_DISTANCE = 10
 export TAP_DISTANCE = 25
 
 # power grid
@@ -60,6 +61,15 @@ export HOLD_MARGIN = 7
 # The macros' lead is built at the slow corner, and comes out a little under half of it at the
 # fast corner, where their input hold binds and the plan asks for 60 ps.
 export MACRO_CLOCK_LEAD = 130
+# Each macro's gate is fed by a buffer tapped from the tree. The guess of the delay from a
+# tap to the macro pin (about 70 to 120 ps in trial u4, in ps and ps per um) only orders the
+# taps that are tried.
+export MACRO_GATE_DELAY = 80
+export MACRO_TAP_WIRE_DELAY = 0.15
+export MACRO_TAP_RADIUS = 450
+export MACRO_TAP_TRIES = 12
+export MACRO_TAP_CELL = BUFx12_ASAP7_75t_L
+export MACRO_GATE_CELL = ICGx5_ASAP7_75t_L
 # The tree builder keeps part of the limit back for what legalizing and routing add.
 export CLOCK_SKEW_LIMIT = 25
 

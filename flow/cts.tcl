@@ -11,15 +11,19 @@ proc mean {values} {
 }
 
 # macros on an early branch
-# The macros stay on the clock net, each with a latency that runs it MACRO_CLOCK_LEAD ahead of
-# the registers at the slow corner, where the tree is built. The tree builder builds that lead
-# as skew and balances the macro branch with the rest. The lead comes out about half as large
-# at the fast corner, where it pays most of the macros' input hold.
+# Each macro is clocked through a gate of its own. A tree built through those gates to an
+# early target delays every register by the macros' lead instead (insertion delay 555 ps
+# against 446 ps at SS in trial u1), so the gates are taken off the clock net while the tree
+# is built for the registers, and then tapped from the tree where it runs MACRO_CLOCK_LEAD
+# ahead of the registers' mean arrival at the slow corner.
 set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-        set_clock_latency -$::env(MACRO_CLOCK_LEAD) [get_pins "[$inst getName]/clk"]
+        set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        lappend macro_gates $gate
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -35,6 +39,78 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     {*}$::tree_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# macro gate taps
+# Each gate gets a buffer of its own, placed at a buffer of the ungated clk tree above its
+# leaves and fed from it, so that the tree's nets carry one more input and no long wire to
+# the gate. The delay from a tap to the macro pin grows with the distance, so the taps are
+# tried: for each gate the MACRO_TAP_TRIES buffers within MACRO_TAP_RADIUS um whose arrival
+# plus a delay guessed from MACRO_GATE_DELAY and the distance comes nearest the macros'
+# target, and the gate keeps the one whose macro pin then arrives nearest it.
+proc clock_arrival {pin} {
+    get_property [get_pins $pin] arrival_max_rise
+}
+set register_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "name == CLK"] {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set macro_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $::env(MACRO_CLOCK_LEAD)}]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_.*_clk$} $name] && ![string match *_pclk $name] && ![string match *leaf* $name]} {
+        lappend tree_buffers $inst
+    }
+}
+
+proc tap {driver buffer} {
+    set input [$driver findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [[$buffer findITerm Y] getNet]
+    $driver setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+}
+
+set tap_master [[ord::get_db] findMaster $::env(MACRO_TAP_CELL)]
+set radius [ord::microns_to_dbu $::env(MACRO_TAP_RADIUS)]
+set index 0
+foreach gate $macro_gates macro $macros {
+    set driver [odb::dbInst_create $block $tap_master "macro_tap_$index"]
+    set net [odb::dbNet_create $block "macro_tap_net_$index"]
+    incr index
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    [$gate findITerm CLK] connect $net
+    $driver setPlacementStatus PLACED
+
+    set candidates {}
+    foreach buffer $tree_buffers {
+        set distance [expr {abs([[$buffer getBBox] xMin] - [[$gate getBBox] xMin]) + abs([[$buffer getBBox] yMin] - [[$gate getBBox] yMin])}]
+        if {$distance <= $radius} {
+            set delay [expr {$::env(MACRO_GATE_DELAY) + $::env(MACRO_TAP_WIRE_DELAY) * [ord::dbu_to_microns $distance]}]
+            lappend candidates [list [expr {abs([clock_arrival "[$buffer getName]/Y"] + $delay - $macro_target)}] $buffer]
+        }
+    }
+    if {[llength $candidates] == 0} {
+        error "cts: no clock tree buffer within $::env(MACRO_TAP_RADIUS) um of [$gate getName]"
+    }
+    set best {}
+    set best_error {}
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(MACRO_TAP_TRIES) - 1}]] {
+        set buffer [lindex $candidate 1]
+        tap $driver $buffer
+        estimate_parasitics -placement
+        set error [expr {abs([clock_arrival "[$macro getName]/clk"] - $macro_target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $buffer
+            set best_error $error
+        }
+    }
+    tap $driver $best
+    puts [format "cts: %s tapped from %s, %.1f ps off the target" [$gate getName] [$best getName] $best_error]
+}
 estimate_parasitics -placement
 
 proc register_clock_pins {cells} {

@@ -72,6 +72,42 @@ foreach port [$block getBTerms] {
     }
 }
 
+# macro clock gates
+# Each macro's clock gate is held in the channel beside the macro's clock pin, just outside
+# the halo, while the cells are spread. The gated net then stays a few um long, and the tree
+# reaches the gate where the macro is. The gate drives the macro's 25 fF clock pin alone, so
+# it is sized up: the x2 gate of the wrapper took 86 ps to the pin at SS in trial u3.
+set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+set macro_gate_master [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+set macro_gate_insts {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set clock_pin [$macro findITerm clk]
+    set gate {}
+    foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "place: the clock of macro [$macro getName] comes from no clock gate"
+    }
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$macro getBBox]
+    if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+        set x [expr {[$macro_box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+        set x [expr {[$macro_box xMax] + $halo}]
+    }
+    $gate swapMaster $macro_gate_master
+    $gate setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $gate setPlacementStatus FIRM
+    lappend macro_gate_insts $gate
+}
+puts "place: [llength $macro_gate_insts] macro clock gates beside their clock pins"
+
 # output drivers
 # The output registers have only an inverted output, so each video output runs through an
 # inverter, which synthesis sized for area. An INVx1 drove the port buffer with 74 ps of slew
@@ -104,8 +140,8 @@ puts "place: $output_drivers output drivers sized up"
 
 # timing-driven placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
-foreach buffer $port_buffer_insts {
-    $buffer setPlacementStatus PLACED
+foreach inst [concat $port_buffer_insts $macro_gate_insts] {
+    $inst setPlacementStatus PLACED
 }
 
 # The floorplan's regions have placed their units. They go now, because the placer keeps every

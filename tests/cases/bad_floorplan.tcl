@@ -1,8 +1,9 @@
 # Generated test input for the floorplan check: a copy of the placed layout with three faults
 # that the check must report. One mirrored line macro is turned back to R0, so its pins face
 # away from its partner, s_axis_tvalid is moved to the east edge, and a buffer is hung on the
-# path from the m_axis_tvalid register to its port. Run by make check-bad-floorplan, which
-# expects the facing_pairs, pin_sides and output_registers items to fail.
+# path from the m_axis_tvalid register to its port, and one table bank's clock gate is moved
+# far from its clock pin. Run by make check-bad-floorplan, which expects the facing_pairs,
+# pin_sides, output_registers and macro_clock_gates items to fail.
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
@@ -33,6 +34,15 @@ foreach iterm [$port_net getITerms] {
         } else {
             [$tap findITerm A] connect $port_net
         }
+    }
+}
+
+# a macro clock gate far from its macro
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        $gate setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
+        break
     }
 }
 
