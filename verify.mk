@@ -1,5 +1,5 @@
 # Verification targets: test cases from the model, the bench in Verilator,
-# the unit testbenches and the sign-off command's function checks.
+# the unit testbenches, formal proofs and the sign-off command's function checks.
 # The Makefile includes this file; the targets run from the project's root.
 
 DESIGN_TAPS := $(shell sed -n 's/.*parameter int TAPS = \([0-9]*\).*/\1/p' rtl/dmap.sv)
@@ -64,6 +64,40 @@ unit:
 				! grep -qE "(^|[^A-Za-z_])FAIL" build/unit/$$unit.log; then echo "pass  $$unit"; \
 		else echo "FAIL  $$unit (build/unit/$$unit.log)"; failed=1; fi; \
 	done; exit $$failed
+
+# Proof that detail recovery without the second line register gives release 1.2's
+# outputs. The release's unit comes out of git under its own module name, and the
+# bad target runs the same proof on a broken unit, which must fail.
+FORMAL_DIR = build/formal
+DETAIL_RELEASE = efaa7a2
+FORMAL_DETAIL_FILES = rtl/dmap_pkg.sv rtl/dmap_clock_gate.sv sim/asap7_icg.v \
+	formal/detail_second_line.sv formal/detail_second_line.sby
+
+define stage_formal_detail
+	mkdir -p $(1)
+	git show $(DETAIL_RELEASE):rtl/dmap_detail.sv | \
+		sed 's/^module dmap_detail$$/module dmap_detail_release/' > $(1)/dmap_detail_release.sv
+	grep -q '^module dmap_detail_release$$' $(1)/dmap_detail_release.sv
+	cp $(FORMAL_DETAIL_FILES) rtl/dmap_detail.sv $(1)/
+endef
+
+.PHONY: formal-detail formal-detail-bad
+
+# passes only on a proof, not on a time-out or an undecided run
+formal-detail:
+	$(call stage_formal_detail,$(FORMAL_DIR))
+	cd $(FORMAL_DIR) && { sby -f detail_second_line.sby > detail_second_line.log 2>&1; status=$$?; \
+		grep -h "summary:\|DONE" detail_second_line.log; \
+		[ $$status -eq 0 ] && grep -q "^PASS" detail_second_line/status; }
+
+# passes only when the proof fails with a counterexample
+formal-detail-bad:
+	$(call stage_formal_detail,$(FORMAL_DIR)/bad)
+	patch -s $(FORMAL_DIR)/bad/dmap_detail.sv tests/cases/bad_detail_second_line.patch
+	cd $(FORMAL_DIR)/bad && { sby -f detail_second_line.sby > detail_second_line.log 2>&1; status=$$?; \
+		grep -h "summary:\|DONE" detail_second_line.log; \
+		[ $$status -eq 2 ] && grep -q "^FAIL" detail_second_line/status && \
+		[ -s detail_second_line/engine_0/trace.vcd ]; }
 
 # the sign-off command's function group
 signoff-function:
