@@ -15,7 +15,7 @@ SIMULATE_XCHECK = poppy sim $(SIM_DESIGN) tb/dmap_xcheck_tb.sv --top dmap_xcheck
 # A run passes when the simulator exits 0 and its last line is the pass line.
 passed = [ "$$(grep -v '^ *$$' $(1) | tail -1)" = "$(2)" ]
 
-.PHONY: sim-bench sim-xcheck sim-xcheck-faults
+.PHONY: sim-bench sim-xcheck sim-xcheck-faults sim-stale-read
 
 # every bench run of design.json, four-state, one log each
 sim-bench:
@@ -48,3 +48,40 @@ sim-xcheck-faults:
 		fi; \
 		echo "pass  the check fails without the $$reset reset"; \
 	done
+
+# The macro wrappers make read data unknown after any cycle without a read. A copy of the
+# RTL whose vertical decimator reads the line macros one cycle late must fail one bench run
+# with that check, and pass it with the wrappers' plain read path, where a gated macro still
+# holds its word. The failing run counts only where its log shows unknown data.
+STALE_READ_DIR = $(SIM_DIR)/stale_read
+STALE_READ_PATCH = tests/cases/bad_stale_read.patch
+STALE_READ_RUN = +test=timeout_last_slot +period_ns=$(SIM_PERIOD_NS)
+SIMULATE_STALE_READ = poppy sim $(patsubst rtl/%,$(STALE_READ_DIR)/rtl/%,$(SIM_DESIGN)) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED)
+
+sim-stale-read:
+	@rm -rf $(STALE_READ_DIR) && mkdir -p $(STALE_READ_DIR) && cp -r rtl $(STALE_READ_DIR)/
+	@patch -p1 --batch --forward --fuzz=0 -d $(STALE_READ_DIR) < $(STALE_READ_PATCH) > $(STALE_READ_DIR)/patch.log 2>&1 || \
+		{ cat $(STALE_READ_DIR)/patch.log; echo "FAIL  the damaged copy could not be made"; exit 1; }
+	@if $(SIMULATE_BENCH) $(STALE_READ_RUN) > $(STALE_READ_DIR)/rtl_checked.log 2>&1 && \
+			$(call passed,$(STALE_READ_DIR)/rtl_checked.log,BENCH PASS); then \
+		echo "pass  the RTL passes with the check"; \
+	else \
+		echo "FAIL  the RTL fails with the check (see $(STALE_READ_DIR)/rtl_checked.log)"; exit 1; \
+	fi
+	@if $(SIMULATE_STALE_READ) +define+SYNTHESIS $(STALE_READ_RUN) > $(STALE_READ_DIR)/damaged_plain.log 2>&1 && \
+			$(call passed,$(STALE_READ_DIR)/damaged_plain.log,BENCH PASS); then \
+		echo "pass  the damaged copy passes without the check"; \
+	else \
+		echo "FAIL  the damaged copy fails without the check (see $(STALE_READ_DIR)/damaged_plain.log)"; exit 1; \
+	fi
+	@if $(SIMULATE_STALE_READ) $(STALE_READ_RUN) > $(STALE_READ_DIR)/damaged_checked.log 2>&1; then \
+		echo "FAIL  the damaged copy passes with the check"; exit 1; \
+	fi; \
+	if grep -q "^BENCH FAIL" $(STALE_READ_DIR)/damaged_checked.log && \
+			grep -Eq "OUT_CHECKSUM [0-9a-f]*x|received [0-9a-f]*x" $(STALE_READ_DIR)/damaged_checked.log; then \
+		grep -Em1 "OUT_CHECKSUM [0-9a-f]*x|received [0-9a-f]*x" $(STALE_READ_DIR)/damaged_checked.log; \
+		echo "pass  the damaged copy fails with the check"; \
+	else \
+		tail -n 5 $(STALE_READ_DIR)/damaged_checked.log; \
+		echo "FAIL  the damaged copy fails, but not on unknown data (see $(STALE_READ_DIR)/damaged_checked.log)"; exit 1; \
+	fi
