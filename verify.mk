@@ -105,7 +105,7 @@ signoff-function:
 
 # The test command: every target below runs even when an earlier one fails, and the
 # closing line counts them.
-CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults \
+CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read \
 	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 .PHONY: ci
