@@ -9,7 +9,6 @@ module dmap_line_ram (
 );
 
   logic ram_clk;
-  logic [38:0] ram_read_data;
 
   // The macro holds no scan flops, so its gate takes no test enable and the
   // macro is clocked only when its chip enable is set, in shift too.
@@ -26,21 +25,7 @@ module dmap_line_ram (
     .we_in(write_enable),
     .addr_in(address),
     .wd_in(write_data),
-    .rd_out(ram_read_data)
+    .rd_out(read_data)
   );
-
-`ifdef SYNTHESIS
-  assign read_data = ram_read_data;
-`else
-  // A gated macro sees no edge in a cycle without access and keeps its last
-  // word. Simulation makes the read data unknown after every cycle that is not
-  // a read, writes included, so that logic reading a stale word shows up.
-  logic read_cycle;
-
-  always_ff @(posedge clk)
-    read_cycle <= chip_enable & ~write_enable;
-
-  assign read_data = read_cycle ? ram_read_data : 'x;
-`endif
 
 endmodule

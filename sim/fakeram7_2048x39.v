@@ -1,8 +1,8 @@
-// Simulation model of the fakeram7_2048x39 macro: a write replaces the word, a read
-// returns the word before the write, and the output is unknown after a
-// cycle without chip enable.
+// Simulation model of the fakeram7_2048x39 macro: a read gives the addressed word in the
+// cycle after the clock edge, and the output is unknown after a write, after an edge
+// without chip enable, and, when asked, after a whole clock period without an edge.
 module fakeram7_2048x39 (
-  output reg  [38:0] rd_out,
+  output wire [38:0] rd_out,
   input  wire [10:0] addr_in,
   input  wire        we_in,
   input  wire [38:0] wd_in,
@@ -11,15 +11,42 @@ module fakeram7_2048x39 (
 );
 
   reg [38:0] mem [0:2047];
+  reg [38:0] word;
+  reg        word_valid;
+  integer    edges;
+  integer    expired;
+  realtime   last_edge;
+  realtime   period;
+  reg        stale_check;
+
+  // A gated clock gives the macro no edge in a cycle without access, so its last word
+  // would stay on the output. With +stale_read_check the period is learned from the
+  // closest pair of edges, and a word that has seen no edge for one period plus a
+  // hundredth goes unknown, just after the registers have sampled it at the next edge of
+  // the free-running clock. The check is off by default, because it needs a delay that
+  // is known only at run time, which Verilator takes as zero.
+  initial begin
+    word_valid = 1'b0;
+    edges = 0;
+    expired = 0;
+    period = 0.0;
+    stale_check = $test$plusargs("stale_read_check");
+  end
+
+  assign rd_out = (word_valid && (expired != edges || !stale_check)) ? word : {39{1'bx}};
 
   always @(posedge clk) begin
-    if (ce_in) begin
-      rd_out <= mem[addr_in];
-      if (we_in)
-        mem[addr_in] <= wd_in;
-    end else begin
-      rd_out <= {39{1'bx}};
-    end
+    if (edges > 0 && (period == 0.0 || $realtime - last_edge < period))
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+    edges = edges + 1;
+    word_valid <= ce_in && !we_in;
+    if (ce_in && !we_in)
+      word <= mem[addr_in];
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (stale_check && period > 0.0)
+      expired <= #(period * 1.01) edges;
   end
 
 endmodule
