@@ -9,8 +9,9 @@ SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SIM_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SIM_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
 
-SIMULATE_BENCH = poppy sim $(SIM_DESIGN) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED)
-SIMULATE_XCHECK = poppy sim $(SIM_DESIGN) tb/dmap_xcheck_tb.sv --top dmap_xcheck_tb --seed $(SIM_SEED)
+# The four-state runs turn on the macro models' check of a clock period without an edge.
+SIMULATE_BENCH = poppy sim $(SIM_DESIGN) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
+SIMULATE_XCHECK = poppy sim $(SIM_DESIGN) tb/dmap_xcheck_tb.sv --top dmap_xcheck_tb --seed $(SIM_SEED) +stale_read_check
 
 # A run passes when the simulator exits 0 and its last line is the pass line.
 passed = [ "$$(grep -v '^ *$$' $(1) | tail -1)" = "$(2)" ]
@@ -49,10 +50,10 @@ sim-xcheck-faults:
 		echo "pass  the check fails without the $$reset reset"; \
 	done
 
-# The macro wrappers make read data unknown after any cycle without a read. A copy of the
-# RTL whose vertical decimator reads the line macros one cycle late must fail one bench run
-# with that check, and pass it with the wrappers' plain read path, where a gated macro still
-# holds its word. The failing run counts only where its log shows unknown data.
+# The macro models make read data unknown after any cycle without a read, edge or not. A
+# copy of the RTL whose vertical decimator reads the line macros one cycle late must fail one
+# bench run with +stale_read_check, and pass it without, where a gated macro still holds its
+# word. The failing run counts only where its log shows unknown data.
 STALE_READ_DIR = $(SIM_DIR)/stale_read
 STALE_READ_PATCH = tests/cases/bad_stale_read.patch
 STALE_READ_RUN = +test=timeout_last_slot +period_ns=$(SIM_PERIOD_NS)
@@ -68,13 +69,13 @@ sim-stale-read:
 	else \
 		echo "FAIL  the RTL fails with the check (see $(STALE_READ_DIR)/rtl_checked.log)"; exit 1; \
 	fi
-	@if $(SIMULATE_STALE_READ) +define+SYNTHESIS $(STALE_READ_RUN) > $(STALE_READ_DIR)/damaged_plain.log 2>&1 && \
+	@if $(SIMULATE_STALE_READ) $(STALE_READ_RUN) > $(STALE_READ_DIR)/damaged_plain.log 2>&1 && \
 			$(call passed,$(STALE_READ_DIR)/damaged_plain.log,BENCH PASS); then \
 		echo "pass  the damaged copy passes without the check"; \
 	else \
 		echo "FAIL  the damaged copy fails without the check (see $(STALE_READ_DIR)/damaged_plain.log)"; exit 1; \
 	fi
-	@if $(SIMULATE_STALE_READ) $(STALE_READ_RUN) > $(STALE_READ_DIR)/damaged_checked.log 2>&1; then \
+	@if $(SIMULATE_STALE_READ) $(STALE_READ_RUN) +stale_read_check > $(STALE_READ_DIR)/damaged_checked.log 2>&1; then \
 		echo "FAIL  the damaged copy passes with the check"; exit 1; \
 	fi; \
 	if grep -q "^BENCH FAIL" $(STALE_READ_DIR)/damaged_checked.log && \
