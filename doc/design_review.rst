@@ -210,8 +210,8 @@ resets and scan, and the power figures through case by case.
          the gates given the lead, every macro               delay as well, with over 500 ps left.
          input's hold would lose the gate delay,
          some 1,500 to 3,000 pins at 7 ps margin.
-   E3    The stale-read check made read data       low       The wrappers now make read data unknown after   ``make sim-stale-read`` (a copy
-         unknown only after a cycle without                  every cycle that is not a read, writes          that takes half the vertical
+   E3    The stale-read check made read data       low       The macro models now make read data unknown     ``make sim-stale-read`` (a copy
+         unknown only after a cycle without                  after every cycle that is not a read, writes    that takes half the vertical
          access. The vertical store written in a             included. Every consumer takes its data in the  taps a cycle late fails with the
          row and the detail store are read and               cycle after the read.                           check and passes without it)
          then written at the same address, so a

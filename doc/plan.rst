@@ -577,18 +577,20 @@ random accesses during a scan test, as they did with a free-running clock.
 The table must be loaded again after a scan test.
 
 A gated macro sees no edge in a cycle without access, so it keeps its last
-read word instead of the unknown word that its simulation model gives after
-a cycle without chip enable. The wrapper keeps the property checked: in
-simulation only, it makes the read data unknown after any cycle without
-read, writes included. Every consumer takes its read data in the cycle
-after the read, so the four-state runs (the simulator's bench runs, and
-the same X values in the sign-off bench) still catch logic that uses read
-data from a later cycle. This is stricter than the model alone, which
-returned a word after a write. Synthesis takes the read data straight from
-the macro, so the netlist runs do not have the check. A copy of the RTL
-whose vertical decimator takes the second half of its taps from the macros
-one cycle after the read passes the bench without this and fails it with
-it.
+read word instead of the unknown word that its simulation model gave after
+an edge without chip enable. The models keep the property checked: each
+makes its read data unknown after a write, after an edge without chip
+enable, and one clock period after its last edge, which is exactly what a
+gated macro sees in a cycle without access. The model learns the period from
+its closest pair of edges, and the word goes unknown just after the
+registers have sampled it at the next edge of the free-running clock. Every
+consumer takes its read data in the cycle after the read, so the four-state
+runs, the sign-off bench and the netlist simulations still catch logic that
+uses read data from a later cycle. This is stricter than the model of
+release 1.2, which returned a word after a write. A copy of the RTL whose
+vertical decimator takes most of the second half of its taps from the
+macros one cycle after the read passes the bench without the check
+(``+no_stale_read_check``) and fails it with it.
 
 The macros keep their lead, measured at their own clock pins: 60 to 74 ps
 ahead of the registers at FF and about 130 ps at SS. The gate sits beside
