@@ -41,6 +41,13 @@ real tracks, and DRC is the router's markers.
    t10  017-release-1.2-trials        GDS         +13.1     0         +9.2       0         0    62,281  54,913    18db665
    t11  017-release-1.2-trials        GDS         +36.3     0         +11.4      0         0    58,967  54,660    e22dd25
    018  018-release-1.2               GDS         +36.3     0         +11.4      0         0    58,967  54,660    e22dd25
+   u1   019-release-1.3-trials        clock tree  +13.3     0         +7.1                              54,466    efaa7a2+
+   u2   019-release-1.3-trials        clock tree  -193.5    -175,043  +0.8                              56,800    efaa7a2+
+   u3   019-release-1.3-trials        clock tree  +4.4      0         +7.3                              54,526    966da18+
+   u4   019-release-1.3-trials        clock tree  +18.0     0         +7.1                              54,391    58e0e97+
+   u5   019-release-1.3-trials        clock tree  +16.9     0         +7.3                              54,467    1397c34+
+   u7   019-release-1.3-trials        clock tree  +20.6     0         +7.2                              54,389    1397c34+
+   u8   019-release-1.3-trials        clock tree  +13.0     0         +7.4                              54,366    1397c34+
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -63,4 +70,6 @@ record describes them, and t8, which built t7's layout again, has no row.
 From t1 on the cells are the standard cells that the ECO stage counts. Run
 018 is release 1.2, t11's flow from a clean checkout, with the same
 ``final.def`` (SHA-256 ``909bca93...daab0d2``); sign-off read +41.0 ps of
-setup and +10.9 ps of hold.
+setup and +10.9 ps of hold. Rows u1 to u8 are release 1.3's
+trials of the macro clock gates (run 019), which stopped at the clock tree
+stage; u6 built u4's tree again and has no row.
