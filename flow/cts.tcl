@@ -179,7 +179,19 @@ foreach macro $macros {
 report_tree $::env(REPORT_DIR)/clock_tree.txt tree $macros
 
 # chains by clock leaf
+# The output registers' nets are kept from repair, and the new order reconnects scan inputs
+# on them, so their mark is lifted while the chains are reordered.
+set kept_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets $net
+        $net setDoNotTouch 0
+    }
+}
 reorder_scan_chains $::env(SCAN_CHAINS)
+foreach net $kept_nets {
+    $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 
 # The port budgets count from the registers' mean clock arrival, which exists only now.

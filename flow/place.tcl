@@ -112,7 +112,10 @@ puts "place: [llength $macro_gate_insts] macro clock gates beside their clock pi
 # The output registers have only an inverted output, so each video output runs through an
 # inverter, which synthesis sized for area. An INVx1 drove the port buffer with 74 ps of slew
 # in trial t10, and register to port took 138 ps at SS. Every inverter or buffer between a
-# video output register and its port buffer is an x3 LVT cell, kept from repair.
+# video output register and its port buffer is an x3 LVT cell, kept from repair, and so is
+# every net on that path: repair once put a chain of inverters between the m_axis_tuser
+# register and its driver, with a branch to the register's other loads (release 1.3's first
+# layout), which left the port's timing to more than the register.
 set output_drivers 0
 foreach port [$block getBTerms] {
     if {![string match m_axis_* [$port getName]]} {
@@ -121,6 +124,7 @@ foreach port [$block getBTerms] {
     set port_buffer [[lindex [[$port getNet] getITerms] 0] getInst]
     set net [[$port_buffer findITerm A] getNet]
     while {1} {
+        $net setDoNotTouch 1
         set driver {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
