@@ -4,7 +4,8 @@
 Release 1.3 puts a clock gate in front of each of the 18 macros (plan, Macro
 clock gates) and lays the block out anew. The trials u1 to u8 ran the flow
 at eight threads from synthesis to the clock tree and its repair, each from
-the same placement where the RTL and placement were unchanged, and were
+the same placement where the RTL and placement were unchanged (u9 ran to
+GDS), and were
 judged by the flow's tree report at the slow and fast corners (the register
 spread, the port registers' distance from the mean arrival, and each macro
 pin's lead over the registers around it).
@@ -75,8 +76,8 @@ followed:
   pin latencies made release 1.2's: 25.1 ps, mean insertion 420.4 ps (the
   macros' lead came out better, 51.8 to 74.1 ps at FF).
 
-None came within 20 ps. The target stays open with u4's 22.7 ps, whose
-flow the release keeps, and is listed in the pending list and the README.
+None came within 20 ps. The target stays open with the release layout's
+figure, and is listed in the pending list and the README.
 Sign-off's own clock skew and port skew are judged on the release layout
 (run 020).
 
@@ -93,13 +94,31 @@ Sign-off's own clock skew and port skew are judged on the release layout
    u5     u4 with a skew limit of 18 ps               418.7 ps   29.3 ps       6.5 ps      119.8; 61.6 ps  1,020   1,526   +16.9 ps
    u7     u4 with a skew limit of 56 ps               381.5 ps   27.0 ps       9.7 ps      117.2; 56.6 ps  850     973     +20.6 ps
    u8     u4 built without the data paths             420.4 ps   25.1 ps       8.9 ps      130.3; 63.4 ps  861     1,080   +13.0 ps
+   u9     u4 with the output paths kept from repair   430.5 ps   23.8 ps       6.0 ps      131.0; 63.2 ps  982     1,154   +20.4 ps
    =====  ==========================================  =========  ============  ==========  ==============  ======  ======  =========
 
 u3's figures are from its tree stage, before repair. u6 gave u4's tree
 exactly and has no row.
 
+The output paths
+----------------
+
+The first whole run of the kept flow (run 020) built a layout whose
+floorplan check failed ``output_registers`` in ``make ci``: setup repair at
+placement had put a chain of inverters between the ``m_axis_tuser``
+register and its x3 driver, with a branch to the register's other loads.
+Placement now keeps every net on a video output path from repair, as it
+kept the drivers, and the tree stage lifts that mark while it reorders the
+chains. u9 ran the whole flow to GDS with it: the floorplan check passes,
+the router leaves no violation, setup +28.1 ps and hold +12.0 ps after the
+ECO stage. The changed placement gives another tree: mean insertion 430.5
+ps at SS, spread 23.8 ps at SS and 16.1 ps at FF, port registers within 6.0
+ps of the mean, a macro lead of 104.5 to 149.2 ps at SS and 52.8 to 71.4 ps
+at FF, 982 clock buffers and 1,154 hold buffers at the tree stage.
+
 Not checked here
 ----------------
 
-The trials stopped at the clock tree stage. Routing, the sign-off command
-and the power figures were run on the release layout alone (run 020).
+The trials u1 to u8 stopped at the clock tree stage, and u9 at GDS.
+Routing of u1 to u8, the sign-off command and the power figures were run on
+the release layouts alone (run 020).
