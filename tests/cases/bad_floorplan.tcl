@@ -29,9 +29,12 @@ set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] 
 foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
         set input [[$iterm getInst] findITerm A]
+        # placement keeps the path's nets from repair, and the damage must get past that
         if {$input ne "NULL"} {
+            [$input getNet] setDoNotTouch 0
             [$tap findITerm A] connect [$input getNet]
         } else {
+            $port_net setDoNotTouch 0
             [$tap findITerm A] connect $port_net
         }
     }
