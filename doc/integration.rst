@@ -40,21 +40,23 @@ own for these pins.
 
 The block's Liberty views time every port against the ``clk`` or ``pclk``
 pin. Inside, the registers see ``clk`` late by the tree's insertion delay,
-which the views give as the clock latency (run 018):
+which the views give as the clock latency (run 020):
 
 .. table:: Clock latency inside the block, from the Liberty views
 
    ========  ======  ==========  =========
    clock     corner  early (ps)  late (ps)
    ========  ======  ==========  =========
-   ``clk``   SS      231.2       417.5
-   ``clk``   FF      140.3       250.1
-   ``pclk``  SS      170.4       205.0
-   ``pclk``  FF      101.3       124.0
+   ``clk``   SS      216.2       415.5
+   ``clk``   FF      132.4       245.5
+   ``pclk``  SS      134.6       163.0
+   ``pclk``  FF      81.5        98.8
    ========  ======  ==========  =========
 
 The early ``clk`` figure is the macros' branch, which runs ahead of the
-registers on purpose. The chip's tree must deliver ``clk`` to each channel
+registers on purpose, through each macro's own clock gate. Release 1.2's
+views gave 231.2 and 417.5 ps at SS; clock to ``m_axis_tdata[0]`` is now
+546.6 ps at SS, late (544.4 ps in release 1.2). The chip's tree must deliver ``clk`` to each channel
 so that the receiver's and the formatter's registers meet the port budgets
 below against the late figure, and the four channels need no skew between
 them, since no signal passes from one to another.
@@ -64,9 +66,9 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's port registers,
 so the chip's own logic gets the rest of the period. The block's port
-registers sit within 3.4 ps of that mean in the flow's reading, and
-sign-off's port skew is 5.1 ps in ``func`` at SS against its limit of 37 ps
-(run 018).
+registers sit within 6.0 ps of that mean in the flow's reading, and
+sign-off's port skew is 6.5 ps in ``func`` at SS against its limit of 37 ps
+(run 020).
 
 .. table:: Port budgets
 
@@ -82,8 +84,8 @@ sign-off's port skew is 5.1 ps in ``func`` at SS against its limit of 37 ps
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block meets hold with 10.9 ps to spare at FF (sign-off, run 018), at the
-APB input ``apb_paddr[3]``, and repairs hold with a margin of 7 ps. Flat timing of a block inside a chip
+The block meets hold with 11.7 ps to spare at FF (sign-off, run 020),
+inside the horizontal decimator, and repairs hold with a margin of 7 ps. Flat timing of a block inside a chip
 reads its internal hold 4 to 6 ps worse than the block alone, so that margin
 is kept for it. Hold at the ports is the chip's, with the minimum input and
 output delays of 0 ps that the block's constraints assume.
@@ -94,62 +96,78 @@ Power grid and drop
 The grid runs from M1 rails through M5 and M6 straps to an M8 and M9 mesh.
 The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS.
 Sign-off's static analysis takes each strap as fed along its whole length,
-and finds a drop of 1.75% (12.2 mV) on the worse rail at the 120p workload
-(run 018). The chip must therefore place bumps, or its own grid, on every
+and finds a drop of 1.25% (8.7 mV) on the worse rail at the 120p workload
+(run 020; 1.75% in release 1.2). The chip must therefore place bumps, or its own grid, on every
 one of these straps. A sparser feed, such as one bump per
 strap at a 50 um pitch, must be analysed again with the chip's bumps, since
 M9 is thin and the drop then rises. The limit is 3% of the supply for the
 block and the chip's grid together, since the two drops add, so the chip's
-own grid and bumps may take up to 1.25% (8.8 mV) at each channel. The table
+own grid and bumps may take up to 1.75% (12.3 mV) at each channel. The table
 banks are estimated at 3 mW each and the line macros at 1.5 mW each; these
 estimates, not characterized figures, enter the drop.
 
 Power
 -----
 
-Standard-cell power is measured at TT on the routed netlist of run 018, with
-the activity of three runs of the testbench over steady windows: idle (the
-clock running after the table is loaded and RUN is set, no input), UHD 60p
-line timing and UHD 120p line timing. The windows and the activity files
-(SAIF) go out with the views (``views/power``), and ``make power`` writes
-them again.
+Power is measured at TT on the routed netlist of run 020, with the activity
+of three runs of the testbench over steady windows: idle (the clock running
+after the table is loaded and RUN is set, no input), UHD 60p line timing and
+UHD 120p line timing. The activity of every pin, the macros' clock pins
+included, comes from the simulation, so each macro is charged only for the
+cycles in which its gate lets the clock through. The windows and the
+activity files (SAIF) go out with the views (``views/power``), and ``make
+power`` writes them again.
 
 .. table:: Power at TT, one channel and four (mW)
 
-   ========  =====================================  =======  ================  ======================
-   workload  standard cells (internal, switching,   of 120p  macros            four channels, cells
-             leakage)                                        (estimate)        (with macros, estimate)
-   ========  =====================================  =======  ================  ======================
-   idle      2.84 (1.61, 1.08, 0.16)                10.1%    67.8              11.3 (282.4)
-   60p       15.61 (9.36, 6.03, 0.22)               55.6%    67.8              62.4 (333.7)
-   120p      28.09 (16.92, 10.96, 0.21)             100%     67.9              112.3 (383.8)
-   ========  =====================================  =======  ================  ======================
+   ========  =====================================  =======  ==========  ==========  =========  =============
+   workload  standard cells (internal, switching,   of 120p  macros      block       of 120p    four channels
+             leakage)                                        (estimate)  (estimate)  (block)    (estimate)
+   ========  =====================================  =======  ==========  ==========  =========  =============
+   idle      2.52 (1.38, 0.94, 0.21)                8.6%     2.32        4.84        8.1%       19.4
+   60p       16.07 (9.48, 6.30, 0.29)               54.9%    16.41       32.48       54.3%      129.9
+   120p      29.29 (17.37, 11.64, 0.27)             100%     30.50       59.79       100%       239.2
+   ========  =====================================  =======  ==========  ==========  =========  =============
 
-The specification holds idle to at most 15% and 60p to at most 60% of 120p,
-for standard cells. 97.3% of the flops sit behind clock gates (9,177 of
-9,435). The windows are 50,000 cycles for idle, and input rows TAPS/2 + 2 to
-the end of the frame for 60p (90,000 cycles) and 120p (45,000 cycles).
+Release 1.2 drew 70.6, 83.4 and 96.0 mW a channel (282.4, 333.7 and 383.8
+mW for four), because its macros were clocked in every cycle. The
+specification holds idle to at most 15% and 60p to at most 60% of 120p, for
+standard cells. 97.3% of the flops sit behind clock gates (9,176 of 9,434),
+and every macro behind a gate of its own. The windows are 50,000 cycles for
+idle, and input rows TAPS/2 + 2 to the end of the frame for 60p (90,000
+cycles) and 120p (45,000 cycles).
 
-The macros' figure is an estimate, from their typical abstract views, and it
-hardly moves with the load, since their clock toggles in every cycle. The
-sign-off command's reading of the 120p workload gives the macros 107.2 mW of
-135.6 mW in all: the same Liberty figure plus the specification's 3 mW per
-table bank and 1.5 mW per line macro (39 mW), which its limits add for the
-drop. Until a characterized view exists the chip should budget the larger
-figure, 135.6 mW a channel and about 542 mW for four at 120p.
+At idle the macros see no clock edge at all and draw their leakage alone,
+0.13 mW each. At 60p and 120p each macro is clocked at its access rate:
+the table banks in 34% and 69% of the cycles, the vertical line stores in
+10% and 21%, the detail store in 17% and 34%. In scan shift the macros are
+clocked where their chip enable registers, which shift like every scan
+flop, hold a 1 (see Scan).
+
+The macros' figures are estimates, from their typical abstract views. The
+sign-off command's reading of the 120p workload gives 98.9 mW in all, of
+which the macros take 69.6 mW: their Liberty figure (30.6 mW) plus the
+specification's 3 mW per table bank and 1.5 mW per line macro (39 mW),
+which its limits add for the drop. Until a characterized view exists the
+chip should budget that larger figure, 98.9 mW a channel and about 396 mW
+for four at 120p.
 
 Scan
 ----
 
-The block has 16 scan chains of 588 or 589 flops (9,423 scan flops in all),
+The block has 16 scan chains of 588 or 589 flops (9,422 scan flops in all),
 from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop has only an inverted
 output, so a chain of odd length returns its pattern inverted. One chain
 starts with the ``pclk`` flops and passes to ``clk`` flops through a lockup
 latch on ``pclk``. ``scan_en`` reaches the scan flops and the 101 clock gates
-through a tree of four levels (641 buffers), and the test enable of the
-clock gates is ``scan_en`` too. Shift runs at 100 MHz with both clocks from
-the tester in phase; ``scan_en`` must settle within one shift cycle before
-the first shift edge.
+through a tree of four levels, and the test enable of the register groups'
+clock gates is ``scan_en`` too. The 18 macros' clock gates take no test
+enable, so in shift and capture each macro is clocked where its chip enable
+register, itself a scan flop, holds a 1. The macros therefore make random
+reads and writes during a scan test, as they did with a free-running clock,
+and the table must be loaded again after one. Shift runs at 100 MHz with
+both clocks from the tester in phase; ``scan_en`` must settle within one
+shift cycle before the first shift edge.
 
 Software
 --------
@@ -216,21 +234,24 @@ constraints without the inputs' driving cell), the netlist, SPEF for each
 corner (the kit has one set of extraction rules, so both are the same
 extraction), and the SDC of ``func`` and ``shift``. The routed database is
 ``build/dmap/final.odb``. ``make views-check`` compares the Liberty views with
-the block's own timing at each corner and holds the LEF to the frozen outline
-and the planned pin sides. Release 1.1's views are built at its commit
+the block's own timing at each corner (40 figures within 0.53 ps, run 020)
+and holds the LEF to the frozen outline and the planned pin sides. The
+views are release 1.3's; earlier releases' views are built at their commits
 (the README gives the commands).
 
 Open items
 ----------
 
-Nothing in the block's sign-off is open. These are what the chip should
-know:
+Nothing in the block's sign-off is open. The flow's register spread, 23.8
+ps at SS, is over release 1.3's own target of 20 ps; sign-off's clock skew
+and port skew pass. These are what the chip should know:
 
 - The macros' timing and power rest on typical-only views, with a wider
   derate for their timing. Their power is an estimate (see Power).
-- The drop of 1.75% holds for a feed along every M9 strap. A sparser feed
+- The drop of 1.25% holds for a feed along every M9 strap. A sparser feed
   needs the analysis again with the chip's bumps.
-- The mean insertion delay of 390 ps at SS is longer than a tree of this
-  block would need without the macros' early branch.
+- The mean insertion delay is 381 ps at SS. The macros' gates are tapped
+  from the tree by a flow step of the project's own; a tool that rebuilds
+  the tree must repeat it, or the macros lose their lead.
 - The four-state and gate-level simulations run without cell delays, so the
   power figures leave glitch power out.

@@ -620,8 +620,9 @@ signals cross them on M5 to M7.
 
 Pins, macros and the power grid are frozen as release 1.0 placed them. The
 core is the frozen 412.56 x 205.20 um, so utilization at the floorplan
-follows the cells: 62.0% in release 1.0 (7,390 um2 of cells) and 62.1% in
-release 1.2 (7,486 um2), 0.1 points more for the checksum unit.
+follows the cells: 62.0% in release 1.0 (7,390 um2 of cells), 62.1% in
+release 1.2 (7,486 um2), 0.1 points more for the checksum unit, and 62.0% in
+release 1.3 (7,410 um2).
 
 The egress and the checksum unit are placed by two regions in the channel of
 the easternmost line store pair, west of the detail macro, where detail
@@ -637,6 +638,13 @@ global placement only and are lifted before repair and the clock tree. Port
 buffers are held at the core's edge beside their pins while the cells are
 spread. The unit's two ingress events come from registers at the west edge
 and cross the die in one cycle.
+
+Each macro's clock gate is placed beside the macro's clock pin, just outside
+its halo in the channel that the pin faces. The floorplan script finds the
+gate by query as the driver of the macro's clock pin, and holds it there
+while the cells are spread. The gate drives the macro's 25 fF pin alone, so
+it is sized to ICGx5. The floorplan check holds every macro to a gate of its
+own within 10 um of the pin.
 
 Budgets
 -------
@@ -655,10 +663,11 @@ first synthesis (49,872 cells, about 0.15 um2 on average), so the macros are
 about 86% of the cell and macro area. At 62% utilization the core is 412.56
 x 205.20 um (84,657 um2), frozen since. In release 1.0 layout grew the cells
 to 58,154 (16.6% over synthesis, run 012), within the review's 20%. Release
-1.2 synthesizes to 50,353 cells and lays out 58,985 (17.1%, run 018): 2,569
-hold buffers, 871 clock buffers, 641 buffers of the scan enable tree, 175
-port buffers and a net 4,375 cells of setup and electrical repair. The
-routed core is 65% full.
+1.2 synthesized to 50,353 cells and laid out 58,985 (17.1%, run 018).
+Release 1.3 synthesizes to 48,956 cells and lays out 58,724 (20.0%, run
+020): 2,834 hold buffers, 982 clock buffers, 18 tap buffers for the macro
+gates, 626 buffers of the scan enable tree, 175 port buffers and a net
+5,132 cells of setup and electrical repair. The routed core is 65% full.
 
 Timing
 ~~~~~~
@@ -670,35 +679,42 @@ over two pipeline stages each. Video inputs have 740 - 300 - 22 = 418 ps to
 reach their first register, and outputs leave a register with 318 ps to the
 port. Repair on the global routes and on the routed database aims 10 ps past
 zero setup slack, since detailed routing took up to 9 ps (run 017).
-Sign-off reads a setup slack of 41.0 ps at SS and 196.4 ps at FF in
-``func`` and 525 ps in ``shift`` (run 018); release 1.0 read 30.4 ps at
-SS. The worst path at SS runs from the vertical decimator into the matrix's
-Cb sum.
+Sign-off reads a setup slack of 32.5 ps at SS and 231.9 ps at FF in
+``func`` and 568 ps in ``shift`` (run 020); release 1.2 read 41.0 ps at
+SS. The worst path at SS lies in the horizontal decimator's multiplier
+stage. The table read cycle has 276.9 ps to spare at SS in the flow's
+reading (266.5 ps in release 1.2).
 
 Clock tree
 ~~~~~~~~~~
 
-The tree is built from the ``clk`` pin at the middle of the south edge,
-registers and macros in one pass, with a skew limit of 25 ps. In run 018 the
-registers' arrivals spread 14.0 ps at SS and 19.7 ps at FF in the flow's
-reading, the port registers sit within 3.4 ps of the mean arrival that the
-port budgets count from, and sign-off reads a clock skew of 32.7 ps
-and a port skew of 5.1 ps in ``func`` at SS. The mean insertion delay is 390 ps
-at SS, because the registers wait for the macros' early branch, and it
-moved by up to 48 ps between layouts of the same flow (run 017). Clock
-gates are placed with their registers.
+The tree is built from the ``clk`` pin at the middle of the south edge for
+the registers, with a skew limit of 25 ps, while the macros' gates are off
+the clock net. Each macro gate is then fed by a tap buffer of its own from
+the tree buffer, above the leaves, that brings the macro's clock pin
+nearest 130 ps ahead of the registers' mean arrival at SS. The flow tries
+the twelve likeliest taps within 450 um and keeps the best. A tree built
+through the gates would have delayed every register by the lead instead
+(run 019). In run 020 the registers' arrivals spread 23.8 ps at SS and
+16.1 ps at FF in the flow's reading, over the 20 ps target (run 019 gives
+the attempts), the port registers sit within 6.0 ps of the mean arrival
+that the port budgets count from, and sign-off reads a clock skew of 34.0
+ps and a port skew of 6.5 ps in ``func`` at SS. The mean insertion delay is
+381 ps at SS (390 ps in release 1.2). Clock gates are placed with their
+registers, and the macro gates beside their macros.
 
 Hold
 ~~~~
 
 The macros need 50 ps of input hold at every corner (55 ps with the derate
 of their typical-only view). All 18 macros sit on an early branch of the
-clock tree, built 130 ps ahead of the registers around them at SS, which
-comes out at 60.2 to 74.3 ps ahead at FF (run 018). The plan budgeted about
-3,000 hold buffers for the rest; the layout uses 2,569. The flow repairs
-hold with a margin of 7 ps, since flat timing at the chip reads a block's
+clock tree, tapped 130 ps ahead of the registers around them at SS, which
+comes out at 104.5 to 149.2 ps at SS and 52.8 to 71.4 ps ahead at FF (run
+020; release 1.2: 60.2 to 74.3 ps at FF). The plan budgeted about 3,000
+hold buffers for the rest; the layout uses 2,834. The flow repairs hold
+with a margin of 7 ps, since flat timing at the chip reads a block's
 internal hold 4 to 6 ps worse than the block alone. Sign-off's hold slack is
-10.9 ps at FF (run 018), at the APB input ``apb_paddr[3]``.
+11.7 ps at FF (run 020), inside the horizontal decimator on a scan path.
 
 Power
 ~~~~~
@@ -709,10 +725,9 @@ stay at most 15% and 60p at most 60% of 120p. With every stage gated by its
 valid, idle is mostly the clock tree and the valid pipeline, planned below
 10%, and 60p is close to the idle share plus half of the rest. The macros add
 3 mW per table bank and 1.5 mW per line macro (estimates) to the IR-drop
-figure. On the routed block of release 1.2 idle came to 10.1% and 60p to
-55.6% of 120p (2.84, 15.61 and 28.09 mW of standard-cell power, run 018),
-and 97.3% of the flops sit behind gates. Idle is just over the plan's 10%,
-since the tree and the larger SLVT share of release 1.2 add to it. The
+figure. On the routed block of release 1.3 idle came to 8.6% and 60p to
+54.9% of 120p (2.52, 16.07 and 29.29 mW of standard-cell power, run 020;
+release 1.2: 10.1% and 55.6%), and 97.3% of the flops sit behind gates. The
 integration notes give the parts of each figure and the macros' estimate.
 
 The macros' views dominate the block. In release 1.2 every macro was
@@ -739,6 +754,9 @@ comes to about 5.2, 31.9 and 58.4 mW, so idle is 8.8% and 60p 54.6% of 120p.
 The 18 gates clock in every cycle, while the tree no longer drives the
 macros' 25 fF clock pins in every cycle, about 0.3 mW at idle, so
 standard-cell idle is planned at 9.5% of 120p, within the plan's 10%.
+Run 020 measured 2.32, 16.41 and 30.50 mW for the macros, each kind's
+clock rate equal to its access rate, and 4.84, 32.48 and 59.79 mW for the
+whole block (8.1% and 54.3%).
 The sign-off workload run is a whole bench run at 120p line timing, table
 load included, so its macros clock at most at the 120p window's rates. At
 those rates the macros' views drop from 68.2 to at most about 31 mW, and
@@ -751,8 +769,8 @@ IR drop
 
 The limit is 3% of the supply on each rail. The grid runs from M1 rails
 through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
-sites. With every M9 strap fed along its length the drop is 1.75% (12.2 mV,
-run 018; release 1.0 had 1.36%). The integration notes state that feed and
+sites. With every M9 strap fed along its length the drop is 1.25% (8.7 mV,
+run 020; release 1.2 had 1.75%). The integration notes state that feed and
 what of the 3% it leaves to the chip's own grid.
 
 Release 1.2 targets
