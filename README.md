@@ -209,9 +209,9 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   mutants), the flow at full size from synthesis to GDS, the early sign-off
   checks on the placed layout, the floorplan and routing checks and
   equivalence of the netlists with the RTL, and the stale-read check on a
-  damaged copy. `.ci/run` installs what it needs and calls it; in a clean
-  clone of commit 9953e9a it passed 21 of 21 targets in 42 minutes, beside a
-  sign-off run.
+  damaged copy. `.ci/run` installs what it needs and calls it; with an empty
+  HOME, in a clean clone of commit 770039c, it passed 21 of 21 targets in
+  about 40 minutes.
 - `make signoff` builds the block from a clean checkout to GDS, runs the
   whole sign-off command on `signoff/dmap.toml` and then the project's own
   measurements, holds the views against the block and adds the power reports
