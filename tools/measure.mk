@@ -15,6 +15,7 @@ CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/, \
 SIMULATE_NETLIST = poppy sim -nospecify --threads $(SIMULATION_THREADS) $(CELL_MODELS) $(MACRO_MODELS)
 SIMULATE_SCAN = $(SIMULATE_NETLIST) tests/scan/dmap_scan_tb.sv --top dmap_scan_tb
 SIMULATE_POWER = $(SIMULATE_NETLIST) $(SIM_BENCH) tests/power/dmap_power_top.sv --top dmap_power_top
+SIMULATE_BENCH_NETLIST = $(SIMULATE_NETLIST) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
 
 # Activity of one instance as SAIF, from a time in ps to the end of the run.
 recorded_activity = --activity $(1) --activity-scope $(2) --activity-from $(3)

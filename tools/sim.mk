@@ -16,7 +16,7 @@ SIMULATE_XCHECK = poppy sim $(SIM_DESIGN) tb/dmap_xcheck_tb.sv --top dmap_xcheck
 # A run passes when the simulator exits 0 and its last line is the pass line.
 passed = [ "$$(grep -v '^ *$$' $(1) | tail -1)" = "$(2)" ]
 
-.PHONY: sim-bench sim-xcheck sim-xcheck-faults sim-stale-read
+.PHONY: sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown
 
 # every bench run of design.json, four-state, one log each
 sim-bench:
@@ -53,10 +53,12 @@ sim-xcheck-faults:
 # The macro models make read data unknown after any cycle without a read, edge or not. A
 # copy of the RTL whose vertical decimator reads the line macros one cycle late must fail one
 # bench run with +stale_read_check, and pass it without, where a gated macro still holds its
-# word. The failing run counts only where its log shows unknown data.
+# word. The failing run counts only where the bench stops at the first transfer, on its
+# unknown bits.
 STALE_READ_DIR = $(SIM_DIR)/stale_read
 STALE_READ_PATCH = tests/cases/bad_stale_read.patch
 STALE_READ_RUN = +test=timeout_last_slot +period_ns=$(SIM_PERIOD_NS)
+STALE_READ_MESSAGE = unknown bits in a transfer at cycle [0-9]*: .*m_axis_tdata [0-9a-fA-F]*[xX].*expected transfer is frame 0 line 0 column 0 (transfer 0)
 SIMULATE_STALE_READ = poppy sim $(patsubst rtl/%,$(STALE_READ_DIR)/rtl/%,$(SIM_DESIGN)) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED)
 
 sim-stale-read:
@@ -79,10 +81,34 @@ sim-stale-read:
 		echo "FAIL  the damaged copy passes with the check"; exit 1; \
 	fi; \
 	if grep -q "^BENCH FAIL" $(STALE_READ_DIR)/damaged_checked.log && \
-			grep -Eq "OUT_CHECKSUM [0-9a-f]*x|received [0-9a-f]*x" $(STALE_READ_DIR)/damaged_checked.log; then \
-		grep -Em1 "OUT_CHECKSUM [0-9a-f]*x|received [0-9a-f]*x" $(STALE_READ_DIR)/damaged_checked.log; \
+			grep -q "^$(STALE_READ_MESSAGE)" $(STALE_READ_DIR)/damaged_checked.log; then \
+		grep -m1 "^$(STALE_READ_MESSAGE)" $(STALE_READ_DIR)/damaged_checked.log; \
 		echo "pass  the damaged copy fails with the check"; \
 	else \
 		tail -n 5 $(STALE_READ_DIR)/damaged_checked.log; \
-		echo "FAIL  the damaged copy fails, but not on unknown data (see $(STALE_READ_DIR)/damaged_checked.log)"; exit 1; \
+		echo "FAIL  the damaged copy fails, but not at its first transfer (see $(STALE_READ_DIR)/damaged_checked.log)"; exit 1; \
 	fi
+
+# A copy of the RTL whose detail recovery leaves its output valid register without a reset
+# must fail one bench run on an unknown m_axis_tvalid, outside a core reset.
+VALID_UNKNOWN_DIR = $(SIM_DIR)/valid_unknown
+VALID_UNKNOWN_PATCH = tests/cases/bad_valid_reset.patch
+VALID_UNKNOWN_MESSAGE = m_axis_tvalid is [xX] at cycle [0-9]*, outside a core reset
+SIMULATE_VALID_UNKNOWN = poppy sim $(patsubst rtl/%,$(VALID_UNKNOWN_DIR)/rtl/%,$(SIM_DESIGN)) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
+
+sim-valid-unknown:
+	@rm -rf $(VALID_UNKNOWN_DIR) && mkdir -p $(VALID_UNKNOWN_DIR) && cp -r rtl $(VALID_UNKNOWN_DIR)/
+	@patch -p1 --batch --forward --fuzz=0 -d $(VALID_UNKNOWN_DIR) < $(VALID_UNKNOWN_PATCH) > $(VALID_UNKNOWN_DIR)/patch.log 2>&1 || \
+		{ cat $(VALID_UNKNOWN_DIR)/patch.log; echo "FAIL  the damaged copy could not be made"; exit 1; }
+	@if $(SIMULATE_VALID_UNKNOWN) $(STALE_READ_RUN) > $(VALID_UNKNOWN_DIR)/damaged.log 2>&1; then \
+		echo "FAIL  the damaged copy passes"; exit 1; \
+	fi; \
+	if grep -q "^BENCH FAIL" $(VALID_UNKNOWN_DIR)/damaged.log && \
+			grep -q "^$(VALID_UNKNOWN_MESSAGE)" $(VALID_UNKNOWN_DIR)/damaged.log; then \
+		grep -m1 "^$(VALID_UNKNOWN_MESSAGE)" $(VALID_UNKNOWN_DIR)/damaged.log; \
+		echo "pass  the damaged copy fails on the unknown m_axis_tvalid"; \
+	else \
+		tail -n 5 $(VALID_UNKNOWN_DIR)/damaged.log; \
+		echo "FAIL  the damaged copy fails, but not on m_axis_tvalid (see $(VALID_UNKNOWN_DIR)/damaged.log)"; exit 1; \
+	fi
+
