@@ -12,46 +12,45 @@ or run that covers it. Rows whose test does not exist yet say so.
    ====  ======================================  ========  ==============================================  =================================
    id    failing case                            severity  fix                                             covered by
    ====  ======================================  ========  ==============================================  =================================
-   R1    A 60p source sent at its pixel rate     high      Lines are gap-free (TVALID held from the        bench runs ``workload`` and
-         spreads the horizontal look-ahead                 first pixel to TLAST), blanking of any length   ``p60`` (same latency in lines
-         over about 27 cycles; with a 45-cycle             between lines. A gap is an input error          plus cycles); ``errors`` (gap
+   R1    A 60p source sent at its pixel rate     high      Lines are gap-free (TVALID held from the first  bench runs ``workload`` and
+         spreads the horizontal look-ahead over            pixel to TLAST), blanking of any length         ``p60`` (same latency in lines
+         about 27 cycles; with a 45-cycle                  between lines. A gap is an input error          plus cycles); ``errors`` (gap
          pipeline that is 72 cycles over the               (STATUS.GAP) and the line is still processed    inside a line, output compared)
          lines, above 64, and the latency moves            correctly.
          with the gap pattern.
    R2    The source stops at line 1,000 and      high      A frame also ends after two line periods        bench run ``stop``
-         software clears RUN to load a table:              without a pixel; the partial line is
-         the frame never finishes, IDLE stays 0            completed by fill and flushed; frame size is
-         and every table write is refused. A               latched at the start of frame; configuration
-         HEIGHT write mid-frame could stop the             writes are refused while not idle.
+         software clears RUN to load a table:              without a pixel; the partial line is completed
+         the frame never finishes, IDLE stays 0            by fill and flushed; frame size is latched at
+         and every table write is refused. A               the start of frame; configuration writes are
+         HEIGHT write mid-frame could stop the             refused while not idle.
          last-line compare from matching.
    R3    Control registers reset synchronously,  high      Both clocks run during reset; every register    bench runs ``reset_core``,
          but their clock gates are enabled by              that resets is ungated or behind a gate whose   ``reset_both``; four-state check
          valid or write strobes, which are low             enable includes the synchronized reset;         after reset
          in reset, so RUN and counters keep                ``m_axis_tvalid`` is 0 within four cycles.
          their values through a core reset.
-   R4    The right-edge look-ahead passes        medium    The ingress replicates only for the             bench run ``program`` (widths
-         columns W/2 and W/2+1 through the line            horizontal filter; vertical taps, chroma        4096 and 16, model compare)
-         stores; at W = 4096 they wrap to                  filter and 3x3 window clamp with tap
-         addresses 0 and 1 and overwrite the               multiplexers; only columns below W/2 are
-         line just written.                                written or read.
+   R4    The right-edge look-ahead passes        medium    The ingress replicates only for the horizontal  bench run ``program`` (widths
+         columns W/2 and W/2+1 through the line            filter; vertical taps, chroma filter and 3x3    4096 and 16, model compare)
+         stores; at W = 4096 they wrap to                  window clamp with tap multiplexers; only
+         addresses 0 and 1 and overwrite the               columns below W/2 are written or read.
+         line just written.
    R5    W = 4094 gives 2,047 HD pixels, so the  medium    WIDTH is a multiple of 4 from 16 to 4096;       bench run ``program`` (refused
          last pixel has Cb without Cr and the              other values are refused with PSLVERR.          FRAME_SIZE writes)
          next line starts with Cb again.
-   R6    Banks clocked 50 ps early at SS have    medium    All 16 macros on an early branch, at least 60   clock-tree reports of layout
-         about 30 ps at FF against 58 ps of                ps ahead at FF; about 3,000 hold buffers        runs 011 and 012 (18 macros at
-         hold; 2,400 to 7,700 hold buffers that            budgeted in the macro channels.                 TAPS = 10, 61.9 to 76.6 ps
-         no budget held.                                                                                   ahead at FF; 2,701 hold buffers
-                                                                                                           in run 012)
+   R6    Banks clocked 50 ps early at SS have    medium    All 16 macros on an early branch, at least 60   clock-tree reports of layout runs
+         about 30 ps at FF against 58 ps of                ps ahead at FF; about 3,000 hold buffers        011 and 012 (18 macros at TAPS =
+         hold; 2,400 to 7,700 hold buffers that            budgeted in the macro channels.                 10, 61.9 to 76.6 ps ahead at FF;
+         no budget held.                                                                                   2,701 hold buffers in run 012)
    R7    84,000 cells plus repair, scan, hold    medium    TAPS is set at the first synthesis to bring     first synthesis: 42,258 cells at
          and tree growth reach 97,000 to                   synthesized cells nearest 84,000; layout        TAPS = 8, 49,890 at TAPS = 10;
          116,000 cells, against about 110,000              growth is held near 20% and tracked per run.    run table: cell counts per run;
          for one level in the sign-off command.                                                            run 012's record: 16.6% growth,
                                                                                                            by cause
-   R8    TAPS = 10 (set by R7) adds two line     medium    The floorplan is derived again for five         layout run records; bench runs
-         macros (18 in all) and four pipeline              facing pairs of line macros; the vertical       at TAPS = 10 (latency 59 cycles
-         taps: the line-store band widens, the             blanking rule is T/2 + 3 = 8 line periods;      beyond the lines, 5 to spare)
-         vertical blanking need grows, and the             the pipeline depth P = 45 stays below
-         latency budget for the pipeline falls             60 - T = 50.
+   R8    TAPS = 10 (set by R7) adds two line     medium    The floorplan is derived again for five facing  layout run records; bench runs at
+         macros (18 in all) and four pipeline              pairs of line macros; the vertical blanking     TAPS = 10 (latency 59 cycles
+         taps: the line-store band widens, the             rule is T/2 + 3 = 8 line periods; the pipeline  beyond the lines, 5 to spare)
+         vertical blanking need grows, and the             depth P = 45 stays below 60 - T = 50.
+         latency budget for the pipeline falls
          to 50 cycles.
    S1    An APB table read-back during video     high      TABLE_READ is a configuration write and is      bench run ``table`` (TABLE_READ
          needs a bank port in a cycle that a               refused unless STATUS.IDLE is 1.                refused while running)
@@ -67,11 +66,11 @@ or run that covers it. Rows whose test does not exist yet say so.
          never fires, or the flush lines start             line on.
          on top of each other.
    S4    Source loss with RUN still 1 leaves an  medium    The timeout runs whenever a frame is open,      bench runs ``stop`` and
-         output line open, and the next start              whatever RUN is; a start of frame that comes    ``errors`` (early start of
-         of frame is undefined.                            while a frame is open closes that frame, which  frame)
+         output line open, and the next start              whatever RUN is; a start of frame that comes    ``errors`` (early start of frame)
+         of frame is undefined.                            while a frame is open closes that frame, which
                                                            is flushed, and the new frame is skipped.
-   S5    A table write accepted after RUN is     medium    IDLE falls in the cycle in which RUN is         bench run ``table`` (writes
-         set but before the first pixel can                written, so every table access after it is      after RUN refused)
+   S5    A table write accepted after RUN is     medium    IDLE falls in the cycle in which RUN is         bench run ``table`` (writes after
+         set but before the first pixel can                written, so every table access after it is      RUN refused)
          collide with video in a bank.                     refused.
    ====  ======================================  ========  ==============================================  =================================
 
@@ -97,16 +96,16 @@ resets, stops and the APB crossing through cycle by cycle.
    id    failing case                            severity  fix                                             covered by
    ====  ======================================  ========  ==============================================  =================================
    C1    A complete frame N is followed by a     medium    Both events leave the ingress from registers    unit bench ``checksum`` (next
-         TUSER in the first free cycle after               of one stage, so they keep the framer's         frame opened and cut before the
-         its flush and a second TUSER at once:             order; an opening and a cut in one cycle give   previous one's last line leaves)
-         frame N+1 opens and is cut while N's              the cut to the opening frame.
-         last line is still leaving. If the
-         cut reached the unit ahead of the
-         opening, N would be taken as cut and
-         never counted.
+         TUSER in the first free cycle after               of one stage, so they keep the framer's order;  frame opened and cut before the
+         its flush and a second TUSER at once:             an opening and a cut in one cycle give the cut  previous one's last line leaves)
+         frame N+1 opens and is cut while N's              to the opening frame.
+         last line is still leaving. If the cut
+         reached the unit ahead of the opening,
+         N would be taken as cut and never
+         counted.
    C2    The unit adds about 95 flops. Added to  medium    The ECO puts each new flop ahead of the         scan shift simulation through
-         one chain they break the 5% balance,              nearest flop of a chain with room, and no       every chain and the chain
-         and left out they are untested.                   chain grows by more than 4% of the shortest.    balance script, on the ECO layout
+         one chain they break the 5% balance,              nearest flop of a chain with room, and no       every chain and the chain balance
+         and left out they are untested.                   chain grows by more than 4% of the shortest.    script, on the ECO layout
                                                            The new gates take ``scan_en`` as their test
                                                            enable.
    C3    At 16 x 16 with the shortest line       low       The rule is stated without it: equal            none needed; the wrap needs
@@ -200,10 +199,10 @@ resets and scan, and the power figures through case by case.
    ====  ========================================  ========  ==============================================  =================================
    E1    The enable table said the detail store    medium    The row now gives line 0 writes only, lines 1   bench (every run compares the
          does nothing on the top line and the pad            to Yh-1 read and then write, and the pad line   output); the gate follows the
-         line. Line 0 writes every column, and the           reads only. The gate is enabled by the store's  chip enable itself
-         pad line reads every column, so a gate              own chip enable, so it cannot differ from it.
-         built from the table would lose line 0
-         and the bottom clamp.
+         line. Line 0 writes every column, and               reads only. The gate is enabled by the store's  chip enable itself
+         the pad line reads every column, so a               own chip enable, so it cannot differ from it.
+         gate built from the table would lose
+         line 0 and the bottom clamp.
    E2    The plan put the gates 60 to 74 ps ahead  medium    The lead is set and measured at the macros'     flow tree report (each macro's
          of the registers and the macros behind              clock pins, and the gates sit one gate delay    lead at SS and FF); sign-off hold
          them too, which cannot both hold. Were              earlier. The enable's setup budget loses that   at FF
@@ -211,28 +210,29 @@ resets and scan, and the power figures through case by case.
          input's hold would lose the gate delay,
          some 1,500 to 3,000 pins at 7 ps margin.
    E3    The stale-read check made read data       low       The macro models now make read data unknown     ``make sim-stale-read`` (a copy
-         unknown only after a cycle without                  after every cycle that is not a read, writes    that takes half the vertical
-         access. The vertical store written in a             included. Every consumer takes its data in the  taps a cycle late fails with the
-         row and the detail store are read and               cycle after the read.                           check and passes without it)
+         unknown only after a cycle without                  after every cycle that is not a read, writes    that takes half the vertical taps
+         access. The vertical store written in a             included. Every consumer takes its data in the  a cycle late fails with the check
+         row and the detail store are read and               cycle after the read.                           and passes without it)
          then written at the same address, so a
          late read after the write still saw a
          word and was never flagged.
    E4    The targets gave release 1.2's latency    low       Corrected to 7 lines and 59 cycles.             bench ``workload``, ``p60``
          as 6 lines and 59 cycles; the plan's
          formula gives 7 lines at TAPS = 10.
-   E5    The access rates assumed a window in the  low       The plan states the frames (3840 x 16) and the  power measurement (clock rate
-         middle of a tall frame. A 16-row frame's            windows, and takes its access rates from the    and access rate per macro kind
-         window from row 0 reads the line stores             chip enables in release 1.2's simulation of     and window)
+   E5    The access rates assumed a window in the  low       The plan states the frames (3840 x 16) and the  power measurement (clock rate and
+         middle of a tall frame. A 16-row frame's            windows, and takes its access rates from the    access rate per macro kind and
+         window from row 0 reads the line stores             chip enables in release 1.2's simulation of     window)
          less (31.8 against 33.7 mW), and a whole            the same windows: 30.4 mW at 120p.
          frame period less again.
    E6    The 115 mW sign-off target was not        low       Derived: about 102 mW, and only if sign-off's   sign-off power figure; the
-         derived, and rests on sign-off taking the           power run takes the gated clock pins' activity  measurement gives clock rate
-         gated pins' activity from simulation.               from simulation, which its description says.    beside access rate
+         derived, and rests on sign-off taking               power run takes the gated clock pins' activity  measurement gives clock rate
+         the gated pins' activity from                       from simulation, which its description says.    beside access rate
+         simulation.
    E7    A core reset was said to clear every      low       Both of the detail store's enable terms are     four-state bench runs
          chip enable register, but the detail                qualified by valid bits that reset (the         ``reset_core``,
          store has none. A term that held through            matrix's output valid and the entry valid), so  ``reset_core_hblank``; the idle
-         a reset would leave its gate open, 3.8 mW           the gate closes in reset. The plan says so.     window's clock rate 0
-         at idle.
+         a reset would leave its gate open, 3.8              the gate closes in reset. The plan says so.     window's clock rate 0
+         mW at idle.
    ====  ========================================  ========  ==============================================  =================================
 
 The reading found these sound: the enable's setup at SS (about 550 ps
@@ -246,3 +246,32 @@ the power arithmetic (3.635 mW a macro at full rate; 2.32, 18.0 and 33.7 mW;
 standard-cell idle figure of 9.5% unchecked, since the plan does not give
 the gates' own clock power. The bounds of 48 and 3 mW stay as set beside the
 10% band around the plan's figures.
+
+Testbench: four-state compares
+------------------------------
+
+After release 1.3 the testbench itself was found to let unknown values
+through. These rows are the cases and what now covers them; the change is
+in the testbench alone, and no RTL, constraint or layout changed.
+
+.. table:: Findings on the testbench
+
+   ====  ========================================  ========  ==============================================  =================================
+   id    failing case                              severity  fix                                             covered by
+   ====  ========================================  ========  ==============================================  =================================
+   T1    An unknown pixel compared as equal. Each  medium    Every transfer is compared with ``!==``, and    ``make sim-stale-read`` (fails at
+         transfer was compared with ``!=``, so a             any unknown bit of TUSER, TLAST or TDATA on a   transfer 0 of frame 0 with the
+         transfer whose data was unknown passed,             transfer fails at once with its cycle, frame,   message of unknown bits)
+         and a stale macro read showed only at               line and column.
+         the next OUT_CHECKSUM read, in the runs
+         that read it.
+   T2    An unknown ``m_axis_tvalid`` was taken    medium T  Outside a core reset TVALID must be known in    ``make sim-valid-unknown`` (the
+         as no transfer, so a copy whose detail              every cycle; the output-stable checks while     same copy fails on the nknown
+         recovery leaves its output valid without            VALID is low and during a reset use ``!==``.    TVALID)
+         a reset passed the run                              u
+         ``timeout_last_slot``.
+   T3    An unknown PSLVERR became 0 in the        low       Every completed APB transfer must carry a       four-state bench runs (``make
+         bench's ``bit`` variables, and unknown              known PSLVERR and all 32 bits of PRDATA known,  sim-bench``), the four- state
+         PRDATA bits under a read mask or in a               and PREADY must be known in the access phase;   check after reset
+         write's PRDATA were not seen.                       the reset sweep compares with ``!==``.
+   ====  ========================================  ========  ==============================================  =================================

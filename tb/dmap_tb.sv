@@ -162,6 +162,10 @@ module dmap_tb;
     apb_sampled_ready <= apb_pready;
     apb_sampled_error <= apb_pslverr;
     apb_sampled_data <= apb_prdata;
+    if (apb_waiting && $isunknown(apb_pready)) begin
+      fail($sformatf("apb_pready is %b at pclk edge %0d, in the access phase of a transfer to %03h", apb_pready,
+                     pclk_count + 1, apb_paddr));
+    end
     if (apb_waiting && (apb_pready === 1'b1 || pclk_count + 1 - apb_setup_edge > APB_WAIT_LIMIT)) begin
       -> apb_wait_over;
     end
@@ -740,6 +744,17 @@ module dmap_tb;
     measure_count++;
   endfunction
 
+  function automatic string next_transfer_place();
+    if (dropping_cut_frame) begin
+      return "part of a frame cut by a core reset";
+    end
+    if (expected_index >= expected_word.size()) begin
+      return $sformatf("none, all %0d have been received", expected_word.size());
+    end
+    return $sformatf("frame %0d line %0d column %0d (transfer %0d)", expected_frame[expected_index],
+                     expected_line[expected_index], expected_column[expected_index], expected_index);
+  endfunction
+
   function automatic void take_transfer(input logic [21:0] word);
     int threshold;
     received_count++;
@@ -762,7 +777,7 @@ module dmap_tb;
     if (expected_index >= expected_word.size()) begin
       fail($sformatf("extra transfer %06h after all %0d expected ones", word, expected_word.size()));
     end
-    if (word != expected_word[expected_index]) begin
+    if (word !== expected_word[expected_index]) begin
       $display("mismatch in frame %0d line %0d column %0d: expected %06h, received %06h (transfer %0d)",
                expected_frame[expected_index], expected_line[expected_index],
                expected_column[expected_index], expected_word[expected_index], word, expected_index);
@@ -804,11 +819,21 @@ module dmap_tb;
         assert (m_axis_tvalid === 1'b0) else fail(reset_output_message("m_axis_tvalid", m_axis_tvalid));
         assert (m_axis_tuser === 1'b0) else fail(reset_output_message("m_axis_tuser", m_axis_tuser));
         assert (m_axis_tlast === 1'b0) else fail(reset_output_message("m_axis_tlast", m_axis_tlast));
-        if (word != last_word) begin
+        if (word !== last_word) begin
           fail($sformatf("m_axis_tdata changed from %05h to %05h at cycle %0d, during a core reset",
                          last_word[19:0], m_axis_tdata, cycle));
         end
       end else begin
+        // Outside a core reset TVALID is known in every cycle, and a transfer carries no
+        // unknown bit, so that an unknown pixel fails where it leaves.
+        if ($isunknown(m_axis_tvalid)) begin
+          fail($sformatf("m_axis_tvalid is %b at cycle %0d, outside a core reset; the next expected transfer is %s",
+                         m_axis_tvalid, cycle, next_transfer_place()));
+        end
+        if (m_axis_tvalid && $isunknown(word)) begin
+          fail($sformatf("unknown bits in a transfer at cycle %0d: m_axis_tuser %b, m_axis_tlast %b, m_axis_tdata %05h; the expected transfer is %s",
+                         cycle, m_axis_tuser, m_axis_tlast, m_axis_tdata, next_transfer_place()));
+        end
         if (m_axis_tvalid) begin
           if (last_valid) begin
             fail("m_axis_tvalid high in two consecutive cycles");
@@ -821,7 +846,7 @@ module dmap_tb;
           last_word = word;
           have_last = 1'b1;
           output_column = m_axis_tlast ? 0 : output_column + 1;
-        end else if (have_last && word != last_word) begin
+        end else if (have_last && word !== last_word) begin
           fail($sformatf("output changed from %06h to %06h while m_axis_tvalid was low", last_word, word));
         end
       end
@@ -921,6 +946,14 @@ module dmap_tb;
   endtask
 
   // APB master
+  // A completed transfer carries no unknown bit in PSLVERR or PRDATA, writes and refusals included.
+  function automatic void check_apb_response(input bit write, input logic [11:0] address);
+    if ($isunknown({apb_sampled_error, apb_sampled_data})) begin
+      fail($sformatf("APB %s of %03h completed with PSLVERR %b, PRDATA %08h", write ? "write" : "read", address,
+                     apb_sampled_error, apb_sampled_data));
+    end
+  endfunction
+
   // The transfer's setup starts at once: the next pclk edge takes it.
   task automatic apb_cycle(input bit write, input logic [11:0] address, input logic [31:0] data,
                            output logic [31:0] read_data, output bit error, output int waits);
@@ -941,6 +974,7 @@ module dmap_tb;
       fail($sformatf("APB %s of %03h: no PREADY after %0d cycles", write ? "write" : "read", address,
                      APB_WAIT_LIMIT));
     end
+    check_apb_response(write, address);
     read_data = apb_sampled_data;
     error = apb_sampled_error;
     apb_psel = 1'b0;
@@ -1415,7 +1449,11 @@ module dmap_tb;
     forever begin
       pclk_step();
       edge_count++;
+      if (edge_count > 1 && $isunknown(apb_sampled_ready)) begin
+        fail($sformatf("%s: PREADY %b in the access phase", name, apb_sampled_ready));
+      end
       if (edge_count > 1 && apb_sampled_ready === 1'b1) begin
+        check_apb_response(write, ADDRESS_DETAIL_GAIN);
         completed = 1'b1;
         completed_before_fall = !sweep_fallen || edges_after(sweep_fall_count) == 0;
         read_data = apb_sampled_data;
@@ -1441,10 +1479,10 @@ module dmap_tb;
       if (completed_before_fall && error) begin
         fail($sformatf("%s: PSLVERR before the reset", name));
       end
-      if (!write && !error && (read_data & 32'hFFFF) != old_value) begin
+      if (!write && !error && (read_data & 32'hFFFF) !== old_value) begin
         fail($sformatf("%s: read %08h, expected %08h", name, read_data, old_value));
       end
-      if (!write && error && read_data != 0) begin
+      if (!write && error && read_data !== 0) begin
         fail($sformatf("%s: refused read returned %08h", name, read_data));
       end
     end
@@ -1456,7 +1494,7 @@ module dmap_tb;
           edges_after(sweep_fall_count) <= 5) begin
         apb_at_edge = 1'b1;
         apb_transfer(1'b0, ADDRESS_DETAIL_GAIN, 32'h0, value, error, waits);
-        if (waits != 1 || !error || value != 0) begin
+        if (waits != 1 || !error || value !== 0) begin
           fail($sformatf("%s: access during rst_n took %0d wait states, PSLVERR %0d, data %08h", name,
                          waits - 1, error, value));
         end
@@ -1485,8 +1523,8 @@ module dmap_tb;
       end
       pclk_step();
       if (apb && sweep_fallen && !sweep_released && edges_after(sweep_fall_count) >= 4 &&
-          edges_after(sweep_fall_count) <= 8 && apb_sampled_ready === 1'b1) begin
-        fail($sformatf("%s: PREADY high during presetn", name));
+          edges_after(sweep_fall_count) <= 8 && apb_sampled_ready !== 1'b0) begin
+        fail($sformatf("%s: PREADY %b during presetn", name, apb_sampled_ready));
       end
     end
     if (core != apb && !probed) begin
@@ -1496,7 +1534,7 @@ module dmap_tb;
     // first accesses after the reset, from the first pclk cycle on
     apb_at_edge = 1'b1;
     apb_transfer(1'b0, ADDRESS_ID, 32'h0, value, error, waits);
-    if (!(error == 1'b0 && value == ID_VALUE) && !(core && error == 1'b1 && value == 0)) begin
+    if (!(error == 1'b0 && value === ID_VALUE) && !(core && error == 1'b1 && value === 0)) begin
       fail($sformatf("%s: first access after the reset gave PSLVERR %0d, data %08h", name, error, value));
     end
     forever begin
@@ -1510,14 +1548,14 @@ module dmap_tb;
       end
     end
     value = value & 32'hFFFF;
-    if (core && value != 0) begin
+    if (core && value !== 0) begin
       fail($sformatf("%s: DETAIL_GAIN %08h after a core reset", name, value));
     end
     if (!core) begin
-      if (completed && completed_before_fall && write && value != new_value) begin
+      if (completed && completed_before_fall && write && value !== new_value) begin
         fail($sformatf("%s: finished write lost (%08h)", name, value));
       end
-      if (value != old_value && !(write && value == new_value)) begin
+      if (value !== old_value && !(write && value === new_value)) begin
         fail($sformatf("%s: DETAIL_GAIN %08h, expected %08h or the write", name, value, old_value));
       end
     end

@@ -110,8 +110,8 @@ module dmap_xcheck_tb;
     end
     if (apb_pready !== 1'b1) begin
       $error("APB access to %03h never completed", address);
-    end else if (!write && $isunknown(apb_prdata)) begin
-      $error("APB read of %03h returned %h", address, apb_prdata);
+    end else if ($isunknown(apb_prdata)) begin
+      $error("APB %s of %03h completed with PRDATA %h", write ? "write" : "read", address, apb_prdata);
     end
     @(negedge pclk);
     apb_psel = 1'b0;
