@@ -24,12 +24,12 @@ sim-bench:
 	@$(SIM_RUNS) | { \
 	failed=0; \
 	while read -r plusargs; do \
-		name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); \
+		name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); start=$$(date +%s); \
 		if $(SIMULATE_BENCH) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1 && \
 				$(call passed,$(SIM_DIR)/$$name.log,BENCH PASS); then \
-			echo "pass  $$name"; \
+			echo "pass  $$name ($$(( $$(date +%s) - start )) s)"; \
 		else \
-			echo "FAIL  $$name (see $(SIM_DIR)/$$name.log)"; failed=1; \
+			echo "FAIL  $$name ($$(( $$(date +%s) - start )) s, see $(SIM_DIR)/$$name.log)"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed; }
