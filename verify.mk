@@ -45,10 +45,11 @@ bench:
 	$(VERILATOR_BUILD) --top-module dmap_tb $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) \
 		--Mdir $(BENCH_DIR) -o dmap_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 	$(BENCH_RUNS) | { failed=0; while read -r plusargs; do \
-		name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',_'); \
+		name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',_'); start=$$(date +%s.%N); \
 		$(BENCH_DIR)/dmap_tb $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$name.log 2>&1; \
+		seconds=$$(awk -v start=$$start -v end=$$(date +%s.%N) 'BEGIN { printf "%.1f", end - start }'); \
 		last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | grep -v '^ *$$' | tail -1); \
-		if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$name"; else echo "FAIL  $$name: $$last"; failed=1; fi; \
+		if [ "$$last" = "BENCH PASS" ]; then echo "pass  $$name ($$seconds s)"; else echo "FAIL  $$name: $$last"; failed=1; fi; \
 	done; exit $$failed; }
 	grep -h "^FIGURE" $(BENCH_DIR)/test_workload.log
 

@@ -27,6 +27,7 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 	{ tail -20 $(2:.odb=.log); exit 1; }
 
 .PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases power-views
+.PHONY: netlist-bench netlist-bench-bad
 .PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
@@ -90,6 +91,47 @@ scan-shift: $(MEASURE_DIR)/dmap.v tests/scan/dmap_scan_tb.sv
 
 scan-shift-bad: $(MEASURE_DIR)/bad_scan_shift.v tests/scan/dmap_scan_tb.sv
 	@$(call refused,scan_shift,scan_shift_bad,$(call scan_shift,$<),scan_shift: FAIL chain 5)
+
+# bench runs on the netlists
+# Every bench run of design.json, four-state from power-up unknowns, on the synthesized
+# netlist as it stands in $(RUN) and on the routed one of the measured database.
+NETLIST_BENCH_DIR = $(MEASURE_DIR)/bench
+NETLIST_BENCH_TIMEOUT = 600
+netlist_copy = test -f $(RUN)/synth.v || { echo "netlist_bench: FAIL no synthesized netlist '$(RUN)/synth.v'"; exit 1; }; \
+	mkdir -p $(NETLIST_BENCH_DIR) && sed -e 's/_ASAP7_75t_S\?L /_ASAP7_75t_R /' $(RUN)/synth.v > $(NETLIST_BENCH_DIR)/synth.v
+netlist_run = timeout $(NETLIST_BENCH_TIMEOUT) $(SIMULATE_BENCH_NETLIST) $(1) $(2) +period_ns=$(SIM_PERIOD_NS) > $(3) 2>&1
+
+netlist-bench: $(MEASURE_DIR)/dmap.v
+	@$(netlist_copy)
+	@cp $< $(NETLIST_BENCH_DIR)/routed.v
+	@sha256sum $(RUN)/synth.v $(MEASURE_DB) | sed 's/^/netlist_bench: input /'
+	@failed=0; count=0; for netlist in synth routed; do \
+		for plusargs in $$($(SIM_RUNS) | tr ' ' '@'); do \
+			plusargs=$$(echo $$plusargs | tr '@' ' '); \
+			name=$$netlist-$$(echo $$plusargs | tr -d '+' | tr ' =' ',_'); \
+			start=$$(date +%s); count=$$((count + 1)); \
+			if $(call netlist_run,$(NETLIST_BENCH_DIR)/$$netlist.v,$$plusargs,$(NETLIST_BENCH_DIR)/$$name.log) && \
+					$(call passed,$(NETLIST_BENCH_DIR)/$$name.log,BENCH PASS); then \
+				echo "pass  $$name ($$(( $$(date +%s) - start )) s)"; \
+			else \
+				echo "FAIL  $$name ($$(( $$(date +%s) - start )) s, see $(NETLIST_BENCH_DIR)/$$name.log)"; failed=$$((failed + 1)); \
+			fi; \
+		done; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "netlist_bench: PASS $$count of $$count runs"; \
+	else echo "netlist_bench: FAIL $$failed of $$count runs"; exit 1; fi
+
+# The same runs must fail on a synthesized netlist with one XOR2 gate turned into an XNOR2.
+netlist-bench-bad:
+	@$(netlist_copy)
+	@python3 tests/cases/bad_netlist.py $(NETLIST_BENCH_DIR)/synth.v $(NETLIST_BENCH_DIR)/bad_synth.v
+	@if $(call netlist_run,$(NETLIST_BENCH_DIR)/bad_synth.v,+test=workload,$(NETLIST_BENCH_DIR)/bad_synth.log); then \
+		echo "netlist_bench passed a bad input"; exit 1; \
+	fi; \
+	grep -q "^BENCH FAIL" $(NETLIST_BENCH_DIR)/bad_synth.log || \
+		{ tail -n 5 $(NETLIST_BENCH_DIR)/bad_synth.log; echo "netlist_bench: the bad input's run ends without the bench's verdict"; exit 1; }; \
+	grep -m1 -B2 "^BENCH FAIL" $(NETLIST_BENCH_DIR)/bad_synth.log | head -1; \
+	echo "netlist_bench fails on the bad input, as it must"
 
 # power
 # Each workload runs twice on the netlist: once to find its window in the testbench's log,
