@@ -70,7 +70,9 @@ starts with Cb. Codes lie in 4 to 1019. A line has WIDTH/2 pixels, sent one
 every second cycle, and a frame ceil(R/2) lines, where R is the number of
 rows that the frame received (HEIGHT in normal operation). TVALID is 0 between
 pixels. TDATA holds its last value while TVALID is 0. TUSER and TLAST also
-hold, except that a core reset clears them with TVALID.
+hold, except that a core reset clears them with TVALID. In a four-state
+simulation from power-up unknowns, TVALID is known in every cycle once a core
+reset has acted, and no transfer carries an unknown bit.
 
 Each HD pixel (x, y) leaves a fixed number of cycles after input pixel
 (2x, 2y), TAPS/2 + 2 line periods plus at most 64 cycles, as derived in the
@@ -83,7 +85,9 @@ The APB3 slave is 32 bits wide with a 12-bit byte address. Every access
 crosses into ``clk``, where all registers live, and takes wait states
 (PREADY low) until the answer is back, typically 4 to 6 ``pclk`` cycles at
 100 MHz. PSLVERR is only valid with PREADY. A refused write changes nothing;
-a refused read returns 0.
+a refused read returns 0. Once both resets have acted, PREADY is known in
+every cycle, and every completed access has a known PSLVERR and all 32 bits
+of PRDATA known.
 
 An access is taken in the first cycle in which PSEL is 1, so PENABLE is not
 read. A write returns PRDATA = 0. STATUS may be written at any time (bits that

@@ -589,8 +589,9 @@ runs, the sign-off bench and the netlist simulations still catch logic that
 uses read data from a later cycle. This is stricter than the model of
 release 1.2, which returned a word after a write. A copy of the RTL whose
 vertical decimator takes most of the second half of its taps from the
-macros one cycle after the read passes the bench without the check
-(``+no_stale_read_check``) and fails it with it.
+macros one cycle after the read passes the bench without the check and
+fails it with it, at its first transfer, because the bench compares every
+output bit in four states.
 
 The macros keep their lead, measured at their own clock pins: 60 to 74 ps
 ahead of the registers at FF and about 130 ps at SS. The gate sits beside

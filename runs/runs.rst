@@ -50,6 +50,7 @@ real tracks, and DRC is the router's markers.
    u8   019-release-1.3-trials        clock tree  +13.0     0         +7.4                              54,366    1397c34+
    u9   019-release-1.3-trials        GDS         +28.1     0         +12.0      0         0    58,706  54,774    e7ba488
    020  020-release-1.3               GDS         +28.1     0         +12.0      0         0    58,706  54,774    e7ba488
+   021  021-testbench-four-state      GDS         +28.1     0         +12.0      0         0    58,706  54,774    e7ba488
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -77,4 +78,6 @@ trials of the macro clock gates (run 019), which stopped at the clock tree
 stage up to u8; u6 built u4's tree again and has no row, and u9's slacks
 are the ECO stage's. Run 020 is release 1.3,
 u9's flow from a clean checkout, with the same ``final.def`` (SHA-256
-``2c1a3e10...``); sign-off read +32.5 ps of setup and +11.7 ps of hold.
+``2c1a3e10...``); sign-off read +32.5 ps of setup and +11.7 ps of hold. Run
+021 built release 1.3's layout again from e7ba488, with the same
+``final.def``, to run the changed testbench on its netlists.
