@@ -124,14 +124,14 @@ endef
 views: $(RUN)/final.gds
 	$(call write_views,$(RUN))
 
-# Every level from a clean checkout to GDS, the whole sign-off command and the project's own
-# measurements, with the views held against the block and the power reports added to them. A
-# sign-off that is not a pass leaves make failing, after the measurements. SIGNOFF_FLAGS passes
-# --record or --release on to the command.
+# Every level from a clean checkout to GDS, the whole sign-off command, the project's own
+# measurements and the four-state bench runs on the netlists, with the views held against the
+# block and the power reports added to them. A sign-off that is not a pass leaves make failing,
+# after the measurements. SIGNOFF_FLAGS passes --record or --release on to the command.
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run signoff/dmap.toml -j 4 --out build/signoff/dmap $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory measure views-check power-views; measured=$$?; \
+	$(MAKE) --no-print-directory measure views-check power-views netlist-bench; measured=$$?; \
 	[ $$status -eq 0 ] && [ $$measured -eq 0 ]
 
 # cells that layout added to the synthesized netlist, by cause

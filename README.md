@@ -232,11 +232,11 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   minutes.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
-  must fail on a damaged netlist). It is not in CI.
+  must fail on a damaged netlist). `make signoff` runs it; CI does not.
 - `make signoff` builds the block from a clean checkout to GDS, runs the
   whole sign-off command on `signoff/dmap.toml` and then the project's own
-  measurements, holds the views against the block and adds the power reports
-  to the views. `SIGNOFF_FLAGS=--record` or `--release` is passed on to the
+  measurements and the four-state bench runs on both netlists, holds the
+  views against the block and adds the power reports to the views. `SIGNOFF_FLAGS=--record` or `--release` is passed on to the
   command. The sign-off command takes about 85 minutes, and
   the three power simulations about 40 minutes each; they can be started
   beside the command once the GDS exists (runs 018 and 020 did so).
