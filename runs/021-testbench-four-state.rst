@@ -144,9 +144,13 @@ What was not run
   the testbench differs from its locked copy until the lock takes it.
   ``make signoff-lock`` shows the failure (``2 of 49 locked files are
   missing or changed: tb/dmap_tb.sv, tb/dmap_xcheck_tb.sv``). The command
-  refuses a pending row for the lock ("the lock can't be left open"), so
-  ``make ci`` runs its function checks without lock, and ``tb/pending``
-  lists the item under the project's own key ``lock_testbench``.
+  refuses a pending row for the lock ("the lock can't be left open"), in
+  the early list too, so ``make ci`` runs its function checks without lock
+  and leaves out ``make early``, whose ``--early`` run always includes lock
+  and failed on it in a clean clone of 12387fa (the constraint checks in
+  that run passed: placement, constrained, exceptions and sdc).
+  ``tb/pending`` lists the item under the project's own key
+  ``lock_testbench``.
 - The layout, timing, power and physical checks were not run again, since
   the layout is run 020's.
 - The stale-read check of a clock period without an edge still runs only in
