@@ -193,8 +193,11 @@ weigh them:
   than with a counterexample. The check still fails, as only a proof passes.
 - **Clock-path slew** has no limit of the project's own, since no constraint
   sets one; sign-off's clock slew is 26.6 ps at TT against the kit's 60 ps.
-- **Bench time.** The twelve bench runs take about 27 s of CPU time of the
-  30 s budget in `design.json`, on a loaded machine.
+- **Bench time.** The sign-off command counted 43 s for the twelve bench
+  runs in run 021, over the 40 s that it asks and the 30 s budget in
+  `design.json`, on a machine running 8 other jobs; release 1.3's bench took
+  about 27 s on a loaded machine. The changed testbench's `workload` run
+  takes the same time as release 1.3's within the noise.
 - **Not visible at the ports.** That the input is ignored for four cycles
   after `rst_n` rises cannot be seen at the ports, since RUN is 0 after a core
   reset. The ingress's own unit bench does not check NO_SOF after a timeout;
