@@ -137,6 +137,15 @@ routed one. The bench's 43 s is over the 40 s that the command asks of the
 twelve runs, on the loaded machine; release 1.3's README gave about 27 s
 for its bench.
 
+CI
+--
+
+``.ci/run`` with an empty HOME passed 21 of 21 targets in a clean clone of
+21c035d in 24 minutes (1,442 s), with the lock and the early checks left
+out as below. An earlier clean-clone run of 2ed328e passed its first 19
+targets and stopped at ``equiv-layout`` when the build disk filled; old
+build folders were removed before the run of 21c035d.
+
 What was not run
 ----------------
 

@@ -196,8 +196,10 @@ weigh them:
 - **Bench time.** The sign-off command counted 43 s for the twelve bench
   runs in run 021, over the 40 s that it asks and the 30 s budget in
   `design.json`, on a machine running 8 other jobs; release 1.3's bench took
-  about 27 s on a loaded machine. The changed testbench's `workload` run
-  takes the same time as release 1.3's within the noise.
+  about 27 s on a loaded machine. In the CI run of commit 21c035d, on an
+  otherwise idle machine, the command left no such note, so the runs took
+  under 40 s. The changed testbench's `workload` run takes the same time as
+  release 1.3's within the noise.
 - **Not visible at the ports.** That the input is ignored for four cycles
   after `rst_n` rises cannot be seen at the ports, since RUN is 0 after a core
   reset. The ingress's own unit bench does not check NO_SOF after a timeout;
@@ -235,9 +237,9 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   and equivalence of the netlists with the RTL, and the two damaged copies
   that the four-state bench must fail. The lock check and the early sign-off
   checks on the placed layout stand apart (`make signoff-lock`,
-  `make early`) while the testbench differs from its locked copy. `.ci/run` installs what it needs and calls it; with an empty HOME, in
-  a clean clone of commit 770039c, it passed 21 of 21 targets in about 40
-  minutes.
+  `make early`) while the testbench differs from its locked copy.
+  `.ci/run` installs what it needs and calls it; with an empty HOME, in a
+  clean clone of commit 21c035d, it passed 21 of 21 targets in 24 minutes.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make signoff` runs it; CI does not.
