@@ -31,8 +31,9 @@ and the cycle in which each pixel leaves are those of release 1.2.
 
 From release 1.3 on, the testbench (`tb/dmap_tb.sv`, `tb/dmap_xcheck_tb.sv`)
 and the bench's cases stand in the locked files beside the limits, and the
-sign-off command's lock check holds the project's copies equal to them.
-Releases 1.0 to 1.2 still rebuild their layouts from their commits, but
+sign-off command's lock check holds the project's copies equal to them. The
+testbench of commit b8fbbe4 on differs from the locked one until the lock
+takes it (see the status below). Releases 1.0 to 1.2 still rebuild their layouts from their commits, but
 their sign-off now fails its lock check, because their benches differ from
 the locked one (the testbench and cases of release 1.2's commit differ in
 four files, those of 1.0 and 1.1 in 36; compared with git, the lock check
