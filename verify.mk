@@ -113,7 +113,7 @@ signoff-lock:
 # closing line counts them. The early checks always include the lock check, so they stay out
 # while the testbench differs from its locked copy (tb/pending, lock_testbench).
 CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
-	signoff-function synth place check check-bad-floorplan gds check-route check-bad-route \
+	signoff-function synth place check check-bad-floorplan gds check-route check-bad-route netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 .PHONY: ci
 ci:

@@ -235,15 +235,16 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   bench runs, the unit benches, the four-state check after reset, the
   sign-off command's function checks (design, bench, coverage, mutants), the
   flow at full size from synthesis to GDS, the floorplan and routing checks
-  and equivalence of the netlists with the RTL, and the two damaged copies
-  that the four-state bench must fail. The lock check and the early sign-off
+  and equivalence of the netlists with the RTL, the bench runs four-state on
+  the synthesized and routed netlists, and the two damaged copies that the
+  four-state bench must fail. The lock check and the early sign-off
   checks on the placed layout stand apart (`make signoff-lock`,
   `make early`) while the testbench differs from its locked copy.
   `.ci/run` installs what it needs and calls it; with an empty HOME, in a
   clean clone of commit 21c035d, it passed 21 of 21 targets in 24 minutes.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
-  must fail on a damaged netlist). `make signoff` runs it; CI does not.
+  must fail on a damaged netlist). `make ci` and `make signoff` run it.
 - `make signoff` builds the block from a clean checkout to GDS, runs the
   whole sign-off command on `signoff/dmap.toml` and then the project's own
   measurements and the four-state bench runs on both netlists, holds the
