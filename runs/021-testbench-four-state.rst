@@ -142,7 +142,11 @@ CI
 
 ``.ci/run`` with an empty HOME passed 21 of 21 targets in a clean clone of
 21c035d in 24 minutes (1,442 s), with the lock and the early checks left
-out as below. An earlier clean-clone run of 2ed328e passed its first 19
+out as below. From 688423a on, ``make ci`` also runs ``netlist-bench`` and
+``netlist-bench-bad`` on the layout that it builds; in a clean clone of
+688423a it passed 23 of 23 targets in 29 minutes (1,762 s), the netlist
+runs taking 213 s, on a synthesized netlist and routed database with the
+same SHA-256 as this record's rebuild. An earlier clean-clone run of 2ed328e passed its first 19
 targets and stopped at ``equiv-layout`` when the build disk filled; old
 build folders were removed before the run of 21c035d.
 

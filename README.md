@@ -199,7 +199,7 @@ weigh them:
   `design.json`, on a machine running 8 other jobs; release 1.3's bench took
   about 27 s on a loaded machine. In the CI run of commit 21c035d, on an
   otherwise idle machine, the command left no such note, so the runs took
-  under 40 s. The changed testbench's `workload` run takes the same time as
+  under 40 s; nor did it in that of 688423a. The changed testbench's `workload` run takes the same time as
   release 1.3's within the noise.
 - **Not visible at the ports.** That the input is ignored for four cycles
   after `rst_n` rises cannot be seen at the ports, since RUN is 0 after a core
@@ -241,7 +241,7 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   checks on the placed layout stand apart (`make signoff-lock`,
   `make early`) while the testbench differs from its locked copy.
   `.ci/run` installs what it needs and calls it; with an empty HOME, in a
-  clean clone of commit 21c035d, it passed 21 of 21 targets in 24 minutes.
+  clean clone of commit 688423a, it passed 23 of 23 targets in 29 minutes.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make ci` and `make signoff` run it.
