@@ -100,20 +100,17 @@ formal-detail-bad:
 		[ $$status -eq 2 ] && grep -q "^FAIL" detail_second_line/status && \
 		[ -s detail_second_line/engine_0/trace.vcd ]; }
 
-# The sign-off command's function group. The lock check stands apart while the testbench
-# differs from its locked copy (tb/pending, lock_testbench), since the command refuses a
-# pending row for it.
+# The sign-off command's function group
 signoff-function:
-	signoff run signoff/dmap.toml --only design,bench,coverage,mutants -j 4 --out build/signoff-function
+	signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
 
 signoff-lock:
 	signoff run signoff/dmap.toml --only lock --out build/signoff-lock
 
 # The test command: every target below runs even when an earlier one fails, and the
-# closing line counts them. The early checks always include the lock check, so they stay out
-# while the testbench differs from its locked copy (tb/pending, lock_testbench).
+# closing line counts them.
 CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
-	signoff-function synth place check check-bad-floorplan gds check-route check-bad-route netlist-bench netlist-bench-bad \
+	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 .PHONY: ci
 ci:
