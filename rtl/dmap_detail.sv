@@ -121,6 +121,7 @@ module dmap_detail
 
   dmap_line_ram u_line (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(store_read | store_write),
     .write_enable(store_write),
     .address(store_address),

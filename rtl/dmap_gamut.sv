@@ -289,6 +289,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank0 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[0]),
     .write_enable(write_enable),
     .address(bank_address[0]),
@@ -298,6 +299,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank1 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[1]),
     .write_enable(write_enable),
     .address(bank_address[1]),
@@ -307,6 +309,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank2 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[2]),
     .write_enable(write_enable),
     .address(bank_address[2]),
@@ -316,6 +319,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank3 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[3]),
     .write_enable(write_enable),
     .address(bank_address[3]),
@@ -325,6 +329,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank4 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[4]),
     .write_enable(write_enable),
     .address(bank_address[4]),
@@ -334,6 +339,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank5 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[5]),
     .write_enable(write_enable),
     .address(bank_address[5]),
@@ -343,6 +349,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank6 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[6]),
     .write_enable(write_enable),
     .address(bank_address[6]),
@@ -352,6 +359,7 @@ module dmap_gamut
 
   dmap_table_ram u_bank7 (
     .clk(clk),
+    .test_enable(test_enable),
     .chip_enable(chip_enable[7]),
     .write_enable(write_enable),
     .address(bank_address[7]),

@@ -1,6 +1,7 @@
 // One 256x128 table bank, clocked only in the cycles that access it
 module dmap_table_ram (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         chip_enable,
   input  logic         write_enable,
   input  logic [7:0]   address,
@@ -9,19 +10,23 @@ module dmap_table_ram (
 );
 
   logic ram_clk;
+  logic access;
 
-  // The macro holds no scan flops, so its gate takes no test enable and the
-  // macro is clocked only when its chip enable is set, in shift too.
+  // The chip enable comes from scan flops, which shift random data, so the
+  // macro is held off while scan_en is high: no clock edge and no access.
+  // The gate takes no test enable, since the macro holds no scan flops.
+  assign access = chip_enable & ~test_enable;
+
   dmap_clock_gate u_gate (
     .clk(clk),
-    .enable(chip_enable),
+    .enable(access),
     .test_enable(1'b0),
     .gated_clk(ram_clk)
   );
 
   fakeram_256x128 u_ram (
     .clk(ram_clk),
-    .ce_in(chip_enable),
+    .ce_in(access),
     .we_in(write_enable),
     .addr_in(address),
     .wd_in(write_data),

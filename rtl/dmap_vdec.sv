@@ -221,6 +221,7 @@ module dmap_vdec
   for (genvar m = 0; m < MACROS; m++) begin : g_line
     dmap_line_ram u_line (
       .clk(clk),
+      .test_enable(test_enable),
       .chip_enable(chip_enable[m]),
       .write_enable(write_enable[m]),
       .address(stage1_address),
