@@ -41,14 +41,14 @@ $(RUN)/synth.v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(S
 
 # floorplan: outline, macros, pins and taps
 floorplan: $(RUN)/2_floorplan.odb
-$(RUN)/2_floorplan.odb: $(RUN)/synth.v $(call stamp,floorplan,$(SETUP_FILES) flow/floorplan.tcl flow/pins.tcl, \
-		$(SETUP_WORDS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE))
+$(RUN)/2_floorplan.odb: $(RUN)/synth.v $(call stamp,floorplan,$(SETUP_FILES) flow/floorplan.tcl flow/pins.tcl flow/spares.tcl, \
+		$(SETUP_WORDS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE) $(SPARE_PITCH) $(SPARE_REACH))
 	$(call logged,SYNTH_NETLIST=$< OUTPUT_DB=$@ $(LAYOUT) flow/floorplan.tcl,2_floorplan)
 	grep -h "^floorplan:" $(LOGS)/2_floorplan.log
 
 # scan flops in place of plain ones
 scan: $(RUN)/3_scan.odb
-$(RUN)/3_scan.odb: $(RUN)/2_floorplan.odb $(call stamp,scan,$(SETUP_FILES) flow/scan.tcl,$(SETUP_WORDS))
+$(RUN)/3_scan.odb: $(RUN)/2_floorplan.odb $(call stamp,scan,$(SETUP_FILES) flow/scan.tcl,$(SETUP_WORDS) $(SCAN_SKIP))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ SCAN_STEP=swap $(LAYOUT) flow/scan.tcl,3_scan)
 	grep -h "^scan:" $(LOGS)/3_scan.log
 

@@ -41,6 +41,9 @@ export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.16
 export MACRO_GATE_DISTANCE = 10
 export TAP_DISTANCE = 25
+# Every placeable site lies within SPARE_REACH um, Manhattan, of a spare cluster's centre.
+export SPARE_PITCH = 24
+export SPARE_REACH = 30
 
 # power grid
 export POWER_STRAP_PITCH = 5.4
@@ -50,7 +53,7 @@ export MESH_PITCH = 21.6
 export FLOW_SDC = constraints/dmap_flow.sdc
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 16
-export SCAN_SKIP = *sync.stage*
+export SCAN_SKIP = *sync.stage* spare_*
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -226,4 +226,41 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $halo -halo_width_y $halo
 
+# Back-to-back macros stand on the macro grid, which leaves 0.56 to 1.27 um of rows between
+# their halos. Those rows and their taps are removed, since nothing placed there reaches a pin.
+set macros [concat $banks $line_macros]
+foreach left $macros {
+    foreach right $macros {
+        set left_box [$left getBBox]
+        set right_box [$right getBBox]
+        set gap [ord::dbu_to_microns [expr {[$right_box xMin] - [$left_box xMax]}]]
+        set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
+        set top [expr {min([$left_box yMax], [$right_box yMax])}]
+        if {$gap <= 0 || $gap >= 2 * $halo + $macro_step || $top <= $bottom} {
+            continue
+        }
+        set removed 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box xMin] >= [$left_box xMax] && [$box xMax] <= [$right_box xMin] && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+                odb::dbRow_destroy $row
+                incr removed
+            }
+        }
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {![[$inst getMaster] isBlock] && [$box xMin] >= [$left_box xMax] && [$box xMax] <= [$right_box xMin] \
+                    && [$box yMin] >= $bottom && [$box yMax] <= $top} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {$removed > 0} {
+            puts [format "floorplan: %d short rows removed between %s and %s, %.2f um apart" $removed [$left getName] [$right getName] $gap]
+        }
+    }
+}
+
+# spare cells
+source flow/spares.tcl
+
 write_db $::env(OUTPUT_DB)
