@@ -13,7 +13,7 @@ CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/, \
 	asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
 	asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
 SIMULATE_NETLIST = poppy sim -nospecify --threads $(SIMULATION_THREADS) $(CELL_MODELS) $(MACRO_MODELS)
-SIMULATE_SCAN = $(SIMULATE_NETLIST) tests/scan/dmap_scan_tb.sv --top dmap_scan_tb
+SIMULATE_SCAN = $(SIMULATE_NETLIST) tests/scan/dmap_scan_macro_monitor.sv tests/scan/dmap_scan_tb.sv --top dmap_scan_tb
 SIMULATE_POWER = $(SIMULATE_NETLIST) $(SIM_BENCH) tests/power/dmap_power_top.sv --top dmap_power_top
 SIMULATE_BENCH_NETLIST = $(SIMULATE_NETLIST) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
 
