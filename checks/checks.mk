@@ -28,11 +28,11 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 
 .PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases power-views
 .PHONY: netlist-bench netlist-bench-bad
-.PHONY: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad measure-bad
+.PHONY: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
 measure: scan-shift scan-balance clock-gating slvt-share power
-measure-bad: scan-shift-bad scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad
+measure-bad: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad
 
 # database checks
 scan-balance:
@@ -76,21 +76,30 @@ $(MEASURE_DIR)/dmap.layout.v: $(MEASURE_DIR)/database.stamp checks/write_netlist
 	MEASURE_DB=$(MEASURE_DB) OUTPUT_NETLIST=$@ $(MEASURE_LAYOUT) checks/write_netlist.tcl > $(MEASURE_DIR)/netlist.log 2>&1 || \
 		{ tail -20 $(MEASURE_DIR)/netlist.log; exit 1; }
 
-$(MEASURE_DIR)/bad_scan_shift.layout.v: $(MEASURE_DIR)/database.stamp checks/write_netlist.tcl tests/cases/bad_scan_shift.tcl
-	@$(call damaged,tests/cases/bad_scan_shift.tcl,$(MEASURE_DIR)/bad_scan_shift.odb)
-	MEASURE_DB=$(MEASURE_DIR)/bad_scan_shift.odb OUTPUT_NETLIST=$@ $(MEASURE_LAYOUT) checks/write_netlist.tcl \
-		> $(MEASURE_DIR)/bad_scan_shift_netlist.log 2>&1 || { tail -20 $(MEASURE_DIR)/bad_scan_shift_netlist.log; exit 1; }
+$(MEASURE_DIR)/bad_scan_shift.layout.v $(MEASURE_DIR)/bad_macro_shift.layout.v: \
+		$(MEASURE_DIR)/bad_%.layout.v: $(MEASURE_DIR)/database.stamp checks/write_netlist.tcl tests/cases/bad_%.tcl
+	@$(call damaged,tests/cases/bad_$*.tcl,$(MEASURE_DIR)/bad_$*.odb)
+	MEASURE_DB=$(MEASURE_DIR)/bad_$*.odb OUTPUT_NETLIST=$@ $(MEASURE_LAYOUT) checks/write_netlist.tcl \
+		> $(MEASURE_DIR)/bad_$*_netlist.log 2>&1 || { tail -20 $(MEASURE_DIR)/bad_$*_netlist.log; exit 1; }
 
 # scan shift
 # The harness shifts for the longest chain that the database can hold plus its compared bits.
 scan_shift = timeout $(SCAN_TIMEOUT) $(SIMULATE_SCAN) $(1) \
 	+scan_flops=$$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) +longest=$$(( $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) / 8 + 64 ))
 
-scan-shift: $(MEASURE_DIR)/dmap.v tests/scan/dmap_scan_tb.sv
+SCAN_BENCH = tests/scan/dmap_scan_tb.sv tests/scan/dmap_scan_macro_monitor.sv
+
+scan-shift: $(MEASURE_DIR)/dmap.v $(SCAN_BENCH)
 	@$(call verdict,scan_shift,scan_shift,$(call scan_shift,$<))
 
-scan-shift-bad: $(MEASURE_DIR)/bad_scan_shift.v tests/scan/dmap_scan_tb.sv
+scan-shift-bad: $(MEASURE_DIR)/bad_scan_shift.v $(SCAN_BENCH)
 	@$(call refused,scan_shift,scan_shift_bad,$(call scan_shift,$<),scan_shift: FAIL chain 5)
+
+# The bank that bad_macro_shift.tcl frees must show both clock edges and enabled cycles.
+SCAN_SHIFT_BAD_MACRO = scan_shift: FAIL.* macro u_gamut\.u_bank2\.u_ram: [1-9][0-9]* clock edges, [1-9][0-9]* enabled cycles
+
+scan-shift-bad-macro: $(MEASURE_DIR)/bad_macro_shift.v $(SCAN_BENCH)
+	@$(call refused,scan_shift,scan_shift_bad_macro,$(call scan_shift,$<),$(SCAN_SHIFT_BAD_MACRO))
 
 # bench runs on the netlists
 # Every bench run of design.json, four-state from power-up unknowns, on the synthesized

@@ -1,4 +1,5 @@
-// Shifts a known pattern through every scan chain of a dmap netlist and finds each chain's length
+// Shifts a known pattern through every scan chain of a dmap netlist, finds each chain's length
+// and checks that no SRAM macro is clocked or enabled meanwhile
 module dmap_scan_tb;
 
   timeunit 1ns;
@@ -7,6 +8,8 @@ module dmap_scan_tb;
   localparam int CHAINS = 16;
   localparam real PERIOD_NS = 10.0;
   localparam int COMPARED_BITS = 256;
+  localparam int MACROS = 18;
+  localparam string DUT_PATH = "dmap_scan_tb.dut.";
 
   // Both tester clocks run in phase, as the shift constraints assume.
   logic clk = 1'b0;
@@ -53,6 +56,10 @@ module dmap_scan_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // macro monitors
+  bind fakeram_256x128 dmap_scan_macro_monitor #(.MASTER("fakeram_256x128")) scan_monitor (.clk(clk), .ce_in(ce_in));
+  bind fakeram7_2048x39 dmap_scan_macro_monitor #(.MASTER("fakeram7_2048x39")) scan_monitor (.clk(clk), .ce_in(ce_in));
 
   int longest = 2048;
   int scan_flops = -1;
@@ -110,11 +117,16 @@ module dmap_scan_tb;
 
     // shift
     // Inputs change a quarter period after the rising edge, and the outputs are read there
-    // too, so the value read in cycle t is the chain's state after t edges.
+    // too, so the value read in cycle t is the chain's state after t edges. Each macro's
+    // chip enable is sampled at the same point, and its clock edges are counted from the first
+    // shift edge on.
     repeat (4) @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    dmap_scan_macros::shifting = 1'b1;
     for (int t = 0; t < cycles; t++) begin
       @(posedge clk);
       #(PERIOD_NS / 4.0);
+      -> dmap_scan_macros::sample;
       for (int chain = 0; chain < CHAINS; chain++) begin
         seen[chain][t] = scan_out[chain];
         shifted[chain][t] = state[chain][0];
@@ -122,6 +134,7 @@ module dmap_scan_tb;
         state[chain] = lfsr_step(state[chain]);
       end
     end
+    dmap_scan_macros::shifting = 1'b0;
 
     // lengths
     // Every scan flop has only QN, so a chain of N flops returns its input inverted when N is
@@ -151,11 +164,40 @@ module dmap_scan_tb;
     if (scan_flops >= 0 && total != scan_flops) begin
       problems = {problems, $sformatf(" %0d flops shifted of the netlist's %0d;", total, scan_flops)};
     end
+
+    // macros
+    // Over the shift a macro must see no rising clock edge and no sampled chip enable, and
+    // an unknown level on either counts against it. Names are given below the netlist's top.
+    foreach (dmap_scan_macros::names[macro]) begin
+      string name;
+      int edges;
+      int unknown_edges;
+      int enabled;
+      int unknown_enabled;
+      name = dmap_scan_macros::names[macro];
+      if (name.substr(0, DUT_PATH.len() - 1) == DUT_PATH) begin
+        name = name.substr(DUT_PATH.len(), name.len() - 1);
+      end
+      edges = dmap_scan_macros::edges[macro];
+      unknown_edges = dmap_scan_macros::unknown_edges[macro];
+      enabled = dmap_scan_macros::enabled[macro];
+      unknown_enabled = dmap_scan_macros::unknown_enabled[macro];
+      $display("macro %s (%s): %0d clock edges, %0d enabled cycles, %0d rises to unknown, %0d cycles with ce_in unknown",
+               name, dmap_scan_macros::masters[macro], edges, enabled, unknown_edges, unknown_enabled);
+      if (edges + enabled + unknown_edges + unknown_enabled > 0) begin
+        problems = {problems, $sformatf(" macro %s: %0d clock edges, %0d enabled cycles, %0d rises to unknown, %0d unknown ce_in;",
+                                        name, edges, enabled, unknown_edges, unknown_enabled)};
+      end
+    end
+    if (dmap_scan_macros::names.size() != MACROS) begin
+      problems = {problems, $sformatf(" %0d macros found of %0d;", dmap_scan_macros::names.size(), MACROS)};
+    end
+
     if (problems != "") begin
       $display("scan_shift: FAIL%s", problems);
     end else begin
-      $display("scan_shift: PASS %0d chains of %0d to %0d flops, %0d in all, each read back at scan_out",
-               CHAINS, shortest, longest_seen, total);
+      $display("scan_shift: PASS %0d chains of %0d to %0d flops, %0d in all, each read back at scan_out, %0d macros quiet",
+               CHAINS, shortest, longest_seen, total, MACROS);
     end
     $finish;
   end
