@@ -265,13 +265,46 @@ in the testbench alone, and no RTL, constraint or layout changed.
          and a stale macro read showed only at               line and column.
          the next OUT_CHECKSUM read, in the runs
          that read it.
-   T2    An unknown ``m_axis_tvalid`` was taken    medium T  Outside a core reset TVALID must be known in    ``make sim-valid-unknown`` (the
-         as no transfer, so a copy whose detail              every cycle; the output-stable checks while     same copy fails on the nknown
+   T2    An unknown ``m_axis_tvalid`` was taken    medium    Outside a core reset TVALID must be known in    ``make sim-valid-unknown`` (the
+         as no transfer, so a copy whose detail              every cycle; the output-stable checks while     same copy fails on the unknown
          recovery leaves its output valid without            VALID is low and during a reset use ``!==``.    TVALID)
-         a reset passed the run                              u
+         a reset passed the run
          ``timeout_last_slot``.
    T3    An unknown PSLVERR became 0 in the        low       Every completed APB transfer must carry a       four-state bench runs (``make
-         bench's ``bit`` variables, and unknown              known PSLVERR and all 32 bits of PRDATA known,  sim-bench``), the four- state
+         bench's ``bit`` variables, and unknown              known PSLVERR and all 32 bits of PRDATA known,  sim-bench``), the four-state
          PRDATA bits under a read mask or in a               and PREADY must be known in the access phase;   check after reset
          write's PRDATA were not seen.                       the reset sweep compares with ``!==``.
+   ====  ========================================  ========  ==============================================  =================================
+
+Release 1.4: spare cells, macros in shift, register spread
+----------------------------------------------------------
+
+Release 1.3 left three faults, which release 1.4 closes. The second is an
+RTL change; the first and third are in the flow.
+
+.. table:: Findings on release 1.3
+
+   ====  ========================================  ========  ==============================================  =================================
+   id    failing case                              severity  fix                                             covered by
+   ====  ========================================  ========  ==============================================  =================================
+   F1    A fix found after tape-out, such as one   medium    82 clusters of 15 spare cells, placed and       ``make spares`` (every site
+         more term in a stage enable, needs a                fixed at the floorplan on a grid that puts      within 30 um, every input tied,
+         cell. Release 1.3 has no spare cells, so            every placeable site within 30 um of one,       outputs unloaded, fixed, off the
+         a metal-only ECO has nothing to use and             inputs tied inside the cluster (plan, Spare     chains and the tree); ``make
+         every fix needs new base layers.                    cells).                                         spares-bad`` (a cluster removed,
+                                                                                                             an input left floating)
+   F2    In shift the chip enable registers, scan  medium    Each wrapper holds its macro's chip enable and  scan shift simulation (each
+         flops, carry random data, and the                   its gate's enable low while ``scan_en`` is      macro's clock edges and enabled
+         macros' gates take no test enable: in               high. Capture and function are unchanged.       cycles in shift, none allowed);
+         the scan shift simulation of release 1.3                                                            its damaged copy with one macro's
+         the 18 macros were clocked and written                                                              hold undone fails
+         at random in every shift cycle.
+   F3    The registers' clock arrivals spread      low       Each outlier branch is mended in the tree       flow tree report, register spread
+         23.8 ps at SS, over the 20 ps target,               script at its cause (run 022).                  at SS (run 022 and the release
+         and four changes of the tree builder's                                                              run)
+         settings did not close it. The outliers
+         are a few gated branches: the gamut's
+         address gate early, the register file's
+         response and the gamut's last stage
+         late.
    ====  ========================================  ========  ==============================================  =================================

@@ -162,10 +162,11 @@ starts with the ``pclk`` flops and passes to ``clk`` flops through a lockup
 latch on ``pclk``. ``scan_en`` reaches the scan flops and the 101 clock gates
 through a tree of four levels, and the test enable of the register groups'
 clock gates is ``scan_en`` too. The 18 macros' clock gates take no test
-enable, so in shift and capture each macro is clocked where its chip enable
-register, itself a scan flop, holds a 1. The macros therefore make random
-reads and writes during a scan test, as they did with a free-running clock,
-and the table must be loaded again after one. Shift runs at 100 MHz with
+enable. While ``scan_en`` is high each macro's wrapper holds its chip enable
+and its gate's enable low, so no macro is clocked or accessed in shift. In
+capture each macro is clocked where its chip enable register, itself a scan
+flop, holds a 1, so the macros make random reads and writes in capture
+cycles, and the table must be loaded again after a scan test. Shift runs at 100 MHz with
 both clocks from the tester in phase; ``scan_en`` must settle within one
 shift cycle before the first shift edge.
 
@@ -224,6 +225,38 @@ read data leaves 39 ps later and its inputs need 28 ps more hold, against
 budgets of 4 ns. All stay inside the port budgets. The formatter and the receiver should take
 their figures from release 1.2's views. The chains are 16 of 588 or 589
 flops.
+
+Spare cells
+-----------
+
+The block holds 82 clusters of 15 spare cells for a metal-only ECO (plan,
+Spare cells). ``doc/spare_cells.csv`` lists every cluster with its centre
+and every spare with its master and place; ``make spare-list`` writes it
+again from the layout. A spare is named ``spare_cXX_rYY_CELL``, where XX
+and YY give the cluster's place on a 12 um grid from the core's lower left
+corner, and its tie nets are ``spare_cXX_rYY_tie_lo`` and ``_tie_hi``.
+
+An ECO takes a spare in four steps, all in metal and vias:
+
+1. Pick the nearest cluster whose cell fits. Every placeable site lies
+   within 30 um of a cluster's centre.
+2. Disconnect the spare's inputs from the tie net and connect them to the
+   logic that the fix needs. Inputs that the fix leaves constant stay on the
+   tie nets.
+3. Connect the spare's output to its loads, after disconnecting them from
+   their old driver.
+4. For a spare flop, connect its clock to the nearest leaf net of its
+   clock, or through the cluster's clock gate, with the gate's clock on
+   that leaf net and its test enable on ``scan_en``. The flop is not in a
+   chain, so it is not tested by scan.
+
+The ECO must leave alone every cell, its place and its threshold (the base
+layers), the fill, the other clusters' tie nets, and the clock tree's
+buffers and their wiring except for the one new leaf connection. It
+reroutes only the nets that it changes, and the sign-off's ``[frozen]``
+check with ``keep = ["base_layers"]`` holds it to that. The spares are LVT
+and tied low or high, so an unused spare leaks and never switches (the
+leakage is in Power).
 
 Hand-off views
 --------------

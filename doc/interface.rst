@@ -262,3 +262,9 @@ Scan
 ``scan_en`` = 1 shifts all 16 chains at 100 MHz, with both clocks from the
 tester. Chains are balanced within 5%. In functional mode ``scan_en`` must be
 0 and ``scan_in`` is ignored.
+
+While ``scan_en`` is 1 no macro gets a clock edge or a chip enable, so the
+table and the line stores are neither read nor written in shift. In a
+capture cycle (``scan_en`` = 0) a macro is clocked and enabled where its
+chip enable register holds a 1, so capture can read and write the macros at
+random. The table must be loaded again after a scan test.

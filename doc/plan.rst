@@ -570,11 +570,26 @@ finishes, as before, and the table keeps its contents. An APB reset alone
 does not touch the ``clk`` domain's registers. A table access already
 issued in ``clk`` finishes whole, and video accesses go on.
 
-The gates' test enable is tied low. The macros hold no scan flops, so shift
-needs no macro clock. In shift and capture each macro is clocked where its
-chip enable register, itself a scan flop, holds a 1, so the macros make
-random accesses during a scan test, as they did with a free-running clock.
-The table must be loaded again after a scan test.
+The gates' test enable is tied low, since the macros hold no scan flops. In
+shift the chip enable registers, which are scan flops, carry the shifted
+data, so each wrapper holds its macro's chip enable and its gate's enable
+low while ``scan_en`` is high. Release 1.3 had no such hold, and its macros
+were clocked, read and written at random in every shift cycle.
+
+.. table:: What the macros do in each mode
+
+   ========  ========  ==========================================================
+   mode      scan_en   macros
+   ========  ========  ==========================================================
+   function  0         clocked and enabled in exactly the cycles that access them
+   shift     1         no clock edge, chip enable low: no access
+   capture   0         clocked and enabled where their chip enable register holds
+                       a 1, so they make random reads and writes
+   ========  ========  ==========================================================
+
+The table must be loaded again after a scan test, because capture cycles
+write it. The project's scan shift simulation counts each macro's clock
+edges and enabled cycles in shift and requires none.
 
 A gated macro sees no edge in a cycle without access, so it keeps its last
 read word instead of the unknown word that its simulation model gave after
@@ -646,6 +661,84 @@ gate by query as the driver of the macro's clock pin, and holds it there
 while the cells are spread. The gate drives the macro's 25 fF pin alone, so
 it is sized to ICGx5. The floorplan check holds every macro to a gate of its
 own within 10 um of the pin.
+
+Back-to-back macros stand on the 2.16 um macro grid, so between the halos
+of two facing pairs 0.56 um (banks) or 1.27 um (line stores) of rows were
+left, against the aim of no short rows there. Release 1.3 placed 660 cells
+in them, far from any pin that they served. From release 1.4 the floorplan
+removes those rows and their taps.
+
+Spare cells
+-----------
+
+The release after 1.4 is planned as a metal-only ECO on 1.4's routed
+database, in which only metal and vias change. A fix then needs cells that
+are already placed, so release 1.4 puts clusters of spare cells over the
+whole standard-cell area. The cluster holds what the fixes that such an ECO
+most likely needs take: a control term inverted or gated, one more AND or
+OR term in a register decode or a stage enable, a select, one or two state
+bits, and a clock gate for a new register.
+
+.. table:: Contents of a spare cluster
+
+   ============  =====  ==============  ===============================================
+   cell          count  master          serves
+   ============  =====  ==============  ===============================================
+   inverter      2      INVx2           inverting a term or a select
+   NAND2         2      NAND2x2         an AND term, with an inverter
+   NOR2          2      NOR2x2          an OR term, with an inverter
+   AOI21         1      AOI21x1         an enable qualified by a condition
+   OAI21         1      OAI21x1         the same, of the other polarity
+   XOR2          1      XOR2x2          a compare or a conditional inversion
+   select        1      AO22x2          a 2:1 select, with an inverter for the select
+   flop          2      DFFHQNx1        one or two state bits, the design's own flop
+   clock gate    1      ICGx2           a gated clock for a new register
+   tie high      1      TIEHIx1         the cluster's inputs tied high
+   tie low       1      TIELOx1         the cluster's inputs tied low
+   ============  =====  ==============  ===============================================
+
+The logic cells are x2 (AOI21 and OAI21 x1, their largest), so a spare
+can drive a few tens of um of wire to the logic that it mends. Every spare
+is LVT, the threshold of the block's flops and clock cells. SLVT stands at
+33.9% of the 35% limit and gets no more cells, and a metal-only ECO cannot
+change a cell's threshold later, so the spares take the faster of the two
+that remain: a fix is most often on a path near the period.
+
+Every input of a spare is tied through its own cluster's tie cells, so
+that an ECO that takes a spare rewires only inside the cluster and to the
+logic that it mends. The inputs of the NAND2, AOI21 and OAI21 cells are
+tied high and all others low, which shares the cluster's 29 inputs between
+the two tie cells. The flops' clocks and the clock gate's clock and enables
+are tied low, so the spares see no clock edge and draw no clock power. They
+are not on the tree: a branch for 164 spare flops and 82 gates would add
+sinks that the tree builder balances and that switch in every cycle, for
+cells that do nothing until an ECO takes them. An ECO that takes a flop
+wires its clock to the nearest leaf net of its clock, or through the
+cluster's clock gate, whose clock then goes to that leaf net. Every output
+is left unconnected. No spare is a scan flop or in a chain.
+
+The clusters stand on a checkerboard of pitch P, so every point of the core
+lies within P, Manhattan, of a grid point. Every placeable site must lie
+within 30 um of a cluster's centre, and P = 24 um leaves 6 um for the
+moves that keep a cluster off taps, pins and the places of the macro gates.
+A point that falls on a macro or its halo moves to the nearest room, and
+the two channels' ends and the core's edge beside the macros then need a
+few clusters more. The flow finds the rows, macros, halos and blockages by
+query, adds a cluster wherever a site is still out of reach, and drops the
+clusters that the others cover between them. Three rows of five, five and
+three cells with two empty sites between cells make a cluster 3.7 x 0.81 um,
+and where only a narrow stretch has room, beside the west edge, the cluster
+stands as a column of one cell a row. Four clusters more stand where a
+late fix is most likely: two in the table read channel between the north
+and south banks, one under the APB pins for the register file, and one
+beside the egress region.
+
+On release 1.4's floorplan that gives 81 grid points, 8 clusters added for
+reach and 11 dropped, and the 4 for likely fixes: 82 clusters of 15 cells,
+1,230 cells and about 180 um2, about 2% of the placed cells and of their
+area. The clusters are placed and fixed at the floorplan, before the cells
+are spread, and every repair, resizing, buffering and fill step leaves them
+alone. The spare report (``make spares``) holds the layout to all of this.
 
 Budgets
 -------
