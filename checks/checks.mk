@@ -26,13 +26,13 @@ refused = if $(call verdict,$(1),$(2),$(3)); then echo "$(1) passed a bad input"
 damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEASURE_LAYOUT) $(1) > $(2:.odb=.log) 2>&1 || \
 	{ tail -20 $(2:.odb=.log); exit 1; }
 
-.PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share power power-cases power-views
+.PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share spares spare-list power power-cases power-views
 .PHONY: netlist-bench netlist-bench-bad
-.PHONY: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad measure-bad
+.PHONY: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
-measure: scan-shift scan-balance clock-gating slvt-share power
-measure-bad: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad power-bad power-macros-bad
+measure: scan-shift scan-balance clock-gating slvt-share spares power
+measure-bad: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
 
 # database checks
 scan-balance:
@@ -43,6 +43,9 @@ clock-gating:
 
 slvt-share:
 	@$(call verdict,slvt_share,slvt_share,MEASURE_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/slvt_share.tcl)
+
+spares:
+	@$(call verdict,spares,spares,MEASURE_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/spares.tcl)
 
 scan-balance-bad:
 	@$(call damaged,tests/cases/bad_scan_chains.tcl,$(MEASURE_DIR)/bad_scan_chains.odb)
@@ -58,6 +61,26 @@ slvt-share-bad:
 	@$(call damaged,tests/cases/bad_slvt_share.tcl,$(MEASURE_DIR)/bad_slvt_share.odb)
 	@$(call refused,slvt_share,slvt_share_bad,MEASURE_DB=$(MEASURE_DIR)/bad_slvt_share.odb \
 		$(MEASURE_LAYOUT) checks/slvt_share.tcl,slvt_share: FAIL.*SLVT)
+
+spares-bad:
+	@$(call damaged,tests/cases/bad_spares_cluster.tcl,$(MEASURE_DIR)/bad_spares_cluster.odb)
+	@$(call refused,spares,spares_bad_cluster,MEASURE_DB=$(MEASURE_DIR)/bad_spares_cluster.odb \
+		$(MEASURE_LAYOUT) checks/spares.tcl,spares: FAIL reach)
+	@$(call damaged,tests/cases/bad_spares_input.tcl,$(MEASURE_DIR)/bad_spares_input.odb)
+	@$(call refused,spares,spares_bad_input,MEASURE_DB=$(MEASURE_DIR)/bad_spares_input.odb \
+		$(MEASURE_LAYOUT) checks/spares.tcl,spares: FAIL input .*/B is unconnected)
+
+# hand-off list of the spare cells
+# The list names the database it was written from, with a hash of its content, so that it
+# can be committed beside its generator after the release layout.
+SPARE_LIST = doc/spare_cells.csv
+spare-list:
+	@test -f "$(MEASURE_DB)" || { echo "spare-list: no layout database '$(MEASURE_DB)'"; exit 1; }
+	@mkdir -p $(MEASURE_DIR) && MEASURE_DB=$(MEASURE_DB) MEASURE_DB_HASH=$$(sha256sum < $(MEASURE_DB) | cut -d" " -f1) \
+		OUTPUT_LIST=$(SPARE_LIST).part $(MEASURE_LAYOUT) checks/spare_list.tcl > $(MEASURE_DIR)/spare_list.log 2>&1 || \
+		{ tail -20 $(MEASURE_DIR)/spare_list.log; rm -f $(SPARE_LIST).part; exit 1; }
+	@mv $(SPARE_LIST).part $(SPARE_LIST)
+	@echo "$$(grep -h '^spare_list:' $(MEASURE_DIR)/spare_list.log), in $(SPARE_LIST)"
 
 # The database's path and a hash of its content, rewritten only when either changes. It
 # stands in for the database in the rules below, which must never start the layout flow.

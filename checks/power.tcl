@@ -132,3 +132,14 @@ foreach macro $macros {
 
 report_power -digits 6
 report_power -instances $macro_cells -digits 6
+
+# spare cells
+# Their leakage is summed here rather than reported by instance, because power.py reads every
+# instance row of the report as a macro.
+set spare_cells [get_cells -quiet spare_*]
+set spare_leakage 0.0
+foreach cell $spare_cells {
+    set spare_leakage [expr {$spare_leakage + [lindex [sta::instance_power $cell [sta::cmd_corner]] 2]}]
+}
+puts [format "spares: leakage %.3f uW in %d spare cells at TT, within the standard-cell figures above" \
+    [expr {$spare_leakage * 1e6}] [llength $spare_cells]]

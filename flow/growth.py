@@ -7,6 +7,7 @@ from collections import Counter
 
 # instance name patterns of the cells that each step adds
 CAUSES = [
+    ("spare cells", r"^spare_"),
     ("hold repair", r"^hold\d+$"),
     ("clock tree", r"^(clkbuf_|clkload|cts_)"),
     ("scan enable tree", r"^scan_enable_"),
@@ -60,6 +61,8 @@ def main():
             causes["synthesized or resized"] += 1
     print(f"growth: {synthesized} synthesized cells, {len(names)} placed cells, "
           f"{100.0 * (len(names) - synthesized) / synthesized:+.1f}%")
+    own = len(names) - causes["spare cells"]
+    print(f"growth: without the spare cells: {own} placed cells, {100.0 * (own - synthesized) / synthesized:+.1f}%")
     for cause, _ in CAUSES:
         print(f"growth: {cause}: {causes[cause]} ({100.0 * causes[cause] / synthesized:.1f}% of synthesis)")
     # Repair also restructures logic, so some synthesized cells are gone; their count is

@@ -34,7 +34,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     if {$bypassed > $flops / 5} {
         break
     }
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    # The spare clusters' gates drive nothing and are passed over.
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
         continue
     }
     set clock [[$inst findITerm CLK] getNet]

@@ -10,7 +10,9 @@ set swapped 0
 set index 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem] || [string match TAPCELL* $name]} {
+    # The database refuses to change a do-not-touch cell (port and scan enable buffers, spare
+    # cells), so those keep their threshold.
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> stem] || [string match TAPCELL* $name] || [$inst isDoNotTouch]} {
         continue
     }
     if {[incr index] % 2} {
