@@ -166,7 +166,8 @@ enable. While ``scan_en`` is high each macro's wrapper holds its chip enable
 and its gate's enable low, so no macro is clocked or accessed in shift. In
 capture each macro is clocked where its chip enable register, itself a scan
 flop, holds a 1, so the macros make random reads and writes in capture
-cycles, and the table must be loaded again after a scan test. Shift runs at 100 MHz with
+cycles. After a scan test the chip applies both resets at their minimum
+lengths with both clocks running, and then loads the table again. Shift runs at 100 MHz with
 both clocks from the tester in phase; ``scan_en`` must settle within one
 shift cycle before the first shift edge.
 
@@ -229,7 +230,7 @@ flops.
 Spare cells
 -----------
 
-The block holds 82 clusters of 15 spare cells for a metal-only ECO (plan,
+The block holds 80 clusters of 15 spare cells for a metal-only ECO (plan,
 Spare cells). ``doc/spare_cells.csv`` lists every cluster with its centre
 and every spare with its master and place; ``make spare-list`` writes it
 again from the layout. A spare is named ``spare_cXX_rYY_CELL``, where XX
@@ -245,10 +246,19 @@ An ECO takes a spare in four steps, all in metal and vias:
    tie nets.
 3. Connect the spare's output to its loads, after disconnecting them from
    their old driver.
-4. For a spare flop, connect its clock to the nearest leaf net of its
-   clock, or through the cluster's clock gate, with the gate's clock on
-   that leaf net and its test enable on ``scan_en``. The flop is not in a
-   chain, so it is not tested by scan.
+4. For a spare flop, take the clock through the cluster's clock gate,
+   with the gate's clock on an ungated net of ``clk``, one that feeds the
+   clock pins of the design's own gates, and its enable on the new
+   register's load condition. The new flop then sits one gate down the tree
+   like the gated registers around it. Almost every leaf net is behind a
+   stage or register gate, so a leaf net would clock the new flop only when
+   its neighbours load. The spare list names the nearest such net for each
+   cluster. The flop is not in a chain, so scan does not test it.
+
+The ECO's own timing run must show setup, hold and the clock skew at the
+cells that it used, since a metal-only change cannot add hold buffers. A
+spare adds about 40 to 50 ps to the path that it joins at SS (plan, Spare
+cells).
 
 The ECO must leave alone every cell, its place and its threshold (the base
 layers), the fill, the other clusters' tie nets, and the clock tree's

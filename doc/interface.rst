@@ -267,4 +267,6 @@ While ``scan_en`` is 1 no macro gets a clock edge or a chip enable, so the
 table and the line stores are neither read nor written in shift. In a
 capture cycle (``scan_en`` = 0) a macro is clocked and enabled where its
 chip enable register holds a 1, so capture can read and write the macros at
-random. The table must be loaded again after a scan test.
+random. After a scan test both resets must be applied at their minimum
+lengths, with both clocks running, before any APB access, and the table must
+then be loaded again.

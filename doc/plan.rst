@@ -574,7 +574,8 @@ The gates' test enable is tied low, since the macros hold no scan flops. In
 shift the chip enable registers, which are scan flops, carry the shifted
 data, so each wrapper holds its macro's chip enable and its gate's enable
 low while ``scan_en`` is high. Release 1.3 had no such hold, and its macros
-were clocked, read and written at random in every shift cycle.
+were clocked, read and written at random in shift (232 to 776 clock edges
+each in 1,497 cycles of the scan shift simulation).
 
 .. table:: What the macros do in each mode
 
@@ -583,12 +584,16 @@ were clocked, read and written at random in every shift cycle.
    ========  ========  ==========================================================
    function  0         clocked and enabled in exactly the cycles that access them
    shift     1         no clock edge, chip enable low: no access
-   capture   0         clocked and enabled where their chip enable register holds
-                       a 1, so they make random reads and writes
+   capture   0         clocked and enabled where their chip enable is 1 (a scan
+                       flop for the banks and line stores, the read and write
+                       terms for the detail store), so they make random reads and
+                       writes
    ========  ========  ==========================================================
 
-The table must be loaded again after a scan test, because capture cycles
-write it. The project's scan shift simulation counts each macro's clock
+After a scan test every register holds shifted data, RUN and the APB
+handshake included, so both resets are applied at their minimum lengths
+with both clocks running, and the table is loaded again, because capture
+cycles write it. The project's scan shift simulation counts each macro's clock
 edges and enabled cycles in shift and requires none.
 
 A gated macro sees no edge in a cycle without access, so it keeps its last
@@ -710,35 +715,50 @@ logic that it mends. The inputs of the NAND2, AOI21 and OAI21 cells are
 tied high and all others low, which shares the cluster's 29 inputs between
 the two tie cells. The flops' clocks and the clock gate's clock and enables
 are tied low, so the spares see no clock edge and draw no clock power. They
-are not on the tree: a branch for 164 spare flops and 82 gates would add
+are not on the tree: a branch for 160 spare flops and 80 gates would add
 sinks that the tree builder balances and that switch in every cycle, for
 cells that do nothing until an ECO takes them. An ECO that takes a flop
 wires its clock to the nearest leaf net of its clock, or through the
 cluster's clock gate, whose clock then goes to that leaf net. Every output
 is left unconnected. No spare is a scan flop or in a chain.
 
-The clusters stand on a checkerboard of pitch P, so every point of the core
-lies within P, Manhattan, of a grid point. Every placeable site must lie
-within 30 um of a cluster's centre, and P = 24 um leaves 6 um for the
-moves that keep a cluster off taps, pins and the places of the macro gates.
+The clusters stand on a checkerboard that spans the core from edge to
+edge, with pitches of at most P in x and in y. Every point of the core then
+lies within half the sum of the two pitches, Manhattan, of a grid point.
+Every placeable site must lie within 30 um of a cluster's centre, and P = 25
+um gives pitches of 24.27 and 22.80 um over the frozen core, a reach of 23.5
+um from the grid alone, which leaves 6.5 um for the moves that keep a
+cluster off taps, pins, the core's edge and the places of the macro gates.
 A point that falls on a macro or its halo moves to the nearest room, and
-the two channels' ends and the core's edge beside the macros then need a
-few clusters more. The flow finds the rows, macros, halos and blockages by
-query, adds a cluster wherever a site is still out of reach, and drops the
-clusters that the others cover between them. Three rows of five, five and
-three cells with two empty sites between cells make a cluster 3.7 x 0.81 um,
-and where only a narrow stretch has room, beside the west edge, the cluster
-stands as a column of one cell a row. Four clusters more stand where a
-late fix is most likely: two in the table read channel between the north
-and south banks, one under the APB pins for the register file, and one
-beside the egress region.
+sites beside the macros can then be out of reach. The flow finds the rows,
+macros, halos and blockages by query, adds a cluster wherever a site is
+still out of reach, and drops the clusters that the others cover between
+them. Three rows of five, five and three cells with two empty sites between
+cells make a cluster 3.7 x 0.81 um, and where only a narrow stretch has
+room, the cluster stands as a column of one cell a row. Four clusters more
+stand where a late fix is most likely: two in the table read channel
+between the north and south banks, one under the APB pins for the register
+file, and one beside the egress region.
 
-On release 1.4's floorplan that gives 81 grid points, 8 clusters added for
-reach and 11 dropped, and the 4 for likely fixes: 82 clusters of 15 cells,
-1,230 cells and about 180 um2, about 2% of the placed cells and of their
+On release 1.4's floorplan that gives 90 grid points, 1 cluster added for
+reach and 15 dropped, and the 4 for likely fixes: 80 clusters of 15 cells,
+1,200 cells and about 175 um2, about 2% of the placed cells and of their
 area. The clusters are placed and fixed at the floorplan, before the cells
 are spread, and every repair, resizing, buffering and fill step leaves them
 alone. The spare report (``make spares``) holds the layout to all of this.
+
+A spare's clock pin is tied, so it has no timing check, and the sign-off
+command's check of unconstrained endpoints passes with the spares in place
+(run 022). Once an ECO wires a clock to a spare flop, the flop is timed
+like any other.
+
+A spare costs time on the path that it joins. At SS a spare adds one gate
+and up to two legs of 30 um of wire, which its own x2 drive and a driver
+that a metal-only ECO cannot resize must carry: about 40 to 50 ps
+(estimate). That suits the control terms and enables that late fixes most
+often touch, which have hundreds of ps to spare. A fix on a path with less
+slack than that, such as the horizontal decimator's multiplier stage with
+about 30 ps, needs a spare beside its cells or a change of the base layers.
 
 Budgets
 -------

@@ -42,7 +42,7 @@ export MACRO_HALO = 2.16
 export MACRO_GATE_DISTANCE = 10
 export TAP_DISTANCE = 25
 # Every placeable site lies within SPARE_REACH um, Manhattan, of a spare cluster's centre.
-export SPARE_PITCH = 24
+export SPARE_PITCH = 25
 export SPARE_REACH = 30
 
 # power grid

@@ -328,21 +328,24 @@ proc build_cluster {name shape x0 y0} {
 }
 
 # grid
-# Clusters stand on a checkerboard of SPARE_PITCH: every point then lies within one pitch,
-# Manhattan, of a grid point. The pitch is a few um under the reach, so that a cluster moved
-# off a tap or a pin keeps its square covered. A point that falls on a macro moves to the
+# Clusters stand on a checkerboard that spans the core from edge to edge, with pitches of at
+# most SPARE_PITCH in x and in y. Every point of the core then lies within half the sum of
+# the two pitches, Manhattan, of a grid point, and the rest of the reach is left for moving
+# a cluster off a tap, a pin or the core's edge. A point that falls on a macro moves to the
 # nearest room, and a cluster is added wherever a site is still out of reach.
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
-set offset_x [expr {([$core dx] - ($columns - 1) * $pitch) / 2}]
-set offset_y [expr {([$core dy] - ($grid_rows - 1) * $pitch) / 2}]
+set columns [expr {int(ceil(double([$core dx]) / $pitch)) + 1}]
+set grid_rows [expr {int(ceil(double([$core dy]) / $pitch)) + 1}]
+set pitch_x [expr {double([$core dx]) / ($columns - 1)}]
+set pitch_y [expr {double([$core dy]) / ($grid_rows - 1)}]
 for {set row 0} {$row < $grid_rows} {incr row} {
     for {set column [expr {$row % 2}]} {$column < $columns} {incr column 2} {
-        set x [expr {[$core xMin] + $offset_x + $column * $pitch}]
-        set y [expr {[$core yMin] + $offset_y + $row * $pitch}]
+        set x [expr {round([$core xMin] + $column * $pitch_x)}]
+        set y [expr {round([$core yMin] + $row * $pitch_y)}]
         plan_cluster $x $y
     }
 }
+puts [format "spares: grid of %d x %d points at %.2f x %.2f um" $columns $grid_rows \
+    [ord::dbu_to_microns [expr {round($pitch_x)}]] [ord::dbu_to_microns [expr {round($pitch_y)}]]]
 set grid_clusters [llength $clusters]
 while {[set gap [first_uncovered]] ne ""} {
     lassign $gap x y
