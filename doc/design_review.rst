@@ -287,18 +287,19 @@ RTL change; the first and third are in the flow.
    ====  ========================================  ========  ==============================================  =================================
    id    failing case                              severity  fix                                             covered by
    ====  ========================================  ========  ==============================================  =================================
-   F1    A fix found after tape-out, such as one   medium    82 clusters of 15 spare cells, placed and       ``make spares`` (every site
+   F1    A fix found after tape-out, such as one   medium    80 clusters of 15 spare cells, placed and       ``make spares`` (every site
          more term in a stage enable, needs a                fixed at the floorplan on a grid that puts      within 30 um, every input tied,
          cell. Release 1.3 has no spare cells, so            every placeable site within 30 um of one,       outputs unloaded, fixed, off the
          a metal-only ECO has nothing to use and             inputs tied inside the cluster (plan, Spare     chains and the tree); ``make
          every fix needs new base layers.                    cells).                                         spares-bad`` (a cluster removed,
                                                                                                              an input left floating)
-   F2    In shift the chip enable registers, scan  medium    Each wrapper holds its macro's chip enable and  scan shift simulation (each
-         flops, carry random data, and the                   its gate's enable low while ``scan_en`` is      macro's clock edges and enabled
-         macros' gates take no test enable: in               high. Capture and function are unchanged.       cycles in shift, none allowed);
-         the scan shift simulation of release 1.3                                                            its damaged copy with one macro's
-         the 18 macros were clocked and written                                                              hold undone fails
-         at random in every shift cycle.
+   F2    In shift the chip enable registers, scan  medium    Each wrapper holds its macro's chip enable and  ``make scan-shift`` (each macro's
+         flops, carry random data, and the                   its gate's enable low while ``scan_en`` is      clock edges and enabled cycles in
+         macros' gates take no test enable. The              high. Capture and function are unchanged.       shift, none allowed); ``make
+         scan shift simulation of release 1.3's                                                              scan-shift-bad-macro`` (one
+         layout counts 232 to 776 clock edges,                                                               bank's hold undone, fails on that
+         and as many enabled cycles, at each of                                                              bank)
+         the 18 macros in 1,497 shift cycles.
    F3    The registers' clock arrivals spread      low       Each outlier branch is mended in the tree       flow tree report, register spread
          23.8 ps at SS, over the 20 ps target,               script at its cause (run 022).                  at SS (run 022 and the release
          and four changes of the tree builder's                                                              run)
@@ -307,4 +308,58 @@ RTL change; the first and third are in the flow.
          address gate early, the register file's
          response and the gamut's last stage
          late.
+   ====  ========================================  ========  ==============================================  =================================
+
+The plan's new Spare cells section and the macros' hold in shift were then
+read by one reader who had no part in them and had only the requirements
+and the plan, before the release layout. The reading worked a late ECO, the
+reach rule at the core's edge, the cost of a spare on a path, the timing of
+tied clock pins, the macros' simulation models and scan through case by
+case.
+
+.. table:: Findings on the spare cells and the hold in shift
+
+   ====  ========================================  ========  ==============================================  =================================
+   id    failing case                              severity  fix                                             covered by
+   ====  ========================================  ========  ==============================================  =================================
+   G1    A new configuration bit taken from a      medium    The new flop's clock goes through its           ``make spare-list``
+         spare flop was to be clocked from the               cluster's gate, whose clock is a net of clk     (``clock_net`` per cluster)
+         nearest leaf net. 97% of the flops sit              above the gates; the spare list names the
+         behind gates, so that leaf is almost                nearest such net for each cluster (integration
+         always another register group's gated               notes, Spare cells).
+         clock, and the new bit would load only
+         when that group does.
+   G2    Each spare flop's D pin and each spare    low       None needed: a tied clock pin gives no timing   sign-off ``constrained`` on the
+         gate's enable had no clock, so a check              check, and the sign-off command's constrained   trial layout (run 022) and the
+         of unconstrained endpoints might fail on            check passed with the spares in place.          release run
+         some 320 pins.
+   G3    A grid of 24 um started 6.6 um inside     low       The grid spans the core edge to edge, with      ``make spares`` (farthest site
+         the core leaves points on the north edge            pitches of at most 25 um (24.27 and 22.80 um),  within 30 um)
+         30.6 um from every grid point, so the               23.5 um from the grid alone.
+         plan's claim that every point lies
+         within the pitch was false.
+   G4    A spare 30 um from the logic adds a gate  medium    The plan states the cost and that a fix on a    none; an estimate in the plan
+         and two legs of wire, about 40 to 50 ps             path with less slack needs a spare beside its
+         at SS, more than the 32.5 ps of the                 cells or a base-layer change.
+         worst paths, which are the fixes that
+         LVT was chosen for.
+   G5    The macro models learn the clock period   low       Not fixed in this release; listed in the        none
+         from their closest pair of edges. In                README.
+         frames of fewer than 22 rows, vertical
+         line stores 1, 3 and 8 never get two
+         edges one cycle apart, so their read
+         data does not go unknown between
+         accesses and a late read of their taps
+         passes.
+   G6    The Macro clock gates section quoted      low       The figures are those of the release run; the   release run's tree report
+         release 1.2's macro leads (60 to 74 ps              capture row names the detail store's read and
+         at FF), though release 1.3 had 52.8 to              write terms.
+         71.4 ps, and its capture row spoke of a
+         chip enable register that the detail
+         store does not have.
+   G7    After a scan test every register holds    low       The plan, interface and integration notes ask   none; the scan shift simulation
+         shifted data, RUN and the APB handshake             for both resets at their minimum lengths, with  does not run the sequence
+         included, so the channel may never go               both clocks running, before the reload.
+         idle and the table reload that the
+         documents asked for is refused.
    ====  ========================================  ========  ==============================================  =================================
