@@ -61,9 +61,11 @@ export MAX_ROUTING_LAYER = M7
 # Timing aims at sign-off's own reading, so the hold margin is what the block keeps for flat
 # timing at the chip, which reads a block's internal hold 4 to 6 ps worse than the block alone.
 export HOLD_MARGIN = 7
-# The macros' lead is built at the slow corner, and comes out a little under half of it at the
-# fast corner, where their input hold binds and the plan asks for 60 ps.
+# The macros' lead is aimed at the slow corner, and comes out a little under half of it at the
+# fast corner, where their input hold binds and the plan asks for 60 ps. A tap that keeps a
+# macro MACRO_CLOCK_LEAD_FAST ahead at the fast corner is preferred to one nearer the slow aim.
 export MACRO_CLOCK_LEAD = 130
+export MACRO_CLOCK_LEAD_FAST = 65
 # Each macro's gate is fed by a buffer tapped from the tree. The guess of the delay from a
 # tap to the macro pin (about 70 to 120 ps in trial u4, in ps and ps per um) only orders the
 # taps that are tried.
@@ -71,7 +73,17 @@ export MACRO_GATE_DELAY = 80
 export MACRO_TAP_WIRE_DELAY = 0.15
 export MACRO_TAP_RADIUS = 450
 export MACRO_TAP_TRIES = 12
-export MACRO_TAP_CELL = BUFx12_ASAP7_75t_L
+export MACRO_TAP_ROUNDS = 4
+# The tap buffers and the tree buffers' copies drive long wires to the gates, where BUFx16f
+# kept banks 0 and 1 some 10 ps further ahead at the fast corner than BUFx12.
+export MACRO_TAP_CELL = BUFx16f_ASAP7_75t_L
+# A tap buffer stands this share of the way from its source to the gate. Wire delay is the same
+# at both corners, so a long wire after the tap buffer leaves the macro late at the fast corner;
+# further out, the wire to the buffer loads a source that several taps share.
+export MACRO_TAP_SPLIT = 0.3
+# The tap buffer also stands within MACRO_TAP_REACH um of its gate: repair_clock_nets buffers
+# clock wires over 174 um, which would delay the macro after its tap was chosen.
+export MACRO_TAP_REACH = 160
 export MACRO_GATE_CELL = ICGx5_ASAP7_75t_L
 # The tree builder keeps part of the limit back for what legalizing and routing add.
 export CLOCK_SKEW_LIMIT = 25

@@ -14,8 +14,8 @@ proc mean {values} {
 # Each macro is clocked through a gate of its own. A tree built through those gates to an
 # early target delays every register by the macros' lead instead (insertion delay 555 ps
 # against 446 ps at SS in trial u1), so the gates are taken off the clock net while the tree
-# is built for the registers, and then tapped from the tree where it runs MACRO_CLOCK_LEAD
-# ahead of the registers' mean arrival at the slow corner.
+# is built for the registers, and then tapped from the tree where it runs ahead of the
+# registers around each macro.
 set macros {}
 set macro_gates {}
 foreach inst [$block getInsts] {
@@ -41,78 +41,6 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# macro gate taps
-# Each gate gets a buffer of its own, placed at a buffer of the ungated clk tree above its
-# leaves and fed from it, so that the tree's nets carry one more input and no long wire to
-# the gate. The delay from a tap to the macro pin grows with the distance, so the taps are
-# tried: for each gate the MACRO_TAP_TRIES buffers within MACRO_TAP_RADIUS um whose arrival
-# plus a delay guessed from MACRO_GATE_DELAY and the distance comes nearest the macros'
-# target, and the gate keeps the one whose macro pin then arrives nearest it.
-proc clock_arrival {pin} {
-    get_property [get_pins $pin] arrival_max_rise
-}
-set register_arrivals {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "name == CLK"] {
-    lappend register_arrivals [get_property $pin arrival_max_rise]
-}
-set macro_target [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals] - $::env(MACRO_CLOCK_LEAD)}]
-set tree_buffers {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp {^clkbuf_.*_clk$} $name] && ![string match *_pclk $name] && ![string match *leaf* $name]} {
-        lappend tree_buffers $inst
-    }
-}
-
-proc tap {driver buffer} {
-    set input [$driver findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    $input connect [[$buffer findITerm Y] getNet]
-    $driver setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
-}
-
-set tap_master [[ord::get_db] findMaster $::env(MACRO_TAP_CELL)]
-set radius [ord::microns_to_dbu $::env(MACRO_TAP_RADIUS)]
-set index 0
-foreach gate $macro_gates macro $macros {
-    set driver [odb::dbInst_create $block $tap_master "macro_tap_$index"]
-    set net [odb::dbNet_create $block "macro_tap_net_$index"]
-    incr index
-    $net setSigType CLOCK
-    [$driver findITerm Y] connect $net
-    [$gate findITerm CLK] connect $net
-    $driver setPlacementStatus PLACED
-
-    set candidates {}
-    foreach buffer $tree_buffers {
-        set distance [expr {abs([[$buffer getBBox] xMin] - [[$gate getBBox] xMin]) + abs([[$buffer getBBox] yMin] - [[$gate getBBox] yMin])}]
-        if {$distance <= $radius} {
-            set delay [expr {$::env(MACRO_GATE_DELAY) + $::env(MACRO_TAP_WIRE_DELAY) * [ord::dbu_to_microns $distance]}]
-            lappend candidates [list [expr {abs([clock_arrival "[$buffer getName]/Y"] + $delay - $macro_target)}] $buffer]
-        }
-    }
-    if {[llength $candidates] == 0} {
-        error "cts: no clock tree buffer within $::env(MACRO_TAP_RADIUS) um of [$gate getName]"
-    }
-    set best {}
-    set best_error {}
-    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(MACRO_TAP_TRIES) - 1}]] {
-        set buffer [lindex $candidate 1]
-        tap $driver $buffer
-        estimate_parasitics -placement
-        set error [expr {abs([clock_arrival "[$macro getName]/clk"] - $macro_target)}]
-        if {$best eq "" || $error < $best_error} {
-            set best $buffer
-            set best_error $error
-        }
-    }
-    tap $driver $best
-    puts [format "cts: %s tapped from %s, %.1f ps off the target" [$gate getName] [$best getName] $best_error]
-}
-estimate_parasitics -placement
-
 proc register_clock_pins {cells} {
     set clock_pins {}
     foreach cell $cells {
@@ -130,11 +58,187 @@ proc neighbour_clock_pins {macro} {
     set ends [get_fanout -flat -endpoints_only -only_cells -from [get_pins -quiet "$name/rd_out*"]]
     register_clock_pins [concat $starts $ends]
 }
+foreach macro $macros {
+    set ::neighbours([$macro getName]) [neighbour_clock_pins $macro]
+}
 
+# macro gate taps
+# Each gate gets a buffer of its own, fed at a buffer of the ungated clk tree above its leaves,
+# so that its macro runs ahead of the registers around it: MACRO_CLOCK_LEAD at the slow corner,
+# and at least MACRO_CLOCK_LEAD_FAST at the fast corner, where the macros' input hold binds.
+# The delay from a tap to the macro pin grows with the distance, so the taps are tried: for
+# each gate the MACRO_TAP_TRIES buffers within MACRO_TAP_RADIUS um whose arrival plus a delay
+# guessed from MACRO_GATE_DELAY and the distance comes nearest the slow target, and the gate
+# keeps the one whose macro meets the fast floor and comes nearest the slow target.
 proc macro_lead {macro neighbours property} {
     set flops [mean [lmap pin $neighbours {get_property $pin $property}]]
     expr {$flops - [get_property [get_pins "[$macro getName]/clk"] $property]}
 }
+proc clock_driver {inst} {
+    set output [[[$inst findITerm A] getNet] getFirstOutput]
+    expr {$output eq "NULL" ? "" : [$output getInst]}
+}
+
+set tree_buffers {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clkbuf_.*_clk$} $name] && ![string match *_pclk $name] && ![string match *leaf* $name] && [clock_driver $inst] ne ""} {
+        lappend tree_buffers $inst
+    }
+}
+
+# tap copies
+# A tap on a tree buffer loads it after the builder has balanced the tree, and delays every
+# register below it: in release 1.3 the taps delayed the west half of the tree by 13 ps and the
+# rest by 5 to 8 ps, and the register spread grew from 15.3 to 23.5 ps. The taps therefore hang
+# on copies of the tree buffers from the root down to the chosen one, placed beside the
+# originals, and the tree itself gains only one input on the clock port's net. The copies are
+# of the tap cell, whatever the original's size, as they drive the taps.
+set tap_master [[ord::get_db] findMaster $::env(MACRO_TAP_CELL)]
+
+proc tap_source {buffer} {
+    set name [$buffer getName]
+    if {![info exists ::tap_copies($name)]} {
+        set parent [clock_driver $buffer]
+        if {$parent eq ""} {
+            set feed [[$buffer findITerm A] getNet]
+        } else {
+            set feed [[[tap_source $parent] findITerm Y] getNet]
+        }
+        set block [ord::get_db_block]
+        set level [string range $name 7 end-4]
+        set copy [odb::dbInst_create $block $::tap_master "clkbuf_macro_$level"]
+        set net [odb::dbNet_create $block "clknet_macro_$level"]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect $feed
+        [$copy findITerm Y] connect $net
+        $copy setLocation [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]
+        $copy setPlacementStatus PLACED
+        set ::tap_copies($name) $copy
+    }
+    return $::tap_copies($name)
+}
+
+proc remove_idle_tap_copies {} {
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach name [array names ::tap_copies] {
+            set net [[$::tap_copies($name) findITerm Y] getNet]
+            if {[llength [$net getITerms]] == 1} {
+                odb::dbInst_destroy $::tap_copies($name)
+                odb::dbNet_destroy $net
+                unset ::tap_copies($name)
+                set removed 1
+            }
+        }
+    }
+}
+
+# The tap buffer stands part of the way to its gate (MACRO_TAP_SPLIT, MACRO_TAP_REACH).
+proc tap {driver buffer gate} {
+    set input [$driver findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    remove_idle_tap_copies
+    set source [tap_source $buffer]
+    $input connect [[$source findITerm Y] getNet]
+    set distance [ord::dbu_to_microns [expr {abs([[$gate getBBox] xMin] - [[$source getBBox] xMin]) + abs([[$gate getBBox] yMin] - [[$source getBBox] yMin])}]]
+    set split [expr {max($::env(MACRO_TAP_SPLIT), 1 - $::env(MACRO_TAP_REACH) / max($distance, 1.0))}]
+    set x [expr {round((1 - $split) * [[$source getBBox] xMin] + $split * [[$gate getBBox] xMin])}]
+    set y [expr {round((1 - $split) * [[$source getBBox] yMin] + $split * [[$gate getBBox] yMin])}]
+
+    # A point over a macro goes to the macro's nearer side, where legalizing would put it.
+    set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+    set width [[$driver getMaster] getWidth]
+    foreach macro $::macros {
+        set box [$macro getBBox]
+        set left [expr {[$box xMin] - $halo - $width}]
+        set right [expr {[$box xMax] + $halo}]
+        if {$x > $left && $x < $right && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+            set x [expr {$x - $left < $right - $x ? $left : $right}]
+        }
+    }
+    $driver setLocation $x $y
+}
+
+set radius [ord::microns_to_dbu $::env(MACRO_TAP_RADIUS)]
+set drivers {}
+foreach gate $macro_gates {
+    set index [llength $drivers]
+    set driver [odb::dbInst_create $block $::tap_master "macro_tap_$index"]
+    set net [odb::dbNet_create $block "macro_tap_net_$index"]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    [$gate findITerm CLK] connect $net
+    $driver setPlacementStatus PLACED
+    lappend drivers $driver
+}
+
+# A gate tapped early in a round sees lighter copies than the later taps leave, so the gates are
+# tried again, for up to MACRO_TAP_ROUNDS rounds, until none changes its tap. A tap that misses
+# the fast floor ranks behind every tap that meets it, and while the best tap misses it, the
+# buffer above that tap is tried too.
+set choices {}
+for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
+    set last_choices $choices
+    set choices {}
+    set report {}
+    foreach gate $macro_gates macro $macros driver $drivers {
+        set flops $::neighbours([$macro getName])
+        set target [expr {[mean [lmap pin $flops {get_property $pin arrival_max_rise}]] - $::env(MACRO_CLOCK_LEAD)}]
+        set candidates {}
+        foreach buffer $tree_buffers {
+            set distance [expr {abs([[$buffer getBBox] xMin] - [[$gate getBBox] xMin]) + abs([[$buffer getBBox] yMin] - [[$gate getBBox] yMin])}]
+            if {$distance <= $radius} {
+                set delay [expr {$::env(MACRO_GATE_DELAY) + $::env(MACRO_TAP_WIRE_DELAY) * [ord::dbu_to_microns $distance]}]
+                set arrival [get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
+                lappend candidates [list [expr {abs($arrival + $delay - $target)}] $buffer]
+            }
+        }
+        if {[llength $candidates] == 0} {
+            error "cts: no clock tree buffer within $::env(MACRO_TAP_RADIUS) um of [$gate getName]"
+        }
+
+        set best {}
+        set best_score {}
+        set tries [lmap candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$::env(MACRO_TAP_TRIES) - 1}]] {lindex $candidate 1}]
+        while {[llength $tries]} {
+            set tries [lassign $tries buffer]
+            tap $driver $buffer $gate
+            estimate_parasitics -placement
+            set slow [macro_lead $macro $flops arrival_max_rise]
+            set fast [macro_lead $macro $flops arrival_min_rise]
+            set score [expr {abs($slow - $::env(MACRO_CLOCK_LEAD))}]
+            if {$fast < $::env(MACRO_CLOCK_LEAD_FAST)} {
+                set score [expr {1000 + $::env(MACRO_CLOCK_LEAD_FAST) - $fast}]
+            }
+            if {$best eq "" || $score < $best_score} {
+                set best $buffer
+                set best_score $score
+                set best_leads [list $slow $fast]
+            }
+            set above [clock_driver $best]
+            if {[llength $tries] == 0 && $best_score >= 1000 && $above in $tree_buffers && ![info exists tried_above($best)]} {
+                set tried_above($best) 1
+                lappend tries $above
+            }
+        }
+        array unset tried_above
+        tap $driver $best $gate
+        lappend choices $best
+        lappend report [format "cts: %s tapped from %s, lead %.1f ps slow, %.1f ps fast" [$gate getName] [$best getName] {*}$best_leads]
+    }
+    if {$choices eq $last_choices} {
+        break
+    }
+}
+puts [join $report "\n"]
+puts "cts: taps chosen in [expr {min($round, $::env(MACRO_TAP_ROUNDS))}] rounds"
+remove_idle_tap_copies
+puts "cts: [array size ::tap_copies] tree buffers copied for the macro taps"
+estimate_parasitics -placement
 
 # Late arrivals come from the slow corner and early ones from the fast corner. Port registers
 # are held to the mean arrival of their clock, as the port budgets count from it.
@@ -172,9 +276,6 @@ proc report_tree {file stage macros} {
     set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
     puts $report "$stage: [llength [lsearch -all -glob $names clkbuf*]] clock buffers, [llength [lsearch -all -glob $names hold*]] hold buffers"
     close $report
-}
-foreach macro $macros {
-    set ::neighbours([$macro getName]) [neighbour_clock_pins $macro]
 }
 report_tree $::env(REPORT_DIR)/clock_tree.txt tree $macros
 
