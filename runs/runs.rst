@@ -51,6 +51,11 @@ real tracks, and DRC is the router's markers.
    u9   019-release-1.3-trials        GDS         +28.1     0         +12.0      0         0    58,706  54,774    e7ba488
    020  020-release-1.3               GDS         +28.1     0         +12.0      0         0    58,706  54,774    e7ba488
    021  021-testbench-four-state      GDS         +28.1     0         +12.0      0         0    58,706  54,774    e7ba488
+   v1   022-release-1.4-trials        GDS         +28.8     0         +11.8      0         0    58,781  54,578    73bf19d
+   v2   022-release-1.4-trials        GDS         +10.4     0         +10.1      0         0    59,538  54,665    9c9750d
+   v3   022-release-1.4-trials        GDS         +15.4     0         +10.5      0         0    60,008  54,767    360b888
+   v5   022-release-1.4-trials        clock tree  +6.4      0         +7.2                                        360b888+
+   v6   022-release-1.4-trials        clock tree  -32.1                +7.8                                        360b888+
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -81,3 +86,6 @@ u9's flow from a clean checkout, with the same ``final.def`` (SHA-256
 ``2c1a3e10...``); sign-off read +32.5 ps of setup and +11.7 ps of hold. Run
 021 built release 1.3's layout again from e7ba488, with the same
 ``final.def``, to run the changed testbench on its netlists.
+Rows v1 to v6 are release 1.4's trials (run 022), with 1,230 (v1) or
+1,200 spare cells among their cells; v4 built v3's tree again and has no
+row, and v5 and v6 stopped at the clock tree stage.
