@@ -950,6 +950,46 @@ activities of the power runs.
 Where setup or hold ends below release 1.2's, the record says where the
 margin went.
 
+Release 1.4 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 holds the macros off in shift (Macro clock gates), adds the
+spare cells (Spare cells), mends the register spread at its cause and lays
+the block out anew in the frozen outline, with release 1.0's pins, macros
+and grid. Every target of the specification and of release 1.3 still holds,
+and the next release is planned as a metal-only ECO on this one's routed
+database.
+
+.. table:: Release 1.4 targets
+
+   ==============================================  ======================================  ======================================
+   figure                                          release 1.3 (run 020)                   release 1.4 target
+   ==============================================  ======================================  ======================================
+   whole block, idle and 60p share of 120p         8.1% and 54.3%                          at most 15% and 60%
+   standard cells, idle and 60p share of 120p      8.6% and 54.9%                          at most 15% and 60%; idle at most 10%
+   gated flops, without and with the spare flops;  97.3%; 18 of 18                         at least 95% both ways; 18 of 18
+   macro clock pins behind a gate
+   sign-off workload power                         98.9 mW                                 at most 115 mW
+   setup at SS and hold at FF (sign-off, locked    +32.5 and +11.7 ps                      positive
+   uncertainty)
+   SLVT share                                      33.9%                                   at most 35%
+   IR drop                                         1.25%                                   at most 3%
+   register spread at SS (flow's tree report);     23.8 ps; 34.0 ps                        at most 20 ps; at most 40 ps
+   sign-off clock skew
+   port skew, ``func`` at SS                       6.5 ps                                  at most 20.7 ps
+   Liberty clock to ``m_axis_tdata[0]``, SS late   546.6 ps                                at most 593 ps
+   macro lead over their own registers, SS and FF  104.5 to 149.2 and 52.8 to 71.4 ps      about 100 ps at SS and at least 60 ps
+                                                                                           at FF, every macro
+   scan chain spread                               0.2%                                    at most 1%
+   latency; throughput                             7 lines + 59 cycles; 1,351.4 Mpixel/s   unchanged
+   placeable sites within 30 um of a spare         no spares                               every site
+   cluster
+   spare inputs tied, outputs unloaded, spares     no spares                               every spare
+   fixed, off the chains and the tree
+   macro clock edges and enabled cycles in shift   232 to 776 each                         none
+   routed database rebuilt from a clean checkout   same ``final.def``                      same ``final.def`` SHA-256
+   ==============================================  ======================================  ======================================
+
 RTL freeze
 ----------
 
