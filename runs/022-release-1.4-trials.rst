@@ -95,6 +95,7 @@ the way to its gate and within 160 um of it.
    v3     taps on tree copies, both corners         400.0 ps   19.9; 16.4 ps  3.9 ps     128.7 to 160.2   59.9 to 75.5     913; 975     +3.6 ps
    v5     v3 with BUFx24 taps and copies            400.4 ps   19.9; 16.5 ps  2.7 ps     123.8 to 160.0   44.8 to 73.5                  +6.4 ps
    v6     v3 with the gates moved to their flops    413.7 ps   17.2; 19.7 ps  4.1 ps     115.7 to 197.6   46.6 to 95.1     851; 902     -32.1 ps
+   v7     v3 with a copy chain for each tap         400.1 ps   20.0; 16.5 ps  3.8 ps     101.4 to 163.7   27.7 to 71.6     925; 1,090   -14.5 ps
    =====  ========================================  =========  =============  =========  ===============  ===============  ===========  ========
 
 v4 gave v3 up to eight rounds of the search; it settled in the fourth, as
@@ -103,7 +104,10 @@ loaded their sources, and bank 0 fell to 44.8 ps at FF. v6 moved the 67
 clock gates that stood more than 10 um from their registers' centre there
 before the tree: the spread at SS fell to 17.2 ps, but at FF it rose to 19.7
 ps, setup at the tree stage fell from +3.6 to -32.1 ps, and the lowest
-lead at FF fell to 46.6 ps. Neither was kept. The earlier attempts on release 1.3's placement
+lead at FF fell to 46.6 ps. v7 gave each tap its own copies below the
+root's copy, so that the six taps on the copy of ``clkbuf_1_0_0_clk`` no
+longer shared its load; the search then settled on other taps and the
+lowest lead at FF fell to 27.7 ps. None of the three was kept. The earlier attempts on release 1.3's placement
 (taps on the tree without copies, 46.8 ps; copies of the originals' sizes,
 leads down to 47.6 ps at FF; the tap buffer halfway; repeaters along the tap
 wire; a tap on the root's own net, every register 29 ps later) were all

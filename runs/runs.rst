@@ -56,6 +56,7 @@ real tracks, and DRC is the router's markers.
    v3   022-release-1.4-trials        GDS         +15.4     0         +10.5      0         0    60,008  54,767    360b888
    v5   022-release-1.4-trials        clock tree  +6.4      0         +7.2                                        360b888+
    v6   022-release-1.4-trials        clock tree  -32.1                +7.8                                        360b888+
+   v7   022-release-1.4-trials        clock tree  -14.5                +7.2                                        360b888+
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -88,4 +89,4 @@ u9's flow from a clean checkout, with the same ``final.def`` (SHA-256
 ``final.def``, to run the changed testbench on its netlists.
 Rows v1 to v6 are release 1.4's trials (run 022), with 1,230 (v1) or
 1,200 spare cells among their cells; v4 built v3's tree again and has no
-row, and v5 and v6 stopped at the clock tree stage.
+row, and v5 to v7 stopped at the clock tree stage.
