@@ -343,12 +343,12 @@ case.
          at SS, more than the 32.5 ps of the                 cells or a base-layer change.
          worst paths, which are the fixes that
          LVT was chosen for.
-   G5    The macro models learn the clock period   low       Not fixed in this release; listed in the        none
-         from their closest pair of edges. In                README.
-         frames of fewer than 22 rows, vertical
-         line stores 1, 3 and 8 never get two
-         edges one cycle apart, so their read
-         data does not go unknown between
+   G5    The macro models learn the clock period   low       The models take the period from                 ``make sim-bench``, ``make
+         from their closest pair of edges. In                ``+period_ns``, which the four-state bench      sim-stale-read``; a model alone,
+         frames of fewer than 22 rows, vertical              runs pass, and learn it only without one.       read once after a three-cycle
+         line stores 1, 3 and 8 never get two                                                                gap, keeps its word with the
+         edges one cycle apart, so their read                                                                learned period and loses it after
+         data does not go unknown between                                                                    0.74 ns with the given one
          accesses and a late read of their taps
          passes.
    G6    The Macro clock gates section quoted      low       The figures are those of the release run; the   release run's tree report

@@ -20,17 +20,21 @@ module fakeram7_2048x39 (
   reg        stale_check;
 
   // A gated clock gives the macro no edge in a cycle without access, so its last word
-  // would stay on the output. With +stale_read_check the period is learned from the
-  // closest pair of edges, and a word that has seen no edge for one period plus a
-  // hundredth goes unknown, just after the registers have sampled it at the next edge of
-  // the free-running clock. The check is off by default, because it needs a delay that
-  // is known only at run time, which Verilator takes as zero.
+  // would stay on the output. With +stale_read_check a word that has seen no edge for one
+  // period plus a hundredth goes unknown, just after the registers have sampled it at the
+  // next edge of the free-running clock. The period is +period_ns when given, and is
+  // otherwise learned from the closest pair of edges, which a macro that is never accessed
+  // in two cycles in a row does not get. The check is off by default, because it needs a
+  // delay that is known only at run time, which Verilator takes as zero.
   initial begin
+    real period_ns;
     word_valid = 1'b0;
     edges = 0;
     expired = 0;
     period = 0.0;
     stale_check = $test$plusargs("stale_read_check");
+    if ($value$plusargs("period_ns=%f", period_ns))
+      period = period_ns * 1ns;
   end
 
   assign rd_out = (word_valid && (expired != edges || !stale_check)) ? word : {39{1'bx}};
