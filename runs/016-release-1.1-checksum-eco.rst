@@ -85,27 +85,28 @@ Figures against release 1.0, from the sign-off command (run 015 for 1.0):
 
 .. table:: Sign-off figures
 
-   =================================  =====================  =====================
-   figure                             release 1.0            release 1.1
-   =================================  =====================  =====================
+   =================================  =======================  =======================
+   figure                             release 1.0              release 1.1
+   =================================  =======================  =======================
    setup, func SS / TT / FF (ps)      +30.4 / +186.8 / +223.6  +22.9 / +176.1 / +214.8
-   setup, shift SS / TT / FF (ps)     +578.0 / +632.9 / +662.5  +578.0 / +632.9 / +662.5
-   hold, func and shift SS (ps)       +34.0                  +34.0
-   hold, func and shift TT (ps)       +19.4                  +19.4
-   hold, func and shift FF (ps)       +11.9                  +11.8
-   port skew, func SS (ps)            20.7                   20.1
-   clock skew (ps)                    36.2                   60.7
-   mean insertion, SS (ps)            447.2                  450.9
-   clock slew, TT (ps)                34.3                   34.3
-   cells added / moved / removed                             968 / 0 / 0
-   cells resized / nets routed again                         0 / 1,270
-   placed standard cells              58,154                 59,122
-   cell area (um2)                    8,838.8                8,963.3
-   wire length (um)                   627,810                660,963
-   IR drop                            1.36% (9.5 mV)         1.36% (9.5 mV)
-   power, workload (mW)               134.6                  134.8
-   DRC markers judged (stock)         0 (74,072)             0 (75,146)
-   =================================  =====================  =====================
+   setup, shift SS / TT / FF (ps)     +578.0 / +632.9 /        +578.0 / +632.9 /
+                                      +662.5                   +662.5
+   hold, func and shift SS (ps)       +34.0                    +34.0
+   hold, func and shift TT (ps)       +19.4                    +19.4
+   hold, func and shift FF (ps)       +11.9                    +11.8
+   port skew, func SS (ps)            20.7                     20.1
+   clock skew (ps)                    36.2                     60.7
+   mean insertion, SS (ps)            447.2                    450.9
+   clock slew, TT (ps)                34.3                     34.3
+   cells added / moved / removed                               968 / 0 / 0
+   cells resized / nets routed again                           0 / 1,270
+   placed standard cells              58,154                   59,122
+   cell area (um2)                    8,838.8                  8,963.3
+   wire length (um)                   627,810                  660,963
+   IR drop                            1.36% (9.5 mV)           1.36% (9.5 mV)
+   power, workload (mW)               134.6                    134.8
+   DRC markers judged (stock)         0 (74,072)               0 (75,146)
+   =================================  =======================  =======================
 
 The worst setup path of release 1.1 at SS is new: the CRC's update into
 OUT_CHECKSUM, from the output registers through the seed select and an XOR
