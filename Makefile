@@ -27,7 +27,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture ci-flow views signoff growth clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture picture-spares ci-flow views signoff growth clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -184,6 +184,12 @@ $(RUN)/5_place.png: $(RUN)/5_place.odb flow/picture.tcl
 $(RUN)/9_eco.png: $(RUN)/9_eco.odb flow/picture.tcl
 	$(call logged,INPUT_DEF=$(RUN)/9_eco.def OUTPUT_PICTURE=$@ PICTURE_RESOLUTION=0.25 \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl,picture_final)
+
+# the routed layout with the spare cells highlighted
+picture-spares: $(RUN)/9_eco_spares.png
+$(RUN)/9_eco_spares.png: $(RUN)/9_eco.odb flow/picture.tcl
+	$(call logged,INPUT_DEF=$(RUN)/9_eco.def OUTPUT_PICTURE=$@ PICTURE_RESOLUTION=0.25 PICTURE_HIGHLIGHT='spare_*' \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl,picture_spares)
 
 clean:
 	rm -rf $(RUN)

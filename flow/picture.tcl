@@ -15,8 +15,18 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list "Layers/[$layer getName]" false]
     }
 }
+# Cells whose names match PICTURE_HIGHLIGHT are highlighted, which needs the GUI session.
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $::env(PICTURE_HIGHLIGHT) [$inst getName]]} {
+            gui::highlight_inst [$inst getName] 0
+        }
+    }
+}
+
 # The picture covers the die exactly, so that places can be marked on it afterwards.
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}]
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(OUTPUT_PICTURE)
+exit
