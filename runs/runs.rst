@@ -57,6 +57,8 @@ real tracks, and DRC is the router's markers.
    v5   022-release-1.4-trials        clock tree  +6.4      0         +7.2                                        360b888+
    v6   022-release-1.4-trials        clock tree  -32.1                +7.8                                        360b888+
    v7   022-release-1.4-trials        clock tree  -14.5                +7.2                                        360b888+
+   023  023-release-1.4               GDS         +15.4     0         +10.5      0         0    60,008  54,767    360b888
+   w1   023-release-1.4               GDS         +24.7     0         +9.9       0         0    60,353            360b888+
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -87,6 +89,10 @@ u9's flow from a clean checkout, with the same ``final.def`` (SHA-256
 ``2c1a3e10...``); sign-off read +32.5 ps of setup and +11.7 ps of hold. Run
 021 built release 1.3's layout again from e7ba488, with the same
 ``final.def``, to run the changed testbench on its netlists.
-Rows v1 to v6 are release 1.4's trials (run 022), with 1,230 (v1) or
+Rows v1 to v7 are release 1.4's trials (run 022), with 1,230 (v1) or
 1,200 spare cells among their cells; v4 built v3's tree again and has no
-row, and v5 to v7 stopped at the clock tree stage.
+row, and v5 to v7 stopped at the clock tree stage. Run 023 is release
+1.4, v3's flow from a clean checkout, with the same ``final.def``
+(SHA-256 ``b5491c23...``); sign-off read +21.2 ps of setup and +9.6 ps of
+hold. w1 is the trial after it that gave four clock gates a buffer level
+(run 023), not kept.
