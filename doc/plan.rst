@@ -613,15 +613,17 @@ macros one cycle after the read passes the bench without the check and
 fails it with it, at its first transfer, because the bench compares every
 output bit in four states.
 
-The macros keep their lead, measured at their own clock pins: 60 to 74 ps
-ahead of the registers at FF and about 130 ps at SS. The gate sits beside
+The macros keep their lead, measured at their own clock pins: at least 60
+ps ahead of the registers around them at FF and about 130 ps at SS (59.9
+to 75.5 ps and 128.7 to 160.2 ps in release 1.4, run 023). The gate sits beside
 its macro one gate delay earlier again, so its enable is timed against an
 early clock. The enable is launched by the chip enable registers on the
 late clock, so setup loses the lead and the gate delay (about 740 - 22 -
 160 ps, less OCV, remain for clock to output, wire and the gate's setup),
 and hold gains them. The table read cycle starts at the macro's clock, so it
-keeps its margin of about 400 ps (218 ps of macro access, wire and the 3:1
-select in 740 ps). Hold at the macros' inputs is unchanged, as long as the
+keeps its margin (planned at about 400 ps for 218 ps of macro access, wire
+and the 3:1 select in 740 ps; 223.2 ps in the flow's reading of release
+1.4, see Timing). Hold at the macros' inputs is unchanged, as long as the
 lead at FF is. The flow's tree report gives each macro pin's lead at SS and
 FF.
 
@@ -781,7 +783,12 @@ to 58,154 (16.6% over synthesis, run 012), within the review's 20%. Release
 Release 1.3 synthesizes to 48,956 cells and lays out 58,724 (20.0%, run
 020): 2,834 hold buffers, 982 clock buffers, 18 tap buffers for the macro
 gates, 626 buffers of the scan enable tree, 175 port buffers and a net
-5,132 cells of setup and electrical repair. The routed core is 65% full.
+5,132 cells of setup and electrical repair. Release 1.4 synthesizes to
+49,049 cells and lays out 58,826 besides its 1,200 spares (19.9% without
+them, 22.4% with them, run 023): 3,489 hold buffers, 913 clock buffers with
+the taps' copies, 18 tap buffers, 643 buffers of the scan enable tree, 175
+port buffers and a net 4,538 cells of setup and electrical repair. The
+routed core is 65% full.
 
 Timing
 ~~~~~~
@@ -793,42 +800,51 @@ over two pipeline stages each. Video inputs have 740 - 300 - 22 = 418 ps to
 reach their first register, and outputs leave a register with 318 ps to the
 port. Repair on the global routes and on the routed database aims 10 ps past
 zero setup slack, since detailed routing took up to 9 ps (run 017).
-Sign-off reads a setup slack of 32.5 ps at SS and 231.9 ps at FF in
-``func`` and 568 ps in ``shift`` (run 020); release 1.2 read 41.0 ps at
-SS. The worst path at SS lies in the horizontal decimator's multiplier
-stage. The table read cycle has 276.9 ps to spare at SS in the flow's
-reading (266.5 ps in release 1.2).
+Sign-off reads a setup slack of 21.2 ps at SS and 222.0 ps at FF in
+``func`` and 539 ps in ``shift`` (run 023); release 1.3 read 32.5 ps at
+SS. The worst path at SS lies in the gamut mapper's interpolation. The
+table read cycle has 223.2 ps to spare at SS in the flow's reading (276.9
+ps in release 1.3), on the read-modify-write path from bank 2 into the
+table write word.
 
 Clock tree
 ~~~~~~~~~~
 
 The tree is built from the ``clk`` pin at the middle of the south edge for
 the registers, with a skew limit of 25 ps, while the macros' gates are off
-the clock net. Each macro gate is then fed by a tap buffer of its own from
-the tree buffer, above the leaves, that brings the macro's clock pin
-nearest 130 ps ahead of the registers' mean arrival at SS. The flow tries
-the twelve likeliest taps within 450 um and keeps the best. A tree built
-through the gates would have delayed every register by the lead instead
-(run 019). In run 020 the registers' arrivals spread 23.8 ps at SS and
-16.1 ps at FF in the flow's reading, over the 20 ps target (run 019 gives
-the attempts), the port registers sit within 6.0 ps of the mean arrival
-that the port budgets count from, and sign-off reads a clock skew of 34.0
-ps and a port skew of 6.5 ps in ``func`` at SS. The mean insertion delay is
-381 ps at SS (390 ps in release 1.2). Clock gates are placed with their
-registers, and the macro gates beside their macros.
+the clock net. A tree built through the gates would have delayed every
+register by the lead instead (run 019). Each macro gate is then fed by a
+tap buffer of its own, which hangs on copies of the tree buffers from the
+root down to the chosen one, so that the register tree gains only one
+input, on the clock port's net (run 022). The tap is chosen against the
+macro's own registers: at least 65 ps ahead at FF, then nearest 130 ps
+ahead at SS, and the tap buffer stands within 160 um of its gate, under
+the length at which clock net repair would buffer the wire.
+
+In release 1.4 (run 023) the registers' arrivals spread 19.9 ps at SS and
+16.4 ps at FF in the flow's reading, within the 20 ps target (release 1.3:
+23.8 ps, all but the builder's own 15 ps from taps hung on balanced tree
+buffers). Sign-off's extraction reads 40.2 ps, 0.2 ps over release 1.3's
+40 ps, between the tag registers of the vertical decimator, whose gate
+drives them with no buffer, and the register file's hcoef[6] group; the
+flow's estimate places those groups less far apart. The port registers sit
+within 3.9 ps of the mean arrival that the port budgets count from, and
+sign-off reads a port skew of 12.3 ps in ``func`` at SS. The mean insertion
+delay is 354 ps at SS (381 ps in release 1.3). Clock gates are placed with
+their registers, and the macro gates beside their macros.
 
 Hold
 ~~~~
 
 The macros need 50 ps of input hold at every corner (55 ps with the derate
 of their typical-only view). All 18 macros sit on an early branch of the
-clock tree, tapped 130 ps ahead of the registers around them at SS, which
-comes out at 104.5 to 149.2 ps at SS and 52.8 to 71.4 ps ahead at FF (run
-020; release 1.2: 60.2 to 74.3 ps at FF). The plan budgeted about 3,000
-hold buffers for the rest; the layout uses 2,834. The flow repairs hold
-with a margin of 7 ps, since flat timing at the chip reads a block's
-internal hold 4 to 6 ps worse than the block alone. Sign-off's hold slack is
-11.7 ps at FF (run 020), inside the horizontal decimator on a scan path.
+clock tree, 128.7 to 160.2 ps ahead of the registers around them at SS and
+59.9 to 75.5 ps at FF (run 023; release 1.3: 52.8 to 71.4 ps at FF). Bank
+0, in the north-west corner, is 0.1 ps short of the 60 ps at FF. The plan
+budgeted about 3,000 hold buffers for the rest; the layout uses 3,489. The
+flow repairs hold with a margin of 7 ps, since flat timing at the chip
+reads a block's internal hold 4 to 6 ps worse than the block alone.
+Sign-off's hold slack is 9.6 ps at FF (run 023), on an APB input path.
 
 Power
 ~~~~~
@@ -839,9 +855,11 @@ stay at most 15% and 60p at most 60% of 120p. With every stage gated by its
 valid, idle is mostly the clock tree and the valid pipeline, planned below
 10%, and 60p is close to the idle share plus half of the rest. The macros add
 3 mW per table bank and 1.5 mW per line macro (estimates) to the IR-drop
-figure. On the routed block of release 1.3 idle came to 8.6% and 60p to
-54.9% of 120p (2.52, 16.07 and 29.29 mW of standard-cell power, run 020;
-release 1.2: 10.1% and 55.6%), and 97.3% of the flops sit behind gates. The
+figure. On the routed block of release 1.4 idle came to 10.4% and 60p to
+55.8% of 120p (2.97, 15.89 and 28.50 mW of standard-cell power, run 023;
+release 1.3: 8.6% and 54.9%), and 97.3% of the flops sit behind gates
+(95.6% with the 160 spare flops). Idle is over the planned 10% because the
+taps' copies of the tree and their tap buffers switch in every cycle. The
 integration notes give the parts of each figure and the macros' estimate.
 
 The macros' views dominate the block. In release 1.2 every macro was
