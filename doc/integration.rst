@@ -40,23 +40,23 @@ own for these pins.
 
 The block's Liberty views time every port against the ``clk`` or ``pclk``
 pin. Inside, the registers see ``clk`` late by the tree's insertion delay,
-which the views give as the clock latency (run 020):
+which the views give as the clock latency (run 023):
 
 .. table:: Clock latency inside the block, from the Liberty views
 
    ========  ======  ==========  =========
    clock     corner  early (ps)  late (ps)
    ========  ======  ==========  =========
-   ``clk``   SS      216.2       415.5
-   ``clk``   FF      132.4       245.5
-   ``pclk``  SS      134.6       163.0
-   ``pclk``  FF      81.5        98.8
+   ``clk``   SS      175.0       374.8
+   ``clk``   FF      114.4       226.0
+   ``pclk``  SS      134.1       163.0
+   ``pclk``  FF      83.7        99.1
    ========  ======  ==========  =========
 
 The early ``clk`` figure is the macros' branch, which runs ahead of the
-registers on purpose, through each macro's own clock gate. Release 1.2's
-views gave 231.2 and 417.5 ps at SS; clock to ``m_axis_tdata[0]`` is now
-546.6 ps at SS, late (544.4 ps in release 1.2). The chip's tree must deliver ``clk`` to each channel
+registers on purpose, through each macro's own clock gate. Release 1.3's
+views gave 216.2 and 415.5 ps at SS; clock to ``m_axis_tdata[0]`` is now
+479.3 ps at SS, late (546.6 ps in release 1.3). The chip's tree must deliver ``clk`` to each channel
 so that the receiver's and the formatter's registers meet the port budgets
 below against the late figure, and the four channels need no skew between
 them, since no signal passes from one to another.
@@ -66,9 +66,9 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's port registers,
 so the chip's own logic gets the rest of the period. The block's port
-registers sit within 6.0 ps of that mean in the flow's reading, and
-sign-off's port skew is 6.5 ps in ``func`` at SS against its limit of 37 ps
-(run 020).
+registers sit within 3.9 ps of that mean in the flow's reading, and
+sign-off's port skew is 12.3 ps in ``func`` at SS against its limit of 37 ps
+(run 023).
 
 .. table:: Port budgets
 
@@ -84,8 +84,8 @@ sign-off's port skew is 6.5 ps in ``func`` at SS against its limit of 37 ps
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block meets hold with 11.7 ps to spare at FF (sign-off, run 020),
-inside the horizontal decimator, and repairs hold with a margin of 7 ps. Flat timing of a block inside a chip
+The block meets hold with 9.6 ps to spare at FF (sign-off, run 023), on
+an APB input path, and repairs hold with a margin of 7 ps. Flat timing of a block inside a chip
 reads its internal hold 4 to 6 ps worse than the block alone, so that margin
 is kept for it. Hold at the ports is the chip's, with the minimum input and
 output delays of 0 ps that the block's constraints assume.
@@ -96,8 +96,8 @@ Power grid and drop
 The grid runs from M1 rails through M5 and M6 straps to an M8 and M9 mesh.
 The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS.
 Sign-off's static analysis takes each strap as fed along its whole length,
-and finds a drop of 1.25% (8.7 mV) on the worse rail at the 120p workload
-(run 020; 1.75% in release 1.2). The chip must therefore place bumps, or its own grid, on every
+and finds a drop of 1.21% (8.45 mV) on the worse rail at the 120p workload
+(run 023; 1.25% in release 1.3). The chip must therefore place bumps, or its own grid, on every
 one of these straps. A sparser feed, such as one bump per
 strap at a 50 um pitch, must be analysed again with the chip's bumps, since
 M9 is thin and the drop then rises. The limit is 3% of the supply for the
@@ -109,7 +109,7 @@ estimates, not characterized figures, enter the drop.
 Power
 -----
 
-Power is measured at TT on the routed netlist of run 020, with the activity
+Power is measured at TT on the routed netlist of run 023, with the activity
 of three runs of the testbench over steady windows: idle (the clock running
 after the table is loaded and RUN is set, no input), UHD 60p line timing and
 UHD 120p line timing. The activity of every pin, the macros' clock pins
@@ -124,9 +124,9 @@ power`` writes them again.
    workload  standard cells (internal, switching,   of 120p  macros      block       of 120p    four channels
              leakage)                                        (estimate)  (estimate)  (block)    (estimate)
    ========  =====================================  =======  ==========  ==========  =========  =============
-   idle      2.52 (1.38, 0.94, 0.21)                8.6%     2.32        4.84        8.1%       19.4
-   60p       16.07 (9.48, 6.30, 0.29)               54.9%    16.41       32.48       54.3%      129.9
-   120p      29.29 (17.37, 11.64, 0.27)             100%     30.50       59.79       100%       239.2
+   idle      2.97 (1.82, 0.99, 0.16)                10.4%    2.32        5.29        9.0%       21.2
+   60p       15.89 (9.57, 6.09, 0.23)               55.8%    16.41       32.30       54.7%      129.2
+   120p      28.50 (17.11, 11.17, 0.22)             100%     30.51       59.01       100%       236.0
    ========  =====================================  =======  ==========  ==========  =========  =============
 
 Release 1.2 drew 70.6, 83.4 and 96.0 mW a channel (282.4, 333.7 and 383.8
@@ -140,16 +140,15 @@ cycles) and 120p (45,000 cycles).
 At idle the macros see no clock edge at all and draw their leakage alone,
 0.13 mW each. At 60p and 120p each macro is clocked at its access rate:
 the table banks in 34% and 69% of the cycles, the vertical line stores in
-10% and 21%, the detail store in 17% and 34%. In scan shift the macros are
-clocked where their chip enable registers, which shift like every scan
-flop, hold a 1 (see Scan).
+10% and 21%, the detail store in 17% and 34%. In scan shift no macro is
+clocked (see Scan).
 
 The macros' figures are estimates, from their typical abstract views. The
-sign-off command's reading of the 120p workload gives 98.9 mW in all, of
+sign-off command's reading of the 120p workload gives 98.1 mW in all, of
 which the macros take 69.6 mW: their Liberty figure (30.6 mW) plus the
 specification's 3 mW per table bank and 1.5 mW per line macro (39 mW),
 which its limits add for the drop. Until a characterized view exists the
-chip should budget that larger figure, 98.9 mW a channel and about 396 mW
+chip should budget that larger figure, 98.1 mW a channel and about 393 mW
 for four at 120p.
 
 Scan
@@ -277,24 +276,32 @@ constraints without the inputs' driving cell), the netlist, SPEF for each
 corner (the kit has one set of extraction rules, so both are the same
 extraction), and the SDC of ``func`` and ``shift``. The routed database is
 ``build/dmap/final.odb``. ``make views-check`` compares the Liberty views with
-the block's own timing at each corner (40 figures within 0.53 ps, run 020)
+the block's own timing at each corner (40 figures within 0.47 ps, run 023)
 and holds the LEF to the frozen outline and the planned pin sides. The
-views are release 1.3's; earlier releases' views are built at their commits
-(the README gives the commands).
+views are release 1.4's; earlier releases' views are built at their commits
+(the README gives the commands). The spare list, ``doc/spare_cells.csv``,
+goes with them.
 
 Open items
 ----------
 
-Nothing in the block's sign-off is open. The flow's register spread, 23.8
-ps at SS, is over release 1.3's own target of 20 ps; sign-off's clock skew
-and port skew pass. These are what the chip should know:
+Nothing in the block's sign-off is open. Three figures of the release's
+own targets are missed by a fraction of a ps or a point, and
+``tb/pending`` lists them: sign-off's clock skew is 40.2 ps against 40 ps,
+the standard cells' idle share is 10.4% against the plan's 10% (the
+specification's 15% holds), and bank 0 leads its registers by 59.9 ps at
+FF against the plan's 60 ps. These are what the chip should know:
 
 - The macros' timing and power rest on typical-only views, with a wider
   derate for their timing. Their power is an estimate (see Power).
-- The drop of 1.25% holds for a feed along every M9 strap. A sparser feed
+- The drop of 1.21% holds for a feed along every M9 strap. A sparser feed
   needs the analysis again with the chip's bumps.
-- The mean insertion delay is 381 ps at SS. The macros' gates are tapped
-  from the tree by a flow step of the project's own; a tool that rebuilds
-  the tree must repeat it, or the macros lose their lead.
+- The mean insertion delay is 354 ps at SS. The macros' gates are tapped
+  from copies of the tree by a flow step of the project's own; a tool that
+  rebuilds the tree must repeat it, or the macros lose their lead.
 - The four-state and gate-level simulations run without cell delays, so the
   power figures leave glitch power out.
+- After a scan test both resets must be applied before the table is loaded
+  again (see Scan).
+- The next release is planned as a metal-only ECO on this release's routed
+  database; it must keep every cell, place and fill (see Spare cells).
