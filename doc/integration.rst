@@ -233,7 +233,7 @@ The block holds 80 clusters of 15 spare cells for a metal-only ECO (plan,
 Spare cells). ``doc/spare_cells.csv`` lists every cluster with its centre
 and every spare with its master and place; ``make spare-list`` writes it
 again from the layout. A spare is named ``spare_cXX_rYY_CELL``, where XX
-and YY give the cluster's place on a 12 um grid from the core's lower left
+and YY give the cluster's place on a 12.5 um grid from the core's lower left
 corner, and its tie nets are ``spare_cXX_rYY_tie_lo`` and ``_tie_hi``.
 
 An ECO takes a spare in four steps, all in metal and vias:
@@ -252,7 +252,9 @@ An ECO takes a spare in four steps, all in metal and vias:
    like the gated registers around it. Almost every leaf net is behind a
    stage or register gate, so a leaf net would clock the new flop only when
    its neighbours load. The spare list names the nearest such net for each
-   cluster. The flop is not in a chain, so scan does not test it.
+   cluster: 17 um from the cluster's centre at the median, and up to 117
+   um in the corners beside the banks, where no registers stand. The flop
+   is not in a chain, so scan does not test it.
 
 The ECO's own timing run must show setup, hold and the clock skew at the
 cells that it used, since a metal-only change cannot add hold buffers. A
