@@ -644,8 +644,9 @@ signals cross them on M5 to M7.
 Pins, macros and the power grid are frozen as release 1.0 placed them. The
 core is the frozen 412.56 x 205.20 um, so utilization at the floorplan
 follows the cells: 62.0% in release 1.0 (7,390 um2 of cells), 62.1% in
-release 1.2 (7,486 um2), 0.1 points more for the checksum unit, and 62.0% in
-release 1.3 (7,410 um2).
+release 1.2 (7,486 um2), 0.1 points more for the checksum unit, 62.0% in
+release 1.3 (7,410 um2) and 62.0% in release 1.4 (7,416 um2, before the
+spares, which add 175 um2).
 
 The egress and the checksum unit are placed by two regions in the channel of
 the easternmost line store pair, west of the detail macro, where detail
@@ -888,7 +889,8 @@ macros' 25 fF clock pins in every cycle, about 0.3 mW at idle, so
 standard-cell idle is planned at 9.5% of 120p, within the plan's 10%.
 Run 020 measured 2.32, 16.41 and 30.50 mW for the macros, each kind's
 clock rate equal to its access rate, and 4.84, 32.48 and 59.79 mW for the
-whole block (8.1% and 54.3%).
+whole block (8.1% and 54.3%); run 023 (release 1.4) measured 2.32, 16.41
+and 30.51 mW and 5.29, 32.30 and 59.01 mW (9.0% and 54.7%).
 The sign-off workload run is a whole bench run at 120p line timing, table
 load included, so its macros clock at most at the 120p window's rates. At
 those rates the macros' views drop from 68.2 to at most about 31 mW, and
@@ -901,8 +903,8 @@ IR drop
 
 The limit is 3% of the supply on each rail. The grid runs from M1 rails
 through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
-sites. With every M9 strap fed along its length the drop is 1.25% (8.7 mV,
-run 020; release 1.2 had 1.75%). The integration notes state that feed and
+sites. With every M9 strap fed along its length the drop is 1.21% (8.45
+mV, run 023; release 1.3 had 1.25%). The integration notes state that feed and
 what of the 3% it leaves to the chip's own grid.
 
 Release 1.2 targets
