@@ -62,7 +62,7 @@ limits, with `build/` linked to an empty folder:
 
 | release | commands | result |
 |---|---|---|
-| 1.4 | `make gds` in a clean checkout of 360b888 or of any later commit so far (the flow's stages are unchanged since) | `build/dmap/final.def`, SHA-256 b5491c232d74f3de... (run 023; rebuilt again at 4ac4529's flow) |
+| 1.4 | `make gds` in a clean checkout of 360b888 or of any later commit so far (the flow's stages are unchanged since) | `build/dmap/final.def`, SHA-256 b5491c232d74f3de... (run 023, and the same again from f5875e5's flow) |
 | 1.3 | `git worktree add ../dmap-1.3 e7ba488 && cd ../dmap-1.3 && make gds` | `build/dmap/final.def`, SHA-256 2c1a3e10... (runs 020 and 021) |
 | 1.2 | `git worktree add ../dmap-1.2 e22dd25 && cd ../dmap-1.2 && make gds` | `build/dmap/final.def`, SHA-256 909bca93...daab0d2 (run 018) |
 | 1.0 and 1.0.1 | `git worktree add ../dmap-1.0 d35b50f && cd ../dmap-1.0 && make gds` | `build/dmap/final.def`, SHA-256 71b90d09...711794d6 (runs 013 and 015) |
