@@ -300,13 +300,13 @@ RTL change; the first and third are in the flow.
          layout counts 232 to 776 clock edges,                                                               bank's hold undone, fails on that
          and as many enabled cycles, at each of                                                              bank)
          the 18 macros in 1,497 shift cycles.
-   F3    The registers' clock arrivals spread      low       Each outlier branch is mended in the tree       flow tree report, register spread
-         23.8 ps at SS, over the 20 ps target,               script at its cause (run 022).                  at SS (run 022 and the release
-         and four changes of the tree builder's                                                              run)
-         settings did not close it. The outliers
-         are a few gated branches: the gamut's
-         address gate early, the register file's
-         response and the gamut's last stage
+   F3    The registers' clock arrivals spread      low       The cause was the macro taps, hung on tree      flow tree report, register spread
+         23.8 ps at SS, over the 20 ps target,               buffers after the builder had balanced them     at SS (runs 022 and 023)
+         and four changes of the tree builder's              (13 ps on the west half, whose groups were the
+         settings did not close it. The outliers             late ones). The taps now hang on copies of the
+         are a few gated branches: the gamut's               tree and are chosen at both corners against
+         address gate early, the register file's             each macro's own registers (run 022): 19.9 ps
+         response and the gamut's last stage                 at SS.
          late.
    ====  ========================================  ========  ==============================================  =================================
 
