@@ -110,7 +110,7 @@ signoff-lock:
 # The test command: every target below runs even when an earlier one fails, and the
 # closing line counts them.
 CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
-	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route spares spares-bad scan-shift scan-shift-bad \
+	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset \
 	scan-shift-bad-macro netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 .PHONY: ci

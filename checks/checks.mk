@@ -28,11 +28,11 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 
 .PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share spares spare-list power power-cases power-views
 .PHONY: netlist-bench netlist-bench-bad
-.PHONY: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad measure-bad
+.PHONY: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
 measure: scan-shift scan-balance clock-gating slvt-share spares power
-measure-bad: scan-shift-bad scan-shift-bad-macro scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
+measure-bad: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
 
 # database checks
 scan-balance:
@@ -123,6 +123,11 @@ SCAN_SHIFT_BAD_MACRO = scan_shift: FAIL.* macro u_gamut\.u_bank2\.u_ram: [1-9][0
 
 scan-shift-bad-macro: $(MEASURE_DIR)/bad_macro_shift.v $(SCAN_BENCH)
 	@$(call refused,scan_shift,scan_shift_bad_macro,$(call scan_shift,$<),$(SCAN_SHIFT_BAD_MACRO))
+
+# Without the resets after the test the channel keeps the shifted state, which the check must
+# refuse.
+scan-shift-bad-reset: $(MEASURE_DIR)/dmap.v $(SCAN_BENCH)
+	@$(call refused,scan_shift,scan_shift_bad_reset,$(call scan_shift,$<) +no_reset_after_test,scan_shift: FAIL.*after the test)
 
 # bench runs on the netlists
 # Every bench run of design.json, four-state from power-up unknowns, on the synthesized

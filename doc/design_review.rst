@@ -357,9 +357,9 @@ case.
          71.4 ps, and its capture row spoke of a
          chip enable register that the detail
          store does not have.
-   G7    After a scan test every register holds    low       The plan, interface and integration notes ask   none; the scan shift simulation
-         shifted data, RUN and the APB handshake             for both resets at their minimum lengths, with  does not run the sequence
-         included, so the channel may never go               both clocks running, before the reload.
-         idle and the table reload that the
-         documents asked for is refused.
+   G7    After a scan test every register holds    low       The plan, interface and integration notes ask   scan shift simulation (both
+         shifted data, RUN and the APB handshake             for both resets at their minimum lengths, with  resets after the shift, then
+         included, so the channel may never go               both clocks running, before the reload.         STATUS.IDLE read as 1); ``make
+         idle and the table reload that the                                                                  scan-shift-bad-reset`` (without
+         documents asked for is refused.                                                                     the resets STATUS reads 0000fe02)
    ====  ========================================  ========  ==============================================  =================================

@@ -1,5 +1,6 @@
-// Shifts a known pattern through every scan chain of a dmap netlist, finds each chain's length
-// and checks that no SRAM macro is clocked or enabled meanwhile
+// Shifts a known pattern through every scan chain of a dmap netlist, finds each chain's length,
+// checks that no SRAM macro is clocked or enabled meanwhile, and that both resets leave the
+// channel idle after the test
 module dmap_scan_tb;
 
   timeunit 1ns;
@@ -22,6 +23,11 @@ module dmap_scan_tb;
 
   logic scan_en = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
   wire [CHAINS-1:0] scan_out;
   wire [19:0] m_axis_tdata;
   wire m_axis_tvalid;
@@ -33,9 +39,9 @@ module dmap_scan_tb;
 
   dmap dut (
     .clk(clk),
-    .rst_n(1'b1),
+    .rst_n(rst_n),
     .pclk(pclk),
-    .presetn(1'b1),
+    .presetn(presetn),
     .s_axis_tdata(36'd0),
     .s_axis_tvalid(1'b0),
     .s_axis_tuser(1'b0),
@@ -44,9 +50,9 @@ module dmap_scan_tb;
     .m_axis_tvalid(m_axis_tvalid),
     .m_axis_tuser(m_axis_tuser),
     .m_axis_tlast(m_axis_tlast),
-    .apb_paddr(12'd0),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
     .apb_pwrite(1'b0),
     .apb_pwdata(32'd0),
     .apb_prdata(apb_prdata),
@@ -193,10 +199,61 @@ module dmap_scan_tb;
       problems = {problems, $sformatf(" %0d macros found of %0d;", dmap_scan_macros::names.size(), MACROS)};
     end
 
+    // after the test
+    // Every register now holds shifted data, the APB handshake and RUN included, so both
+    // resets are applied at their minimum length, 8 cycles of the slower clock, with both
+    // clocks running. The channel must then be idle: TVALID low and STATUS.IDLE read as 1.
+    // +no_reset_after_test leaves the resets out, which the check must refuse.
+    @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    scan_en = 1'b0;
+    if (!$test$plusargs("no_reset_after_test")) begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      repeat (8) @(posedge clk);
+      #(PERIOD_NS / 4.0);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+    end
+    repeat (8) @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    if (m_axis_tvalid !== 1'b0) begin
+      problems = {problems, $sformatf(" m_axis_tvalid is %b after the test;", m_axis_tvalid)};
+    end
+    begin
+      logic [31:0] status;
+      logic error;
+      int waited;
+      apb_paddr = 12'h00C;
+      apb_psel = 1'b1;
+      @(posedge pclk);
+      #(PERIOD_NS / 4.0);
+      apb_penable = 1'b1;
+      waited = 0;
+      while (apb_pready !== 1'b1 && waited < 64) begin
+        @(posedge pclk);
+        #(PERIOD_NS / 4.0);
+        waited++;
+      end
+      status = apb_prdata;
+      error = apb_pslverr;
+      @(posedge pclk);
+      #(PERIOD_NS / 4.0);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      if (waited >= 64) begin
+        problems = {problems, " the read of STATUS after the test got no PREADY in 64 pclk cycles;"};
+      end else if (error !== 1'b0 || $isunknown(status) || status[0] !== 1'b1) begin
+        problems = {problems, $sformatf(" the read of STATUS after the test gave %h with PSLVERR %b, not IDLE;", status, error)};
+      end else begin
+        $display("after the test: both resets, then STATUS reads %h (IDLE) after %0d wait cycles", status, waited);
+      end
+    end
+
     if (problems != "") begin
       $display("scan_shift: FAIL%s", problems);
     end else begin
-      $display("scan_shift: PASS %0d chains of %0d to %0d flops, %0d in all, each read back at scan_out, %0d macros quiet",
+      $display("scan_shift: PASS %0d chains of %0d to %0d flops, %0d in all, each read back at scan_out, %0d macros quiet, idle after the resets",
                CHAINS, shortest, longest_seen, total, MACROS);
     end
     $finish;

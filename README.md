@@ -171,8 +171,10 @@ a reader can weigh them:
   its cells or a base-layer change. The farthest site is 29.38 um from a
   cluster, 0.62 um inside the reach. No ECO has taken a spare yet.
 - **Scan test sequence.** After a scan test both resets must be applied
-  before the table is loaded again; the scan shift simulation does not run
-  that sequence.
+  before the table is loaded again. The scan shift simulation ends with
+  both resets and a read of STATUS.IDLE (`make scan-shift-bad-reset` fails
+  without the resets); it does not load the table again, and it runs no
+  capture cycle.
 - **Unknown TVALID only after reset.** No single reset left out of the
   valid and control paths made `m_axis_tvalid` unknown in mid-frame (26
   tried, run 021); the damaged copy of `make sim-valid-unknown` goes unknown
@@ -240,7 +242,7 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   mutants), the flow at full size from synthesis to GDS, the early sign-off
   checks on the placed layout, the floorplan and routing checks, the spare
   report and its two damaged copies, the scan shift simulation with the
-  macro count and its two damaged copies, the bench runs four-state on the
+  macro count and the resets after the test, and its three damaged copies, the bench runs four-state on the
   synthesized and routed netlists, the two damaged copies that the
   four-state bench must fail, and equivalence of the netlists with the RTL.
   `.ci/run` installs what it needs and calls it; with an empty HOME, in a
