@@ -246,10 +246,10 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   synthesized and routed netlists, the two damaged copies that the
   four-state bench must fail, and equivalence of the netlists with the RTL.
   `.ci/run` installs what it needs and calls it; with an empty HOME, in a
-  clean clone of commit 698ab86, it passed 29 of 29 targets in 34 minutes
+  clean clone of commit f1b3f81, it passed 30 of 30 targets in 33 minutes
   on an otherwise idle machine, over the 30 minutes that CI aims at (the
   sign-off command's function checks take 11 of them, mutants most of
-  that). The commits after 698ab86 change documents alone.
+  that). The commits after f1b3f81 change documents alone.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make ci` and `make signoff` run it.
