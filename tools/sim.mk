@@ -3,11 +3,13 @@
 
 SIM_DIR ?= build/sim
 SIM_SEED ?= 1
+# the design description whose sources, bench and runs are simulated
+DESIGN_JSON ?= design.json
 SIM_MODELS = sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram7_2048x39.v
-SIM_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(SIM_MODELS)
-SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SIM_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-SIM_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+SIM_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') $(SIM_MODELS)
+SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+SIM_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+SIM_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'
 
 # The four-state runs turn on the macro models' check of a clock period without an edge.
 SIMULATE_BENCH = poppy sim $(SIM_DESIGN) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
