@@ -113,7 +113,8 @@ Registers
    0x00C   STATUS           RO/W1C  [0] IDLE (RO), [1] FRAME (RO, a frame is open or flushing),   0x00000001
                                     [8] SHORT_LINE, [9] LONG_LINE, [10] GAP, [11] SHORT_HBLANK,
                                     [12] EARLY_SOF, [13] TIMEOUT, [14] SHORT_VBLANK,
-                                    [15] NO_SOF; writing 1 clears an error bit
+                                    [15] NO_SOF, [16] FRAME_DONE (release 1.5 on); writing 1
+                                    clears an error bit or FRAME_DONE
    0x010   FRAME_SIZE       cfg     [12:0] WIDTH (16 to 4096, a multiple of 4),                   0x08700F00
                                     [28:16] HEIGHT (16 to 4096, even); other values refused
    0x014   LINE_PERIOD      RO      [15:0] last measured line period LP                           0x0000FFFF
@@ -212,6 +213,39 @@ OUT_CHECKSUM, then OUT_FRAMES again. When the two OUT_FRAMES values are
 equal, OUT_CHECKSUM belongs to that frame, provided the three reads take
 less than 65,535 frames. Otherwise software reads again.
 
+Frame done
+~~~~~~~~~~
+
+From release 1.5 on, STATUS.FRAME_DONE (bit 16) tells software that a
+complete frame has left, so that it can poll STATUS alone. The bit is set in
+the same ``clk`` cycle in which OUT_FRAMES and OUT_CHECKSUM change, so only a
+complete frame sets it, and a cut frame never does. An access to STATUS
+follows the same order as one to OUT_FRAMES: one whose first PSEL cycle starts
+after the frame's last HD pixel reads the bit set, one that completes before
+that pixel reads it as it was, and one in between may read either.
+
+Writing 1 to bit 16 clears the bit, and writing 0 leaves it. A frame that sets
+the bit in the same cycle in which a write of 1 reaches it leaves it set, as
+for the error bits. ``rst_n`` clears the bit, and ``presetn`` leaves it.
+
+Software takes each frame's results as follows:
+
+1. poll STATUS until FRAME_DONE is 1;
+2. write 1 to bit 16 of STATUS;
+3. read OUT_FRAMES, OUT_CHECKSUM and OUT_FRAMES, as above.
+
+The clear comes first because of the race that the opposite order has. If
+software read the registers first and cleared the bit afterwards, a frame
+that completed between the reads and the clear would have its bit cleared
+unseen, and software would wait for a frame that has already left. In the
+order above a frame that completes after the clear sets the bit again, and
+one that completes between the clear and the reads shows in OUT_FRAMES. The
+reads then return that newer frame, and the next pass finds the bit set again
+with OUT_FRAMES unchanged. Software that must account for every frame
+therefore compares OUT_FRAMES with the value of its previous pass: a step of
+0 means that the frame has already been read, and a step of more than one
+counts the frames that left between two passes.
+
 When requests meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -222,7 +256,8 @@ When requests meet
   finished before the next APB access starts, and so before RUN can be set.
 - A stop against a frame in flight: the frame finishes, or ends by its
   timeout; see Run, stop and idle.
-- An error bit set in the same cycle as a write of 1 to clear it stays set.
+- An error bit set in the same cycle as a write of 1 to clear it stays set,
+  and so does FRAME_DONE.
 - A reset against an APB transfer between the clocks: see Resets.
 
 Resets
