@@ -780,35 +780,41 @@ and read in bit 16 of STATUS.
 Nets it reaches
 ~~~~~~~~~~~~~~~
 
-The bit needs seven signals of release 1.4 and a clock leaf, and each one
-already exists as a net. We found them by tracing the cones of the registers
-that use them in the routed netlist, and the ECO script holds each to the
-driver found there, so that another database stops the script instead of
-being wired wrongly. Equivalence with the patched RTL then proves the whole
-function.
+The bit needs the checksum's store, the STATUS write and read decodes, bit
+16 of the write data, the core reset after its synchronizer and the answer
+register's bit 16, and each of them already exists as a net. We found them
+by tracing the cones of the registers that use them in the routed netlist.
+The ECO script finds them from named pins where it can and holds the others
+to the driver found there, so that another database stops the script
+instead of being wired wrongly. Equivalence with the patched RTL then
+proves the whole function.
 
 .. table:: Nets of release 1.4 that the ECO reads
 
    ============================  ======================  ============================================  ==============
    signal                        net                     found at                                      place (um)
    ============================  ======================  ============================================  ==============
-   update or core reset          ``_035084_``            ENA of ``u_checksum.u_result_gate``           374, 111
+   store terms (three)           ``_019283_``,           inputs A1 to A3 of the AO32 that drives ENA   374, 111
+                                 ``_019285_``,           of ``u_checksum.u_result_gate``
+                                 ``_019286_``
    STATUS write or core reset    ``_055838_``            the AO21 that feeds the eight error bits      137, 184
    inverted write data bit 16    ``_000660_``            QN of ``u_apb.command_data_q[16]``            103, 197
    read request                  ``_019187_``            the inverter that masks every answer bit      135, 188
    STATUS select                 ``net10182``            the inverter after the STATUS decode          149, 187
-   core reset                    ``net7920``             the nearest net of srst to the cluster,       by query
-                                                         found by query among the buffers after
-                                                         ``u_core_reset_clk``
+   core reset, and inverted      ``net7920``,            the nets of srst of each polarity nearest to  by query
+                                 ``net5842``             the cluster, found by query among the
+                                                         buffers after ``u_core_reset_clk``
    answer bit 16                 ``_045731_``            D of ``u_regs.resp_read_data_q[16]``          119, 194
    clock                         ``clknet_leaf_54_clk``  CLK of ``u_ingress.u_row_gate``               13.7 from the
                                                                                                        cluster
    ============================  ======================  ============================================  ==============
 
-No net of the checksum's store pulse alone exists: synthesis merged it
-into the result gate's enable with the core reset. The core reset is taken
-out again at the flop's input, which the function allows, since the reset
-clears the bit whenever it is high.
+No net of the store alone exists. Synthesis merged it with the core reset
+into the result gate's enable, an AO32 whose AND terms give the store. We
+take the terms rather than the enable, because the core reset reaches that
+enable 400 ps after the synchronizer's clock (its tree spans the block),
+and after 340 um of wire the new gate's enable missed its setup by 11.5 ps
+(run 024, trial e5).
 
 Logic
 ~~~~~
@@ -822,84 +828,96 @@ cluster's flop is the design's DFFHQN.
    ========================  =========  ============================================  ====================================
    spare                     master     inputs                                        output
    ========================  =========  ============================================  ====================================
-   ``spare_c30_r09_inv_0``   INVx2      update or reset                               its complement, carried 337 um west
-   ``spare_c10_r16_inv_0``   INVx2      STATUS write or reset                         its complement
-   ``spare_c10_r16_oai``     OAI21x1    A1: inverted STATUS write, A2: inverted       gate enable: update, reset, or a
-                                        write data, B: inverted update                write of 1 to bit 16
+   ``spare_c30_r09_nand_0``  NAND2x2    store terms 1 and 2                           their AND, inverted
+   ``spare_c30_r09_inv_0``   INVx2      store term 3                                  its complement
+   ``spare_c30_r09_nor_0``   NOR2x2     the two above                                 the store
+   ``spare_c30_r09_inv_1``   INVx2      the store                                     its complement, 153 um west
+   ``spare_c21_r13_inv_0``   INVx2      the inverted store                            the store, 186 um further west
+   ``spare_c10_r16_nor_0``   NOR2x2     store, core reset                             neither, the gate stays shut
+   ``spare_c10_r16_inv_0``   INVx2      STATUS write or core reset                    its complement
+   ``spare_c10_r16_oai``     OAI21x1    A1: inverted STATUS write, A2: inverted       gate enable: store, core reset, or a
+                                        write data, B: the NOR2 above                 write of 1 to bit 16
    ``spare_c10_r16_gate``    ICGx2      CLK: ``clknet_leaf_54_clk``, ENA: the enable  clock of the register
-   ``spare_c10_r16_nor_0``   NOR2x2     inverted update, core reset                   next state: update and no reset
+   ``spare_c10_r16_select``  AO22x2     A1: store, A2: inverted core reset, B1 and    next state: store and no reset
+                                        B2 tied low
    ``spare_c10_r16_flop_0``  DFFHQNx1   D: next state                                 complement of FRAME_DONE
-   ``spare_c10_r16_nand_0``  NAND2x2    read request, STATUS select                   inverted STATUS read
-   ``spare_c10_r16_nor_1``   NOR2x2     inverted STATUS read, flop output             FRAME_DONE on a STATUS read
-   ``spare_c10_r16_select``  AO22x2     A1: the read bit, B1: answer bit 16, A2 and   answer bit 16 with FRAME_DONE
+   ``spare_c08_r16_nand_0``  NAND2x2    read request, STATUS select                   inverted STATUS read
+   ``spare_c08_r16_nor_0``   NOR2x2     inverted STATUS read, flop output             FRAME_DONE on a STATUS read
+   ``spare_c08_r16_select``  AO22x2     A1: the read bit, B1: answer bit 16, A2 and   answer bit 16 with FRAME_DONE
                                         B2 tied high
    ========================  =========  ============================================  ====================================
 
-When the gate is open the flop loads update and not reset, so a set wins
+When the gate is open the flop loads store and not reset, so a set wins
 over a clear in the same cycle, the reset clears the bit, and a clear loads
-a 0. The answer register's old input goes to the select, whose output takes
-its place at the register. The gate's test enable stays tied low, because
-the register is in no chain and shift needs no edge at it.
+a 0. The answer register's old input goes to the select of the cluster west
+of the flop's, whose output takes its place at the register. The gate's test
+enable stays tied low, because the register is in no chain and shift needs
+no edge at it.
 
 Clusters and clock
 ~~~~~~~~~~~~~~~~~~
 
 The cluster under the APB pins (``spare_c10_r16``, one of the four placed for
-late fixes) is within 20 um of the answer register, the write data and the
-decodes, so all but one of the new wires are a few um long. The update
-enable lives beside the checksum unit at the east edge, 340 um away, and one
-of its inverters stands in ``spare_c30_r09``, 8 um from the result gate, so
-that the long wire loads a spare and not that gate's enable. Inverters in
-clusters on the way made the path 70 ps slower (run 024, trial e2), since
-an x2 spare adds its own delay and a detour at each stop.
+late fixes) is within 20 um of the write data and the decodes, and holds the
+enable, the gate and the flop. The STATUS read takes the NAND2, NOR2 and
+select of ``spare_c08_r16``, 14 um from the answer register, since the
+first cluster's select makes the next state. The store is formed in
+``spare_c30_r09``, 8 um from the result gate, and goes west through one
+inverter there and one in ``spare_c21_r13``, halfway. An x2 spare alone on
+the 340 um wire left 339 ps of slew at its far end against Liberty's 320 ps
+(trial e4), and three stops on the way made the path 70 ps slower (trial
+e2), so two stops of 153 and 186 um are the balance, with at most 168 ps of
+slew.
 
 The gate takes its clock from an ungated leaf of ``clk``, as the
-integration notes ask. Its leaf is chosen by arrival: with ICG delay the
+integration notes ask, chosen by arrival: with the gate's delay the
 register should land near the tree's mean. The nearest leaf
 (``clknet_leaf_53_clk``, 320 ps at the gate's pin at SS) put the register at
-340 ps and left the enable 10 ps of setup; ``clknet_leaf_54_clk`` (337 ps)
-puts it at 362 ps, 13 ps after the mean of the clk registers, within their
-spread, and gives 17 ps more to the enable. The leaf keeps its wires and
-gains a 13 um branch, which delays its own sinks by up to 4 ps at SS and 2
-ps at FF. The ECO takes the wires off only the nets that lose a pin (the
-tie nets and the answer bit), and the router adds the new branches to the
-nets that only gain one, so every other pin of those nets keeps its
-timing.
+340 ps; ``clknet_leaf_54_clk`` (337 ps) puts it at 362 ps, 13 ps after the
+mean of the clk registers and within their spread, and gives the enable 17
+ps more. The leaf keeps its wires and gains a 13 um branch, which delays its
+own sinks by up to 4 ps at SS and 2 ps at FF. The ECO takes the wires off
+only the nets that lose a pin (the tie nets and the answer bit), and the
+router adds the new branches to the nets that only gain one, so every other
+pin of those nets keeps its timing.
 
 Timing
 ~~~~~~
 
-The longest path is the core reset's: the synchronizer's last stage clocks
-at 381 ps, the reset tree reaches the result gate's enable 400 ps later, and
-the inverter and the 337 um wire, with a slew of about 250 ps at the far
-end, then reach the OAI21 and the gate, whose enable setup is 43 ps. The
-flow's extraction gives that path +27.6 ps at SS, where release 1.4's worst
-path has +15.4 ps. The answer path is short: +93.8 ps at SS, and its hold
-at FF +18.5 ps, because the answer register clocks 35 ps after the new one.
-The new register's input has +45 ps of setup and the enable +43 ps of hold
-at FF. A spare's cost on a path is measured here: the inverter with the
-long wire and the OAI21 after it take 190 ps at SS, against 40 to 50 ps for
-a spare that joins a path locally (plan, Spare cells); the select adds
-16 ps to the answer path at FF.
+The flow's extraction of the ECO gives these margins, against release
+1.4's worst of +15.4 ps of setup at SS and +10.5 ps of hold at FF, which
+are unchanged:
+
+- Gate enable: +80.5 ps at SS, from the APB command address through the
+  STATUS write decode, and +42.4 ps of hold at FF from the write data. The
+  store reaches the enable with +130.6 ps.
+- Next state: +183.9 ps at SS; hold +120.7 ps at FF.
+- Answer bit 16: +85.9 ps at SS, through release 1.4's read path and the
+  select; hold +31.7 ps at FF, from the new register, which clocks 35 ps
+  before the answer register.
+
+A spare costs what the plan estimated on a path that it joins beside its
+logic: the select adds 44.1 ps to the answer path at SS (estimate 40 to 50
+ps, Spare cells). On a long wire a spare is a repeater, and the store's two
+inverters with their wires take 146 ps at SS for 340 um.
 
 No cell can be added or resized, so a miss must be mended with wires and
 spares alone: first by a later clock leaf for the gate, which gives the
-enable time at the cost of hold at the answer register, then by splitting
-the long wire with a spare inverter pair where the route passes a cluster,
-and last by taking the update from the result registers' own gate output,
-which the reset path does not cross. Hold has no such fix, since no hold
-buffer can be added, so the answer register's hold margin decides how late
-the gate may clock.
+enable time at the cost of hold at the answer register, then by another
+split of the long wire where the route passes a cluster. Hold has no such
+fix, since no hold buffer can be added, so the answer register's hold
+margin decides how late the gate may clock.
 
 Rerouted nets
 ~~~~~~~~~~~~~
 
-The ECO changes the pins of 20 nets: the 9 new nets, the 8 nets of release
-1.4 above, including the clock leaf, and the tie nets of the two clusters
-(three, since the east cluster's high tie loses no pin). The router may
-move the wires of a neighbour to clear a rule fault of its own, so the
-sign-off bound on rerouted nets is 25, the 20 nets and up to 5 neighbours.
-The wires of every other net stay as they are.
+The ECO changes the pins of 32 nets: the 14 new nets, the 11 nets of
+release 1.4 above (the three store terms, the five decode and data nets,
+both polarities of the reset and the clock leaf), and the tie nets of the
+four clusters (seven, since the middle cluster's high tie loses no pin). The
+router may move the wires of a neighbour to clear a rule fault of its own,
+so the sign-off bound on rerouted nets is 37, the 32 nets and up to 5
+neighbours. The wires of every other net stay as they are.
 
 Budgets
 -------
