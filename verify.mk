@@ -100,9 +100,17 @@ formal-detail-bad:
 		[ $$status -eq 2 ] && grep -q "^FAIL" detail_second_line/status && \
 		[ -s detail_second_line/engine_0/trace.vcd ]; }
 
-# The sign-off command's function group
-signoff-function:
-	signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
+# The sign-off command's function group, for release 1.4 and for release 1.5's patched sources,
+# side by side
+signoff-function: frame-done-sources
+	@mkdir -p build
+	@signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function \
+		> build/signoff-function.log 2>&1 & release_14=$$!; \
+	signoff run signoff/dmap_frame_done.toml --only lock,design,bench,coverage,mutants -j 4 \
+		--out build/signoff-function-frame-done > build/signoff-function-frame-done.log 2>&1; release_15=$$?; \
+	wait $$release_14; release_14=$$?; \
+	cat build/signoff-function.log build/signoff-function-frame-done.log; \
+	[ $$release_14 -eq 0 ] && [ $$release_15 -eq 0 ]
 
 signoff-lock:
 	signoff run signoff/dmap.toml --only lock --out build/signoff-lock
@@ -112,7 +120,9 @@ signoff-lock:
 CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
 	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset \
 	scan-shift-bad-macro netlist-bench netlist-bench-bad \
-	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
+	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist \
+	frame-done-bench frame-done-cases-check frame-done-bench-bad frame-done-layout frame-done-check-route \
+	frame-done-spares frame-done-spares-bad frame-done-clock-tree frame-done-clock-tree-bad frame-done-equiv
 .PHONY: ci
 ci:
 	@passed=0; failed=0; failures=""; \
