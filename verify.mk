@@ -122,7 +122,7 @@ CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-f
 	scan-shift-bad-macro netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist \
 	frame-done-bench frame-done-cases-check frame-done-bench-bad frame-done-layout frame-done-check-route \
-	frame-done-spares frame-done-spares-bad frame-done-clock-tree frame-done-clock-tree-bad frame-done-equiv
+	frame-done-spares frame-done-spares-bad frame-done-clock-tree frame-done-clock-tree-bad frame-done-equiv frame-done-equiv-bad
 .PHONY: ci
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -81,11 +81,20 @@ frame-done-check-route: $(FRAME_DONE)/final.def
 		$(LAYOUT) flow/check_route.tcl,frame_done_check_route)
 	grep -h "^check:" $(LOGS)/frame_done_check_route.log
 
-# equivalence of the ECO's netlist with the patched RTL
-.PHONY: frame-done-equiv
+# Equivalence of the ECO's netlist with the patched RTL, in two proofs: the synthesis of the
+# patched RTL against that RTL, and the ECO's netlist against that synthesis. The ECO's netlist
+# holds release 1.4's synthesis, whose names the new synthesis's hints do not know, so a
+# direct proof against the RTL found no relation between the registers (run 025).
+.PHONY: frame-done-equiv frame-done-equiv-bad
+frame_done_equiv = $(MAKE) --no-print-directory RUN=$(FRAME_DONE)/synth LAYOUT_DB=$(FRAME_DONE)/final.odb \
+	RTL_FILES="$(FRAME_DONE_RTL)" EQUIV_DIR=$(FRAME_DONE)/equiv
 frame-done-equiv: $(FRAME_DONE)/final.def frame-done-synth
-	$(MAKE) --no-print-directory equiv-layout RUN=$(FRAME_DONE)/synth LAYOUT_DB=$(FRAME_DONE)/final.odb \
-		RTL_FILES="$(FRAME_DONE_RTL)" EQUIV_DIR=$(FRAME_DONE)/equiv
+	$(frame_done_equiv) equiv
+	$(frame_done_equiv) equiv-layout-synth
+
+# The second proof must fail on a copy of the ECO's netlist with one XOR2 turned into an XNOR2.
+frame-done-equiv-bad: $(FRAME_DONE)/final.def frame-done-synth
+	$(frame_done_equiv) equiv-layout-synth-bad-netlist
 
 # The clock tree with one more sink: register spread and macro leads of the routed layout, each
 # from its own extraction, within 1 ps of release 1.4's.
