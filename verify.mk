@@ -121,7 +121,7 @@ CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-f
 	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset \
 	scan-shift-bad-macro netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist \
-	frame-done-bench frame-done-cases-check frame-done-bench-bad frame-done-layout frame-done-check-route \
+	frame-done-bench frame-done-cases-check frame-done-bench-bad frame-done-unit frame-done-unit-bad frame-done-layout frame-done-check-route \
 	frame-done-spares frame-done-spares-bad frame-done-clock-tree frame-done-clock-tree-bad frame-done-equiv frame-done-equiv-bad
 .PHONY: ci
 ci:

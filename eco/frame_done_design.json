@@ -62,13 +62,12 @@
       "+test=program",
       "+test=errors",
       "+test=stop",
-      "+test=timeout_last_slot",
+      "+test=timeout_last_slot +then=frame_done",
       "+test=reset_core",
       "+test=reset_core_hblank",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=reset_sweep +sweep_resets",
-      "+test=frame_done"
+      "+test=reset_sweep +sweep_resets"
     ]
   },
   "spec": "doc/plan.rst",
