@@ -179,6 +179,12 @@ access takes about five ``pclk`` cycles, so a full load takes about 0.5 ms.
 Coefficients, frame size and detail settings are also written while idle, and
 then CTRL.RUN is set. The channel starts at the next start of frame.
 
+From release 1.5 on, software can poll STATUS alone for finished frames:
+FRAME_DONE (bit 16) rises with each complete frame and is cleared by a
+write of 1. The interface description (Frame done) gives the sequence,
+clear first and then read OUT_FRAMES and OUT_CHECKSUM, and why the other
+order loses a frame.
+
 Output checksum
 ---------------
 
@@ -269,6 +275,35 @@ check with ``keep = ["base_layers"]`` holds it to that. The spares are LVT
 and tied low or high, so an unused spare leaks and never switches (the
 leakage is in Power).
 
+Release 1.5 is the worked example: STATUS[16] FRAME_DONE, built from 14
+spares of four clusters by ``eco/frame_done.tcl`` on release 1.4's routed
+database (plan, Frame-done event). It shows the steps above and what they
+cost:
+
+- The logic sits in the cluster under the APB pins (``spare_c10_r16``),
+  beside the register decodes, and the STATUS read in the cluster west of
+  it. Seven of its 15 cells are used, and the select served as an AND with
+  its second pair left on the low tie.
+- The checksum's store lives 340 um east. It is formed from the result
+  gate's AND terms in the cluster beside that gate and goes west through
+  two spare inverters. An x2 spare drives about 190 um at most before its
+  slew nears Liberty's 320 ps limit at SS, so a long wire needs a spare
+  inverter every 150 to 190 um, and each stop costs about 35 to 110 ps.
+- The new flop is clocked through the cluster's gate from the ungated leaf
+  ``clknet_leaf_54_clk``, chosen so that the flop lands near the tree's
+  mean (362 ps at SS). The 13 um branch delays that leaf's other sinks by up
+  to 4 ps at SS, and the register spread and macro leads of the routed
+  layout move by at most 0.52 ps (``make frame-done-clock-tree``).
+- Only the nets that lose a pin lose their wires. The 32 changed nets are
+  the only ones rerouted, and no cell moved.
+- The signal found by the plan's tracing must be the function's exact
+  signal. The result gate's enable is the store or the core reset, and the
+  reset arrives 400 ps after the clock, too late to be carried 340 um.
+
+``doc/spare_cells.csv`` is release 1.5's list, with the used spares marked
+and their function, and ``eco/frame_done_spares.txt`` is the list that the
+spare report holds them to (``make frame-done-spares``).
+
 Hand-off views
 --------------
 
@@ -281,8 +316,15 @@ extraction), and the SDC of ``func`` and ``shift``. The routed database is
 the block's own timing at each corner (40 figures within 0.47 ps, run 023)
 and holds the LEF to the frozen outline and the planned pin sides. The
 views are release 1.4's; earlier releases' views are built at their commits
-(the README gives the commands). The spare list, ``doc/spare_cells.csv``,
-goes with them.
+(the README gives the commands).
+
+Release 1.5's views come from its ECO layout: ``make frame-done-views``
+writes the same set under ``build/frame_done/views`` from
+``build/frame_done/final.odb``, and ``make frame-done-views-check`` holds them
+to that layout. Only metal and vias changed, so the LEF, the pins and the
+footprint are release 1.4's, and the Liberty views differ only where the
+new wires load release 1.4's nets. The spare list, ``doc/spare_cells.csv``,
+is release 1.5's and goes with them.
 
 Open items
 ----------
