@@ -363,3 +363,65 @@ case.
          idle and the table reload that the                                                                  scan-shift-bad-reset`` (without
          documents asked for is refused.                                                                     the resets STATUS reads 0000fe02)
    ====  ========================================  ========  ==============================================  =================================
+
+Release 1.5: the frame-done ECO
+-------------------------------
+
+The plan's Frame-done event section, the interface description's Frame done
+subsection and the integration notes' worked example were read by one reader
+who had no part in them and had only the requirements and these documents,
+after the ECO trials, while the release run was under way, so the layout had
+been built before the reading; no finding touched it. The reading worked the
+gate logic through every combination of store, reset, write and state, the
+STATUS read path and the other registers that drive bit 16 of the answer,
+the clock and hold at the answer register, the store's path and the reset as
+a don't-care in its terms, the software sequence with a frame completing at
+each of its steps, and the count of changed nets. It found the gate logic,
+the read path, the sequence and the counts sound, and these faults in the
+documents, all fixed there.
+
+.. table:: Findings on the frame-done ECO
+
+   ====  ========================================  ========  ==============================================  =================================
+   id    failing case                              severity  fix                                             covered by
+   ====  ========================================  ========  ==============================================  =================================
+   H1    The plan said that a later clock leaf     medium    The Timing part of the plan now gives both      plan, Frame-done event; the ECO's
+         for the new gate gives the answer                   limits: the answer register's hold bounds how   path report at SS and FF (run
+         register more hold. The new register                early the gate may clock, the enable's hold     025)
+         launches that path, so a later clock                and the answer path's setup how late.
+         helps its hold and costs the answer
+         path's setup and the hold at the gate's
+         own enable and input, which no
+         metal-only change can mend.
+   H2    The new register's arrival was given as   low       All arrivals now come from one extraction: 362  ECO path report; ``make
+         13 ps after a mean of 354 ps, which is 8            ps against a mean of 375 ps at SS; at FF the    frame-done-clock-tree``
+         ps, and its 35 ps lead over the answer              answer register clocks 7 ps later at the same
+         register could not lie inside a spread              derate, and the derate between early launch
+         of 16 to 20 ps.                                     and late capture adds 28 ps.
+   H3    The plan said that every old pin of a     low       The sentence is gone; the timing run judges     sign-off slack and clocks on the
+         net that gains a branch keeps its                   every endpoint of the block.                    ECO layout
+         timing, though the branch's load delays
+         them (the clock leaf's sinks by up to 4
+         ps).
+   H4    The integration notes put an x2 spare's   low       The notes give the measured slews and say that  run 024, trials e4 to e6
+         reach at about 190 um, while the plan's             delay, not slew, sets the spacing of the
+         own figures give 168 ps of slew at 186              stops.
+         um and 339 ps at 340 um, which puts the
+         320 ps limit near 320 um.
+   H5    The notes counted seven used cells in     low       Six.                                            ``make frame-done-spares`` (the
+         the cluster under the APB pins; the                                                                 used spares listed)
+         plan's table has six.
+   H6    The notes said the 32 changed nets are    low       The notes give the release run's 32 and the     sign-off goals ``nets_rerouted``
+         the only ones rerouted, while the bound             bound of 37 with its reason.
+         allows 37.
+   H7    A write of 1 that reaches the register    low       The interface description gives the rule at     register file unit bench (the
+         file one cycle after the store clears               the APB, as for reads: a write of 1 that        store pulse against the write
+         the bit, so the rule that a set in the              completes before the frame's last HD pixel      strobe, cycle by cycle); top
+         same cycle as a clear wins cannot be                leaves the bit set, one that starts after it    bench at the ports
+         told from the ports, where the order of             clears the bit, one in between may do either.
+         the two is not defined.
+   H8    Software that counts frames by the step   low       The interface description says that software    none; a software rule
+         of OUT_FRAMES between passes reads                  starts its previous value at 0 after a core
+         65,437 frames after a core reset between            reset.
+         two passes.
+   ====  ========================================  ========  ==============================================  =================================

@@ -282,20 +282,23 @@ cost:
 
 - The logic sits in the cluster under the APB pins (``spare_c10_r16``),
   beside the register decodes, and the STATUS read in the cluster west of
-  it. Seven of its 15 cells are used, and the select served as an AND with
+  it. Six of its 15 cells are used, and the select served as an AND with
   its second pair left on the low tie.
 - The checksum's store lives 340 um east. It is formed from the result
   gate's AND terms in the cluster beside that gate and goes west through
-  two spare inverters. An x2 spare drives about 190 um at most before its
-  slew nears Liberty's 320 ps limit at SS, so a long wire needs a spare
-  inverter every 150 to 190 um, and each stop costs about 35 to 110 ps.
+  two spare inverters. An x2 spare's slew at SS grows with its wire: 168 ps
+  after 186 um, and 339 ps after 340 um, over Liberty's 320 ps. Delay then
+  sets the spacing of the stops, since each stop costs about 35 to 110 ps
+  with its wire, and three stops were slower than two (run 024).
 - The new flop is clocked through the cluster's gate from the ungated leaf
-  ``clknet_leaf_54_clk``, chosen so that the flop lands near the tree's
-  mean (362 ps at SS). The 13 um branch delays that leaf's other sinks by up
+  ``clknet_leaf_54_clk``, chosen so that the flop lands inside the spread of
+  the clk registers (362 ps at SS, their mean 375 ps, in the flow's
+  extraction). The 13 um branch delays that leaf's other sinks by up
   to 4 ps at SS, and the register spread and macro leads of the routed
   layout move by at most 0.52 ps (``make frame-done-clock-tree``).
-- Only the nets that lose a pin lose their wires. The 32 changed nets are
-  the only ones rerouted, and no cell moved.
+- Only the nets that lose a pin lose their wires. The 32 changed nets were
+  the only ones rerouted in the release run, against a bound of 37 that
+  allows the router five neighbours, and no cell moved.
 - The signal found by the plan's tracing must be the function's exact
   signal. The result gate's enable is the store or the core reset, and the
   reset arrives 400 ps after the clock, too late to be carried 340 um.

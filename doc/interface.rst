@@ -226,7 +226,10 @@ that pixel reads it as it was, and one in between may read either.
 
 Writing 1 to bit 16 clears the bit, and writing 0 leaves it. A frame that sets
 the bit in the same cycle in which a write of 1 reaches it leaves it set, as
-for the error bits. ``rst_n`` clears the bit, and ``presetn`` leaves it.
+for the error bits. Seen at the APB, a write of 1 that completes before the
+frame's last HD pixel leaves the bit set afterwards, one whose first PSEL
+cycle starts after that pixel clears it, and one in between may do either.
+``rst_n`` clears the bit, and ``presetn`` leaves it.
 
 Software takes each frame's results as follows:
 
@@ -245,6 +248,8 @@ with OUT_FRAMES unchanged. Software that must account for every frame
 therefore compares OUT_FRAMES with the value of its previous pass: a step of
 0 means that the frame has already been read, and a step of more than one
 counts the frames that left between two passes.
+A core reset sets OUT_FRAMES back to 0, so software that applies one starts
+its previous value at 0 again.
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~

@@ -869,17 +869,19 @@ the 340 um wire left 339 ps of slew at its far end against Liberty's 320 ps
 e2), so two stops of 153 and 186 um are the balance, with at most 168 ps of
 slew.
 
-The gate takes its clock from an ungated leaf of ``clk``, as the
-integration notes ask, chosen by arrival: with the gate's delay the
-register should land near the tree's mean. The nearest leaf
-(``clknet_leaf_53_clk``, 320 ps at the gate's pin at SS) put the register at
-340 ps; ``clknet_leaf_54_clk`` (337 ps) puts it at 362 ps, 13 ps after the
-mean of the clk registers and within their spread, and gives the enable 17
-ps more. The leaf keeps its wires and gains a 13 um branch, which delays its
-own sinks by up to 4 ps at SS and 2 ps at FF. The ECO takes the wires off
-only the nets that lose a pin (the tie nets and the answer bit), and the
-router adds the new branches to the nets that only gain one, so every other
-pin of those nets keeps its timing.
+The gate takes its clock from an ungated leaf of ``clk``, as the integration
+notes ask, chosen by arrival: with the gate's delay the register should land
+inside the spread of the clk registers and not at its early end, where the
+answer register's hold would suffer. In the flow's extraction at SS (late
+arrivals) the nearest leaf (``clknet_leaf_53_clk``, 320 ps at the gate's
+pin) put the register at 340 ps; ``clknet_leaf_54_clk`` (337 ps) puts it at
+362 ps, 13 ps before the mean of the clk registers (375 ps), and gives the
+enable 17 ps more. The leaf keeps its wires and gains a 13 um branch, whose
+load delays the leaf's own sinks by up to 4 ps at SS and 2 ps at FF. The ECO
+takes the wires off only the nets that lose a pin (the tie nets and the
+answer bit), and the router adds the new branches to the nets that only gain
+one. Their old pins keep their wires but see the new load, so the timing run
+covers every endpoint of the block, not only the ECO's own paths.
 
 Timing
 ~~~~~~
@@ -893,8 +895,10 @@ are unchanged:
   store reaches the enable with +130.6 ps.
 - Next state: +183.9 ps at SS; hold +120.7 ps at FF.
 - Answer bit 16: +85.9 ps at SS, through release 1.4's read path and the
-  select; hold +31.7 ps at FF, from the new register, which clocks 35 ps
-  before the answer register.
+  select; hold +31.7 ps at FF, from the new register. At the same derate
+  the answer register's clock arrives 7 ps after the new register's at FF
+  (216 and 224 ps), and the 5% derate between the early launch and the
+  late capture adds 28 ps.
 
 A spare costs what the plan estimated on a path that it joins beside its
 logic: the select adds 44.1 ps to the answer path at SS (estimate 40 to 50
@@ -902,11 +906,14 @@ ps, Spare cells). On a long wire a spare is a repeater, and the store's two
 inverters with their wires take 146 ps at SS for 340 um.
 
 No cell can be added or resized, so a miss must be mended with wires and
-spares alone: first by a later clock leaf for the gate, which gives the
-enable time at the cost of hold at the answer register, then by another
-split of the long wire where the route passes a cluster. Hold has no such
-fix, since no hold buffer can be added, so the answer register's hold
-margin decides how late the gate may clock.
+spares alone. The gate's clock leaf moves the register's launch and capture
+together: a later leaf gives the answer register's hold and the enable's
+setup more time, and takes it from the answer path's setup (+85.9 ps) and
+from the hold at the gate's enable (+42.4 ps at FF) and at the flop's input
+(+120.7 ps). No hold buffer can be added, so the answer register's hold
+limits how early the gate may clock, and the enable's hold and the answer
+path's setup limit how late. A setup miss on the long wire is mended by
+another split where the route passes a cluster.
 
 Rerouted nets
 ~~~~~~~~~~~~~
