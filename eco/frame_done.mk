@@ -115,8 +115,10 @@ frame-done-clock-tree-bad: $(CLOCK_FIGURES)/dmap.txt $(CLOCK_FIGURES)/frame_done
 	@$(call refused,clock_tree,clock_tree_bad,python3 checks/clock_compare.py $(CLOCK_FIGURES)/dmap.txt $(CLOCK_FIGURES)/bad_spread.txt,clock_tree: FAIL 1 of)
 
 # measurements of the ECO layout, with the release's bench
+# RTL_FILES is passed on too: every make reads the stamps of the stages under its RUN, and the
+# synthesis stamp of the patched RTL would otherwise be written with release 1.4's files.
 frame_done_make = $(MAKE) --no-print-directory RUN=$(FRAME_DONE) MEASURE_DB=$(FRAME_DONE)/final.odb \
-	MEASURE_DIR=$(FRAME_DONE_MEASURE) DESIGN_JSON=$(FRAME_DONE_DESIGN)
+	MEASURE_DIR=$(FRAME_DONE_MEASURE) DESIGN_JSON=$(FRAME_DONE_DESIGN) RTL_FILES="$(FRAME_DONE_RTL)"
 .PHONY: frame-done-measure frame-done-netlist-bench frame-done-views frame-done-views-check frame-done-power-views
 
 frame-done-measure: $(FRAME_DONE)/final.def frame-done-sources
