@@ -8,8 +8,9 @@ Each trial ran ``eco/frame_done.tcl`` at eight threads: rewiring by query,
 incremental global route, detailed route of the changed nets, extraction.
 Slacks are the script's own report of the ECO's paths (extracted wires,
 locked uncertainty); the worst paths of the whole block stayed release 1.4's
-(+15.4 ps of setup at SS, +10.5 ps of hold at FF) in every trial but e2 and
-e5. Every trial routed with no router marker and no wiring fault.
+(+15.4 ps of setup at SS, +10.5 ps of hold at FF) in every trial but e1, e2
+and e5, where an ECO path was the worst. Every trial routed with no router
+marker and no wiring fault.
 
 .. table:: ECO trials
 

@@ -59,6 +59,13 @@ real tracks, and DRC is the router's markers.
    v7   022-release-1.4-trials        clock tree  -14.5                +7.2                                        360b888+
    023  023-release-1.4               GDS         +15.4     0         +10.5      0         0    60,008  54,767    360b888
    w1   023-release-1.4               GDS         +24.7     0         +9.9       0         0    60,353            360b888+
+   e1   024-release-1.5-eco-trials    ECO         +10.4     0         +6.7       0         0    60,008  54,767    27126cc+
+   e2   024-release-1.5-eco-trials    ECO         -40.3     -40.3     +10.6      0         0    60,008  54,767    27126cc+
+   e3   024-release-1.5-eco-trials    ECO         +15.4     0         +10.6      0         0    60,008  54,767    27126cc+
+   e4   024-release-1.5-eco-trials    ECO         +15.4     0         +10.5      0         0    60,008  54,767    27126cc+
+   e5   024-release-1.5-eco-trials    ECO         -11.5     -11.5     +10.6      0         0    60,008  54,767    27126cc+
+   e6   024-release-1.5-eco-trials    ECO         +15.4     0         +10.6      0         0    60,008  54,767    424d514
+   025  025-release-1.5               ECO         +15.4     0         +10.6      0         0    60,008  54,767    423cf46
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -96,3 +103,9 @@ row, and v5 to v7 stopped at the clock tree stage. Run 023 is release
 (SHA-256 ``b5491c23...``); sign-off read +21.2 ps of setup and +9.6 ps of
 hold. w1 is the trial after it that gave four clock gates a buffer level
 (run 023), not kept.
+Rows e1 to e6 are release 1.5's ECO trials on release 1.4's routed
+database (run 024); their slacks are the ECO script's extraction of the
+whole block, and their cells and area are release 1.4's, since a
+metal-only ECO adds none. Run 025 is release 1.5, e6's script from a clean
+checkout, with the same ``final.def`` (SHA-256 ``208a5081...``); sign-off
+read +21.2 ps of setup and +9.9 ps of hold.

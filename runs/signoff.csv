@@ -35,3 +35,21 @@ dmap-checksum,setup_slack_ns,0.022869
 dmap-checksum,synth_cells,49069
 dmap-checksum,timed_endpoints,40808
 dmap-checksum,wire_length_um,660963
+dmap-frame-done,bench_cycles,925768
+dmap-frame-done,bench_latency_slack_cycles,5
+dmap-frame-done,bench_mpixels_per_s,1351.4
+dmap-frame-done,bench_power_from_ns,620937
+dmap-frame-done,bench_power_to_ns,654237
+dmap-frame-done,cell_area_um2,9246.58
+dmap-frame-done,core_area_um2,84657.3
+dmap-frame-done,die_area_um2,87344.7
+dmap-frame-done,excepted_endpoints,346
+dmap-frame-done,exceptions,18
+dmap-frame-done,hold_slack_ns,0.009932
+dmap-frame-done,max_delays_ns,0.74
+dmap-frame-done,period_ns,0.74
+dmap-frame-done,power_mw,98.135
+dmap-frame-done,setup_slack_ns,0.021166
+dmap-frame-done,synth_cells,49276
+dmap-frame-done,timed_endpoints,39467
+dmap-frame-done,wire_length_um,651428
