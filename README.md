@@ -11,20 +11,23 @@ OUT_CHECKSUM and OUT_FRAMES, let system test check each channel's output
 without capturing it. It is one flat ASAP7 block at 1.35 GHz in the slow
 corner with 5% OCV, 416.88 x 209.52 um, with 18 SRAM macros.
 
-Release 1.4 holds every macro off while `scan_en` is high, so that scan
-shift no longer clocks and writes the table and line stores at random, puts
-80 clusters of spare cells over the core for a metal-only ECO, and mends
-the clock tree's register spread at its cause. It was laid out anew from
-synthesis in the frozen outline, with release 1.0's pins, macros and power
-grid. What the block does at its ports in function and capture, its latency
-and the cycle in which each pixel leaves are those of release 1.3.
+Release 1.5 adds STATUS[16] FRAME_DONE, a sticky event bit that rises in
+the cycle in which OUT_FRAMES and OUT_CHECKSUM change and is cleared by a
+write of 1, so that system software can poll STATUS alone for finished
+frames. It is a metal-only ECO on release 1.4's routed database: 14 spare
+cells of four clusters are wired into the logic, only metal and vias
+change, and every cell, its place and threshold and the fill stay as they
+are. The RTL, testbench and case changes go as patches in `eco/` on a copy
+of the locked sources, and release 1.4's sources, flow and layout are
+untouched, so `make gds` still rebuilds release 1.4's `final.def`.
 
-![Release 1.4: the routed block; eight table banks in the west, ten line stores in the east, the spare cell clusters highlighted in green](runs/023-release-1.4.png)
+![Release 1.5: the routed block with the 14 used spares and the ECO's new wires highlighted; eight table banks in the west, ten line stores in the east](runs/025-release-1.5.png)
 
 ## Releases
 
 | release | commit | configuration | layout | verdict |
 |---|---|---|---|---|
+| 1.5 | 423cf46 | `signoff/dmap_frame_done.toml` | run 025, metal-only ECO on 1.4's routed database | SIGNOFF PASS, 29 checks |
 | 1.4 | 360b888 | `signoff/dmap.toml` | run 023, laid out anew with the spare cells and the macros held off in shift | SIGNOFF PASS, 28 checks |
 | 1.3 | e7ba488 | `signoff/dmap.toml` | run 020, laid out anew with the macros' clocks gated | SIGNOFF PASS, 28 checks at the time |
 | 1.2 | e22dd25 | `signoff/dmap.toml` | run 018, laid out anew with the checksum in the RTL | SIGNOFF PASS, 28 checks at the time |
@@ -32,37 +35,41 @@ and the cycle in which each pixel leaves are those of release 1.3.
 | 1.0.1 | d35b50f | `signoff/dmap.toml` | run 015, the same `final.def` as 1.0 | SIGNOFF PASS, 29 checks at the time |
 | 1.0 | 6056382 (the `--release` run at d623879) | `signoff/dmap.toml` | run 013 | SIGNOFF PASS, 29 checks at the time |
 
-The testbench (`tb/dmap_tb.sv`, `tb/dmap_xcheck_tb.sv`) and the bench's
-cases stand in the locked files beside the limits, and the sign-off
-command's lock check holds the project's copies equal to them. The lock
-holds the four-state testbench of commit b8fbbe4, which release 1.4 was
-signed off with. Earlier releases still rebuild their layouts from their
-commits, but their sign-off now fails its lock check, because their
-testbenches differ from the locked one. Their verdicts above are those of
-their own runs.
+The lock holds release 1.4's RTL, testbench and cases beside the limits,
+and the sign-off command's lock check holds the project's copies equal to
+them. Release 1.5's patched copies are built under `build/frame_done/src`
+by `make frame-done-sources`, and its configuration points at them. Earlier
+releases still rebuild their layouts from their commits, but their
+sign-off now fails its lock check where their RTL or testbenches differ
+from the locked ones. Their verdicts above are those of their own runs.
 
-**Status: release 1.4 is signed off.** `make signoff SIGNOFF_FLAGS=--record`,
-from a clean checkout of 360b888 beside the locked limits and testbench,
-synthesized the RTL, laid it out, ran the whole sign-off command (SIGNOFF
-PASS, 28 checks) and the project's own measurements, which passed (run
-023). The routed database rebuilt with the `final.def` of the trial layout
-that it came from (SHA-256 b5491c23...), which the next release's
-metal-only ECO starts from. Three figures of the release's own targets are
-missed by a fraction, and `tb/pending` lists them with their causes:
-sign-off's clock skew is 40.2 ps against 40 ps, the standard cells' idle
-share is 10.4% against the plan's 10% (the specification's 15% holds), and
-bank 0 leads by 59.9 ps at FF against the plan's 60 ps. The figures below
-come from run 023 unless a row names another run; run 022 gives the trial
-layouts behind the flow's changes. The commits after 360b888 change
-documents, checks and the macro models' stale-read period (review row G5),
-not the RTL or the flow's stages.
+**Status: release 1.5 is signed off.** `make signoff SIGNOFF_FLAGS=--record`,
+from a clean checkout of 423cf46 beside the locked limits, RTL and
+testbench, rebuilt release 1.4's layout with its `final.def` of run 023
+(SHA-256 b5491c23...) and passed its whole sign-off command again (28
+checks), then built release 1.5's ECO on it (`final.def` SHA-256
+208a5081..., as in the trials) and passed the whole sign-off command on
+`signoff/dmap_frame_done.toml` (SIGNOFF PASS, 29 checks, the lock
+included) and the project's measurements of both (run 025). No cell was
+added, removed, moved or resized, and the 32 nets whose pins changed are
+the only ones rerouted. Three figures of release 1.4's own targets are
+missed by a fraction and stay in `tb/pending` with their causes, since a
+metal-only ECO cannot mend a tree or a threshold: sign-off's clock skew is
+40.2 ps against 40 ps, the standard cells' idle share is 10.4% against the
+plan's 10% (the specification's 15% holds), and bank 0 leads by 59.9 ps at
+FF against the plan's 60 ps in the flow's tree report. The figures below
+come from run 025 unless a row names another run; run 024 gives the ECO's
+trials. The commits after 423cf46 change documents, records and
+`tb/pending`, and pass the patched RTL's file list to the ECO's measurement
+makes, which only spares them a second, identical synthesis.
 
 Each release rebuilds from a worktree of its commit, beside the locked
 limits, with `build/` linked to an empty folder:
 
 | release | commands | result |
 |---|---|---|
-| 1.4 | `make gds` in a clean checkout of 360b888 or of any later commit so far (the flow's stages are unchanged since) | `build/dmap/final.def`, SHA-256 b5491c232d74f3de... (run 023, and the same again from f5875e5's flow) |
+| 1.5 | `make frame-done-layout` in a clean checkout of 423cf46 or later (builds release 1.4's layout first) | `build/frame_done/final.def`, SHA-256 208a5081c41e5361... (three builds, runs 024 and 025) |
+| 1.4 | `make gds` in a clean checkout of 360b888 or of any later commit so far (the flow's stages are unchanged since) | `build/dmap/final.def`, SHA-256 b5491c232d74f3de... (run 023, and again in run 025) |
 | 1.3 | `git worktree add ../dmap-1.3 e7ba488 && cd ../dmap-1.3 && make gds` | `build/dmap/final.def`, SHA-256 2c1a3e10... (runs 020 and 021) |
 | 1.2 | `git worktree add ../dmap-1.2 e22dd25 && cd ../dmap-1.2 && make gds` | `build/dmap/final.def`, SHA-256 909bca93...daab0d2 (run 018) |
 | 1.0 and 1.0.1 | `git worktree add ../dmap-1.0 d35b50f && cd ../dmap-1.0 && make gds` | `build/dmap/final.def`, SHA-256 71b90d09...711794d6 (runs 013 and 015) |
@@ -70,83 +77,73 @@ limits, with `build/` linked to an empty folder:
 
 ## Targets and results
 
-| target | specification or plan | release 1.4 (run 023) | release 1.3 (run 020) | source |
+Release 1.5's figures come from run 025 (commit 423cf46), and release 1.4's
+from run 023, which run 025 repeated with the same figures. Targets are the
+specification's, the plan's, or those of the release (marked).
+
+| target | specification, plan or release | release 1.5 (run 025) | release 1.4 (run 023) | source |
 |---|---|---|---|---|
-| whole block power, idle share of 120p | at most 15% (release 1.3 target) | 9.0% (5.29 of 59.01 mW, standard cells and the macros' views at TT) | 8.1% (4.84 of 59.79 mW) | own script |
-| whole block power, 60p share of 120p | at most 60% (release 1.3 target) | 54.7% (32.30 of 59.01 mW) | 54.3% | own script |
-| macros at 120p and at idle | at most 48 and 3 mW, within 10% of the plan's 30.4 and 2.32 mW | 30.51 and 2.32 mW (views, estimates); each kind's clock rate equals its access rate | 30.50 and 2.32 mW | own script |
-| power at TT, sign-off workload | at most 115 mW (release 1.3 target) | 98.1 mW, of which 69.6 mW macros (30.6 mW of views plus the specification's 39 mW of estimates) | 98.9 mW | sign-off |
-| idle power, standard cells | at most 15% of 120p; 10% planned | 10.4% (2.97 of 28.50 mW); **over the plan's 10%** | 8.6% | own script |
-| 60p power, standard cells | at most 60% of 120p | 55.8% (15.89 of 28.50 mW) | 54.9% | own script |
-| gated flops; macros behind a gate | at least 95%; 18 of 18 | 97.3% (9,176 of 9,434), 95.6% with the 160 spare flops; 18 of 18 | 97.3%; 18 of 18 | own script; floorplan check |
-| clock `clk` | 0.740 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +21.2 ps at SS, +187.5 ps at TT, +222.0 ps at FF (func); +539.1 ps at SS (shift) | +32.5, +201.8, +231.9; +567.5 ps | sign-off |
-| hold | no negative slack at any corner | +9.6 ps (FF), +19.9 ps (TT), +33.4 ps (SS), the same in func and shift | +11.7, +19.1, +34.3 ps | sign-off |
-| clock skew | at most 40 ps (release 1.2 and 1.3 target) | **40.2 ps (missed by 0.2 ps)**; mean insertion 354 ps at SS | 34.0 ps; 381 ps | sign-off |
-| register spread | at most 20 ps at SS | 19.9 ps at SS, 16.4 ps at FF | 23.8 ps (missed), 16.1 ps | flow's tree report |
-| macro lead | about 100 ps at SS, at least 60 ps at FF (plan) | 128.7 to 160.2 ps at SS; 59.9 to 75.5 ps at FF, **bank 0 0.1 ps short** | 104.5 to 149.2; 52.8 to 71.4 ps | flow's tree report |
-| port skew | 5% of the period (sign-off); at most 20.7 ps | 12.3 ps (func, SS) | 6.5 ps | sign-off |
-| clock to `m_axis_tdata[0]` | at most 593 ps at SS, late | 479.3 ps (early 416.3 ps) | 546.6 ps | Liberty view (`make views`) |
-| table read cycle | macro access, wire and 3:1 select in 740 ps | 223.2 ps to spare at SS | 276.9 ps | flow's timing |
-| spare cells | every placeable site within 30 um of a cluster; every spare tied, unloaded, fixed, off the chains and the tree (release 1.4 target) | 80 clusters of 15 cells, 1,200 cells (2.0%, 175.0 um2); farthest site 29.38 um; all tied and fixed | none | own script (`make spares`) |
-| macros in scan shift | no clock edge, no chip enable (release 1.4 target) | 0 of 18 macros clocked or enabled in 1,497 shift cycles | 232 to 776 edges a macro | own script (`make scan-shift`) |
-| rebuild | the routed database from a clean checkout, same `final.def` | the same SHA-256 (b5491c23...) as trial v3 | the same | run 023 |
-| size | TAPS 4 to 10, nearest 84,000 cells | TAPS = 10: 49,049 synthesized cells, 60,008 placed standard cells with 1,200 spares (19.9% over synthesis without them, 22.4% with them; review R7: about 20%) | 48,956 and 58,706 (20.0%) | sign-off; `make growth` |
-| hold buffers | about 3,000 (plan) | 3,489 | 2,834 | `make growth` |
-| outline and utilization | about 2:1, 62% at the floorplan; die at most 87,345 um2 | die 416.88 x 209.52 um (87,345 um2); 62.0% at the floorplan, 65% routed | the same | floorplan log; sign-off |
-| pins, macros, grid | frozen at release 1.0's | the same pins, macros and special nets, from `flow/pins.tcl` and the frozen core | the same | floorplan check |
-| macros | 16 at TAPS = 8 | 18 at TAPS = 10 (8 table banks, 10 line stores), each behind its own clock gate, held off in shift | 18, not held off in shift | sign-off; floorplan check; scan shift |
-| routing | M1 to M7 for signals, no violation | 0 router markers; M8 and M9 power only | the same | sign-off |
-| DRC | no class of error beyond a stock block's | pass: 0 judged markers (72,604 stock markers in 16 rules) | 0 (74,332) | sign-off |
-| LVS | pass | pass (the kit has no LVS deck; metal traced to the cells' pins) | pass | sign-off |
-| IR drop | at most 3% per rail | 1.21% (8.45 mV), fed along the block's M9 power pins | 1.25% | sign-off |
-| SLVT share | at most 35% of cells | 28.7% (16,858 of 58,808), 28.1% with the spares | 33.9% | own script |
-| scan | 16 chains within 5%; spread at most 1% | 16 chains of 588 to 589 flops (0.2%); every chain shifts a pattern in gate-level simulation | 588 to 589 (0.2%) | own scripts |
-| video outputs | each output register drives its port alone | 23 of 23 | 23 of 23 | floorplan check |
-| throughput | at least 1,188 Mpixel/s | 1,351.4 Mpixel/s over whole lines, bit-exact | the same | locked bench `workload` |
-| latency | TAPS/2 + 2 lines plus 64 cycles | TAPS/2 + 2 lines plus 59 cycles, the same at 120p and 60p (5 cycles to spare) | the same | locked bench `workload`, `p60` |
-| bench | every run passes | 12 of 12 runs in Verilator (sign-off), in the four-state simulator with the stale-read check, and four-state on the synthesized and routed netlists (24 of 24) | 12 of 12 | sign-off; `make sim-bench`; `make netlist-bench` |
-| coverage | 90% of lines and branches | 100% and 100% (1,177 lines, 316 branches) | the same | sign-off |
-| mutants | 85% of 30 and 70% of 20 (sign-off) | 29 of 30 and 19 of 20 | 29 and 19 | sign-off |
-| equivalence | netlists equal to the RTL | synthesized and layout netlists proved equal to the RTL (`make equiv`, `make equiv-layout`, in CI); sign-off proved the layout netlist against the synthesized one, and its rtl check left 1,370 of 30,038 points to random cycles | proved | sign-off; own targets |
-| hand-off views | Liberty agrees with the block | 40 figures within 0.47 ps of the block's own timing; LEF on the frozen outline | 0.53 ps | own scripts (`make views-check`) |
+| STATUS[16] FRAME_DONE | set with the OUT_FRAMES change, W1C with set winning, cleared by `rst_n` only (release 1.5) | 12 of 12 bench runs with the `frame_done` case (Verilator, sign-off); register file and checksum unit benches cycle by cycle; every fault patch caught | not present | sign-off; `make frame-done-unit`, `frame-done-bench-bad`, `frame-done-unit-bad` |
+| metal-only change | no cell added, removed, moved or resized; at most 37 rerouted nets (release 1.5) | 0, 0, 0, 0; 32 nets rerouted, those whose pins changed; ports, pins, outline, placement, base layers and the tree but the new gate and flop unchanged | | sign-off `frozen`, `goals` |
+| equivalence | ECO netlist equal to the patched RTL (release 1.5) | proved: sign-off's equiv (ECO netlist against the patched synthesis) and rtl; the project's two proofs (patched synthesis against the RTL, ECO netlist against that synthesis) | proved | sign-off; `make frame-done-equiv` |
+| clock `clk` | 0.740 ns at SS, 0.63 V, 100 C, 5% OCV | setup slack +21.2 ps at SS, +187.5 ps at TT, +222.1 ps at FF (func); +539.1 ps at SS (shift) | +21.2, +187.5, +222.0; +539.1 ps | sign-off |
+| hold | no negative slack at any corner | +9.9 ps (FF), +19.9 ps (TT), +33.4 ps (SS), the same in func and shift | +9.6, +19.9, +33.4 ps | sign-off |
+| the ECO's own paths | setup and hold met without new cells (release 1.5) | setup +80.5 ps at SS (gate enable), +85.9 ps (answer bit 16), +130.6 ps (store); hold +31.7 ps at FF (answer), +42.4 ps (enable) | | flow's extraction (`eco/frame_done.tcl`) |
+| cost of a spare on a path | estimate 40 to 50 ps at SS (plan) | 44.1 ps for the select on the answer path at SS; 146 ps for the store's two inverters with 340 um of wire | estimate | flow's extraction |
+| clock skew | within 1 ps of release 1.4's (release 1.5) | 40.24 ps (40.2 against releases 1.2 and 1.3's 40 ps, still listed); mean insertion 354 ps at SS | 40.24 ps | sign-off |
+| register spread and macro leads, routed | within 1 ps of release 1.4's (release 1.5) | within 0.52 ps: spread 38.4 ps at SS and 25.5 ps at FF; leads 119.9 to 158.0 ps at SS and 58.8 to 74.2 ps at FF | the same | own script (`make frame-done-clock-tree`) |
+| register spread and macro lead, tree stage | at most 20 ps at SS; about 100 ps at SS and at least 60 ps at FF (plan) | the tree is release 1.4's | 19.9 ps at SS; 128.7 to 160.2 ps at SS, 59.9 to 75.5 ps at FF, **bank 0 0.1 ps short** | flow's tree report |
+| port skew | at most 20.7 ps | 12.3 ps (func, SS) | 12.3 ps | sign-off |
+| whole block power, idle and 60p shares of 120p | at most 15% and 60% (release 1.3 target) | 9.0% and 54.7% (5.29 and 32.31 of 59.01 mW, standard cells and the macros' views at TT) | 9.0% and 54.7% (59.01 mW at 120p) | own script |
+| idle and 60p power, standard cells | at most 15% and 60% of 120p; idle 10% planned | 10.4% and 55.8% (2.97 and 15.89 of 28.50 mW); **idle over the plan's 10%**, still listed | 10.4% and 55.8% (28.50 mW at 120p); **idle over the plan's 10%** | own script |
+| power at TT, sign-off workload | at most 115 mW (release 1.3 target) | 98.1 mW, of which 69.6 mW macros (30.6 mW of views plus the specification's 39 mW of estimates) | 98.1 mW | sign-off |
+| gated flops; macros behind a gate | at least 95% with the new flop; 18 of 18 | 97.3% (9,177 of 9,435, the new flop gated), 95.7% with the 159 unused spare flops; 18 of 18 | 97.3% (9,176 of 9,434); 18 of 18 | own script |
+| SLVT share | at most 35% of cells | 28.7% (16,858 of 58,808; the 14 used spares are LVT) | 28.7% | own script |
+| IR drop | at most 3% per rail | 1.21% (8.45 mV), fed along the block's M9 power pins | 1.21% | sign-off |
+| DRC | no class of error beyond a stock block's | pass: 0 judged markers (72,614 stock) | 0 (72,604) | sign-off |
+| LVS | pass | pass (metal traced to the cells' pins) | pass | sign-off |
+| scan | 16 chains within 5%, unchanged; macros quiet in shift | 16 chains of 588 to 589 flops (0.2%), unchanged; every chain shifts a pattern; 0 of 18 macros clocked or enabled | the same | own scripts |
+| spare cells | the used ones listed apart, every other spare tied, unloaded and fixed (release 1.5) | 14 used, 1,186 unused all tied, unloaded, fixed and on release 1.4's places; farthest site 29.38 um from a cluster | 1,200 unused | own script (`make frame-done-spares`) |
+| throughput and latency | as release 1.4's | 1,351.4 Mpixel/s; TAPS/2 + 2 lines plus 59 cycles (5 cycles to spare) | the same | bench `workload`, `p60` |
+| bench on the netlists | every run passes | 24 of 24 four-state runs of the patched bench on the patched synthesis and the ECO netlist; sign-off's gatesim 24 of 24 | 24 of 24 | sign-off `gatesim`; `make frame-done-netlist-bench` |
+| coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20 | 100% and 100%; 29 of 30 and 19 of 20 (the same two survivors) | the same | sign-off |
+| hand-off views | Liberty agrees with the block | 40 figures within 0.47 ps; LEF on the frozen outline | the same | own scripts (`make frame-done-views-check`) |
+| rebuild | the same `final.def` from a clean checkout | 208a5081... three times (runs 024, 025) | b5491c23... | runs 023 to 025 |
+| outline, pins, macros | frozen | unchanged: 416.88 x 209.52 um, release 1.0's pins and macros | the same | sign-off `frozen` |
 
 ## Closed
 
-- Specification, interface description, design review and integration notes
-  (`doc/`). The plan's Spare cells section gives the cluster's contents and
-  why, the threshold, the ties and the grid, derived from the reach; the
-  Macro clock gates section says what the macros do in function, shift and
-  capture. Both were read by a reader with no part in them before the
-  release layout (review rows G1 to G7), and the release's three findings
-  on release 1.3 are rows F1 to F3.
-- RTL: each macro wrapper holds its chip enable and its gate's enable low
-  while `scan_en` is high.
-- Spare cells: 80 clusters placed and fixed at the floorplan by
-  `flow/spares.tcl`, checked by `make spares` (in CI, with `make spares-bad`
-  failing on a copy without a cluster and on one with a floating input),
-  listed for the hand-off in `doc/spare_cells.csv` (`make spare-list`), and
-  counted apart in the gating, SLVT, growth and leakage figures. The
-  integration notes say how a metal-only ECO takes a spare and what it must
-  leave alone.
-- Macros in shift: the scan shift simulation counts each macro's clock
-  edges and enabled cycles and requires none; `make scan-shift-bad-macro`
-  (in CI) fails on a copy with one bank's hold undone.
-- Register spread at its cause: the macro taps hang on copies of the tree
-  and are chosen at both corners against each macro's own registers (run
-  022), 19.9 ps against 20 ps.
-- The lock and the early checks are back in CI, and the lock passes.
-- Release 1.4's layout from synthesis to GDS at full size in the frozen
-  outline, signed off by the whole sign-off command (run 023).
-- The project's own checks: scan shift (now with the macros) and balance,
-  gated flops, SLVT share, spares, power ratios with their parts and the
-  macros by kind, the views against the block, floorplan and routing
-  targets, equivalence with the RTL, each seen to fail on a damaged input.
+- Release 1.5, STATUS[16] FRAME_DONE, as a metal-only ECO (run 025): the
+  plan's Frame-done event section (nets, spares, clusters, clock, expected
+  margins, what a miss is mended with, the bound on rerouted nets), read by
+  a reader with no part in it (review rows H1 to H8, fixed in the
+  documents); the patches in `eco/` for the RTL, the testbench and model,
+  and the cases with the new `frame_done` case; `eco/frame_done.tcl` on
+  release 1.4's routed database, with the same `final.def` in three builds;
+  `signoff/dmap_frame_done.toml` with its `[frozen]` table and goals, signed
+  off from a clean checkout; the interface description's Frame done section
+  with the software sequence and its race; the integration notes' worked
+  example of a spare ECO; the spare list with the used spares marked; the
+  hand-off views of the ECO layout.
+- Checks for an ECO: the spare report with a list of used spares (`make
+  frame-done-spares`, two damaged inputs), the clock figures of a routed
+  layout against its start (`make frame-done-clock-tree`, one damaged
+  input), the equivalence of a layout netlist with another synthesis (`make
+  frame-done-equiv`, one damaged netlist), the register file's and the
+  checksum unit's benches cycle by cycle (`make frame-done-unit`, four fault
+  patches).
+- Release 1.4 (run 023, repeated in run 025): spare cells, macros held off in
+  shift, register spread at its cause, laid out anew and signed off.
+- Specification, interface description, design review and integration
+  notes (`doc/`), the RTL, the flow, and the project's own checks, each seen
+  to fail on a damaged input.
 
 ## Open items and known weaknesses
 
-Nothing of the specification is open. Three figures of the release's own
-targets are missed, and these weaknesses are known and listed here so that
-a reader can weigh them:
+Nothing of the specification is open. Three figures of release 1.4's own
+targets are missed by a fraction, and release 1.5, which cannot change a
+tree or a threshold, keeps them; the next re-layout takes them up. These
+weaknesses are known and listed here so that a reader can weigh them:
 
 - **Sign-off clock skew.** 40.2 ps at SS against the 40 ps that releases 1.2
   and 1.3 set. In sign-off's extraction the vertical decimator's tag
@@ -166,10 +163,30 @@ a reader can weigh them:
   gamut mapper's interpolation; hold at FF is 2.1 ps below, on an APB input
   path. Hold buffers are 3,489 against the plan's 3,000, and layout growth
   is 19.9% without the spares, at the review's limit.
-- **Spares.** A spare costs about 40 to 50 ps on the path that it joins at
-  SS (estimate), so a fix on a path with less slack needs a spare beside
-  its cells or a base-layer change. The farthest site is 29.38 um from a
-  cluster, 0.62 um inside the reach. No ECO has taken a spare yet.
+- **Spares.** A spare cost 44.1 ps on the path that it joined at SS in
+  release 1.5, within the plan's estimate, so a fix on a path with less
+  slack needs a spare beside its cells or a base-layer change. A long wire
+  needs spare inverters as repeaters, 146 ps for 340 um. The farthest site
+  is 29.38 um from a cluster, 0.62 um inside the reach; release 1.5 used 6
+  of the 15 cells of the cluster under the APB pins.
+- **Release 1.5's frame-done cycle at the ports.** The top-level bench
+  holds FRAME_DONE to OUT_FRAMES in both orders of reading but cannot see
+  the exact cycle of the set, nor a set and a clear in one cycle; the
+  register file's unit bench checks both cycle by cycle, and the sign-off
+  command's mutants count the top-level bench alone. In the four-state runs
+  none of the 20 writes of 1 at a frame's end met the store's cycle.
+- **Release 1.5's netlist names.** The new register is the spare flop
+  `spare_c10_r16_flop_0`, not `u_regs.frame_done_q`, and it holds the
+  complement at its output. The equivalence proofs pair it by behaviour.
+- **Release 1.5's clock leaf.** The new gate's 13 um branch delays the 100
+  sinks of `clknet_leaf_54_clk` by up to 4 ps at SS; the port registers'
+  largest offset from the mean at FF grew from 4.7 to 5.9 ps in the routed
+  extraction (not a target).
+- **Macro leads on the routed layout.** The flow's tree report, at the tree
+  stage, puts bank 0 at 59.9 ps at FF. The routed layout with its own
+  extraction (`make frame-done-clock-tree`, both releases) gives 58.8 to
+  74.2 ps at FF, with line store 2 at 58.8 ps and bank 0 at 65.1 ps. Hold
+  repair covers the macros' inputs, and sign-off's hold passes.
 - **Scan test sequence.** After a scan test both resets must be applied
   before the table is loaded again. The scan shift simulation ends with
   both resets and a read of STATUS.IDLE (`make scan-shift-bad-reset` fails
@@ -202,10 +219,10 @@ a reader can weigh them:
   than with a counterexample. The check still fails, as only a proof passes.
 - **Clock-path slew** has no limit of the project's own, since no constraint
   sets one; sign-off's clock slew is 32.4 ps at TT against the kit's 60 ps.
-- **Bench time.** The sign-off command noted 54 s for the twelve bench runs
-  in the CI run of f5875e5, on a machine running a whole sign-off beside
-  it, over the 40 s that it asks; on an otherwise idle machine earlier CI
-  runs left no such note.
+- **Bench time.** The sign-off command noted 59 to 63 s for the twelve bench
+  runs of each release in the CI run of 423cf46, with the release run
+  beside it, over the 40 s that it asks; release 1.5's twelve runs took 35 s
+  against release 1.4's 38 s, one after the other under the same load.
 - **Not visible at the ports.** That the input is ignored for four cycles
   after `rst_n` rises cannot be seen at the ports, since RUN is 0 after a core
   reset. The ingress's own unit bench does not check NO_SOF after a timeout;
@@ -224,7 +241,8 @@ a reader can weigh them:
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's copy |
 | `flow/` | the layout scripts, stage by stage, with their settings in `flow/config.mk` and the frozen pins in `flow/pins.tcl` |
 | `checks/` | the project's own measurements: scan (with the macros in shift), gated flops, SLVT share, spare cells, power, the hand-off views |
-| `signoff/` | the sign-off configuration (`dmap.toml`) and the specification's locked limits |
+| `signoff/` | the sign-off configurations (`dmap.toml`, release 1.5's `dmap_frame_done.toml`) and the specification's locked limits |
+| `eco/` | release 1.5: the patches on the locked sources, the ECO script on release 1.4's database, the used spares, the fault patches, and their make rules |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `sim/` | simulation models of the macros and the clock gate cell |
@@ -239,27 +257,38 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
 - `make ci` is the test command. It runs the model's self-test, the twelve
   bench runs, the unit benches, the four-state check after reset, the
   sign-off command's function checks (lock, design, bench, coverage,
-  mutants), the flow at full size from synthesis to GDS, the early sign-off
-  checks on the placed layout, the floorplan and routing checks, the spare
-  report and its two damaged copies, the scan shift simulation with the
-  macro count and the resets after the test, and its three damaged copies, the bench runs four-state on the
-  synthesized and routed netlists, the two damaged copies that the
-  four-state bench must fail, and equivalence of the netlists with the RTL.
-  `.ci/run` installs what it needs and calls it; with an empty HOME, in a
-  clean clone of commit f1b3f81, it passed 30 of 30 targets in 33 minutes
-  on an otherwise idle machine, over the 30 minutes that CI aims at (the
-  sign-off command's function checks take 11 of them, mutants most of
-  that). The commits after f1b3f81 change documents alone.
+  mutants) on both configurations side by side, the flow at full size from
+  synthesis to GDS, the early sign-off checks on the placed layout, the
+  floorplan and routing checks, the spare report and its two damaged
+  copies, the scan shift simulation with the macro count and the resets
+  after the test, and its three damaged copies, the bench runs four-state
+  on the synthesized and routed netlists, the two damaged copies that the
+  four-state bench must fail, equivalence of the netlists with the RTL, and
+  release 1.5: its bench and cases, its unit benches, the fault patches, the
+  ECO layout with its route, spare, clock and equivalence checks and their
+  damaged inputs. `.ci/run` installs what it needs and calls it; with an
+  empty HOME, in a clean clone of commit 423cf46, it passed 43 of 43
+  targets in 53 minutes beside the release run, over the 30 minutes that
+  CI aims at (the function checks of both configurations take 15 of them).
+  The commits after 423cf46 change documents, records and `tb/pending`.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make ci` and `make signoff` run it.
 - `make signoff` builds the block from a clean checkout to GDS, runs the
   whole sign-off command on `signoff/dmap.toml` and then the project's own
   measurements and the four-state bench runs on both netlists, holds the
-  views against the block and adds the power reports to the views.
+  views against the block and adds the power reports to the views, and
+  then does the same for release 1.5's ECO (`make frame-done-signoff`).
   `SIGNOFF_FLAGS=--record` or `--release` is passed on to the command. The
-  sign-off command took 85 minutes in run 023; the three power simulations
+  sign-off command took 85 minutes in run 023, and 84 and 77 minutes for
+  releases 1.4 and 1.5 in run 025; the three power simulations
   can be started beside it once the GDS exists (runs 020 and 023 did so).
+- `make frame-done-layout` builds release 1.5's ECO layout (release 1.4's
+  first where it is absent), `make frame-done-signoff` signs it off with its
+  measurements, and `make frame-done-views`, `frame-done-spares`,
+  `frame-done-spare-list`, `frame-done-clock-tree`, `frame-done-equiv` and
+  `frame-done-picture` run the single steps. `make frame-done-bench` runs
+  the patched bench in Verilator.
 - `make spares` checks the spare cells of the newest layout, and
   `make spare-list` writes `doc/spare_cells.csv` from it;
   `make picture-spares` draws the routed layout with the spares
