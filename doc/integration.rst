@@ -264,8 +264,8 @@ An ECO takes a spare in four steps, all in metal and vias:
 
 The ECO's own timing run must show setup, hold and the clock skew at the
 cells that it used, since a metal-only change cannot add hold buffers. A
-spare adds about 40 to 50 ps to the path that it joins at SS (plan, Spare
-cells).
+spare added 44.1 ps at SS to the path that it joined in release 1.5, against
+the plan's estimate of 40 to 50 ps (plan, Spare cells).
 
 The ECO must leave alone every cell, its place and its threshold (the base
 layers), the fill, the other clusters' tie nets, and the clock tree's
@@ -332,9 +332,9 @@ is release 1.5's and goes with them.
 Open items
 ----------
 
-Nothing in the block's sign-off is open. Three figures of the release's
-own targets are missed by a fraction of a ps or a point, and
-``tb/pending`` lists them: sign-off's clock skew is 40.2 ps against 40 ps,
+Nothing in the block's sign-off is open, for release 1.4 or release 1.5.
+Three figures of release 1.4's own targets are missed by a fraction of a ps
+or a point, release 1.5 keeps them, and ``tb/pending`` lists them: sign-off's clock skew is 40.2 ps against 40 ps,
 the standard cells' idle share is 10.4% against the plan's 10% (the
 specification's 15% holds), and bank 0 leads its registers by 59.9 ps at
 FF against the plan's 60 ps. These are what the chip should know:
@@ -350,5 +350,6 @@ FF against the plan's 60 ps. These are what the chip should know:
   power figures leave glitch power out.
 - After a scan test both resets must be applied before the table is loaded
   again (see Scan).
-- The next release is planned as a metal-only ECO on this release's routed
-  database; it must keep every cell, place and fill (see Spare cells).
+- Release 1.5 is a metal-only ECO on release 1.4's routed database (see
+  Spare cells). A further ECO starts from release 1.5's database and its
+  spare list, in which 14 spares are taken.

@@ -757,11 +757,14 @@ like any other.
 
 A spare costs time on the path that it joins. At SS a spare adds one gate
 and up to two legs of 30 um of wire, which its own x2 drive and a driver
-that a metal-only ECO cannot resize must carry: about 40 to 50 ps
-(estimate). That suits the control terms and enables that late fixes most
-often touch, which have hundreds of ps to spare. A fix on a path with less
-slack than that, such as the horizontal decimator's multiplier stage with
-about 30 ps, needs a spare beside its cells or a change of the base layers.
+that a metal-only ECO cannot resize must carry. Release 1.5 measured it: the
+select that joined the answer register's path added 44.1 ps at SS, where the
+plan had estimated 40 to 50 ps. On a long wire a spare serves as a repeater,
+and two inverters carried a signal 340 um in 146 ps (Frame-done event). That
+suits the control terms and enables that late fixes most often touch, which
+have hundreds of ps to spare. A fix on a path with less slack than that,
+such as the horizontal decimator's multiplier stage with about 30 ps, needs
+a spare beside its cells or a change of the base layers.
 
 Frame-done event
 ----------------
@@ -1172,6 +1175,42 @@ database.
    macro clock edges and enabled cycles in shift   232 to 776 each                         none
    routed database rebuilt from a clean checkout   same ``final.def``                      same ``final.def`` SHA-256
    ==============================================  ======================================  ======================================
+
+Release 1.5 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds the frame-done bit by a metal-only ECO on release 1.4's
+routed database (Frame-done event). Release 1.4's three open figures stay
+open, since no metal-only change can mend a tree or a threshold.
+
+.. table:: Release 1.5 targets
+
+   ================================================  ============================  ======================================
+   figure                                            release 1.4 (run 023)         release 1.5 target
+   ================================================  ============================  ======================================
+   cells added, removed, moved, resized              none                          none
+   nets rerouted                                                                   at most 37 (Frame-done event)
+   ports, pins, outline, placement, base layers,                                   unchanged, but the new gate and flop
+   clock tree
+   setup and hold (sign-off, locked uncertainty)     +21.2 and +9.6 ps             positive in every mode at every corner
+   sign-off clock skew; register spread and macro    40.24 ps; its own             within 1 ps of release 1.4's
+   leads of the routed layout
+   IR drop                                           1.21%                         at most 3%
+   DRC, LVS                                          pass                          no judged marker; pass
+   equivalence                                                                     the ECO netlist equal to the patched
+                                                                                   RTL
+   idle and 60p shares of 120p, whole block and      9.0%, 54.7%; 10.4%, 55.8%     at most 15% and 60%
+   standard cells
+   gated flops; macro clocks behind a gate           97.3%; 18 of 18               at least 95% with the new flop; 18 of
+                                                                                   18
+   sign-off workload power; SLVT share               98.1 mW; 28.7%                at most 115 mW; at most 35%
+   scan chains; macros in shift                      16 of 588 to 589; quiet       unchanged, within 5%; quiet
+   throughput; latency                               1,351.4 Mpixel/s; 7 lines +   unchanged
+                                                     59 cycles
+   bench on the netlists                             24 of 24                      every run of the patched bench
+   spare report                                      every spare tied              the used spares listed apart, every
+                                                                                   other spare tied, unloaded and fixed
+   ================================================  ============================  ======================================
 
 RTL freeze
 ----------
