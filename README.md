@@ -268,9 +268,10 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   ECO layout with its route, spare, clock and equivalence checks and their
   damaged inputs. `.ci/run` installs what it needs and calls it; with an
   empty HOME, in a clean clone of commit 423cf46, it passed 43 of 43
-  targets in 53 minutes beside the release run, over the 30 minutes that
-  CI aims at (the function checks of both configurations take 15 of them).
-  The commits after 423cf46 change documents, records and `tb/pending`.
+  targets in 53 minutes beside the release run, and in a clean clone of
+  62573bd 43 of 43 in 48 minutes on an otherwise idle machine, over the 30
+  minutes that CI aims at (the function checks of both configurations take
+  15 of them). The commits after 62573bd change documents alone.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make ci` and `make signoff` run it.
