@@ -128,15 +128,13 @@ views: $(RUN)/final.gds
 
 # Every level from a clean checkout to GDS, the whole sign-off command, the project's own
 # measurements and the four-state bench runs on the netlists, with the views held against the
-# block and the power reports added to them, for release 1.4 and then for release 1.5's ECO.
-# A sign-off that is not a pass leaves make failing, after the measurements. SIGNOFF_FLAGS
-# passes --record or --release on to the command.
+# block and the power reports added to them. A sign-off that is not a pass leaves make failing,
+# after the measurements. SIGNOFF_FLAGS passes --record or --release on to the command.
 SIGNOFF_FLAGS ?=
 signoff: views
 	signoff run signoff/dmap.toml -j 4 --out build/signoff/dmap $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory measure views-check power-views netlist-bench; measured=$$?; \
-	$(MAKE) --no-print-directory frame-done-signoff; release_15=$$?; \
-	[ $$status -eq 0 ] && [ $$measured -eq 0 ] && [ $$release_15 -eq 0 ]
+	[ $$status -eq 0 ] && [ $$measured -eq 0 ]
 
 # cells that layout added to the synthesized netlist, by cause
 growth: $(RUN)/final.def
@@ -199,6 +197,3 @@ clean:
 include tools/equiv.mk
 
 include checks/checks.mk
-include eco/frame_done.mk
-include eco/frame_done_tests.mk
-include eco/frame_done_checks.mk

@@ -100,29 +100,106 @@ formal-detail-bad:
 		[ $$status -eq 2 ] && grep -q "^FAIL" detail_second_line/status && \
 		[ -s detail_second_line/engine_0/trace.vcd ]; }
 
-# The sign-off command's function group, for release 1.4 and for release 1.5's patched sources,
-# side by side
-signoff-function: frame-done-sources
+# the sign-off command's function group
+signoff-function:
 	@mkdir -p build
-	@signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function \
-		> build/signoff-function.log 2>&1 & release_14=$$!; \
-	signoff run signoff/dmap_frame_done.toml --only lock,design,bench,coverage,mutants -j 4 \
-		--out build/signoff-function-frame-done > build/signoff-function-frame-done.log 2>&1; release_15=$$?; \
-	wait $$release_14; release_14=$$?; \
-	cat build/signoff-function.log build/signoff-function-frame-done.log; \
-	[ $$release_14 -eq 0 ] && [ $$release_15 -eq 0 ]
+	signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function \
+		> build/signoff-function.log 2>&1; status=$$?; cat build/signoff-function.log; exit $$status
 
 signoff-lock:
 	signoff run signoff/dmap.toml --only lock --out build/signoff-lock
 
+# Each fault of tests/cases/bad_frame_done_*.patch must fail with its own message, in the
+# top-level testbench's frame_done run where the ports show it, and in a unit testbench in
+# every case. A fault that neither list names fails both targets.
+.PHONY: bench-faults unit-faults
+FAULT_DIR = build/faults
+FAULTS = $(patsubst tests/cases/bad_frame_done_%.patch,%,$(wildcard tests/cases/bad_frame_done_*.patch))
+BENCH_FAULTS = core_reset write_zero cut_frame
+UNIT_FAULTS = clear_wins core_reset write_zero cut_frame
+UNCAUGHT_FAULTS = $(filter-out $(BENCH_FAULTS) $(UNIT_FAULTS),$(FAULTS))
+
+# messages of the top-level testbench
+bench_fault_core_reset = STATUS read: FRAME_DONE 1, expected 0 .* since the last core reset
+bench_fault_write_zero = STATUS read: FRAME_DONE 0[ ,].*last STATUS write 00000000
+bench_fault_cut_frame = STATUS read: FRAME_DONE 1, expected 0 .* since the last write of 1 to bit 16
+
+# unit testbench and message of each fault
+unit_clear_wins = regs
+unit_fault_clear_wins = FRAME_DONE 0, expected 1 after a write of 1 in the cycle of out_update
+unit_core_reset = regs
+unit_fault_core_reset = FRAME_DONE 1, expected 0 after a core reset
+unit_write_zero = regs
+unit_fault_write_zero = FRAME_DONE 0, expected 1 after a write of 0
+unit_cut_frame = checksum
+unit_fault_cut_frame = out_update 1 in the cycle before, but OUT_FRAMES went from
+
+define uncaught_faults
+	@if [ -n "$(strip $(UNCAUGHT_FAULTS))" ]; then echo "FAIL  no testbench is given to catch $(UNCAUGHT_FAULTS)"; exit 1; fi
+endef
+
+# damaged copy of the RTL: $(1) fault, $(2) folder
+define damage
+	@rm -rf $(2) && mkdir -p $(2) && cp -r rtl $(2)/
+	@patch -p1 --batch --forward --fuzz=0 -d $(2) < tests/cases/bad_frame_done_$(1).patch > $(2)/patch.log 2>&1 || \
+		{ cat $(2)/patch.log; echo "FAIL  $(1): the damaged copy could not be made"; exit 1; }
+endef
+
+# the damaged run must fail, and its log must hold the message: $(1) fault, $(2) log, $(3) message
+define fault_verdict
+	@if grep -q "$(3)" $(2); then \
+		grep -m1 "$(3)" $(2); \
+		echo "pass  $(1): the damaged copy fails"; \
+	else \
+		tail -n 5 $(2); \
+		echo "FAIL  $(1): the damaged copy fails, but not with its message (see $(2))"; exit 1; \
+	fi
+endef
+
+define bench_fault
+	$(call damage,$(1),$(FAULT_DIR)/$(1))
+	@$(VERILATOR_BUILD) --top-module dmap_tb $(addprefix $(FAULT_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_MODELS) $(BENCH_FILES) \
+		--Mdir $(FAULT_DIR)/$(1)/bench -o dmap_tb > $(FAULT_DIR)/$(1)/build.log 2>&1 || \
+		{ tail -20 $(FAULT_DIR)/$(1)/build.log; echo "FAIL  $(1): the damaged copy does not build"; exit 1; }
+	@if $(FAULT_DIR)/$(1)/bench/dmap_tb +test=frame_done +period_ns=$(BENCH_PERIOD_NS) > $(FAULT_DIR)/$(1)/run.log 2>&1; then \
+		echo "FAIL  $(1): the damaged copy passes"; exit 1; \
+	fi; \
+	grep -q "^BENCH FAIL" $(FAULT_DIR)/$(1)/run.log || { echo "FAIL  $(1): the damaged run ends without BENCH FAIL"; exit 1; }
+	$(call fault_verdict,$(1),$(FAULT_DIR)/$(1)/run.log,$(bench_fault_$(1)))
+
+endef
+
+bench-faults:
+	$(uncaught_faults)
+	$(foreach fault,$(BENCH_FAULTS),$(call bench_fault,$(fault)))
+
+# build and run one unit testbench: $(1) unit, $(2) RTL files, $(3) folder
+unit_run = mkdir -p $(3) && \
+	$(VERILATOR_BUILD) --top-module dmap_$(1)_tb $(2) $(BENCH_MODELS) tests/unit/dmap_$(1)_tb.sv \
+		--Mdir $(3)/$(1) -o tb > $(3)/$(1).build.log 2>&1 && \
+	$(3)/$(1)/tb > $(3)/$(1).log 2>&1
+
+define unit_fault
+	$(call damage,$(1),$(FAULT_DIR)/unit_$(1))
+	@if $(call unit_run,$(unit_$(1)),$(addprefix $(FAULT_DIR)/unit_$(1)/,$(RTL_FILES)),$(FAULT_DIR)/unit_$(1)); then \
+		echo "FAIL  $(1): the damaged copy passes the $(unit_$(1)) unit testbench"; exit 1; \
+	fi; \
+	[ -x $(FAULT_DIR)/unit_$(1)/$(unit_$(1))/tb ] || \
+		{ tail -20 $(FAULT_DIR)/unit_$(1)/$(unit_$(1)).build.log; echo "FAIL  $(1): the damaged copy does not build"; exit 1; }
+	$(call fault_verdict,$(1),$(FAULT_DIR)/unit_$(1)/$(unit_$(1)).log,$(unit_fault_$(1)))
+
+endef
+
+unit-faults:
+	$(uncaught_faults)
+	$(foreach fault,$(UNIT_FAULTS),$(call unit_fault,$(fault)))
+
 # The test command: every target below runs even when an earlier one fails, and the
 # closing line counts them.
-CI_TARGETS = model-test cases-check bench unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
+CI_TARGETS = model-test cases-check bench bench-faults unit unit-faults sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
 	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset \
 	scan-shift-bad-macro netlist-bench netlist-bench-bad \
-	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist \
-	frame-done-bench frame-done-cases-check frame-done-bench-bad frame-done-unit frame-done-unit-bad frame-done-layout frame-done-check-route \
-	frame-done-spares frame-done-spares-bad frame-done-clock-tree frame-done-clock-tree-bad frame-done-equiv frame-done-equiv-bad
+	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 .PHONY: ci
 ci:
 	@passed=0; failed=0; failures=""; \

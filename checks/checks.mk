@@ -31,8 +31,8 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 .PHONY: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
-measure: scan-shift scan-balance clock-gating slvt-share spares power
-measure-bad: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
+measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree power
+measure-bad: clock-tree-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
 
 # database checks
 scan-balance:
@@ -69,6 +69,22 @@ spares-bad:
 	@$(call damaged,tests/cases/bad_spares_input.tcl,$(MEASURE_DIR)/bad_spares_input.odb)
 	@$(call refused,spares,spares_bad_input,MEASURE_DB=$(MEASURE_DIR)/bad_spares_input.odb \
 		$(MEASURE_LAYOUT) checks/spares.tcl,spares: FAIL input .*/B is unconnected)
+
+# clock arrivals of the routed layout with its own extraction
+.PHONY: clock-tree clock-tree-bad
+CLOCK_FIGURES = $(MEASURE_DIR)/clock_tree.txt
+$(CLOCK_FIGURES): $(MEASURE_DIR)/database.stamp checks/clock_tree.tcl
+	@test -f $(RUN)/final.spef || { echo "clock_tree: FAIL no extraction '$(RUN)/final.spef'"; exit 1; }
+	@INPUT_DB=$(MEASURE_DB) SPEF_FILE=$(RUN)/final.spef OUTPUT_FIGURES=$@.part $(MEASURE_LAYOUT) checks/clock_tree.tcl \
+		> $(MEASURE_DIR)/clock_tree_figures.log 2>&1 || { tail -20 $(MEASURE_DIR)/clock_tree_figures.log; exit 1; }
+	@mv $@.part $@
+
+clock-tree: $(CLOCK_FIGURES)
+	@$(call verdict,clock_tree,clock_tree,python3 checks/clock_targets.py $<)
+
+clock-tree-bad: $(CLOCK_FIGURES)
+	@python3 tests/cases/bad_clock_figures.py $< $(MEASURE_DIR)/bad_clock_figures.txt
+	@$(call refused,clock_tree,clock_tree_bad,python3 checks/clock_targets.py $(MEASURE_DIR)/bad_clock_figures.txt,clock_tree: FAIL 1 figures)
 
 # hand-off list of the spare cells
 # The list names the database it was written from, with a hash of its content, so that it

@@ -19,34 +19,6 @@ if {[dict size $clusters] == 0} {
     error "spare_list: no spare cells in $::env(MEASURE_DB)"
 }
 
-# spares that an ECO has taken, from its list: the instance, then the function it serves
-set used [dict create]
-set listing [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
-if {$listing} {
-    set file [open $::env(SPARES_USED)]
-    while {[gets $file line] >= 0} {
-        set line [string trim $line]
-        if {$line eq "" || [string match #* $line]} {
-            continue
-        }
-        regexp {^(\S+)\s*(.*)$} $line -> name function
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![regexp {^spare_c\d+_r\d+[a-z]?_} $name]} {
-            error "spare_list: $name of $::env(SPARES_USED) is no spare cell of $::env(MEASURE_DB)"
-        }
-        dict set used $name $function
-    }
-    close $file
-}
-
-# A field with a comma or a quote is quoted, as CSV readers expect.
-proc field {text} {
-    if {[regexp {[,"]} $text]} {
-        return "\"[string map {\" \"\"} $text]\""
-    }
-    return $text
-}
-
 # Ungated clock nets: the nets of clk's tree above the clock gates, found from the clk port
 # through buffers and inverters only. A new flop reaches one through its cluster's gate. The
 # macros' gates hang on early taps and are left out with their tap nets.
@@ -94,13 +66,7 @@ puts $file "# Places in um. A cluster's centre is that of the bounding box of it
 puts $file "# place is the lower left corner of its box, as in the DEF. clock_net is the nearest net of clk"
 puts $file "# above the clock gates, for a new flop behind the cluster's own gate, and clock_net_um the"
 puts $file "# Manhattan distance from the centre to the nearest cell on that net."
-set columns {cluster centre_x_um centre_y_um clock_net clock_net_um instance master x_um y_um}
-if {$listing} {
-    puts $file "# used gives the function of a spare that the ECO of $::env(SPARES_USED) has wired, and is"
-    puts $file "# empty for a free one."
-    lappend columns used
-}
-puts $file [join $columns ,]
+puts $file "cluster,centre_x_um,centre_y_um,clock_net,clock_net_um,instance,master,x_um,y_um"
 set cells 0
 foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $clusters $cluster]]
@@ -113,15 +79,10 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     set centre_y [microns [expr {($y0 + $y1) / 2.0}]]
     lassign [nearest_gate_clock [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] clock_net clock_distance
     foreach inst $insts box $boxes {
-        set fields [list $cluster $centre_x $centre_y $clock_net [microns $clock_distance] [$inst getName] [[$inst getMaster] getName] \
-            [microns [$box xMin]] [microns [$box yMin]]]
-        if {$listing} {
-            lappend fields [field [expr {[dict exists $used [$inst getName]] ? [dict get $used [$inst getName]] : ""}]]
-        }
-        puts $file [join $fields ,]
+        puts $file [join [list $cluster $centre_x $centre_y $clock_net [microns $clock_distance] [$inst getName] [[$inst getMaster] getName] \
+            [microns [$box xMin]] [microns [$box yMin]]] ,]
         incr cells
     }
 }
 close $file
-set usage [expr {$listing ? ", [dict size $used] used" : ""}]
-puts "spare_list: $cells cells of [dict size $clusters] clusters$usage from $::env(MEASURE_DB)"
+puts "spare_list: $cells cells of [dict size $clusters] clusters from $::env(MEASURE_DB)"

@@ -45,37 +45,6 @@ proc is_spare {inst} {
     string match spare_* [$inst getName]
 }
 
-# used spares
-# An ECO names the spares that it wires in SPARES_USED, one a line with its function after the
-# name. Their master and place are then held to SPARES_REFERENCE, the spare list of the release
-# before the ECO, since a metal-only change moves no cell.
-set used [dict create]
-set listing [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""}]
-if {$listing} {
-    foreach name {SPARES_USED SPARES_REFERENCE} {
-        if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
-            puts "spares: FAIL $name names no file '[expr {[info exists ::env($name)] ? $::env($name) : {}}]'"
-            exit 1
-        }
-    }
-    set file [open $::env(SPARES_USED)]
-    while {[gets $file line] >= 0} {
-        set line [string trim $line]
-        if {$line eq "" || [string match #* $line]} {
-            continue
-        }
-        regexp {^(\S+)\s*(.*)$} $line -> name function
-        if {[dict exists $used $name]} {
-            fail used "$name is listed twice in $::env(SPARES_USED)"
-        }
-        dict set used $name $function
-    }
-    close $file
-    if {[dict size $used] == 0} {
-        fail used "no spare is listed in $::env(SPARES_USED)"
-    }
-}
-
 # spare cells by cluster
 set clusters [dict create]
 set spares {}
@@ -94,55 +63,6 @@ foreach inst [$block getInsts] {
 if {[llength $spares] == 0} {
     puts "spares: FAIL none, no cell named spare_* in $::env(MEASURE_DB)"
     exit 1
-}
-dict for {name function} $used {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        fail used "$name is listed but not in the database"
-    } elseif {![is_spare $inst] || [cluster_of $inst] eq ""} {
-        fail used "$name is listed but is no spare cell of a cluster"
-    }
-}
-
-# masters and places against the release before the ECO
-if {$listing} {
-    set file [open $::env(SPARES_REFERENCE)]
-    set columns {}
-    set reference [dict create]
-    while {[gets $file line] >= 0} {
-        if {$line eq "" || [string match #* $line]} {
-            continue
-        }
-        set fields [split $line ,]
-        if {$columns eq ""} {
-            set columns [lmap column {instance master x_um y_um} {lsearch -exact $fields $column}]
-            continue
-        }
-        lassign [lmap column $columns {lindex $fields $column}] name master x y
-        dict set reference $name [list $master $x $y]
-    }
-    close $file
-    if {[dict size $reference] == 0 || -1 in $columns} {
-        puts "spares: FAIL no spare cells with instance, master, x_um and y_um in $::env(SPARES_REFERENCE)"
-        exit 1
-    }
-    dict for {name before} $reference {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            fail changed "$name of $::env(SPARES_REFERENCE) is not in the database"
-            continue
-        }
-        set box [$inst getBBox]
-        set now [list [[$inst getMaster] getName] [format %.3f [microns [$box xMin]]] [format %.3f [microns [$box yMin]]]]
-        if {$now ne $before} {
-            fail changed "$name was [lindex $before 0] at [lrange $before 1 2] um and is [lindex $now 0] at [lrange $now 1 2] um"
-        }
-    }
-    foreach inst $spares {
-        if {![dict exists $reference [$inst getName]]} {
-            fail changed "[$inst getName] is not in $::env(SPARES_REFERENCE)"
-        }
-    }
 }
 
 # contents and centres
@@ -180,15 +100,7 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
     set cx [expr {($x0 + $x1) / 2.0}]
     set cy [expr {($y0 + $y1) / 2.0}]
-    # A cluster keeps its place in the reach while it holds a free cell besides its ties. Used
-    # cells stay in the contents above, because they stay where they were placed.
-    set free [lmap inst $cells {
-        if {[dict exists $used [$inst getName]] || [string match TIE* [[$inst getMaster] getName]]} continue
-        set inst
-    }]
-    if {[llength $free] > 0} {
-        lappend centres [list $cx $cy $cluster]
-    }
+    lappend centres [list $cx $cy $cluster]
     puts [format "%-16s %10.2f %10.2f %5d %6d" $cluster [microns $cx] [microns $cy] \
         [dict size $rows] [llength $cells]]
 }
@@ -264,18 +176,12 @@ proc scan_and_clock {net} {
 }
 
 # pins, placement and do-not-touch
-# Inputs on a wrong net are gathered by net, since one fault there moves many pins. A listed
-# spare may take any net on its inputs, its ties included, and must drive a load. Its nets
-# carry the ECO's function, which may well be a clock, so only unlisted spares are held away
-# from scan and clock nets.
+# Inputs on a wrong net are gathered by net, since one fault there moves many pins.
 set misplaced [dict create]
-set wired [dict create]
-set drives [dict create]
 foreach inst $spares {
     set name [$inst getName]
     set master [$inst getMaster]
     set cluster [cluster_of $inst]
-    set listed [dict exists $used $name]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
         fail placement "$name is [$inst getPlacementStatus], not FIRM, LOCKED or FIXED"
     }
@@ -303,10 +209,7 @@ foreach inst $spares {
                 set sources [concat [lmap driver $drivers {[$driver getInst] getName}] [lmap port [$net getBTerms] {$port getName}]]
                 set fault "on net [$net getName], driven by [expr {[llength $sources] ? [join $sources {, }] : {nothing}}],\
                     not by a tie cell of $cluster"
-                if {!$listed} {
-                    dict lappend misplaced $fault $pin
-                    dict lappend wired $name "$pin is on net [$net getName]"
-                }
+                dict lappend misplaced $fault $pin
             }
             # A clock or enable tied high would leave the flop or gate open to noise on the tie.
             set clocked [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ||
@@ -328,31 +231,12 @@ foreach inst $spares {
             foreach port [$net getBTerms] {
                 lappend loads "port [$port getName]"
             }
-            if {$listed} {
-                # Only inputs and output ports load a used spare, so that a net shared with
-                # another driver does not pass for a load.
-                set sinks {}
-                foreach load [$net getITerms] {
-                    set other [$load getInst]
-                    if {$other ne $inst && [$load isInputSignal]
-                            && !($is_tie && [is_spare $other] && [cluster_of $other] eq $cluster)} {
-                        lappend sinks "[$other getName]/[[$load getMTerm] getName]"
-                    }
-                }
-                foreach port [$net getBTerms] {
-                    if {[$port getIoType] ne "INPUT"} {
-                        lappend sinks "port [$port getName]"
-                    }
-                }
-                dict set drives $name [list $pin [$net getName] $sinks]
-            } elseif {[llength $loads] > 0} {
+            if {[llength $loads] > 0} {
                 set kind [expr {$is_tie ? "loads outside $cluster" : "loads"}]
                 fail output "$pin drives $kind on net [$net getName], [llength $loads] in all, such as [lindex $loads 0]"
-                set evidence [expr {[dict exists $wired $name] ? [dict get $wired $name] : {}}]
-                dict set wired $name [linsert $evidence 0 "$pin drives net [$net getName]"]
             }
         }
-        if {!$listed && $net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        if {$net ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
             lassign [scan_and_clock $net] scan clock
             if {[llength $scan] > 0} {
                 fail scan "$pin is on net [$net getName], which reaches [join [lrange $scan 0 2] {, }]"
@@ -369,43 +253,8 @@ dict for {fault pins} $misplaced {
     fail input "[lindex $pins 0]$others $fault"
 }
 
-# used and unlisted spares
-if {$listing} {
-    dict for {name evidence} $wired {
-        fail unlisted "$name is wired but not listed in $::env(SPARES_USED): [join [lrange $evidence 0 1] {, }]"
-    }
-    set used_count 0
-    puts "used: spare cells that $::env(SPARES_USED) lists, with the loads of their outputs"
-    puts [format "%-24s %-10s %-28s %s" instance master "output net" loads]
-    foreach name [lsort -dictionary [dict keys $used]] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![is_spare $inst]} {
-            continue
-        }
-        incr used_count
-        set master [regsub $flavor [[$inst getMaster] getName] {}]
-        if {![dict exists $drives $name]} {
-            fail used "$name drives no net"
-            puts [format "%-24s %-10s %-28s %s" $name $master - none]
-            continue
-        }
-        lassign [dict get $drives $name] pin net loads
-        if {[llength $loads] == 0} {
-            fail used "$pin drives no load on net $net"
-        }
-        set shown [lrange $loads 0 2]
-        if {[llength $loads] > 3} {
-            lappend shown "[expr {[llength $loads] - 3}] more"
-        }
-        puts [format "%-24s %-10s %-28s %s" $name $master $net [expr {[llength $loads] ? [join $shown {, }] : {none}}]]
-    }
-    set unused_count [expr {[llength $spares] - $used_count}]
-    puts "used: $used_count used and $unused_count unused of [llength $spares] spare cells"
-}
-
 # reach
-# With used spares the reach is measured to the clusters that still hold a free cell, as
-# chosen at the contents above. Every site that lies wholly clear of the macros with their halos and of the placement
+# Every site that lies wholly clear of the macros with their halos and of the placement
 # blockages is measured from its centre. Along a row the distance to the nearest centre is
 # min(x + A, B - x) between two neighbouring cluster columns, with A the least dy - cx of the
 # clusters to the west and B the least dy + cx of those to the east, so only the ends of
@@ -424,9 +273,6 @@ foreach blockage [$block getBlockages] {
 }
 
 set centres [lsort -real -index 0 $centres]
-if {$listing} {
-    puts "reach: [llength $centres] of [dict size $clusters] clusters hold a free cell"
-}
 set columns [lmap centre $centres {lindex $centre 0}]
 set count [llength $centres]
 set infinity 1e18
@@ -541,8 +387,6 @@ set cells 0
 set area 0.0
 set spare_cells 0
 set spare_area 0.0
-set free_cells 0
-set free_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -557,22 +401,11 @@ foreach inst [$block getInsts] {
         incr spare_cells
         set spare_area [expr {$spare_area + $cell_area}]
     }
-    if {[is_spare $inst] && ![dict exists $used [$inst getName]]} {
-        incr free_cells
-        set free_area [expr {$free_area + $cell_area}]
-    }
 }
 set share_figure [format "%d of %d placed standard cells (%.1f%%), %.1f of %.1f um2 (%.1f%%)" \
     $spare_cells $cells [expr {100.0 * $spare_cells / max($cells, 1)}] \
     $spare_area $area [expr {100.0 * $spare_area / max($area, 1e-9)}]]
 puts "share: $share_figure, fillers, taps, endcaps and decaps left out"
-# Used spares stay in the share, which is what the clusters take of the layout. The unused
-# ones, which a later ECO can still take, are given apart.
-if {$listing} {
-    puts [format "share: unused spares %d of %d placed standard cells (%.1f%%), %.1f of %.1f um2 (%.1f%%)" \
-        $free_cells $cells [expr {100.0 * $free_cells / max($cells, 1)}] \
-        $free_area $area [expr {100.0 * $free_area / max($area, 1e-9)}]]
-}
 
 # verdict
 set shown 10
@@ -588,7 +421,6 @@ foreach item [dict keys $failures] {
 if {[dict size $failures] > 0} {
     exit 1
 }
-set usage [expr {$listing ? ", $used_count used and $unused_count unused" : ""}]
-puts [format "spares: PASS %d clusters of %d cells%s, %s, farthest site %.2f um from a centre (reach %.1f um)" \
-    [dict size $clusters] [tcl::mathop::+ {*}[dict values $wanted]] $usage $share_figure \
+puts [format "spares: PASS %d clusters of %d cells, %s, farthest site %.2f um from a centre (reach %.1f um)" \
+    [dict size $clusters] [tcl::mathop::+ {*}[dict values $wanted]] $share_figure \
     [microns $farthest] $::env(SPARE_REACH)]

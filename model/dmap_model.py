@@ -45,6 +45,7 @@ TIMEOUT = 1 << 13
 SHORT_VBLANK = 1 << 14
 NO_SOF = 1 << 15
 ERROR_MASK = 0xFF00
+FRAME_DONE = 1 << 16
 
 GRID = 17
 LINE_PERIOD_MAX = 65535
@@ -510,6 +511,8 @@ class Channel:
         self.core_resets = []
         self.register_lines = []
         self.armed = []
+        # first and last cycle in which the last write of 1 to FRAME_DONE may have landed
+        self.done_clear = (-1, -1)
         self.reset_registers()
 
     def reset_registers(self):
@@ -546,7 +549,27 @@ class Channel:
             known |= 1
         if self.ingress.busy(self.now):
             value |= 2
+        done = self.frame_done(self.now)
+        if done is None:
+            known &= ~FRAME_DONE
+        elif done:
+            value |= FRAME_DONE
         return value, known
+
+    def frame_done(self, time):
+        """FRAME_DONE in a clk cycle: True, False, or None where the pipeline depth decides.
+
+        A complete frame sets it as its output ends, and a core reset or a write of 1 clears it.
+        """
+        since = max((reset for reset in self.core_resets if reset <= time), default=-1)
+        first, last = self.done_clear
+        ends = [frame.output_end for frame in self.ingress.finished
+                if frame.complete() and since < frame.output_end]
+        if any(max(last, since) + CUT_MARGIN < end < time - CUT_MARGIN for end in ends):
+            return True
+        if any(first - CUT_MARGIN <= end <= last + CUT_MARGIN or abs(end - time) <= CUT_MARGIN for end in ends):
+            return None
+        return any(max(last, since) < end < time for end in ends)
 
     # APB
 
@@ -680,6 +703,8 @@ class Channel:
             self.report(f"write 0x{address:03X} = 0x{data:X}: model expects PSLVERR = {int(not allowed)}")
         if allowed:
             self.apply_write(address, data)
+            if address == ADDR_STATUS and data & FRAME_DONE:
+                self.done_clear = (start, self.now)
         return not allowed
 
     def apb_read(self, address):
@@ -733,7 +758,16 @@ class Channel:
 
     def arm_output_registers(self, line):
         self.register_lines.append(None)
-        self.armed.append((self.now, len(self.register_lines) - 1, line))
+        self.armed.append((self.now, "registers", len(self.register_lines) - 1, line))
+
+    def arm_status(self, mask, data, line):
+        """A STATUS read in the first access after the next complete frame's end, where the
+        model knows FRAME_DONE alone."""
+        self.armed.append((self.now, "status", (mask, data), line))
+
+    def arm_frame_done_clear(self, line):
+        """A write of 1 to FRAME_DONE that lands near the next complete frame's end."""
+        self.armed.append((self.now, "clear", None, line))
 
     def armed_target(self, start):
         """The next complete output frame after a cycle, and the frame before it that
@@ -752,20 +786,31 @@ class Channel:
         """Fill in the armed reads whose frame is known, and wait until they are over."""
         pending = []
         ready = self.now
-        for start, index, line in self.armed:
+        names = {"registers": "read_output_registers_after_frame", "status": "status_after_frame",
+                 "clear": "clear_at_frame_end"}
+        for start, kind, item, line in self.armed:
+            name = names[kind]
             target, lookalike = self.armed_target(start)
             if lookalike is not None:
-                self.report(f"read_output_registers_after_frame (line {line}): cut frame {lookalike.number} "
-                            "sends all its lines first")
+                self.report(f"{name} (line {line}): cut frame {lookalike.number} sends all its lines first")
             if target is None:
                 if final:
-                    raise ModelError(f"read_output_registers_after_frame (line {line}): no complete frame follows")
-                self.report(f"read_output_registers_after_frame (line {line}): the frame it waits for has not "
-                            "closed before this APB command")
-                pending.append((start, index, line))
+                    raise ModelError(f"{name} (line {line}): no complete frame follows")
+                self.report(f"{name} (line {line}): the frame it waits for has not closed before this APB command")
+                pending.append((start, kind, item, line))
                 continue
-            self.register_lines[index] = self.output_registers(target.output_end + 1)
-            ready = max(ready, target.output_end + 1 + self.pclk_cycles(1 + 3 * APB_ACCESS_PCLK))
+            if kind == "registers":
+                self.register_lines[item] = self.output_registers(target.output_end + 1)
+                accesses = 3
+            elif kind == "status":
+                mask, data = item
+                if mask & ~data & FRAME_DONE:
+                    self.report(f"{name} (line {line}): model expects FRAME_DONE = 1")
+                accesses = 1
+            else:
+                self.done_clear = (target.output_end - CUT_MARGIN, target.output_end + CUT_MARGIN)
+                accesses = 2
+            ready = max(ready, target.output_end + 1 + self.pclk_cycles(1 + accesses * APB_ACCESS_PCLK))
         self.armed = pending
         if not final and ready > self.now:
             self.advance(ready - self.now)
@@ -965,7 +1010,8 @@ def run_scenario(path, taps, tables=None, clk_ps=740, report=None, registers=Non
 
 # Commands that use the APB, so they wait for armed reads to finish
 APB_COMMANDS = ("apb_write", "apb_read", "status", "load_table", "check_table", "wait_idle",
-                "read_output_registers", "read_output_registers_after_frame")
+                "read_output_registers", "read_output_registers_after_frame", "status_after_frame",
+                "clear_at_frame_end")
 
 
 def execute(channel, tokens, note, line=None):
@@ -1010,6 +1056,11 @@ def execute(channel, tokens, note, line=None):
         channel.read_output_registers()
     elif command == "read_output_registers_after_frame":
         channel.arm_output_registers(line)
+    elif command == "status_after_frame":
+        mask, data = numbers()
+        channel.arm_status(mask, data, line)
+    elif command == "clear_at_frame_end":
+        channel.arm_frame_done_clear(line)
     else:
         raise ModelError(f"unknown command {command}")
 

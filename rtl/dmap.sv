@@ -241,6 +241,7 @@ module dmap #(
   // output checksum
   logic [31:0] out_checksum;
   logic [15:0] out_frames;
+  logic        out_update;
 
   dmap_checksum u_checksum (
     .clk(clk),
@@ -255,7 +256,8 @@ module dmap #(
     .rounded_first(rounded_first),
     .rounded_last(rounded_last),
     .out_checksum(out_checksum),
-    .out_frames(out_frames)
+    .out_frames(out_frames),
+    .out_update(out_update)
   );
 
   // registers
@@ -317,6 +319,7 @@ module dmap #(
     .error_set(error_set),
     .out_checksum(out_checksum),
     .out_frames(out_frames),
+    .out_update(out_update),
     .tbl_request(tbl_request),
     .tbl_write(tbl_write),
     .tbl_r(tbl_r),

@@ -30,7 +30,8 @@ module dmap_checksum
   input  logic                  rounded_last,
 
   output logic [31:0]           out_checksum,
-  output logic [15:0]           out_frames
+  output logic [15:0]           out_frames,
+  output logic                  out_update
 );
 
   localparam logic [31:0] CRC_SEED = 32'hFFFF_FFFF;
@@ -203,5 +204,6 @@ module dmap_checksum
 
   assign out_checksum = checksum_q;
   assign out_frames = frames_q;
+  assign out_update = store;
 
 endmodule

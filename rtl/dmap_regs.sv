@@ -36,6 +36,7 @@ module dmap_regs #(
   input  logic [7:0]             error_set,
   input  logic [31:0]            out_checksum,
   input  logic [15:0]            out_frames,
+  input  logic                   out_update,
 
   output logic                   tbl_request,
   output logic                   tbl_write,
@@ -217,6 +218,30 @@ module dmap_regs #(
       end else begin
         error_q <= error_q | error_set;
       end
+    end
+  end
+
+  // frame done event
+  // A frame stored in the same cycle as a write of 1 to the bit keeps it set, so that
+  // software never loses a frame that completes while it clears the last one.
+  logic frame_done_q;
+  logic frame_done_clear;
+  logic frame_done_clk;
+
+  assign frame_done_clear = write & is_status & req_write_data[16];
+
+  dmap_clock_gate u_frame_done_gate (
+    .clk(clk),
+    .enable(out_update | frame_done_clear | srst),
+    .test_enable(test_enable),
+    .gated_clk(frame_done_clk)
+  );
+
+  always_ff @(posedge frame_done_clk) begin
+    if (srst) begin
+      frame_done_q <= 1'b0;
+    end else begin
+      frame_done_q <= out_update;
     end
   end
 
@@ -435,7 +460,7 @@ module dmap_regs #(
     read_word = {32{is_id}} & ID_VALUE;
     read_word |= {32{is_taps}} & 32'(TAPS);
     read_word |= {32{is_ctrl}} & {31'd0, run_q};
-    read_word |= {32{is_status}} & {16'd0, error_q, 6'd0, busy, idle};
+    read_word |= {32{is_status}} & {15'd0, frame_done_q, error_q, 6'd0, busy, idle};
     read_word |= {32{is_frame_size}} & {3'd0, height_q, 3'd0, width_q};
     read_word |= {32{is_line_period}} & {16'd0, line_period};
     read_word |= {32{is_out_checksum}} & out_checksum;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a clock figure file with the slow corner's register spread of clk 1.5 ps wider."""
+"""Writes a copy of a clock figure file with the slow corner's register spread of clk set to 40.5 ps."""
 
 import sys
 
@@ -10,7 +10,7 @@ with open(target, "w") as file:
     for line in lines:
         name, value = line.split()
         if name == "slow_clk_spread":
-            value = f"{float(value) + 1.5:.2f}"
+            value = "40.50"
             changed += 1
         file.write(f"{name} {value}\n")
 if changed != 1:

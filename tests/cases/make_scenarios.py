@@ -40,6 +40,7 @@ TIMEOUT = 0x2000
 SHORT_VBLANK = 0x4000
 NO_SOF = 0x8000
 ERRORS = 0xFF00
+FRAME_DONE = 0x10000
 
 FAST_PCLK_PS = 1500
 SLOW_PCLK_PS = 10000
@@ -93,6 +94,9 @@ class Scenario:
         self.part_table = None
         self.part_position = None
         self.pixel_rows = set()
+        # FRAME_DONE as every STATUS read expects it, set where a case sends a complete frame
+        self.done = False
+        self.running = False
 
     # text
     def comment(self, text):
@@ -100,6 +104,11 @@ class Scenario:
         self.lines.append(f"# {text}")
 
     def command(self, *words):
+        if words[0] in ("reset_core", "reset_both"):
+            self.done = False
+            self.running = False
+        if words[0] == "run_workload":
+            self.done = True
         self.lines.append(" ".join(str(word) for word in words))
 
     # APB
@@ -108,13 +117,19 @@ class Scenario:
         return f"apb_write 0x{address:03X} 0x{data:08X} {error}"
 
     def write(self, address, data, error=0):
+        if address == STATUS and data & FRAME_DONE and not error:
+            self.done = False
+        if address == CTRL and not error:
+            self.running = bool(data & 1)
         self.lines.append(self.write_command(address, data, error))
 
     def read(self, address, data, mask=ALL, error=0):
         self.command("apb_read", f"0x{address:03X}", f"0x{data:08X}", f"0x{mask:08X}", error)
 
     def status(self, mask, value):
-        self.command("status", f"0x{mask:04X}", f"0x{value:04X}")
+        """A STATUS read, which from release 1.5 on always compares FRAME_DONE."""
+        value = value | FRAME_DONE if self.done else value & ~FRAME_DONE
+        self.command("status", f"0x{mask | FRAME_DONE:05X}", f"0x{value:05X}")
 
     def output_registers(self):
         self.command("read_output_registers")
@@ -139,8 +154,10 @@ class Scenario:
         self.command("line", width, row, seed, flags)
 
     def frame(self, width, height, seed, period, vblank):
+        """A frame, which counts where RUN is set and no case comment says otherwise."""
         self.pixel_rows.update((width, row, seed) for row in range(height))
         self.command("frame", width, height, seed, period, vblank)
+        self.done = self.done or self.running
 
     def rows(self, width, seed, period, rows, flags=None, sof=True):
         """Rows sent one by one at the given period, so that other commands can sit between them."""
@@ -658,6 +675,7 @@ def stop(taps):
     scenario.idle(20)
     scenario.rows(width, 61, period, range(8, 16))
     scenario.idle(period * blank)
+    scenario.done = True
     scenario.command("wait_idle", 20000)
     scenario.status(ERRORS | FRAME | IDLE, IDLE)
     scenario.output_registers()
@@ -1039,8 +1057,115 @@ def reset_sweep(taps):
     return scenario
 
 
+def frame_done(taps, delays=range(52, 62)):
+    scenario = Scenario("frame_done", taps, "STATUS.FRAME_DONE: set by complete frames alone, W1C, cleared by rst_n only")
+    width = 64
+    period = 128
+    blank = vertical_blanking(taps) + 1
+    scenario.start()
+    scenario.load_part("pq_sdr")
+    scenario.pclk(SLOW_PCLK_PS)
+    scenario.configure(width, 16)
+    scenario.status(ERRORS | FRAME | IDLE, IDLE)
+    scenario.run()
+    scenario.idle(100)
+
+    # HD line 7 starts to leave TAPS/2 + 2 line periods after row 14 starts, plus at most 64
+    # cycles, so a read one line period before that sees the bit still clear.
+    scenario.comment("a complete frame sets FRAME_DONE with OUT_FRAMES: a read during the flush sees it clear, "
+                     "and the first access after the frame's last HD pixel sees it set")
+    scenario.rows(width, 120, period, range(16))
+    scenario.idle((taps // 2 - 1) * period)
+    scenario.status(ERRORS | FRAME, FRAME)
+    scenario.command("status_after_frame", f"0x{FRAME_DONE:05X}", f"0x{FRAME_DONE:05X}")
+    scenario.idle(4 * period)
+    scenario.done = True
+    scenario.status(ERRORS | FRAME | IDLE, 0)
+    scenario.output_registers()
+
+    scenario.comment("writes of 0 and of the error bits leave FRAME_DONE set, and a write of 1 clears it")
+    scenario.write(STATUS, 0)
+    scenario.status(ERRORS, 0)
+    scenario.write(STATUS, ERRORS | IDLE | FRAME)
+    scenario.status(ERRORS, 0)
+    scenario.write(STATUS, FRAME_DONE)
+    scenario.status(ERRORS | FRAME, 0)
+    scenario.output_registers()
+
+    scenario.comment("the source stops one pixel short of the end of row 15: the timeout cuts the frame, which "
+                     "sends all its HD lines but sets neither FRAME_DONE nor the output registers")
+    scenario.rows(width, 121, period, range(15))
+    scenario.line(width, 15, 121, f"cut={width - 1}")
+    scenario.idle(period * blank)
+    scenario.status(ERRORS, GAP | TIMEOUT)
+    scenario.clear_errors()
+    scenario.output_registers()
+
+    scenario.comment("an early start of frame in place of the last pixel cuts the frame the same way")
+    scenario.rows(width, 122, period, range(15))
+    scenario.line(width, 15, 122, f"tuser={width - 1}")
+    scenario.idle(period * blank)
+    scenario.status(ERRORS, EARLY_SOF)
+    scenario.clear_errors()
+    scenario.output_registers()
+
+    # An APB write reaches the register file a few pclk cycles after its setup, so at the fast
+    # pclk the delays step the write's landing across the cycle of the store. The write can only
+    # land on the pclk edges, about two clk cycles apart, so each delay runs twice, the second
+    # time with the frame one cycle later against pclk.
+    scenario.comment("writes of 1 that land before, in and after the cycle in which a frame sets FRAME_DONE, "
+                     "set up a growing number of cycles after the first pixel of the frame's last HD line: "
+                     "in that cycle the set wins")
+    scenario.pclk(FAST_PCLK_PS)
+    for step, (delay, shift) in enumerate(itertools.product(delays, (0, 1))):
+        scenario.command("clear_at_frame_end", delay)
+        scenario.idle(shift)
+        scenario.frame(width, 16, 130 + step, period, blank)
+        scenario.write(STATUS, FRAME_DONE)
+        scenario.status(ERRORS, 0)
+    scenario.output_registers()
+    scenario.pclk(SLOW_PCLK_PS)
+
+    scenario.comment("rst_n in row 10 clears FRAME_DONE, and the frame that it cuts does not set it; the access "
+                     "in the first pclk cycle after the reset is refused at once")
+    scenario.frame(width, 16, 160, period, blank)
+    scenario.status(ERRORS, 0)
+    scenario.rows(width, 161, period, range(10))
+    scenario.line(width, 10, 161, "cut=30")
+    scenario.command("reset_core", 8)
+    scenario.read(STATUS, 0, ALL, 1)
+    scenario.idle(100)
+    scenario.status(ERRORS | FRAME | IDLE, IDLE)
+    scenario.output_registers()
+    scenario.configure(width, 16)
+    scenario.run()
+    scenario.idle(100)
+
+    # The APB reset and the read hold the source for about 180 cycles, so this frame has the
+    # longer line period of the APB reset case.
+    scenario.comment("presetn in the horizontal blanking after row 7 leaves FRAME_DONE set, and the access in "
+                     "the first pclk cycle after it reads it")
+    scenario.frame(width, 16, 162, period, blank)
+    slow_period = 600
+    scenario.rows(width, 163, slow_period, range(7))
+    scenario.line(width, 7, 163)
+    scenario.idle(10)
+    scenario.command("reset_apb", 8)
+    scenario.status(ERRORS | FRAME | IDLE, FRAME)
+    scenario.idle(20)
+    scenario.rows(width, 163, slow_period, range(8, 16))
+    scenario.idle(slow_period * blank)
+    scenario.output_registers()
+    scenario.write(STATUS, FRAME_DONE)
+    scenario.status(ERRORS, 0)
+    scenario.stop()
+    scenario.status(ERRORS | FRAME | IDLE, IDLE)
+    scenario.write_part()
+    return scenario
+
+
 RUNS = [workload, p60, table, program, errors, stop, timeout_last_slot, reset_core, reset_core_hblank, reset_apb,
-        reset_both, reset_sweep]
+        reset_both, reset_sweep, frame_done]
 
 
 def main():

@@ -21,6 +21,7 @@ module dmap_checksum_tb;
   logic                  rounded_last = 1'b0;
   logic [31:0]           out_checksum;
   logic [15:0]           out_frames;
+  logic                  out_update;
 
   dmap_checksum dut (
     .clk(clk),
@@ -35,7 +36,8 @@ module dmap_checksum_tb;
     .rounded_first(rounded_first),
     .rounded_last(rounded_last),
     .out_checksum(out_checksum),
-    .out_frames(out_frames)
+    .out_frames(out_frames),
+    .out_update(out_update)
   );
 
   always #5 clk = ~clk;
@@ -78,6 +80,32 @@ module dmap_checksum_tb;
                out_checksum, expected_frames, expected_checksum);
       errors++;
     end
+  end
+
+  // out_update is 1 in exactly the cycles at whose end OUT_FRAMES and OUT_CHECKSUM change
+  logic        update_last = 1'b0;
+  logic        srst_last = 1'b1;
+  logic [15:0] frames_last = '0;
+  logic [31:0] checksum_last = '0;
+  int          updates = 0;
+
+  always @(negedge clk) begin
+    if (!srst_last && update_last !== (out_frames !== frames_last)) begin
+      $display("ERROR cycle %0d: out_update %b in the cycle before, but OUT_FRAMES went from %h to %h", cycle,
+               update_last, frames_last, out_frames);
+      errors++;
+    end
+    if (!srst_last && !update_last && out_checksum !== checksum_last) begin
+      $display("ERROR cycle %0d: OUT_CHECKSUM changed with out_update 0", cycle);
+      errors++;
+    end
+    if (!srst && out_update === 1'b1) begin
+      updates++;
+    end
+    update_last = out_update;
+    srst_last = srst;
+    frames_last = out_frames;
+    checksum_last = out_checksum;
   end
 
   // Ingress events
@@ -294,11 +322,11 @@ module dmap_checksum_tb;
     repeat (5)
       tick();
 
-    if (errors == 0 && counted == 65542 && skipped == 4 && wrapped && out_frames == 16'd1) begin
+    if (errors == 0 && counted == 65542 && updates == counted && skipped == 4 && wrapped && out_frames == 16'd1) begin
       $display("dmap_checksum_tb: PASS, %0d frames counted, %0d cut frames skipped", counted, skipped);
     end else begin
-      $display("dmap_checksum_tb: FAIL, %0d errors, %0d frames counted, %0d cut frames skipped, wrap %0d",
-               errors, counted, skipped, wrapped);
+      $display("dmap_checksum_tb: FAIL, %0d errors, %0d frames counted, %0d pulses of out_update, %0d cut frames skipped, wrap %0d",
+               errors, counted, updates, skipped, wrapped);
       $fatal(1);
     end
     $finish;

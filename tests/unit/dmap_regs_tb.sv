@@ -83,6 +83,7 @@ module dmap_regs_tb;
   logic [15:0]          line_period = 16'hFFFF;
   logic [31:0]          out_checksum = 32'hC0DE_F00D;
   logic [15:0]          out_frames = 16'h0123;
+  logic                 out_update;
   logic [7:0]           error_drive = '0;
   logic [7:0]           error_set;
   logic                 tbl_request;
@@ -114,7 +115,7 @@ module dmap_regs_tb;
     .cfg_vcoef(cfg_vcoef), .cfg_gain_flat(cfg_gain_flat), .cfg_gain_edge(cfg_gain_edge),
     .cfg_core(cfg_core), .cfg_edge_thr(cfg_edge_thr),
     .busy(busy), .line_period(line_period), .error_set(error_set),
-    .out_checksum(out_checksum), .out_frames(out_frames),
+    .out_checksum(out_checksum), .out_frames(out_frames), .out_update(out_update),
     .tbl_request(tbl_request), .tbl_write(tbl_write), .tbl_r(tbl_r), .tbl_g(tbl_g),
     .tbl_b(tbl_b), .tbl_write_data(tbl_write_data), .tbl_done(tbl_done),
     .tbl_read_data(tbl_read_data)
@@ -138,6 +139,48 @@ module dmap_regs_tb;
 
   assign error_set = error_drive
                    | ({8{clash_armed & req_valid & req_write & (req_address == STATUS)}} & clash_bits);
+
+  // frame done pulses
+  // out_update pulses alone, at random, or in the cycle in which the register file takes a
+  // STATUS read or write, or in the cycle after a STATUS write. A cycle model follows
+  // STATUS.FRAME_DONE from the same signals, and each STATUS read must show the model's bit
+  // as it was in the cycle of the read's request.
+  logic update_drive = 1'b0;
+  logic update_random = 1'b0;
+  logic update_on_read = 1'b0;
+  logic update_on_write = 1'b0;
+  logic update_after_write = 1'b0;
+  logic status_written = 1'b0;
+  logic model_done = 1'b0;
+  logic done_at_read = 1'b0;
+  logic status_read;
+  logic status_write;
+
+  assign status_read = req_valid & ~req_write & (req_address == STATUS);
+  assign status_write = req_valid & req_write & (req_address == STATUS);
+  logic update_chance = 1'b0;
+
+  always @(posedge clk) begin
+    update_chance <= update_random & ($urandom_range(0, 3) == 0);
+  end
+
+  assign out_update = update_drive | update_chance
+                    | (update_on_read & status_read) | (update_on_write & status_write)
+                    | (update_after_write & status_written);
+
+  always @(posedge clk) begin
+    status_written <= status_write;
+    if (status_read) begin
+      done_at_read <= model_done;
+    end
+    if (srst) begin
+      model_done <= 1'b0;
+    end else if (out_update) begin
+      model_done <= 1'b1;
+    end else if (status_write & req_write_data[16]) begin
+      model_done <= 1'b0;
+    end
+  end
 
   // table stub
   // Answers each port request after one to six cycles with the entry's old value.
@@ -456,6 +499,8 @@ module dmap_regs_tb;
     penable <= 1'b0;
   endtask
 
+  logic [31:0] last_status = '0;
+
   // One access checked against the model, which is then updated.
   task automatic access(input logic [11:0] address, input logic write, input logic [31:0] data);
     logic [31:0] read_data;
@@ -464,6 +509,10 @@ module dmap_regs_tb;
     logic        refused = model_refuses(address, write, data);
     logic [31:0] expected = refused ? 32'd0 : model_read(address);
     transfer(address, write, data, read_data, error, completed);
+    if (!write && !refused && address == STATUS) begin
+      expected[16] = done_at_read;
+      last_status = read_data;
+    end
     if (!completed) begin
       fail("access abandoned outside an APB reset");
     end
@@ -495,7 +544,11 @@ module dmap_regs_tb;
     STEP_CHECK,
     STEP_MARK,
     STEP_COUNT,
-    STEP_TABLE
+    STEP_TABLE,
+    STEP_UPDATE,
+    STEP_UPDATE_MODE,
+    STEP_DONE,
+    STEP_APB_RESET
   } action_t;
 
   typedef struct {
@@ -517,6 +570,14 @@ module dmap_regs_tb;
 
   function automatic void step(input action_t action, input logic [31:0] data);
     plan.push_back('{action, 12'd0, data});
+  endfunction
+
+  // The last STATUS read must show FRAME_DONE as given, for the reason named.
+  string done_reasons[$];
+
+  function automatic void expect_done(input logic value, input string reason);
+    step(STEP_DONE, {31'd0, value});
+    done_reasons.push_back(reason);
   endfunction
 
   task automatic execute();
@@ -559,6 +620,34 @@ module dmap_regs_tb;
         end
         STEP_CHECK: begin
           check_outputs();
+        end
+        STEP_UPDATE: begin
+          @(posedge clk);
+          update_drive <= 1'b1;
+          @(posedge clk);
+          update_drive <= 1'b0;
+          @(posedge pclk);
+        end
+        STEP_UPDATE_MODE: begin
+          @(posedge clk);
+          update_on_read <= next.data[0];
+          update_on_write <= next.data[1];
+          update_after_write <= next.data[2];
+          update_random <= next.data[3];
+          @(posedge pclk);
+        end
+        STEP_DONE: begin
+          string reason = done_reasons.pop_front();
+          if (last_status[16] !== next.data[0]) begin
+            fail($sformatf("STATUS read: FRAME_DONE %b, expected %b %s", last_status[16], next.data[0], reason));
+          end
+        end
+        STEP_APB_RESET: begin
+          presetn = 1'b0;
+          #(reset_length());
+          presetn = 1'b1;
+          idle_pclk(4);
+          @(posedge pclk);
         end
         STEP_MARK: begin
           marked_requests = stub_requests;
@@ -773,6 +862,75 @@ module dmap_regs_tb;
       write(OUT_CHECKSUM, $urandom());
       read(OUT_CHECKSUM);
     end
+  endfunction
+
+  // FRAME_DONE, with out_update placed on the cycles of STATUS accesses
+  function automatic void plan_frame_done();
+    // set by a pulse, kept by writes of 0 and of the other bits, cleared by a write of 1
+    read(STATUS);
+    expect_done(1'b0, "after the reset");
+    step(STEP_UPDATE, 0);
+    read(STATUS);
+    expect_done(1'b1, "after a pulse of out_update");
+    write(STATUS, 32'h0000_0000);
+    read(STATUS);
+    expect_done(1'b1, "after a write of 0");
+    write(STATUS, 32'hFFFE_FFFF);
+    read(STATUS);
+    expect_done(1'b1, "after a write of 1 to every other bit");
+    write(STATUS, 32'h0001_0000);
+    read(STATUS);
+    expect_done(1'b0, "after a write of 1 alone");
+    write(STATUS, 32'h0001_0000);
+    read(STATUS);
+    expect_done(1'b0, "after a second write of 1");
+
+    // a read taken in the cycle of the pulse shows the old bit, and the next read shows it set
+    step(STEP_UPDATE_MODE, 32'h1);
+    read(STATUS);
+    step(STEP_UPDATE_MODE, 32'h0);
+    expect_done(1'b0, "in a read taken in the cycle of out_update");
+    read(STATUS);
+    expect_done(1'b1, "in the read after the one taken in the cycle of out_update");
+
+    // a write of 1 in the cycle of the pulse leaves the bit set, from set and from clear
+    step(STEP_UPDATE_MODE, 32'h2);
+    write(STATUS, 32'h0001_0000);
+    step(STEP_UPDATE_MODE, 32'h0);
+    read(STATUS);
+    expect_done(1'b1, "after a write of 1 in the cycle of out_update, from set");
+    write(STATUS, 32'h0001_0000);
+    read(STATUS);
+    expect_done(1'b0, "after a write of 1 alone");
+    step(STEP_UPDATE_MODE, 32'h2);
+    write(STATUS, 32'h0001_FF00);
+    step(STEP_UPDATE_MODE, 32'h0);
+    read(STATUS);
+    expect_done(1'b1, "after a write of 1 in the cycle of out_update, from clear");
+
+    // a pulse in the cycle after a write of 1 sets the bit again
+    step(STEP_UPDATE_MODE, 32'h4);
+    write(STATUS, 32'h0001_0000);
+    step(STEP_UPDATE_MODE, 32'h0);
+    read(STATUS);
+    expect_done(1'b1, "after out_update in the cycle after a write of 1");
+
+    // presetn leaves the bit, and srst clears it
+    step(STEP_APB_RESET, 0);
+    read(STATUS);
+    expect_done(1'b1, "after an APB reset");
+
+    // pulses at random against STATUS accesses, checked by the cycle model alone
+    step(STEP_UPDATE_MODE, 32'h8);
+    for (int i = 0; i < 60; i++) begin
+      if ($urandom_range(0, 1) == 1) begin
+        write(STATUS, {15'd0, 1'($urandom()), 16'($urandom())});
+      end else begin
+        read(STATUS);
+      end
+    end
+    step(STEP_UPDATE_MODE, 32'h0);
+    step(STEP_UPDATE, 0);
   endfunction
 
   function automatic void plan_commit();
@@ -1018,6 +1176,8 @@ module dmap_regs_tb;
     model_reset();
     read(DETAIL_GAIN);
     read(ID);
+    read(STATUS);
+    expect_done(1'b0, "after a core reset");
   endtask
 
   task automatic run_phase(input string name, input realtime clk_period);
@@ -1026,7 +1186,7 @@ module dmap_regs_tb;
     clk_half = clk_period / 2.0;
     full_reset();
 
-    for (int test = 0; test < 7; test++) begin
+    for (int test = 0; test < 8; test++) begin
       case (test)
         0: plan_reset_values();
         1: plan_read_write();
@@ -1034,10 +1194,11 @@ module dmap_regs_tb;
         3: plan_random(300);
         4: plan_status();
         5: plan_table();
+        6: plan_frame_done();
         default: reset_access();
       endcase
       execute();
-      if (test == 6) begin
+      if (test == 7) begin
         normal_cycles = last_wait_cycles + 3;
       end
     end
