@@ -15,7 +15,7 @@ LAYOUT_FUNCTIONAL = $(EQUIV_DIR)/layout_functional.v
 WRITE_LAYOUT_NETLIST = INPUT_DB=$(LAYOUT_DB) OUTPUT_NETLIST=$(LAYOUT_NETLIST) OUTPUT_FUNCTIONAL=$(LAYOUT_FUNCTIONAL) \
 	laypnr -no_splash -threads 4 -exit tools/equiv_netlist.tcl
 
-.PHONY: equiv equiv-layout equiv-layout-synth equiv-layout-synth-bad-netlist equiv-bad-netlist equiv-layout-bad-netlist equiv-layout-netlist
+.PHONY: equiv equiv-layout equiv-bad-netlist equiv-layout-bad-netlist equiv-layout-netlist
 
 # synthesized netlist
 equiv: $(RUN)/synth.v
@@ -31,19 +31,11 @@ equiv-layout-netlist:
 equiv-layout: equiv-layout-netlist
 	$(EQUIV_ENV) tools/equiv.sh --scan $(EQUIV_DIR)/layout $(LAYOUT_FUNCTIONAL)
 
-# latest layout netlist against the synthesized one, for a layout that another synthesis started
-equiv-layout-synth: equiv-layout-netlist $(RUN)/synth.v
-	$(EQUIV_ENV) tools/equiv.sh --scan --golden $(RUN)/synth.v $(EQUIV_DIR)/layout_synth $(LAYOUT_FUNCTIONAL)
-
 # Each check must fail on a copy of its netlist with one gate changed.
 equiv-bad-netlist: $(RUN)/synth.v
 	mkdir -p $(EQUIV_DIR)
 	python3 tests/cases/bad_netlist.py $< $(EQUIV_DIR)/bad_synth.v
 	$(EQUIV_ENV) tools/equiv.sh --expect-failure $(EQUIV_DIR)/bad_synth $(EQUIV_DIR)/bad_synth.v
-
-equiv-layout-synth-bad-netlist: equiv-layout-netlist $(RUN)/synth.v
-	python3 tests/cases/bad_netlist.py $(LAYOUT_FUNCTIONAL) $(EQUIV_DIR)/bad_layout_synth.v
-	$(EQUIV_ENV) tools/equiv.sh --scan --expect-failure --golden $(RUN)/synth.v $(EQUIV_DIR)/bad_layout_synth $(EQUIV_DIR)/bad_layout_synth.v
 
 equiv-layout-bad-netlist: equiv-layout-netlist
 	python3 tests/cases/bad_netlist.py $(LAYOUT_FUNCTIONAL) $(EQUIV_DIR)/bad_layout.v

@@ -1,20 +1,18 @@
 #!/usr/bin/env bash
-# usage: tools/equiv.sh [--scan] [--expect-failure] [--golden SYNTHESIZED.v] JOB_FOLDER NETLIST
+# usage: tools/equiv.sh [--scan] [--expect-failure] JOB_FOLDER NETLIST
 set -uo pipefail
 
 scan=0
 expect_failure=0
-golden=""
 while [ $# -gt 2 ]; do
     case "$1" in
         --scan) scan=1 ;;
         --expect-failure) expect_failure=1 ;;
-        --golden) golden="$2"; shift ;;
         *) echo "equiv: unknown option $1" >&2; exit 2 ;;
     esac
     shift
 done
-[ $# -eq 2 ] || { echo "usage: tools/equiv.sh [--scan] [--expect-failure] [--golden SYNTHESIZED.v] JOB_FOLDER NETLIST" >&2; exit 2; }
+[ $# -eq 2 ] || { echo "usage: tools/equiv.sh [--scan] [--expect-failure] JOB_FOLDER NETLIST" >&2; exit 2; }
 netlist="$2"
 for input in "$netlist" "$SYNTH_STAGES/ladder.txt"; do
     [ -f "$input" ] || { echo "equiv: $input is missing, synthesize again" >&2; exit 1; }
@@ -44,36 +42,12 @@ if ! gatesyn ref --top "$DESIGN_TOP" "${reference_options[@]}" -o "$job/inputs/r
     exit 1
 fi
 
-# A synthesized netlist as the golden, in place of the RTL, for a layout whose registers came from
-# another synthesis than the hints': a metal-only ECO's netlist against the synthesis of its
-# patched RTL, which equiv proves against that RTL. The hints then name nets of neither design,
-# so the job goes without them, and the netlist's scan outputs, tied low, are taken off as for
-# the reference.
-if [ -n "$golden" ]; then
-    [ -f "$golden" ] || { echo "equiv: $golden is missing" >&2; exit 1; }
-    if [ $scan -eq 1 ]; then
-        sed -e '0,/);/s/, *scan_out)/)/' -e 's/^\( *\)output \(\[[0-9]*:0\] \)\{0,1\}scan_out;/\1wire \2scan_out;/' \
-            "$golden" > "$job/inputs/golden.v"
-        if grep -q '^ *output .*scan_out' "$job/inputs/golden.v" || sed -n '0,/);/p' "$job/inputs/golden.v" | grep -q scan_out; then
-            echo "equiv: FAIL, the scan outputs of $golden could not be taken off"
-            exit 1
-        fi
-    else
-        cp "$golden" "$job/inputs/golden.v"
-    fi
-fi
-
 # job file
 liberty=$(printf "'%s', " $EQUIV_LIBERTY)
 clocks=$(printf "'%s', " $EQUIV_CLOCKS)
 sed -e "s|@TOP@|$DESIGN_TOP|" -e "s|@LIBERTY@|${liberty%, }|" -e "s|@CLOCKS@|${clocks%, }|" \
     -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@BUDGET@|$EQUIV_BUDGET_S|" \
     "$(dirname "$0")/equiv_job.yaml" > "$job/job.yaml"
-if [ -n "$golden" ]; then
-    sed -i -e "s|'inputs/reference.v', 'inputs/reference.v.boxes'|'inputs/golden.v', 'inputs/reference.v.boxes'|" \
-        -e '/^hints:/d' "$job/job.yaml"
-    grep -q "'inputs/golden.v'" "$job/job.yaml" || { echo "equiv: FAIL, the job file names no golden netlist"; exit 1; }
-fi
 if [ $scan -eq 1 ]; then
     # Functional mode only: with scan_en low the scan flops take D and the lockup latches
     # reach no output.
