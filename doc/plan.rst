@@ -615,17 +615,30 @@ output bit in four states.
 
 The macros keep their lead, measured at their own clock pins: at least 60
 ps ahead of the registers around them at FF and about 130 ps at SS (59.9
-to 75.5 ps and 128.7 to 160.2 ps in release 1.4, run 023). The gate sits beside
-its macro one gate delay earlier again, so its enable is timed against an
-early clock. The enable is launched by the chip enable registers on the
-late clock, so setup loses the lead and the gate delay (about 740 - 22 -
-160 ps, less OCV, remain for clock to output, wire and the gate's setup),
-and hold gains them. The table read cycle starts at the macro's clock, so it
+to 75.5 ps and 128.7 to 160.2 ps in release 1.4, run 023). Up to release
+1.5 each gate stood beside its macro, fed by a tap buffer up to 160 um away,
+so the tap buffer and its wire switched in every cycle whether the macro was
+accessed or not. From release 1.6 the gate stands where the tap buffer was,
+and the tap buffer follows it: tree, gate, tap buffer, wire, macro clock
+pin. While a macro idles, its gate now stops the tap buffer and the wire as
+well as the macro. The gate keeps its size (``ICGx5``), drives only the tap
+buffer's input beside it, and still starts beside its macro at placement, so
+that the floorplan check finds each macro's own gate there.
+
+The enable is launched by the chip enable registers on the late clock and
+reaches a gate that is clocked early, so setup loses the lead, the tap
+buffer and the wire (about 740 - 22 - 200 ps, less OCV, remain for clock to
+output, wire and the gate's setup), and hold gains them. The enable now
+runs up to 160 um to the gate, about 30 ps at SS with one buffer. In the
+first layout of release 1.6 (run 026, trial f0) the enables met setup by
+139 to 306 ps with the gates beside their macros, so the move leaves at
+least about 60 ps. The table read cycle starts at the macro's clock, so it
 keeps its margin (planned at about 400 ps for 218 ps of macro access, wire
 and the 3:1 select in 740 ps; 223.2 ps in the flow's reading of release
 1.4, see Timing). Hold at the macros' inputs is unchanged, as long as the
 lead at FF is. The flow's tree report gives each macro pin's lead at SS and
-FF.
+FF, and ``make clock-tree`` gives it on the routed layout with its own
+extraction.
 
 Floorplan
 ---------
@@ -1000,6 +1013,36 @@ sign-off reads a port skew of 12.3 ps in ``func`` at SS. The mean insertion
 delay is 354 ps at SS (381 ps in release 1.3). Clock gates are placed with
 their registers, and the macro gates beside their macros.
 
+From release 1.6 the tree is judged on the routed extraction before the
+layout is accepted. The tree stage estimates every clock wire on M5 (19.3
+ohm/um), which fits the nets above the leaves and the macro tap nets (20.6
+and 15.3 ohm/um on average in the extraction of run 026's first layout,
+trial f0) but not the leaf nets: they reach each register's clock pin down
+a via stack from M4 and run 22% on M2 and M3, and came out at 51.6 ohm/um.
+A leaf's error therefore depends on its size and its layers. In trial f0 the
+nine leaves of the horizontal decimator's second-stage gate (31 to 37
+registers each, over up to 60 um) came out 12 to 18 ps after the mean
+arrival, which the tree stage had put within 8 ps of it, and two gated
+groups that a gate or its first buffer drives directly came out 18 ps
+early (9 ps in the estimate). The routed spread was 36.8 ps at SS against
+21.3 ps in the tree report. Smaller leaves alone (at most 16 registers and
+30 um, trial s1) did not mend it: the spread grew to 37.9 ps, since other
+groups then led or lagged.
+
+The ECO stage, which already extracts the routed layout before it repairs
+timing, now first balances the clock leaves on that extraction. A leaf
+group is the registers on one clock net. Each group whose mean arrival at
+SS lies more than ``CLOCK_BALANCE_EARLY`` (8 ps) before the mean of all
+``clk`` registers gets a buffer between its driver and its registers, of the
+size that brings it nearest the mean, as the tap search does for the macros.
+Each group more than ``CLOCK_BALANCE_LATE`` (8 ps) after the mean gets a
+larger driver where that brings it nearer. The macros' leads are read in the
+same pass: a macro under 62 ps at FF has its gate moved up to the tap copy
+one level above, which the tap search would otherwise have chosen. The
+changed nets are routed with those of the timing repair that follows, and
+``make clock-tree`` holds the final layout to a register spread of 40 ps at
+SS and FF and to 60 ps of lead at FF, on its own extraction.
+
 Hold
 ~~~~
 
@@ -1012,6 +1055,25 @@ budgeted about 3,000 hold buffers for the rest; the layout uses 3,489. The
 flow repairs hold with a margin of 7 ps, since flat timing at the chip
 reads a block's internal hold 4 to 6 ps worse than the block alone.
 Sign-off's hold slack is 9.6 ps at FF (run 023), on an APB input path.
+
+The first layout of release 1.6 (run 026, trial f0) needed 5,268 hold
+buffers, which fall by the endpoints that they delay into register to
+register paths (2,755, of which 1,303 in the horizontal decimator), paths
+from register to register through the corner multiplexers behind the banks
+(1,215), scan paths (1,020), paths from the ports (275) and macro inputs
+(3). The register paths miss hold where the capture register's clock comes
+late against the launch: in the horizontal decimator the products' registers
+are clocked 31 ps after the partial sums at FF (OCV on the tree below the
+first split included), and a short path of 40 ps then needs about 35 ps
+more. The repair used buffers of 12 to 17 ps at FF (``BUFx2`` and
+``BUFx4``). From release 1.6 the repair also takes the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, 34 to 80 ps at FF for about the area of a
+``BUFx2``), which cut the count to 3,509 on the same flow (trial h1).
+Scan paths miss where a chain passes from one clock leaf to an earlier one.
+The chains are therefore stitched leaf by leaf from the latest leaf to the
+earliest within each chain's region, so that each hop between leaves runs
+to a register clocked no later than its launch, and a hop needs no delay
+for skew.
 
 Power
 ~~~~~
@@ -1028,6 +1090,12 @@ release 1.3: 8.6% and 54.9%), and 97.3% of the flops sit behind gates
 (95.6% with the 160 spare flops). Idle is over the planned 10% because the
 taps' copies of the tree and their tap buffers switch in every cycle. The
 integration notes give the parts of each figure and the macros' estimate.
+Release 1.6 puts each macro's gate ahead of its tap buffer (Macro clock
+gates), so that at idle only the taps' copies of the tree and the 18 gates'
+clock pins still switch. The 18 tap buffers (``BUFx16f``) with their wires
+of up to 160 um, about 40 fF each, took about 0.45 mW of the 2.97 mW, so
+standard-cell idle is planned near 2.6 mW, 9% of 120p. The taps' copies
+stay on the free-running clock, since the 18 taps share them.
 
 The macros' views dominate the block. In release 1.2 every macro was
 clocked in every cycle and took 3.63 mW of clock power and 0.13 mW of
