@@ -425,3 +425,55 @@ documents, all fixed there.
          65,437 frames after a core reset between            reset.
          two passes.
    ====  ========================================  ========  ==============================================  =================================
+
+Release 1.6: clock changes
+--------------------------
+
+The plan's release 1.6 changes to the macro clock branch, the clock tree's
+judgement on the routed extraction, the hold repair and the scan order were
+read by one reader who had no part in them and had only the requirements and
+the plan, before the layout trial that judges them. The reading worked the
+gate enable's setup and hold at SS and FF, scan shift and capture, resets,
+table load, the lead floor, the balance against the repair that follows, the
+scan order against the lockup latch and the chain balance, and the idle
+estimate. It found the enable's hold, scan shift, resets, the table read
+cycle, the macros' input hold, the chain balance and the idle estimate
+(about 8.8% of 120p) sound, and these faults.
+
+.. table:: Findings on the release 1.6 clock changes
+
+   ====  ========================================  ========  ==============================================  =================================
+   id    failing case                              severity  fix                                             covered by
+   ====  ========================================  ========  ==============================================  =================================
+   I1    With the gate ahead of the tap buffer,    medium    A pin buffer (``BUFx4``) beside each macro      run 026, trial that judges the
+         the macro's 25 fF clock pin sits at the             drives the clock pin, so the wire ends at a     change: enable slack at SS,
+         far end of up to 160 um of wire (2.45               buffer input as before. The plan budgets the    clock pin slew in sign-off
+         kOhm): about 40 ps more delay, an edge              enable with the gate's earlier clock.
+         near 200 ps at the pin against a 60 ps
+         limit, and an enable margin near 30 ps.
+   I2    Balance and lead fix in one pass on one   medium    The balance resizes drivers one at a time and   run 026, ECO log and ``make
+         extraction: a buffer under an early                 times each size with the changes before it;     clock-tree`` on the final layout
+         group beside a macro lifts its lead                 the leads are read after the balance on the
+         past 80 ps, and an upsized late group               same timing; no gate moves up the tree (SLVT
+         can pull a macro's lead under 60 ps                 cells on its path instead), so no other
+         with no stage left to mend it.                      macro's tap is loaded; the floor is 62 ps
+                                                             against the 60 ps judged on the final layout.
+   I3    An early group 8 to 9 ps off the mean     low       The balance resizes the driver and keeps a      run 026, ECO log
+         gets a buffer of about 18 ps and ends               size only if it brings the group at least 1
+         9 to 10 ps late.                                    ps nearer the mean.
+   I4    The plan said scan hold misses where a    low       The sentence is corrected. Hops whose leaves    hold buffer classes (run 026)
+         chain passes to an earlier leaf (it is              move after the ECO's balance are left to the
+         a later one), and the ECO's balance                 ECO stage's hold repair, which is counted.
+         moves leaves after the chains are
+         stitched, so a hop can still capture
+         later.
+   I5    After the tree stage the driver of a      low       The lead fix walks the clock path from the      floorplan check (placement);
+         macro's clock pin is no longer its                  macro pin up, whatever the cells are; the       ``make clock-tree``
+         gate, so a step that looks for the gate             plan says that the floorplan check reads the
+         there finds a buffer, and the                       gates beside their macros at placement, before
+         floorplan text describes release 1.5.               the tree stage moves them.
+   I6    ``make clock-tree``'s 40 ps limit         low       None in the check, since the limit is the       run 026 record: spread before
+         passes trial f0's unbalanced 36.8 ps,               target. The ECO log gives the spread before     and after the balance
+         so it cannot show that the balance                  and after the balance, and the run record
+         worked.                                             shows both.
+   ====  ========================================  ========  ==============================================  =================================

@@ -619,20 +619,27 @@ to 75.5 ps and 128.7 to 160.2 ps in release 1.4, run 023). Up to release
 1.5 each gate stood beside its macro, fed by a tap buffer up to 160 um away,
 so the tap buffer and its wire switched in every cycle whether the macro was
 accessed or not. From release 1.6 the gate stands where the tap buffer was,
-and the tap buffer follows it: tree, gate, tap buffer, wire, macro clock
-pin. While a macro idles, its gate now stops the tap buffer and the wire as
-well as the macro. The gate keeps its size (``ICGx5``), drives only the tap
-buffer's input beside it, and still starts beside its macro at placement, so
-that the floorplan check finds each macro's own gate there.
+and the tap buffer follows it: tree, gate, tap buffer, wire, a small pin
+buffer beside the macro, macro clock pin. While a macro idles, its gate now
+stops the tap buffer, the wire and the pin buffer as well as the macro. The
+pin buffer (``BUFx4``) keeps the 25 fF clock pin off the far end of the
+wire: driven through 160 um of wire (2.45 kOhm at 15.3 ohm/um), the pin
+would add about 40 ps and take an edge of about 200 ps, over the 60 ps
+that sign-off allows at a clock pin. The gate keeps its size (``ICGx5``)
+and still starts beside its macro at placement, so that the floorplan check
+finds each macro's own gate there. The tree stage then moves it up the
+branch.
 
 The enable is launched by the chip enable registers on the late clock and
 reaches a gate that is clocked early, so setup loses the lead, the tap
-buffer and the wire (about 740 - 22 - 200 ps, less OCV, remain for clock to
-output, wire and the gate's setup), and hold gains them. The enable now
-runs up to 160 um to the gate, about 30 ps at SS with one buffer. In the
-first layout of release 1.6 (run 026, trial f0) the enables met setup by
-139 to 306 ps with the gates beside their macros, so the move leaves at
-least about 60 ps. The table read cycle starts at the macro's clock, so it
+buffer, the wire and the pin buffer (about 740 - 22 - 220 ps, less OCV,
+remain for clock to output, wire and the gate's setup), and hold gains
+them. The enable now runs up to 160 um to the gate, about 30 ps at SS with
+one buffer, and the gate's clock comes about 50 ps earlier than beside the
+macro. In the first layout of release 1.6 (run 026, trial f0) the enables
+met setup by 139 to 306 ps with the gates beside their macros, so the move
+leaves at least about 50 ps, which the trial that judges the change must
+show. The table read cycle starts at the macro's clock, so it
 keeps its margin (planned at about 400 ps for 218 ps of macro access, wire
 and the 3:1 select in 740 ps; 223.2 ps in the flow's reading of release
 1.4, see Timing). Hold at the macros' inputs is unchanged, as long as the
@@ -1031,17 +1038,24 @@ groups then led or lagged.
 
 The ECO stage, which already extracts the routed layout before it repairs
 timing, now first balances the clock leaves on that extraction. A leaf
-group is the registers on one clock net. Each group whose mean arrival at
-SS lies more than ``CLOCK_BALANCE_EARLY`` (8 ps) before the mean of all
-``clk`` registers gets a buffer between its driver and its registers, of the
-size that brings it nearest the mean, as the tap search does for the macros.
-Each group more than ``CLOCK_BALANCE_LATE`` (8 ps) after the mean gets a
-larger driver where that brings it nearer. The macros' leads are read in the
-same pass: a macro under 62 ps at FF has its gate moved up to the tap copy
-one level above, which the tap search would otherwise have chosen. The
-changed nets are routed with those of the timing repair that follows, and
-``make clock-tree`` holds the final layout to a register spread of 40 ps at
-SS and FF and to 60 ps of lead at FF, on its own extraction.
+group is the ``clk`` registers on one clock net. Each group whose mean
+arrival at SS lies more than ``CLOCK_BALANCE_LIMIT`` (8 ps) from the mean of
+all ``clk`` registers gets the size of its driver (buffer or gate, same
+threshold voltage) that brings it nearest the mean, if that is at least 1 ps
+nearer and no register pin of the group sees a slew over
+``CLOCK_BALANCE_SLEW`` (55 ps at SS). A resized cell keeps its nets and
+their extraction, so each size is timed on routed wires with the changes
+before it. On trial f0's routed layout this took the spread at SS from 36.8
+to 27.7 ps, mostly by smaller drivers under early gates. The macros' leads
+are then read on the same timing: a macro under ``MACRO_LEAD_FLOOR`` (62 ps)
+at FF gets SLVT cells on its clock path, from the pin buffer up through the
+tap buffer and the gate to the first copy of the tree, until it leads by
+the floor. Nothing moves up or down the tree, so no net is rewired. The
+changed cells are legalized and routed with those of the timing repair that
+follows, and ``make clock-tree`` holds the final layout to a register
+spread of 40 ps at SS and FF and to 60 ps of lead at FF, on its own
+extraction, which read 1 ps below sign-off's clock skew on trial f0 (36.8
+against 37.8 ps).
 
 Hold
 ~~~~
@@ -1069,7 +1083,7 @@ more. The repair used buffers of 12 to 17 ps at FF (``BUFx2`` and
 ``BUFx4``). From release 1.6 the repair also takes the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``, 34 to 80 ps at FF for about the area of a
 ``BUFx2``), which cut the count to 3,509 on the same flow (trial h1).
-Scan paths miss where a chain passes from one clock leaf to an earlier one.
+Scan paths miss where a chain passes from one clock leaf to a later one.
 The chains are therefore stitched leaf by leaf from the latest leaf to the
 earliest within each chain's region, so that each hop between leaves runs
 to a register clocked no later than its launch, and a hop needs no delay
