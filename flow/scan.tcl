@@ -256,9 +256,10 @@ proc nearest {points x y} {
 }
 
 # Once the tree stands, each chain takes its clk flops again leaf by leaf. The flops of one clock
-# leaf follow each other in a nearest-neighbour walk, and the leaves follow in a walk of their
-# own. A step between flops of one leaf sees almost no skew, so shift hold needs no buffer
-# there. Chains keep their flops, so their balance stays. The buffers at the scan ports stay.
+# leaf follow each other in a nearest-neighbour walk, and the leaves follow from the latest
+# clock arrival to the earliest. A step within a leaf sees almost no skew, and a step to the
+# next leaf goes to a register clocked no later, so shift hold needs no buffer for skew.
+# Chains keep their flops, so their balance stays. The buffers at the scan ports stay.
 proc reorder_scan_chains {count} {
     set block [ord::get_db_block]
     set steps 0
@@ -296,16 +297,13 @@ proc reorder_scan_chains {count} {
         }
         set groups {}
         dict for {leaf flops} $leaves {
-            set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 1}]] / [llength $flops]}]
-            set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / [llength $flops]}]
-            lappend groups [list $flops $x $y]
+            set arrivals [lmap flop $flops {get_property [get_pins "[[lindex $flop 0] getName]/CLK"] arrival_max_rise}]
+            lappend groups [list $flops [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
         }
         lassign [[lindex $segment 0] getLocation] x y
         set order {}
-        while {[llength $groups] > 0} {
-            set index [nearest $groups $x $y]
-            set flops [lindex $groups $index 0]
-            set groups [lreplace $groups $index $index]
+        foreach group [lsort -real -decreasing -index 1 $groups] {
+            set flops [lindex $group 0]
             while {[llength $flops] > 0} {
                 set next [nearest $flops $x $y]
                 lassign [lindex $flops $next] inst x y

@@ -42,6 +42,9 @@ set_dont_use {
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
     SDF* DHL* DLL* ICG*
 }
+# Hold repair may take the kit's delay cells, which give two to three times a small
+# buffer's delay at FF in about the same area.
+unset_dont_use {HB*xp67_ASAP7_75t_R}
 
 # constraints
 read_sdc $::env(FLOW_SDC)
