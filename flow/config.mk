@@ -85,6 +85,8 @@ export MACRO_TAP_SPLIT = 0.3
 # clock wires over 174 um, which would delay the macro after its tap was chosen.
 export MACRO_TAP_REACH = 160
 export MACRO_GATE_CELL = ICGx5_ASAP7_75t_L
+# the buffer beside each macro's clock pin, at the end of the gated tap wire
+export MACRO_PIN_CELL = BUFx4_ASAP7_75t_L
 # The tree builder keeps part of the limit back for what legalizing and routing add.
 export CLOCK_SKEW_LIMIT = 25
 

@@ -63,7 +63,8 @@ foreach macro $macros {
 }
 
 # macro gate taps
-# Each gate gets a buffer of its own, fed at a buffer of the ungated clk tree above its leaves,
+# Each gate is fed at a buffer of the ungated clk tree above its leaves and drives a buffer of
+# its own to the macro,
 # so that its macro runs ahead of the registers around it: MACRO_CLOCK_LEAD at the slow corner,
 # and at least MACRO_CLOCK_LEAD_FAST at the fast corner, where the macros' input hold binds.
 # The delay from a tap to the macro pin grows with the distance, so the taps are tried: for
@@ -135,23 +136,26 @@ proc remove_idle_tap_copies {} {
     }
 }
 
-# The tap buffer stands part of the way to its gate (MACRO_TAP_SPLIT, MACRO_TAP_REACH).
+# The gate stands part of the way from the tree to its macro (MACRO_TAP_SPLIT), and within
+# MACRO_TAP_REACH um of the macro's clock pin, with its tap buffer beside it. Its first place,
+# beside the clock pin, marks the macro's end of the way.
 proc tap {driver buffer gate} {
-    set input [$driver findITerm A]
+    set input [$gate findITerm CLK]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
     remove_idle_tap_copies
     set source [tap_source $buffer]
     $input connect [[$source findITerm Y] getNet]
-    set distance [ord::dbu_to_microns [expr {abs([[$gate getBBox] xMin] - [[$source getBBox] xMin]) + abs([[$gate getBBox] yMin] - [[$source getBBox] yMin])}]]
+    lassign $::gate_home([$gate getName]) home_x home_y
+    set distance [ord::dbu_to_microns [expr {abs($home_x - [[$source getBBox] xMin]) + abs($home_y - [[$source getBBox] yMin])}]]
     set split [expr {max($::env(MACRO_TAP_SPLIT), 1 - $::env(MACRO_TAP_REACH) / max($distance, 1.0))}]
-    set x [expr {round((1 - $split) * [[$source getBBox] xMin] + $split * [[$gate getBBox] xMin])}]
-    set y [expr {round((1 - $split) * [[$source getBBox] yMin] + $split * [[$gate getBBox] yMin])}]
+    set x [expr {round((1 - $split) * [[$source getBBox] xMin] + $split * $home_x)}]
+    set y [expr {round((1 - $split) * [[$source getBBox] yMin] + $split * $home_y)}]
 
     # A point over a macro goes to the macro's nearer side, where legalizing would put it.
     set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
-    set width [[$driver getMaster] getWidth]
+    set width [expr {[[$gate getMaster] getWidth] + [[$driver getMaster] getWidth]}]
     foreach macro $::macros {
         set box [$macro getBBox]
         set left [expr {[$box xMin] - $halo - $width}]
@@ -160,18 +164,36 @@ proc tap {driver buffer gate} {
             set x [expr {$x - $left < $right - $x ? $left : $right}]
         }
     }
-    $driver setLocation $x $y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $driver setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
 }
 
 set radius [ord::microns_to_dbu $::env(MACRO_TAP_RADIUS)]
+# The tap buffer follows its gate, so that while a macro idles its gate stops the buffer and
+# the long wire to the macro as well. The wire ends at a small pin buffer where the gate stood,
+# which drives the macro's 25 fF clock pin with a sharp edge.
+set pin_master [[ord::get_db] findMaster $::env(MACRO_PIN_CELL)]
 set drivers {}
-foreach gate $macro_gates {
+foreach gate $macro_gates macro $macros {
     set index [llength $drivers]
+    set ::gate_home([$gate getName]) [list [[$gate getBBox] xMin] [[$gate getBBox] yMin]]
     set driver [odb::dbInst_create $block $::tap_master "macro_tap_$index"]
     set net [odb::dbNet_create $block "macro_tap_net_$index"]
     $net setSigType CLOCK
+    set pin_buffer [odb::dbInst_create $block $pin_master "macro_pin_$index"]
+    set pin_net [odb::dbNet_create $block "macro_pin_net_$index"]
+    $pin_net setSigType CLOCK
+    set clock_pin [$macro findITerm clk]
+    set gated [$clock_pin getNet]
+    $clock_pin disconnect
+    [$driver findITerm A] connect $gated
     [$driver findITerm Y] connect $net
-    [$gate findITerm CLK] connect $net
+    [$pin_buffer findITerm A] connect $net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $clock_pin connect $pin_net
+    $pin_buffer setLocation {*}$::gate_home([$gate getName])
+    $pin_buffer setPlacementStatus PLACED
     $driver setPlacementStatus PLACED
     lappend drivers $driver
 }
@@ -189,8 +211,9 @@ for {set round 1} {$round <= $::env(MACRO_TAP_ROUNDS)} {incr round} {
         set flops $::neighbours([$macro getName])
         set target [expr {[mean [lmap pin $flops {get_property $pin arrival_max_rise}]] - $::env(MACRO_CLOCK_LEAD)}]
         set candidates {}
+        lassign $::gate_home([$gate getName]) home_x home_y
         foreach buffer $tree_buffers {
-            set distance [expr {abs([[$buffer getBBox] xMin] - [[$gate getBBox] xMin]) + abs([[$buffer getBBox] yMin] - [[$gate getBBox] yMin])}]
+            set distance [expr {abs([[$buffer getBBox] xMin] - $home_x) + abs([[$buffer getBBox] yMin] - $home_y)}]
             if {$distance <= $radius} {
                 set delay [expr {$::env(MACRO_GATE_DELAY) + $::env(MACRO_TAP_WIRE_DELAY) * [ord::dbu_to_microns $distance]}]
                 set arrival [get_property [get_pins "[$buffer getName]/Y"] arrival_max_rise]
