@@ -89,6 +89,12 @@ export MACRO_GATE_CELL = ICGx5_ASAP7_75t_L
 export MACRO_PIN_CELL = BUFx4_ASAP7_75t_L
 # The tree builder keeps part of the limit back for what legalizing and routing add.
 export CLOCK_SKEW_LIMIT = 25
+# ECO stage: clock leaves further than this from the mean arrival at SS are resized, without a
+# sink slew over CLOCK_BALANCE_SLEW; macros that lead by less than MACRO_LEAD_FLOOR at FF get
+# faster clock cells.
+export CLOCK_BALANCE_LIMIT = 8
+export CLOCK_BALANCE_SLEW = 55
+export MACRO_LEAD_FLOOR = 62
 
 # routing
 export ROUTING_ADJUSTMENT = 0.25

@@ -41,6 +41,7 @@ foreach port [$block getBTerms] {
 
 # repair
 global_route -start_incremental
+source flow/clock_balance.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
