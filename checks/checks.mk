@@ -31,7 +31,7 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 .PHONY: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
-measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree power
+measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree hold-buffers power
 measure-bad: clock-tree-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
 
 # database checks
@@ -85,6 +85,13 @@ clock-tree: $(CLOCK_FIGURES)
 clock-tree-bad: $(CLOCK_FIGURES)
 	@python3 tests/cases/bad_clock_figures.py $< $(MEASURE_DIR)/bad_clock_figures.txt
 	@$(call refused,clock_tree,clock_tree_bad,python3 checks/clock_targets.py $(MEASURE_DIR)/bad_clock_figures.txt,clock_tree: FAIL 1 figures)
+
+# hold repair buffers by endpoint class, a report without a verdict
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/hold_buffers.tcl > $(MEASURE_DIR)/hold_buffers.log 2>&1 || \
+		{ tail -20 $(MEASURE_DIR)/hold_buffers.log; exit 1; }
+	@grep -h "^hold_buffers:" $(MEASURE_DIR)/hold_buffers.log
 
 # hand-off list of the spare cells
 # The list names the database it was written from, with a hash of its content, so that it
