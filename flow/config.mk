@@ -87,6 +87,8 @@ export MACRO_TAP_REACH = 160
 export MACRO_GATE_CELL = ICGx5_ASAP7_75t_L
 # the buffer beside each macro's clock pin, at the end of the gated tap wire
 export MACRO_PIN_CELL = BUFx4_ASAP7_75t_L
+# the buffer on a scan input that an output register's kept net drives
+export SCAN_BRANCH_CELL = BUFx2_ASAP7_75t_R
 # The tree builder keeps part of the limit back for what legalizing and routing add.
 export CLOCK_SKEW_LIMIT = 25
 # ECO stage: clock leaves further than this from the mean arrival at SS are resized, without a

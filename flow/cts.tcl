@@ -313,6 +313,21 @@ foreach net [$block getNets] {
     }
 }
 reorder_scan_chains $::env(SCAN_CHAINS)
+
+# A chain step out of an output register runs on its kept net, where hold repair may not add a
+# buffer, and in trial r4 of run 026 such a step to a later clock leaf held by 4.9 ps only. The
+# scan input on such a net gets a buffer of its own, whose net the repair may pad.
+set branches 0
+foreach net $kept_nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+            insert_buffer -buffer_cell $::env(SCAN_BRANCH_CELL) -load_pins [get_pins "[[$iterm getInst] getName]/SI"] \
+                -buffer_name scan_branch -net_name scan_branch_net
+            incr branches
+        }
+    }
+}
+puts "cts: $branches scan inputs on kept nets buffered"
 foreach net $kept_nets {
     $net setDoNotTouch 1
 }
