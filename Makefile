@@ -86,8 +86,8 @@ $(RUN)/8_route.odb: $(RUN)/7_grt.odb $(call stamp,route,$(SETUP_FILES) flow/deta
 
 # timing ECO on the routed database
 eco: $(RUN)/9_eco.odb
-$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl flow/clock_balance.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(SETUP_MARGIN) \
-		$(CLOCK_BALANCE_LIMIT) $(CLOCK_BALANCE_SLEW) $(MACRO_LEAD_FLOOR))
+$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl flow/clock_balance.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) \
+		$(CLOCK_BALANCE_LIMIT) $(CLOCK_BALANCE_SLEW) $(MACRO_LEAD_FLOOR) $(HOLD_RECOVERY))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/9_eco.def REPORT_DIR=$(REPORTS)/eco $(LAYOUT) flow/eco.tcl,9_eco)
 	grep -h "^eco:" $(LOGS)/9_eco.log
 

@@ -61,6 +61,9 @@ export MAX_ROUTING_LAYER = M7
 # Timing aims at sign-off's own reading, so the hold margin is what the block keeps for flat
 # timing at the chip, which reads a block's internal hold 4 to 6 ps worse than the block alone.
 export HOLD_MARGIN = 7
+# ECO stage: a hold buffer is removed where its ends keep this much hold slack without it, the
+# margin above and 5 ps for what the routing of the changed nets may take.
+export HOLD_RECOVERY = 12
 # The macros' lead is aimed at the slow corner, and comes out a little under half of it at the
 # fast corner, where their input hold binds and the plan asks for 60 ps. A tap that keeps a
 # macro MACRO_CLOCK_LEAD_FAST ahead at the fast corner is preferred to one nearer the slow aim.
@@ -103,6 +106,9 @@ export ROUTING_ADJUSTMENT = 0.25
 # Repair on the global routes and on the routed database aims this far past zero setup slack:
 # detailed routing took 9 ps from the global routes' worst slack in a first release 1.2 run.
 export SETUP_MARGIN = 10
+# The ECO stage times the extraction as sign-off does, so it aims further, at the setup slack
+# that the release targets keep (run 026).
+export ECO_SETUP_MARGIN = 35
 export FILL_CELLS = $(foreach tag,$(VT_TAGS),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
 # GDS

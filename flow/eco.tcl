@@ -39,11 +39,36 @@ foreach port [$block getBTerms] {
     }
 }
 
-# repair
+# hold buffers that the extraction shows needless
+# Hold repair on the placement and global-route estimates pads ends that the routed layout
+# no longer needs: in release 1.4 the interpolation's result registers kept 36 ps or more of
+# hold slack at FF behind buffers that cost 57 ps of setup at SS (run 026). A hold buffer goes
+# where its ends keep HOLD_RECOVERY ps of hold slack without it, taking its delay at SS, the
+# larger, from their worst slack at either corner.
 global_route -start_incremental
+set removed 0
+set hold_buffers 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold\d+$} $name]} {
+        continue
+    }
+    incr hold_buffers
+    set output [get_pins $name/Y]
+    set input [get_pins $name/A]
+    set delay [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise], \
+        [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+    if {[get_property $output slack_min] - $delay >= $::env(HOLD_RECOVERY)} {
+        remove_buffers $name
+        incr removed
+    }
+}
+puts "eco: $removed of $hold_buffers hold buffers removed"
+
+# repair
 source flow/clock_balance.tcl
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
