@@ -66,6 +66,18 @@ real tracks, and DRC is the router's markers.
    e5   024-release-1.5-eco-trials    ECO         -11.5     -11.5     +10.6      0         0    60,008  54,767    27126cc+
    e6   024-release-1.5-eco-trials    ECO         +15.4     0         +10.6      0         0    60,008  54,767    424d514
    025  025-release-1.5               ECO         +15.4     0         +10.6      0         0    60,008  54,767    423cf46
+   f0   026-release-1.6-trials        GDS         +24.3     0         +12.2      0         0    62,716  54,917    77ebb90
+   h1   026-release-1.6-trials        GDS         +31.7     0         +9.8       0         0    61,309  54,725    77ebb90+
+   s1   026-release-1.6-trials        final       +20.7     0         +12.3                                       77ebb90+
+   h2   026-release-1.6-trials        final       +15.7     0         +10.4                     61,064            77ebb90+
+   b1   026-release-1.6-trials        final       +12.3     0         +7.4                                        77ebb90+
+   r1   026-release-1.6-trials        final       +23.3     0         +4.9       0         0    60,934  54,801    ee6e9d9+
+   r2   026-release-1.6-trials        final       +23.6     0         +1.6                      60,951            ee6e9d9+
+   r3   026-release-1.6-trials        final       +15.0     0         +2.0                      60,763            ee6e9d9+
+   r4   026-release-1.6-trials        final       +34.6     0         +4.9                                        ebf6292+
+   r5   026-release-1.6-trials        final       -28.8               +11.4                                       ebf6292+
+   r6   026-release-1.6-trials        final       +14.7     0         +11.1                                       ebf6292+
+   r7   026-release-1.6-trials        final       +35.5     0         +11.1      0         0    60,307  54,685    1d30325
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -109,3 +121,7 @@ whole block, and their cells and area are release 1.4's, since a
 metal-only ECO adds none. Run 025 is release 1.5, e6's script from a clean
 checkout, with the same ``final.def`` (SHA-256 ``208a5081...``); sign-off
 read +21.2 ps of setup and +9.9 ps of hold.
+Rows f0 to r7 are release 1.6's trials on the folded RTL (run 026), each to
+the final layout, with 1,200 spare cells among their cells. Overflow and
+router markers were read for f0, h1, r1 and r7 only, and cells and area
+where the trial's layout was still at hand; a blank was not read.
