@@ -1,5 +1,5 @@
 026: release 1.6, trial layouts on the folded RTL
-================================================
+=================================================
 
 Release 1.6 lays the block out anew with STATUS[16] FRAME_DONE in the RTL
 and takes on release 1.4's three pending items (sign-off clock skew,
@@ -65,20 +65,20 @@ gamut mapper reads a launch at 230.1 ps and a capture at 233.8 ps, and 20 to
 
 .. table:: Hold trials (f0's placement unless noted)
 
-   =====  ==========================================  ===========  ==========  ======
-   trial  change                                      setup; hold  hold        kept
-                                                      (flow, ps)   buffers
-   =====  ==========================================  ===========  ==========  ======
-   f0     release 1.5's flow                          +24.3; +12.2 5,268
-   h1     the kit's delay cells for hold repair       +31.7; +9.8  3,509       yes
-   h2     h1, scan chains from the latest leaf        +15.7; +10.4 3,072       yes
+   =====  ==========================================  =============  ==========  ======
+   trial  change                                      setup; hold    hold        kept
+                                                      (flow, ps)     buffers
+   =====  ==========================================  =============  ==========  ======
+   f0     release 1.5's flow                          +24.3; +12.2   5,268
+   h1     the kit's delay cells for hold repair       +31.7; +9.8    3,509       yes
+   h2     h1, scan chains from the latest leaf        +15.7; +10.4   3,072       yes
           (scan class 993 to 418)
-   r2     r1 with the 7 ps margin only at the ECO     +23.6; +1.6  3,020       no
-   r3     r1, setup repair on the global routes on    +15.0; +2.0  3,106       no
+   r2     r1 with the 7 ps margin only at the ECO     +23.6; +1.6    3,020       no
+   r3     r1, setup repair on the global routes on    +15.0; +2.0    3,106       no
           failing paths only
-   r4     r1, hold buffers that the extraction shows  +34.6; +4.9  2,762       yes
+   r4     r1, hold buffers that the extraction shows  +34.6; +4.9    2,762       yes
           needless removed in the ECO stage
-   =====  ==========================================  ===========  ==========  ======
+   =====  ==========================================  =============  ==========  ======
 
 r2 left the margin unmet at the end (the ECO's repair could not pad every
 end in reach). r3 changed 136 cells on the global routes instead of 16,337,
@@ -154,19 +154,19 @@ raises the ECO's setup aim from 10 to 35 ps on r6's routed layout.
 
 .. table:: Clock trials
 
-   =====  ======================================  ===========  ===========  =========  ========
-   trial  change                                  setup; hold  spread SS;   least      hold
-                                                  (flow, ps)   FF (ps)      lead FF    buffers
-   =====  ======================================  ===========  ===========  =========  ========
-   f0     release 1.5's flow                      +24.3; +12.2 36.8; 21.9   57.5       5,268
-   s1     leaves of at most 16 registers, 30 um   +20.7; +12.3 37.9; 26.6   60.8       4,482
-   b1     h2 with the ECO's balance and lead fix  +12.3; +7.4  32.6; 21.2   62.3       3,187
-   r1     b1 with the gate ahead of the tap       +23.3; +4.9  32.3; 22.0   62.3       3,277
+   =====  ======================================  =============  ===========  =========  ========
+   trial  change                                  setup; hold    spread SS;   least      hold
+                                                  (flow, ps)     FF (ps)      lead FF    buffers
+   =====  ======================================  =============  ===========  =========  ========
+   f0     release 1.5's flow                      +24.3; +12.2   36.8; 21.9   57.5       5,268
+   s1     leaves of at most 16 registers, 30 um   +20.7; +12.3   37.9; 26.6   60.8       4,482
+   b1     h2 with the ECO's balance and lead fix  +12.3; +7.4    32.6; 21.2   62.3       3,187
+   r1     b1 with the gate ahead of the tap       +23.3; +4.9    32.3; 22.0   62.3       3,277
           buffer and a pin buffer
-   r6     r4 with scan inputs on kept nets        +14.7; +11.1 34.9; 22.8   62.8       2,611
+   r6     r4 with scan inputs on kept nets        +14.7; +11.1   34.9; 22.8   62.8       2,611
           buffered
-   r7     r6 with the ECO's setup aim at 35 ps    +35.5; +11.1 34.9; 22.8   62.8       2,612
-   =====  ======================================  ===========  ===========  =========  ========
+   r7     r6 with the ECO's setup aim at 35 ps    +35.5; +11.1   34.9; 22.8   62.8       2,612
+   =====  ======================================  =============  ===========  =========  ========
 
 r7's flow is the release's (1d30325), and run 027 records it from a clean
 checkout.
