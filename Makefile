@@ -27,7 +27,7 @@ logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LO
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture picture-spares ci-flow views signoff growth clean
+.PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture picture-spares picture-macro-clocks ci-flow views signoff growth clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -191,6 +191,16 @@ picture-spares: $(RUN)/9_eco_spares.png
 $(RUN)/9_eco_spares.png: $(RUN)/9_eco.odb flow/picture.tcl
 	$(call logged,INPUT_DEF=$(RUN)/9_eco.def OUTPUT_PICTURE=$@ PICTURE_RESOLUTION=0.25 PICTURE_HIGHLIGHT='spare_*' \
 		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl,picture_spares)
+
+# The routed layout with each macro's clock gate, tap buffer and pin buffer highlighted, and a
+# copy 1,000 pixels wide with 64 colours in which the highlights are widened to stay visible.
+picture-macro-clocks: $(RUN)/9_eco_macro_clocks.png
+$(RUN)/9_eco_macro_clocks.png: $(RUN)/9_eco.odb flow/picture.tcl
+	$(call logged,INPUT_DEF=$(RUN)/9_eco.def OUTPUT_PICTURE=$@ PICTURE_RESOLUTION=0.25 \
+		PICTURE_HIGHLIGHT='*.u_gate.u_icg macro_tap_* macro_pin_*' \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_splash flow/picture.tcl,picture_macro_clocks)
+	convert $@ \( +clone -fuzz 25% -fill black +opaque "#00FF00" -morphology Dilate Square:6 \) \
+		-compose Lighten -composite -resize 1000x -colors 64 $(@:.png=.small.png)
 
 clean:
 	rm -rf $(RUN)

@@ -15,11 +15,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list "Layers/[$layer getName]" false]
     }
 }
-# Cells whose names match PICTURE_HIGHLIGHT are highlighted, which needs the GUI session.
+# Cells whose names match a pattern of PICTURE_HIGHLIGHT are highlighted, which needs the GUI
+# session.
 if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match $::env(PICTURE_HIGHLIGHT) [$inst getName]]} {
-            gui::highlight_inst [$inst getName] 0
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            if {[string match $pattern [$inst getName]]} {
+                gui::highlight_inst [$inst getName] 0
+                break
+            }
         }
     }
 }
