@@ -13,7 +13,8 @@ CAUSES = [
     ("scan enable tree", r"^scan_enable_"),
     ("lockup latches", r"^scan_lockup_"),
     ("port buffers", r"^(input\d+|output\d+|port_buffer_\d+)$"),
-    ("macro clock taps", r"^macro_tap_\d+$"),
+    ("macro tap and pin buffers", r"^macro_(tap|pin)_\d+$"),
+    ("scan branch buffers", r"^scan_branch"),
     ("setup and electrical repair", r"^(rebuffer|split|remap|wire|max_cap|max_length|max_slew|fanout|load_slew|gate_clone|repair)"),
 ]
 SKIPPED = ("TAPCELL", "FILLER", "DECAP")
