@@ -171,6 +171,47 @@ raises the ECO's setup aim from 10 to 35 ps on r6's routed layout.
 r7's flow is the release's (1d30325), and run 027 records it from a clean
 checkout.
 
+After r7
+--------
+
+The release run showed that the delay cells, freed for every step since
+h1, also served placement's repair as plain buffers (565 of them in r7),
+and that the scan enable tree, which traces its net through ``BUF`` and
+``INV`` cells only, had taken the repair's delay cells on ``scan_en`` for
+loads: the tree reached 5,501 loads instead of 9,543, and 4,042 scan
+enables hang behind the repair's cells at its leaves. Three trials on r7's
+flow looked for a release without that:
+
+.. table:: Trials after r7
+
+   =====  ======================================  =============  =============  ============  ========
+   trial  change                                  setup; hold    spread SS,     least lead    hold
+                                                  (flow, ps)     tree; routed   FF, tree;     buffers
+                                                                                routed
+   =====  ======================================  =============  =============  ============  ========
+   r8     delay cells for hold repair alone       +28.5; +12.9   21.3; 36.0     36.4; 52.4    3,219
+   r9     r8, the tap buffer beside the macro     +34.5; +12.6   21.3; 36.0     59.9; 62.6    3,430
+          and the gate driving the wire, no pin
+          buffer
+   r10    r7, the scan enable tree traced         +40.4; +13.1   20.9; 37.0     35.2; 61.7    2,715
+          through delay cells too
+   =====  ======================================  =============  =============  ============  ========
+
+With the delay cells barred from placement's repair (r8) the placement is
+f0's again and the tree stage's spread 21.3 ps. Its repair after the tree
+pulled two macros' leads from 64 to 36 ps at FF: legalizing moved line
+store 1's tap buffer 52 um away from its gate, into a free site, so the
+wire ran from the gate to the tap buffer and back to the macro. The ECO's
+SLVT cells then reached only 52.4 ps. In r9 the tap buffer takes the
+gate's place beside the macro and the gate alone drives the wire, so no two
+cells must stand together in a crowded channel: every lead held, but that
+placement needed 3,430 hold buffers. r10 kept r7's flow and traced the
+scan enable net through delay cells: the tree is whole (568 leaves for
+9,543 loads), the routed figures hold, but the tree stage's spread is 20.9
+ps and line store 3 fell to 35.2 ps there before the ECO mended it. None
+of the three meets every target that r7 meets, so the release keeps r7's
+flow and lists both findings as open.
+
 Not checked here
 ----------------
 
