@@ -96,20 +96,22 @@ Power grid and drop
 The grid runs from M1 rails through M5 and M6 straps to an M8 and M9 mesh.
 The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS.
 Sign-off's static analysis takes each strap as fed along its whole length,
-and finds a drop of 1.21% (8.45 mV) on the worse rail at the 120p workload
-(run 023; 1.25% in release 1.3). The chip must therefore place bumps, or its own grid, on every
-one of these straps. A sparser feed, such as one bump per
+and finds a drop of 1.75% (12.24 mV) on the worse rail at the 120p workload
+(run 027; 1.21% in releases 1.4 and 1.5). The worst point lies at the row
+ends east of bank 2, beside a copy of the tree that feeds the macro taps;
+the average drop is the same as release 1.4's (1.85 mV). The chip must
+therefore place bumps, or its own grid, on every one of these straps. A sparser feed, such as one bump per
 strap at a 50 um pitch, must be analysed again with the chip's bumps, since
 M9 is thin and the drop then rises. The limit is 3% of the supply for the
 block and the chip's grid together, since the two drops add, so the chip's
-own grid and bumps may take up to 1.75% (12.3 mV) at each channel. The table
+own grid and bumps may take up to 1.25% (8.7 mV) at each channel. The table
 banks are estimated at 3 mW each and the line macros at 1.5 mW each; these
 estimates, not characterized figures, enter the drop.
 
 Power
 -----
 
-Power is measured at TT on the routed netlist of run 023, with the activity
+Power is measured at TT on the routed netlist of run 027, with the activity
 of three runs of the testbench over steady windows: idle (the clock running
 after the table is loaded and RUN is set, no input), UHD 60p line timing and
 UHD 120p line timing. The activity of every pin, the macros' clock pins
@@ -124,15 +126,15 @@ power`` writes them again.
    workload  standard cells (internal, switching,   of 120p  macros      block       of 120p    four channels
              leakage)                                        (estimate)  (estimate)  (block)    (estimate)
    ========  =====================================  =======  ==========  ==========  =========  =============
-   idle      2.97 (1.82, 0.99, 0.16)                10.4%    2.32        5.29        9.0%       21.2
-   60p       15.89 (9.57, 6.09, 0.23)               55.8%    16.41       32.30       54.7%      129.2
-   120p      28.50 (17.11, 11.17, 0.22)             100%     30.51       59.01       100%       236.0
+   idle      2.43 (1.43, 0.86, 0.14)                8.3%     2.32        4.75        8.0%       19.0
+   60p       15.91 (9.34, 6.38, 0.19)               54.7%    16.41       32.32       54.2%      129.3
+   120p      29.10 (17.03, 11.89, 0.18)             100%     30.51       59.61       100%       238.5
    ========  =====================================  =======  ==========  ==========  =========  =============
 
 Release 1.2 drew 70.6, 83.4 and 96.0 mW a channel (282.4, 333.7 and 383.8
 mW for four), because its macros were clocked in every cycle. The
 specification holds idle to at most 15% and 60p to at most 60% of 120p, for
-standard cells. 97.3% of the flops sit behind clock gates (9,176 of 9,434),
+standard cells. 97.3% of the flops sit behind clock gates (9,177 of 9,435),
 and every macro behind a gate of its own. The windows are 50,000 cycles for
 idle, and input rows TAPS/2 + 2 to the end of the frame for 60p (90,000
 cycles) and 120p (45,000 cycles).
@@ -144,23 +146,27 @@ the table banks in 34% and 69% of the cycles, the vertical line stores in
 clocked (see Scan).
 
 The macros' figures are estimates, from their typical abstract views. The
-sign-off command's reading of the 120p workload gives 98.1 mW in all, of
+sign-off command's reading of the 120p workload gives 98.7 mW in all, of
 which the macros take 69.6 mW: their Liberty figure (30.6 mW) plus the
 specification's 3 mW per table bank and 1.5 mW per line macro (39 mW),
 which its limits add for the drop. Until a characterized view exists the
-chip should budget that larger figure, 98.1 mW a channel and about 393 mW
-for four at 120p.
+chip should budget that larger figure, 98.7 mW a channel and about 395 mW
+for four at 120p. At idle a macro's gate now stops its tap buffer and wire
+as well (release 1.6), which took standard-cell idle from 2.97 to 2.43 mW.
 
 Scan
 ----
 
-The block has 16 scan chains of 588 or 589 flops (9,422 scan flops in all),
+The block has 16 scan chains of 588 or 589 flops (9,423 scan flops in all),
 from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop has only an inverted
 output, so a chain of odd length returns its pattern inverted. One chain
 starts with the ``pclk`` flops and passes to ``clk`` flops through a lockup
-latch on ``pclk``. ``scan_en`` reaches the scan flops and the 101 clock gates
+latch on ``pclk``. ``scan_en`` reaches the scan flops and the 102 clock gates
 through a tree of four levels, and the test enable of the register groups'
-clock gates is ``scan_en`` too. The 18 macros' clock gates take no test
+clock gates is ``scan_en`` too. In release 1.6, 4,042 of those pins hang
+behind delay cells that placement's repair put on the net before the tree
+was built, at the tree's leaves; sign-off's electrical check passes, and the
+signal must settle within one shift cycle as before. The 18 macros' clock gates take no test
 enable. While ``scan_en`` is high each macro's wrapper holds its chip enable
 and its gate's enable low, so no macro is clocked or accessed in shift. In
 capture each macro is clocked where its chip enable register, itself a scan
@@ -276,9 +282,10 @@ and tied low or high, so an unused spare leaks and never switches (the
 leakage is in Power).
 
 Release 1.5 is the worked example: STATUS[16] FRAME_DONE, built from 14
-spares of four clusters by ``eco/frame_done.tcl`` on release 1.4's routed
-database (plan, Frame-done event). It shows the steps above and what they
-cost:
+spares of four clusters by its ECO script (``eco/frame_done.tcl`` at commit
+423cf46) on release 1.4's routed database (plan, Frame-done event). Release
+1.6 has the bit in its RTL and was laid out anew, so its spares are all
+free again. The example shows the steps above and what they cost:
 
 - The logic sits in the cluster under the APB pins (``spare_c10_r16``),
   beside the register decodes, and the STATUS read in the cluster west of
@@ -295,7 +302,8 @@ cost:
   the clk registers (362 ps at SS, their mean 375 ps, in the flow's
   extraction). The 13 um branch delays that leaf's other sinks by up
   to 4 ps at SS, and the register spread and macro leads of the routed
-  layout move by at most 0.52 ps (``make frame-done-clock-tree``).
+  layout move by at most 0.52 ps (``make frame-done-clock-tree`` at
+  423cf46).
 - Only the nets that lose a pin lose their wires. The 32 changed nets were
   the only ones rerouted in the release run, against a bound of 37 that
   allows the router five neighbours, and no cell moved.
@@ -303,9 +311,9 @@ cost:
   signal. The result gate's enable is the store or the core reset, and the
   reset arrives 400 ps after the clock, too late to be carried 340 um.
 
-``doc/spare_cells.csv`` is release 1.5's list, with the used spares marked
-and their function, and ``eco/frame_done_spares.txt`` is the list that the
-spare report holds them to (``make frame-done-spares``).
+``doc/spare_cells.csv`` is release 1.6's list, in which every spare is
+free. Release 1.5's list, with the used spares marked and their function,
+is at 423cf46 with the ECO's own list of used spares.
 
 Hand-off views
 --------------
@@ -316,40 +324,32 @@ constraints without the inputs' driving cell), the netlist, SPEF for each
 corner (the kit has one set of extraction rules, so both are the same
 extraction), and the SDC of ``func`` and ``shift``. The routed database is
 ``build/dmap/final.odb``. ``make views-check`` compares the Liberty views with
-the block's own timing at each corner (40 figures within 0.47 ps, run 023)
-and holds the LEF to the frozen outline and the planned pin sides. The
-views are release 1.4's; earlier releases' views are built at their commits
-(the README gives the commands).
-
-Release 1.5's views come from its ECO layout: ``make frame-done-views``
-writes the same set under ``build/frame_done/views`` from
-``build/frame_done/final.odb``, and ``make frame-done-views-check`` holds them
-to that layout. Only metal and vias changed, so the LEF, the pins and the
-footprint are release 1.4's, and the Liberty views differ only where the
-new wires load release 1.4's nets. The spare list, ``doc/spare_cells.csv``,
-is release 1.5's and goes with them.
+the block's own timing at each corner (40 figures within 0.58 ps, run
+027) and holds the LEF to the frozen outline and the planned pin sides. The
+views are release 1.6's. Earlier releases' views are built at their commits
+(the README gives the commands): release 1.5's by ``make frame-done-views``
+at 423cf46, from its ECO layout under ``build/frame_done``. Release 1.6 keeps
+the outline, the pins and the macros, so its LEF is release 1.5's, and the
+spare list, ``doc/spare_cells.csv``, goes with the views.
 
 Open items
 ----------
 
-Nothing in the block's sign-off is open, for release 1.4 or release 1.5.
-Three figures of release 1.4's own targets are missed by a fraction of a ps
-or a point, release 1.5 keeps them, and ``tb/pending`` lists them: sign-off's clock skew is 40.2 ps against 40 ps,
-the standard cells' idle share is 10.4% against the plan's 10% (the
-specification's 15% holds), and bank 0 leads its registers by 59.9 ps at
-FF against the plan's 60 ps. These are what the chip should know:
+Nothing in the block's sign-off is open for release 1.6, and no target of
+the release is missed. These are what the chip should know:
 
 - The macros' timing and power rest on typical-only views, with a wider
   derate for their timing. Their power is an estimate (see Power).
-- The drop of 1.21% holds for a feed along every M9 strap. A sparser feed
+- The drop of 1.75% holds for a feed along every M9 strap. A sparser feed
   needs the analysis again with the chip's bumps.
-- The mean insertion delay is 354 ps at SS. The macros' gates are tapped
-  from copies of the tree by a flow step of the project's own; a tool that
-  rebuilds the tree must repeat it, or the macros lose their lead.
+- The mean insertion delay is 421.5 ps at SS (354 ps in release 1.4). The
+  macros' gates stand at taps on copies of the tree, chosen by a flow step
+  of the project's own, and the ECO stage balances the clock leaves on the
+  routed extraction; a tool that rebuilds the tree must repeat both, or the
+  macros lose their lead and the registers their balance.
 - The four-state and gate-level simulations run without cell delays, so the
   power figures leave glitch power out.
 - After a scan test both resets must be applied before the table is loaded
   again (see Scan).
-- Release 1.5 is a metal-only ECO on release 1.4's routed database (see
-  Spare cells). A further ECO starts from release 1.5's database and its
-  spare list, in which 14 spares are taken.
+- A further ECO starts from release 1.6's database and its spare list, in
+  which every spare is free.

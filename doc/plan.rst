@@ -791,8 +791,13 @@ Frame-done event
 
 Release 1.5 adds STATUS[16] FRAME_DONE (interface description, Registers):
 a sticky bit that rises in the cycle in which OUT_CHECKSUM and OUT_FRAMES
-load, is cleared by a write of 1, and is cleared by ``rst_n`` alone. The
-release is a metal-only ECO on release 1.4's routed database. Every cell,
+load, is cleared by a write of 1, and is cleared by ``rst_n`` alone. From
+release 1.6 the bit is part of the RTL: ``dmap_regs`` holds
+``frame_done_q`` behind its own clock gate, whose test enable is
+``scan_en`` like the register file's other gates, since the register is a
+scan flop of the new layout. The rest of this section is release 1.5's
+ECO, which rebuilds from commit 423cf46. That release is a metal-only ECO
+on release 1.4's routed database. Every cell,
 its place and threshold and the fill stay as they are, and the logic is
 built from spare cells (Spare cells). The RTL change goes as a patch on a
 copy of the locked sources: ``dmap_checksum`` exports its store pulse as
@@ -974,8 +979,14 @@ gates, 626 buffers of the scan enable tree, 175 port buffers and a net
 49,049 cells and lays out 58,826 besides its 1,200 spares (19.9% without
 them, 22.4% with them, run 023): 3,489 hold buffers, 913 clock buffers with
 the taps' copies, 18 tap buffers, 643 buffers of the scan enable tree, 175
-port buffers and a net 4,538 cells of setup and electrical repair. The
-routed core is 65% full.
+port buffers and a net 4,538 cells of setup and electrical repair. Release
+1.6 synthesizes to 49,276 cells and lays out 59,107 besides its spares
+(20.0%, run 027): 2,612 hold buffers, 1,031 clock buffers with the taps'
+copies, 18 tap and 18 pin buffers for the macro gates, 23 buffers on scan
+inputs of kept nets, 333 buffers of the project's scan enable tree (the
+repair's delay cells drive the rest of that net, see Hold), 175 port
+buffers and a net
+5,620 cells of setup and electrical repair. The routed core is 65% full.
 
 Timing
 ~~~~~~
@@ -985,14 +996,21 @@ The period is 740 ps, less 22 ps of uncertainty. The table read cycle holds
 the capture register, which leaves about 400 ps. The multipliers are split
 over two pipeline stages each. Video inputs have 740 - 300 - 22 = 418 ps to
 reach their first register, and outputs leave a register with 318 ps to the
-port. Repair on the global routes and on the routed database aims 10 ps past
-zero setup slack, since detailed routing took up to 9 ps (run 017).
-Sign-off reads a setup slack of 21.2 ps at SS and 222.0 ps at FF in
-``func`` and 539 ps in ``shift`` (run 023); release 1.3 read 32.5 ps at
-SS. The worst path at SS lies in the gamut mapper's interpolation. The
-table read cycle has 223.2 ps to spare at SS in the flow's reading (276.9
-ps in release 1.3), on the read-modify-write path from bank 2 into the
-table write word.
+port. Repair on the global routes aims 10 ps past zero setup slack, since
+detailed routing took up to 9 ps (run 017), and from release 1.6 the ECO
+stage, which times the extraction as sign-off does, aims 35 ps past it.
+Release 1.4's sign-off read a setup slack of 21.2 ps at SS (run 023),
+release 1.3's 32.5 ps. The 11.3 ps between them is a change of worst path:
+release 1.3's lay in the horizontal decimator, which gained 25.8 ps, while
+the interpolation's path from ``product_11`` to ``rgb_pixel`` lost 49 ps,
+54 ps of it to hold buffers that the repair on the global routes put in on
+an estimate that made the capture clock look 20 ps late (run 026). Release
+1.6 removes such buffers on the extraction (Hold), and sign-off reads 36.4
+ps at SS, 205.4 ps at FF in ``func`` and 384.5 ps in ``shift`` (run 027),
+with the worst path in the vertical decimator's multiplier. The table read
+cycle had 223.2 ps to spare at SS in release 1.4's flow reading (276.9 ps
+in release 1.3), on the read-modify-write path from bank 2 into the table
+write word.
 
 Clock tree
 ~~~~~~~~~~
@@ -1006,7 +1024,9 @@ root down to the chosen one, so that the register tree gains only one
 input, on the clock port's net (run 022). The tap is chosen against the
 macro's own registers: at least 65 ps ahead at FF, then nearest 130 ps
 ahead at SS, and the tap buffer stands within 160 um of its gate, under
-the length at which clock net repair would buffer the wire.
+the length at which clock net repair would buffer the wire. From release
+1.6 the gate stands at the tap with the tap buffer after it, and a pin
+buffer drives the macro's clock pin (Macro clock gates).
 
 In release 1.4 (run 023) the registers' arrivals spread 19.9 ps at SS and
 16.4 ps at FF in the flow's reading, within the 20 ps target (release 1.3:
@@ -1057,18 +1077,31 @@ spread of 40 ps at SS and FF and to 60 ps of lead at FF, on its own
 extraction, which read 1 ps below sign-off's clock skew on trial f0 (36.8
 against 37.8 ps).
 
+In release 1.6 (run 027) the tree report reads a spread of 16.5 ps at SS
+and 16.4 ps at FF after the tree stage's repair. On the routed extraction
+the spread at SS was 38.8 ps before the ECO's balance and 34.9 ps after it
+(22.8 ps at FF), with 194 drivers resized. The mean insertion delay is
+421.5 ps at SS in sign-off (354 ps in release 1.4), since the folded
+RTL's first tree was already about 50 ps deeper (trial f0, 402 ps) and the
+balance slows the early groups. Sign-off reads a clock skew of 33.6 ps and
+a port skew of 16.4 ps in ``func`` at SS.
+
 Hold
 ~~~~
 
 The macros need 50 ps of input hold at every corner (55 ps with the derate
 of their typical-only view). All 18 macros sit on an early branch of the
-clock tree, 128.7 to 160.2 ps ahead of the registers around them at SS and
-59.9 to 75.5 ps at FF (run 023; release 1.3: 52.8 to 71.4 ps at FF). Bank
-0, in the north-west corner, is 0.1 ps short of the 60 ps at FF. The plan
-budgeted about 3,000 hold buffers for the rest; the layout uses 3,489. The
-flow repairs hold with a margin of 7 ps, since flat timing at the chip
-reads a block's internal hold 4 to 6 ps worse than the block alone.
-Sign-off's hold slack is 9.6 ps at FF (run 023), on an APB input path.
+clock tree. In release 1.4 they led the registers around them by 128.7 to
+160.2 ps at SS and 59.9 to 75.5 ps at FF in the tree report (run 023), and
+bank 0, in the north-west corner, was 0.1 ps short of the 60 ps at FF. In
+release 1.6 the tree report gives 124.3 to 167.6 ps at SS and 60.9 to 82.0
+ps at FF, and the routed layout's own extraction at least 62.8 ps at FF
+after the ECO stage gave three macros SLVT pin buffers (run 027). The plan
+budgeted about 3,000 hold buffers for the rest. Release 1.4 used 3,489 and
+release 1.6 uses 2,612. The flow repairs hold with a margin of 7 ps, since
+flat timing at the chip reads a block's internal hold 4 to 6 ps worse than
+the block alone. Sign-off's hold slack is 10.4 ps at FF (run 027; 9.6 ps
+in release 1.4), on an APB input path.
 
 The first layout of release 1.6 (run 026, trial f0) needed 5,268 hold
 buffers, which fall by the endpoints that they delay into register to
@@ -1082,12 +1115,36 @@ first split included), and a short path of 40 ps then needs about 35 ps
 more. The repair used buffers of 12 to 17 ps at FF (``BUFx2`` and
 ``BUFx4``). From release 1.6 the repair also takes the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``, 34 to 80 ps at FF for about the area of a
-``BUFx2``), which cut the count to 3,509 on the same flow (trial h1).
+``BUFx2``), which cut the count to 3,509 on the same flow (trial h1). They
+are freed for every repair step, so placement's repair also took 565 of
+them as plain buffers, on ``scan_en`` among others, and the scan enable
+tree, which traces the net through buffers and inverters only, reaches
+5,501 of its 9,543 loads directly and the rest through those cells. Trials
+that freed them for hold repair alone, or traced them in the tree script,
+missed other targets on their placements (run 026, r8 to r10), so the
+release keeps this and lists it.
 Scan paths miss where a chain passes from one clock leaf to a later one.
 The chains are therefore stitched leaf by leaf from the latest leaf to the
 earliest within each chain's region, so that each hop between leaves runs
 to a register clocked no later than its launch, and a hop needs no delay
-for skew.
+for skew. The output registers' nets are kept from repair, so the scan
+input that such a net drives gets a buffer of its own, which the repair
+may pad (23 of them).
+
+Hold repair on the placement and global-route estimates also pads ends that
+the routed layout does not need. In release 1.4 the interpolation's result
+registers kept 36 ps or more of hold slack at FF behind buffers that cost
+57 ps of setup at SS (run 026). The ECO stage therefore removes, on the
+extraction and before its own repair, each hold buffer whose ends keep
+``HOLD_RECOVERY`` (12 ps, the margin and 5 ps for the rerouting) of hold
+slack at both corners without it, taking its delay at SS. In release 1.6 it
+removed 486 of 2,716, and the ECO's repair put back what the margin needs.
+The 2,612 that remain fall into register to register paths (1,977, of which
+759 in the gamut mapper, 445 in the vertical and 420 in the horizontal
+decimator), scan paths (378), ports (139), paths from the macros' outputs
+(105) and macro inputs (13). The register paths still miss by the 5% OCV
+on about 240 ps of tree below the first split at FF rather than by skew, so
+that class stays the largest.
 
 Power
 ~~~~~
@@ -1109,7 +1166,11 @@ gates), so that at idle only the taps' copies of the tree and the 18 gates'
 clock pins still switch. The 18 tap buffers (``BUFx16f``) with their wires
 of up to 160 um, about 40 fF each, took about 0.45 mW of the 2.97 mW, so
 standard-cell idle is planned near 2.6 mW, 9% of 120p. The taps' copies
-stay on the free-running clock, since the 18 taps share them.
+stay on the free-running clock, since the 18 taps share them. Release 1.6
+measured 2.43, 15.91 and 29.10 mW of standard-cell power (8.3% and 54.7%
+of 120p) and 4.75, 32.32 and 59.61 mW for the whole block (8.0% and 54.2%,
+run 027, on sign-off's extraction). The 120p figure is 0.6 mW over
+release 1.4's 28.50 mW, which was not broken down by part.
 
 The macros' views dominate the block. In release 1.2 every macro was
 clocked in every cycle and took 3.63 mW of clock power and 0.13 mW of
@@ -1293,6 +1354,43 @@ open, since no metal-only change can mend a tree or a threshold.
    spare report                                      every spare tied              the used spares listed apart, every
                                                                                    other spare tied, unloaded and fixed
    ================================================  ============================  ======================================
+
+Release 1.6 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 has the frame-done bit in its RTL and lays the block out anew
+in the frozen outline, with release 1.0's pins, macros and grid. It takes on
+release 1.4's three misses and its hold and setup figures at their causes
+(Clock tree, Hold, Macro clock gates, Timing). Every target of the
+specification and of releases 1.4 and 1.5 still holds.
+
+.. table:: Release 1.6 targets
+
+   =============================================  ==============================  ================================
+   figure                                         release 1.4 (run 023)           release 1.6 target
+   =============================================  ==============================  ================================
+   sign-off clock skew                            40.24 ps                        at most 40 ps
+   register spread at SS (flow's tree report);     19.9 ps; 38.4 ps                at most 20 ps; sign-off's skew
+   routed spread (own extraction)                                                 within a few ps
+   macro lead over their own registers, FF        59.9 ps (tree report), 58.8     at least 60 ps on the routed
+                                                  ps (routed, line store 2)       layout; about 100 ps at SS
+   standard cells, idle share of 120p             10.4%                           at most 10% (plan)
+   hold buffers                                   3,489                           at most 3,000 (plan)
+   setup at SS (sign-off)                         +21.2 ps                        at least +21.2 ps, aiming at
+                                                                                  +32.5 ps
+   hold at FF (sign-off)                          +9.6 ps                         positive in every mode
+   STATUS[16] FRAME_DONE                          ECO (release 1.5)               in the RTL, a plain register
+                                                                                  of the register file
+   whole block, idle and 60p shares of 120p       9.0% and 54.7%                  at most 15% and 60%
+   gated flops; macro clocks behind a gate        97.3%; 18 of 18                 at least 95%; 18 of 18
+   sign-off workload power; SLVT share            98.1 mW; 28.7%                  at most 115 mW; at most 35%
+   IR drop; port skew                             1.21%; 12.3 ps                  at most 3%; at most 20.7 ps
+   scan chains; macros in shift                   16 of 588 to 589; quiet         16 within 5%; quiet
+   throughput; latency                            1,351.4 Mpixel/s; 7 lines +     unchanged
+                                                  59 cycles
+   routed database rebuilt from a clean           same final.def                  same final.def SHA-256
+   checkout
+   =============================================  ==============================  ================================
 
 RTL freeze
 ----------

@@ -81,6 +81,7 @@ real tracks, and DRC is the router's markers.
    r8   026-release-1.6-trials        final       +28.5     0         +12.9                                       9722fd1+
    r9   026-release-1.6-trials        final       +34.5     0         +12.6                                       9722fd1+
    r10  026-release-1.6-trials        final       +40.4     0         +13.1                                       9722fd1+
+   027  027-release-1.6               GDS         +35.5     0         +11.1      0         0    60,307  54,685    1d30325
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -127,4 +128,7 @@ read +21.2 ps of setup and +9.9 ps of hold.
 Rows f0 to r10 are release 1.6's trials on the folded RTL (run 026), each to
 the final layout, with 1,200 spare cells among their cells. Overflow and
 router markers were read for f0, h1, r1 and r7 only, and cells and area
-where the trial's layout was still at hand; a blank was not read.
+where the trial's layout was still at hand; a blank was not read. Run
+027 is release 1.6, r7's flow from a clean checkout, with the same
+``final.def`` (SHA-256 ``77f58582...``); sign-off read +36.4 ps of setup
+and +10.4 ps of hold.
