@@ -9,7 +9,8 @@ measurements and the four-state bench runs on both netlists. The three
 power simulations ran beside the sign-off command in the same build, from
 the same make rules, once the GDS existed. The layout is trial r7's (run
 026): ``final.def`` has the SHA-256 ``77f58582203859a1...`` in both, the
-trial built stage by stage in a worktree and the release from nothing.
+trial built stage by stage in a worktree and the release from nothing, and
+again in the CI run of 6319791 beside it, from another clean clone.
 
 .. image:: 027-release-1.6.png
    :width: 100%

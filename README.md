@@ -63,7 +63,7 @@ limits, with `build/` linked to an empty folder:
 
 | release | commands | result |
 |---|---|---|
-| 1.6 | `make gds` in a clean checkout of 1d30325 or of any later commit so far | `build/dmap/final.def`, SHA-256 77f58582203859a1... (trial r7 of run 026 and run 027) |
+| 1.6 | `make gds` in a clean checkout of 1d30325 or of any later commit so far | `build/dmap/final.def`, SHA-256 77f58582203859a1... (trial r7 of run 026, run 027 and the CI run of 6319791) |
 | 1.5 | `git worktree add ../dmap-1.5 423cf46 && cd ../dmap-1.5 && make frame-done-layout` (builds release 1.4's layout first) | `build/frame_done/final.def`, SHA-256 208a5081c41e5361... (three builds, runs 024 and 025) |
 | 1.4 | `git worktree add ../dmap-1.4 360b888 && cd ../dmap-1.4 && make gds` | `build/dmap/final.def`, SHA-256 b5491c232d74f3de... (run 023, and again in run 025) |
 | 1.3 | `git worktree add ../dmap-1.3 e7ba488 && cd ../dmap-1.3 && make gds` | `build/dmap/final.def`, SHA-256 2c1a3e10... (runs 020 and 021, and again in run 026) |
@@ -104,7 +104,7 @@ specification's, the plan's, or those of a release (marked).
 | bench on the netlists | every run passes | 24 of 24 four-state runs on the synthesized and the routed netlist; sign-off's gatesim 24 of 24 | 24 of 24 | sign-off `gatesim`; `make netlist-bench` |
 | coverage, mutants | 90% of lines and branches; 85% of 30 and 70% of 20; at least release 1.4's | 100% and 100%; 29 of 30 and 19 of 20 (the same two survivors) | 100% and 100%; 29 of 30 and 19 of 20 | sign-off |
 | hand-off views | Liberty agrees with the block | 40 figures within 0.58 ps; LEF on the frozen outline | 40 figures within 0.47 ps | own scripts (`make views-check`) |
-| rebuild | the same `final.def` from a clean checkout | 77f58582... in trial r7 (run 026) and in run 027 | 208a5081..., three builds | runs 026, 027 |
+| rebuild | the same `final.def` from a clean checkout | 77f58582... in trial r7 (run 026), in run 027 and in the CI run of 6319791, both from clean clones | 208a5081..., three builds | runs 026, 027 |
 | outline, pins, macros | frozen | unchanged: 416.88 x 209.52 um, release 1.0's pins and macros | the same | sign-off `frozen` |
 
 ## Closed
