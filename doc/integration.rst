@@ -40,23 +40,27 @@ own for these pins.
 
 The block's Liberty views time every port against the ``clk`` or ``pclk``
 pin. Inside, the registers see ``clk`` late by the tree's insertion delay,
-which the views give as the clock latency (run 023):
+which the views give as the clock latency (run 027):
 
 .. table:: Clock latency inside the block, from the Liberty views
 
    ========  ======  ==========  =========
    clock     corner  early (ps)  late (ps)
    ========  ======  ==========  =========
-   ``clk``   SS      175.0       374.8
-   ``clk``   FF      114.4       226.0
-   ``pclk``  SS      134.1       163.0
-   ``pclk``  FF      83.7        99.1
+   ``clk``   SS      232.7       440.4
+   ``clk``   FF      146.0       270.1
+   ``pclk``  SS      135.5       166.3
+   ``pclk``  FF      83.7        102.0
    ========  ======  ==========  =========
 
 The early ``clk`` figure is the macros' branch, which runs ahead of the
-registers on purpose, through each macro's own clock gate. Release 1.3's
-views gave 216.2 and 415.5 ps at SS; clock to ``m_axis_tdata[0]`` is now
-479.3 ps at SS, late (546.6 ps in release 1.3). The chip's tree must deliver ``clk`` to each channel
+registers on purpose, through each macro's own clock gate. Release 1.4's
+views gave 175.0 and 374.8 ps at SS. Clock to ``m_axis_tdata[0]`` is
+603.8 ps at SS, late (479.3 ps in release 1.4, 546.6 ps in release 1.3):
+the output register is clocked about 77 ps later, and the inverter after
+it stands 36 um from it (7.0 fF on the register's output against 2.6 fF).
+The other outputs were not read. The port budgets still hold, with 81.7 ps to spare
+at ``m_axis_tdata[0]`` in the flow's reading. The chip's tree must deliver ``clk`` to each channel
 so that the receiver's and the formatter's registers meet the port budgets
 below against the late figure, and the four channels need no skew between
 them, since no signal passes from one to another.
@@ -66,9 +70,9 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's port registers,
 so the chip's own logic gets the rest of the period. The block's port
-registers sit within 3.9 ps of that mean in the flow's reading, and
-sign-off's port skew is 12.3 ps in ``func`` at SS against its limit of 37 ps
-(run 023).
+registers sit within 8.1 ps of that mean in the flow's tree report, and
+sign-off's port skew is 16.4 ps in ``func`` at SS against its limit of 37 ps
+(run 027).
 
 .. table:: Port budgets
 
@@ -84,7 +88,7 @@ sign-off's port skew is 12.3 ps in ``func`` at SS against its limit of 37 ps
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block meets hold with 9.6 ps to spare at FF (sign-off, run 023), on
+The block meets hold with 10.4 ps to spare at FF (sign-off, run 027), on
 an APB input path, and repairs hold with a margin of 7 ps. Flat timing of a block inside a chip
 reads its internal hold 4 to 6 ps worse than the block alone, so that margin
 is kept for it. Hold at the ports is the chip's, with the minimum input and

@@ -212,6 +212,15 @@ ps and line store 3 fell to 35.2 ps there before the ECO mended it. None
 of the three meets every target that r7 meets, so the release keeps r7's
 flow and lists both findings as open.
 
+The release's views put clock to ``m_axis_tdata[0]`` at 603.8 ps at SS,
+late, against 479.3 ps in release 1.4 and the 593 ps that releases 1.2 to
+1.4 held it to. Its register is clocked 77 ps later, and its output
+inverter stands 36 um away (7.0 fF on the register's output against 2.6
+fF). Trial r11 placed each scan input's buffer at its output register, in
+case that buffer loaded the net: the path stayed at 642.5 ps against 637.4
+ps in the flow's reading, since the load is the inverter's distance, and
+r11 was not kept. It is listed in ``tb/pending``.
+
 Not checked here
 ----------------
 

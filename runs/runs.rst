@@ -81,6 +81,7 @@ real tracks, and DRC is the router's markers.
    r8   026-release-1.6-trials        final       +28.5     0         +12.9                                       9722fd1+
    r9   026-release-1.6-trials        final       +34.5     0         +12.6                                       9722fd1+
    r10  026-release-1.6-trials        final       +40.4     0         +13.1                                       9722fd1+
+   r11  026-release-1.6-trials        final       +35.6     0         +11.0                                       064b1ef+
    027  027-release-1.6               GDS         +35.5     0         +11.1      0         0    60,307  54,685    1d30325
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
@@ -125,7 +126,7 @@ whole block, and their cells and area are release 1.4's, since a
 metal-only ECO adds none. Run 025 is release 1.5, e6's script from a clean
 checkout, with the same ``final.def`` (SHA-256 ``208a5081...``); sign-off
 read +21.2 ps of setup and +9.9 ps of hold.
-Rows f0 to r10 are release 1.6's trials on the folded RTL (run 026), each to
+Rows f0 to r11 are release 1.6's trials on the folded RTL (run 026), each to
 the final layout, with 1,200 spare cells among their cells. Overflow and
 router markers were read for f0, h1, r1 and r7 only, and cells and area
 where the trial's layout was still at hand; a blank was not read. Run

@@ -87,6 +87,7 @@ specification's, the plan's, or those of a release (marked).
 | register spread, routed | agrees with sign-off within a few ps (release 1.6) | 34.9 ps at SS and 22.8 ps at FF (38.8 ps at SS before the ECO's balance) | 38.4 and 25.5 ps | own script (`make clock-tree`) |
 | register spread, tree stage | at most 20 ps at SS | 16.5 ps at SS, 16.4 ps at FF | release 1.4's, 19.9 ps | flow's tree report |
 | macro lead | at least 60 ps at FF on the routed layout, about 100 ps at SS (plan) | at FF 62.8 to 74.7 ps routed (three macros given SLVT cells by the ECO stage) and 60.9 to 82.0 ps in the tree report; at SS 131.3 to 156.4 ps routed and 124.3 to 167.6 ps in the tree report | 58.8 to 74.2 ps routed, bank 0 59.9 ps in the tree report | own script; flow's tree report |
+| Liberty clock to `m_axis_tdata[0]`, SS late | at most 593 ps (releases 1.2 to 1.4; not among release 1.6's targets) | **603.8 ps**: its register is clocked 77 ps later, and its output inverter stands 36 um away; the port budgets hold (listed in `tb/pending`) | release 1.4's, 479.3 ps | own script (`make views-check`) |
 | port skew | at most 20.7 ps | 16.4 ps (func, SS); 16.8 ps at worst over modes and corners | 12.3 ps | sign-off |
 | whole block power, idle and 60p shares of 120p | at most 15% and 60% (release 1.3 target) | 8.0% and 54.2% (4.75 and 32.32 of 59.61 mW, standard cells and the macros' views at TT) | 9.0% and 54.7% | own script |
 | idle and 60p power, standard cells | at most 15% and 60% of 120p; idle at most 10% (plan) | **8.3%** and 54.7% (2.43 and 15.91 of 29.10 mW) | 10.4% and 55.8% (2.97 and 15.89 of 28.50 mW) | own script |
@@ -134,9 +135,13 @@ specification's, the plan's, or those of a release (marked).
 
 ## Open items and known weaknesses
 
-Nothing of the specification or of release 1.6's targets is open, and
-`tb/pending` lists no item. These weaknesses are known and listed here so
-that a reader can weigh them:
+Nothing of the specification or of release 1.6's targets is open.
+`tb/pending` lists one figure that earlier releases held and release 1.6
+misses: clock to `m_axis_tdata[0]` in the Liberty view at SS is 603.8 ps
+against the 593 ps of releases 1.2 to 1.4 (479.3 ps in release 1.4), since
+the output register is clocked 77 ps later in the deeper tree and its
+output inverter stands 36 um away; the port budgets hold. These weaknesses
+are known and listed here so that a reader can weigh them:
 
 - **Delay cells as plain buffers, and the scan enable net.** The kit's delay
   cells are freed for every repair step, not for hold repair alone, so
