@@ -120,7 +120,11 @@ copy of the tree that feeds the macro taps, while the average drop stayed at
 1.85 mV; the limit is 3%. The mean insertion delay grew by 67 ps: the folded
 RTL's first tree was already 48 ps deeper (trial f0), and the balance slows
 the early leaf groups. The port budgets count from the mean arrival, so they
-do not move with it.
+do not move with it. The views put clock to ``m_axis_tdata[0]`` at 603.8 ps
+at SS, late, against 479.3 ps in release 1.4 and the 593 ps that releases
+1.2 to 1.4 held it to: its register is clocked 77 ps later, and its output
+inverter stands 36 um away. It is not among release 1.6's targets and is
+listed in ``tb/pending``.
 
 Not checked here
 ----------------
