@@ -378,7 +378,8 @@ the clock and hold at the answer register, the store's path and the reset as
 a don't-care in its terms, the software sequence with a frame completing at
 each of its steps, and the count of changed nets. It found the gate logic,
 the read path, the sequence and the counts sound, and these faults in the
-documents, all fixed there.
+documents, all fixed there. The make targets named below are those of
+commit 423cf46, where release 1.5 rebuilds.
 
 .. table:: Findings on the frame-done ECO
 
