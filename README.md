@@ -206,7 +206,8 @@ are known and listed here so that a reader can weigh them:
 - **A damaged layout netlist** ends undecided in the equivalence check rather
   than with a counterexample. The check still fails, as only a proof passes.
 - **Clock-path slew** has no limit of the project's own, since no constraint
-  sets one; sign-off's clock slew is 32.4 ps at TT against the kit's 60 ps.
+  sets one; sign-off's clock slew is 38.0 ps at TT against the kit's 60 ps
+  (run 027).
 - **Bench time.** The sign-off command noted 44 s for the twelve bench runs
   in the CI run of 6319791, with the release run beside it, over the 40 s
   that it asks (59 to 63 s for release 1.4's and 1.5's function checks side
