@@ -203,8 +203,10 @@ are known and listed here so that a reader can weigh them:
 - **Sampled checks.** The layout deck ran on 177 of the die's 882 windows,
   as the sign-off command draws them, and its rtl check leaves some compare
   points to random cycles.
-- **A damaged layout netlist** ends undecided in the equivalence check rather
-  than with a counterexample. The check still fails, as only a proof passes.
+- **Damaged netlists** end undecided in the equivalence check rather than
+  with a counterexample, the synthesized and the layout one alike, at five
+  minutes as at one (the budget that CI now gives them). The check still
+  fails, as only a proof passes.
 - **Clock-path slew** has no limit of the project's own, since no constraint
   sets one; sign-off's clock slew is 38.0 ps at TT against the kit's 60 ps
   (run 027).
