@@ -210,10 +210,9 @@ are known and listed here so that a reader can weigh them:
 - **Clock-path slew** has no limit of the project's own, since no constraint
   sets one; sign-off's clock slew is 38.0 ps at TT against the kit's 60 ps
   (run 027).
-- **Bench time.** The sign-off command noted 44 s for the twelve bench runs
-  in the CI run of 6319791, with the release run beside it, over the 40 s
-  that it asks (59 to 63 s for release 1.4's and 1.5's function checks side
-  by side in run 025).
+- **Bench time.** The sign-off command noted 42 s for the twelve bench runs
+  in the CI run of 0b08516 on an otherwise idle machine and 44 s in that of
+  6319791 beside the release run, over the 40 s that it asks.
 - **Not visible at the ports.** That the input is ignored for four cycles
   after `rst_n` rises cannot be seen at the ports, since RUN is 0 after a core
   reset. The ingress's own unit bench does not check NO_SOF after a timeout;
@@ -255,12 +254,13 @@ which is its sign-off: only a run that ends in SIGNOFF PASS is signed off.
   after the test, and its three damaged copies, the bench runs four-state
   on the synthesized and routed netlists, the two damaged copies that the
   four-state bench must fail, and equivalence of the netlists with the RTL.
-  `.ci/run` installs what it needs and calls it; with an empty HOME, in a
-  clean clone of 6319791, it passed 32 of 32 targets in 40 minutes beside
-  the release run, over the 30 minutes that CI aims at: the function checks
-  took 10 of them and the two damaged equivalence checks 9. The commits
-  after 6319791 change documents, records, the picture's make rule and the
-  growth report.
+  `.ci/run` installs what it needs and calls it; with an empty HOME it
+  passed 32 of 32 targets in a clean clone of 0b08516 in 29 minutes on an
+  otherwise idle machine, within the 30 minutes that CI aims at (the
+  function checks take 10 of them), and in a clean clone of 6319791 in 40
+  minutes beside the release run, before the damaged equivalence checks'
+  budget went from five minutes to one. The commits after 0b08516 change
+  documents alone.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make ci` and `make signoff` run it.
