@@ -1,8 +1,12 @@
 // HDR to SDR down-mapper channel: datapath west to east, registers and APB on the side.
 // Each reset reaches each domain that uses it through its own synchronizer, and the scan
 // chains are stitched after synthesis, so scan_out is tied low here.
+`ifndef DMAP_TAPS
+`define DMAP_TAPS 10
+`endif
+
 module dmap #(
-  parameter int TAPS = 10
+  parameter int TAPS = `DMAP_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,
