@@ -40,6 +40,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # design
+# A derivative sets its size by a define, so that the RTL default stays as it is.
+foreach define [expr {[info exists ::env(RTL_DEFINES)] ? $::env(RTL_DEFINES) : {}}] {
+    read_rtl -define $define
+}
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
