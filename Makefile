@@ -1,4 +1,14 @@
-# dmap build: synthesis and the layout flow, stage by stage under build/dmap
+# Synthesis and the layout flow of one block, stage by stage under build/BLOCK: make BLOCK=dmap
+# (the default) or make BLOCK=dmap_taps4, the TAPS = 4 derivative.
+
+BLOCK ?= dmap
+DESIGN_JSON_dmap = design.json
+DESIGN_JSON_dmap_taps4 = designs/dmap_taps4.json
+DESIGN_JSON ?= $(DESIGN_JSON_$(BLOCK))
+ifeq ($(DESIGN_JSON),)
+$(error unknown block '$(BLOCK)': dmap or dmap_taps4)
+endif
+export BLOCK
 
 include flow/config.mk
 include tools/tools.mk
@@ -7,11 +17,12 @@ include tools/sim.mk
 .DEFAULT_GOAL := all
 
 SHELL = /bin/bash
-RUN ?= build/dmap
+RUN ?= build/$(BLOCK)
 LOGS = $(RUN)/logs
 REPORTS = $(RUN)/reports
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export RTL_FILES
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
+export RTL_FILES RTL_DEFINES
 
 # A stage is redone when the content of its inputs changes, not their dates: each stage
 # depends on a stamp that holds a hash of its files and settings, and the stamp is written
@@ -34,7 +45,7 @@ all: place
 
 # synthesis
 synth: $(RUN)/synth.v
-$(RUN)/synth.v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(SYNTHESIZE) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES))
+$(RUN)/synth.v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(SYNTHESIZE) $(SLOW_LIB_FILES) $(MACRO_LIB_FILES)$(if $(RTL_DEFINES), $(RTL_DEFINES)))
 	mkdir -p $(REPORTS)/synth
 	$(call logged,SYNTH_NETLIST=$@ SYNTH_REPORT_DIR=$(REPORTS)/synth $(SYNTHESIZE),synth)
 	$(call synthesis_summary,$(LOGS)/synth.log)
