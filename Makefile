@@ -9,8 +9,10 @@ ifeq ($(DESIGN_JSON),)
 $(error unknown block '$(BLOCK)': dmap or dmap_taps4)
 endif
 export BLOCK
+export BLOCK_DIR = blocks/$(BLOCK)
 
 include flow/config.mk
+include $(BLOCK_DIR)/settings.mk
 include tools/tools.mk
 include verify.mk
 include tools/sim.mk
@@ -36,7 +38,7 @@ endef
 logged = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
 
 SETUP_FILES = flow/setup.tcl $(FLOW_SDC) constraints/dmap_func.sdc $(wildcard $(LAYOUT_HOOKS)/*.tcl)
-SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+SETUP_WORDS = $(LAYOUT) $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(MACRO_LIB_FILES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(REPAIR_DELAY_CELLS)
 
 .PHONY: all synth floorplan scan pdn place cts grt route final gds eco early check check-bad-floorplan check-route check-bad-route picture picture-spares picture-macro-clocks ci-flow views signoff growth clean
 .DELETE_ON_ERROR:
@@ -52,8 +54,9 @@ $(RUN)/synth.v: $(call stamp,synth,$(RTL_FILES) tools/synth.tcl $(SYNTH_SDC),$(S
 
 # floorplan: outline, macros, pins and taps
 floorplan: $(RUN)/2_floorplan.odb
-$(RUN)/2_floorplan.odb: $(RUN)/synth.v $(call stamp,floorplan,$(SETUP_FILES) flow/floorplan.tcl flow/pins.tcl flow/spares.tcl, \
-		$(SETUP_WORDS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE) $(SPARE_PITCH) $(SPARE_REACH))
+$(RUN)/2_floorplan.odb: $(RUN)/synth.v $(call stamp,floorplan,$(SETUP_FILES) flow/floorplan.tcl $(wildcard $(BLOCK_DIR)/*.tcl) flow/spares.tcl, \
+		$(SETUP_WORDS) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(TAP_DISTANCE) $(SPARE_PITCH) $(SPARE_REACH) \
+		$(BANK_CHANNEL) $(LINE_CHANNEL) $(EGRESS_REGION_WIDTH) $(MACRO_ARRANGEMENT) $(EAST_BAND))
 	$(call logged,SYNTH_NETLIST=$< OUTPUT_DB=$@ $(LAYOUT) flow/floorplan.tcl,2_floorplan)
 	grep -h "^floorplan:" $(LOGS)/2_floorplan.log
 
@@ -70,22 +73,24 @@ $(RUN)/4_pdn.odb: $(RUN)/3_scan.odb $(call stamp,pdn,$(SETUP_FILES) flow/pdn.tcl
 
 # placement, chain stitching and repair
 place: $(RUN)/5_place.odb
-$(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/place.tcl flow/scan.tcl,$(SETUP_WORDS) $(PLACE_DENSITY) $(SCAN_CHAINS))
+$(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/place.tcl flow/scan.tcl,$(SETUP_WORDS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_ENABLE_BUFFERS))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/5_place.def REPORT_DIR=$(REPORTS)/place $(LAYOUT) flow/place.tcl,5_place)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/5_place.log
 
 # clock tree and timing repair at both corners
 cts: $(RUN)/6_cts.odb
-$(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl flow/scan.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_LEAD_FAST) $(CLOCK_SKEW_LIMIT) \
+$(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl flow/scan.tcl flow/macro_taps.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_LEAD_FAST) $(CLOCK_SKEW_LIMIT) \
 		$(MACRO_GATE_DELAY) $(MACRO_TAP_WIRE_DELAY) $(MACRO_TAP_RADIUS) $(MACRO_TAP_TRIES) $(MACRO_TAP_ROUNDS) $(MACRO_TAP_CELL) \
-		$(MACRO_TAP_SPLIT) $(MACRO_TAP_REACH) $(MACRO_PIN_CELL) $(SCAN_BRANCH_CELL))
+		$(MACRO_TAP_SPLIT) $(MACRO_TAP_REACH) $(MACRO_PIN_CELL) $(SCAN_BRANCH_CELL) $(MACRO_TAP_PAIR_LIMIT) \
+		$(REGISTER_TREE_DELAY))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/6_cts.def REPORT_DIR=$(REPORTS)/cts $(LAYOUT) flow/cts.tcl,6_cts)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/6_cts.log
 	cat $(REPORTS)/cts/clock_tree.txt $(REPORTS)/cts/clock_lead.txt
 
 # global routing and its repair
 grt: $(RUN)/7_grt.odb
-$(RUN)/7_grt.odb: $(RUN)/6_cts.odb $(call stamp,grt,$(SETUP_FILES) flow/global_route.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTING_ADJUSTMENT))
+$(RUN)/7_grt.odb: $(RUN)/6_cts.odb $(call stamp,grt,$(SETUP_FILES) flow/global_route.tcl flow/macro_taps.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(SETUP_MARGIN) $(ROUTING_ADJUSTMENT) \
+		$(MACRO_TAP_PAIR_LIMIT))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ REPORT_DIR=$(REPORTS)/grt $(LAYOUT) flow/global_route.tcl,7_grt)
 	grep -h "^worst slack\|^tns\|^Design area\|overflow" $(LOGS)/7_grt.log | tail -8
 
@@ -97,8 +102,8 @@ $(RUN)/8_route.odb: $(RUN)/7_grt.odb $(call stamp,route,$(SETUP_FILES) flow/deta
 
 # timing ECO on the routed database
 eco: $(RUN)/9_eco.odb
-$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl flow/clock_balance.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) \
-		$(CLOCK_BALANCE_LIMIT) $(CLOCK_BALANCE_SLEW) $(MACRO_LEAD_FLOOR) $(HOLD_RECOVERY))
+$(RUN)/9_eco.odb: $(RUN)/8_route.odb $(call stamp,eco,$(SETUP_FILES) flow/eco.tcl flow/clock_balance.tcl flow/macro_taps.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) \
+		$(CLOCK_BALANCE_LIMIT) $(CLOCK_BALANCE_SLEW) $(MACRO_LEAD_FLOOR) $(HOLD_RECOVERY) $(MACRO_TAP_PAIR_LIMIT))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/9_eco.def REPORT_DIR=$(REPORTS)/eco $(LAYOUT) flow/eco.tcl,9_eco)
 	grep -h "^eco:" $(LOGS)/9_eco.log
 

@@ -47,8 +47,8 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set utilization [expr {100.0 * $floorplan_area / $core_area}]
-result utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.5}] \
-    [format "%.1f%% of the core at the floorplan against %s%%" $utilization $::env(CORE_UTILIZATION)]
+result utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= $::env(UTILIZATION_TOLERANCE)}] \
+    [format "%.1f%% of the core at the floorplan against %s%% within %s points" $utilization $::env(CORE_UTILIZATION) $::env(UTILIZATION_TOLERANCE)]
 
 # macros and their keep-outs
 set halo $::env(MACRO_HALO)
@@ -89,12 +89,14 @@ foreach macro $macros {
 result macro_grid [expr {$loose == 0}] "$loose macros off the manufacturing grid or not fixed"
 
 # facing pairs
-# Every macro is upright, R0 with its pins on the west edge or MY with them on the east, and
-# its pins look across a channel at a partner whose pins look back.
+# Every macro stands upright, R0 with its pins on the west edge or MY with them on the east, or
+# lies turned, R90 with its pins on the south edge or MYR90 with them on the north. Its pins
+# look across a channel at a partner whose pins look back.
+set facing_partner {MY R0 R0 MY MYR90 R90 R90 MYR90}
 set unpaired {}
 foreach macro $macros {
     set orient [$macro getOrient]
-    if {$orient ni {R0 MY}} {
+    if {![dict exists $facing_partner $orient]} {
         lappend unpaired "[$macro getName] ($orient)"
         continue
     }
@@ -106,19 +108,18 @@ foreach macro $macros {
             continue
         }
         lassign [microns [$other getBBox]] ox0 oy0 ox1 oy1
-        if {$oy0 >= $y1 || $y0 >= $oy1} {
-            continue
+        switch $orient {
+            MY    { set across [expr {$oy0 < $y1 && $y0 < $oy1 && $ox0 >= $x1 ? $ox0 - $x1 : -1}] }
+            R0    { set across [expr {$oy0 < $y1 && $y0 < $oy1 && $x0 >= $ox1 ? $x0 - $ox1 : -1}] }
+            MYR90 { set across [expr {$ox0 < $x1 && $x0 < $ox1 && $oy0 >= $y1 ? $oy0 - $y1 : -1}] }
+            R90   { set across [expr {$ox0 < $x1 && $x0 < $ox1 && $y0 >= $oy1 ? $y0 - $oy1 : -1}] }
         }
-        if {$orient eq "MY" && $ox0 >= $x1 && $ox0 - $x1 < $distance} {
+        if {$across >= 0 && $across < $distance} {
             set partner $other
-            set distance [expr {$ox0 - $x1}]
-        } elseif {$orient eq "R0" && $x0 >= $ox1 && $x0 - $ox1 < $distance} {
-            set partner $other
-            set distance [expr {$x0 - $ox1}]
+            set distance $across
         }
     }
-    set facing [expr {$orient eq "MY" ? "R0" : "MY"}]
-    if {$partner eq "" || [$partner getOrient] ne $facing || $distance < 2 * $halo + 1.0} {
+    if {$partner eq "" || [$partner getOrient] ne [dict get $facing_partner $orient] || $distance < 2 * $halo + 1.0} {
         lappend unpaired "[$macro getName] ($orient)"
     }
 }
@@ -295,7 +296,7 @@ foreach macro [$block getInsts] {
     }
     incr gated_macros
 }
-result macro_clock_gates [expr {$macro_count == 18 && $gated_macros == $macro_count}] \
+result macro_clock_gates [expr {$macro_count == $::env(MACRO_COUNT) && $gated_macros == $macro_count}] \
     "$gated_macros of $macro_count macros clocked by a gate of their own beside the clock pin[expr {[llength $ungated] ? ": [join [lrange $ungated 0 5] {, }]" : ""}]"
 
 # routing layers

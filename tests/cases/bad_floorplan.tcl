@@ -1,6 +1,6 @@
 # Generated test input for the floorplan check: a copy of the placed layout with three faults
-# that the check must report. One mirrored line macro is turned back to R0, so its pins face
-# away from its partner, s_axis_tvalid is moved to the east edge, and a buffer is hung on the
+# that the check must report. One mirrored line macro loses its mirror (R0 or R90), so its pins
+# face away from its partner, s_axis_tvalid is moved to the east edge, and a buffer is hung on the
 # path from the m_axis_tvalid register to its port, and one table bank's clock gate is moved
 # far from its clock pin. Run by make check-bad-floorplan, which expects the facing_pairs,
 # pin_sides, output_registers and macro_clock_gates items to fail.
@@ -10,9 +10,9 @@ set block [ord::get_db_block]
 
 # a line macro turned away from its partner
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [$inst getOrient] eq "MY"} {
+    if {[[$inst getMaster] getName] eq "fakeram7_2048x39" && [$inst getOrient] in {MY MYR90}} {
         $inst setPlacementStatus PLACED
-        $inst setOrient R0
+        $inst setOrient [expr {[$inst getOrient] eq "MY" ? "R0" : "R90"}]
         $inst setPlacementStatus FIRM
         break
     }
