@@ -31,8 +31,8 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 .PHONY: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
-measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree hold-buffers power
-measure-bad: clock-tree-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
+measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree macro-taps hold-buffers power
+measure-bad: clock-tree-bad macro-taps-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
 
 # database checks
 scan-balance:
@@ -85,6 +85,16 @@ clock-tree: $(CLOCK_FIGURES)
 clock-tree-bad: $(CLOCK_FIGURES)
 	@python3 tests/cases/bad_clock_figures.py $< $(MEASURE_DIR)/bad_clock_figures.txt
 	@$(call refused,clock_tree,clock_tree_bad,python3 checks/clock_targets.py $(MEASURE_DIR)/bad_clock_figures.txt,clock_tree: FAIL 1 figures)
+
+# each macro's gate beside its tap buffer
+.PHONY: macro-taps macro-taps-bad
+macro-taps:
+	@$(call verdict,macro_taps,macro_taps,MEASURE_DB=$(MEASURE_DB) $(MEASURE_LAYOUT) checks/macro_taps.tcl)
+
+macro-taps-bad:
+	@$(call damaged,tests/cases/bad_macro_taps.tcl,$(MEASURE_DIR)/bad_macro_taps.odb)
+	@$(call refused,macro_taps,macro_taps_bad,MEASURE_DB=$(MEASURE_DIR)/bad_macro_taps.odb \
+		$(MEASURE_LAYOUT) checks/macro_taps.tcl,macro_taps: FAIL macro taps: layout: 1 gates)
 
 # hold repair buffers by endpoint class, a report without a verdict
 .PHONY: hold-buffers

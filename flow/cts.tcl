@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/macro_taps.tcl
 file mkdir $::env(REPORT_DIR)
 
 set block [ord::get_db_block]
@@ -39,6 +40,31 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     {*}$::tree_options
 set_propagated_clock [all_clocks]
+
+# register tree delay
+# The macros' branch takes a fixed delay from the clock port (gate, tap buffer, wire and pin
+# buffer), so in a block whose register tree is shallow the macros cannot lead by the plan's
+# 60 ps at FF from any tap. The cells of REGISTER_TREE_DELAY then stand between the clock port
+# and the tree's root, and the macros' taps start ahead of them, at the port. Every register
+# path shares the added delay, so the tree's spread and the port budgets, which count from the
+# registers' mean arrival, keep their figures.
+set clock_port_net [[$block findBTerm clk] getNet]
+set tree_root ""
+foreach iterm [$clock_port_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^clkbuf_0_clk$} [[$iterm getInst] getName]]} {
+        set tree_root [$iterm getInst]
+    }
+}
+if {[llength $::env(REGISTER_TREE_DELAY)] > 0 && $tree_root eq ""} {
+    error "cts: no root buffer of the clk tree on the clock port's net"
+}
+foreach cell $::env(REGISTER_TREE_DELAY) {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins "[$tree_root getName]/A"] \
+        -buffer_name register_delay -net_name register_delay_net
+}
+if {[llength $::env(REGISTER_TREE_DELAY)] > 0} {
+    puts "cts: [llength $::env(REGISTER_TREE_DELAY)] cells ahead of the register tree's root"
+}
 estimate_parasitics -placement
 
 proc register_clock_pins {cells} {
@@ -103,6 +129,8 @@ proc tap_source {buffer} {
         set parent [clock_driver $buffer]
         if {$parent eq ""} {
             set feed [[$buffer findITerm A] getNet]
+        } elseif {[string match register_delay* [$parent getName]]} {
+            set feed $::clock_port_net
         } else {
             set feed [[[tap_source $parent] findITerm Y] getNet]
         }
@@ -341,15 +369,16 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_clock_nets
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
+rejoin_macro_taps cts $::env(MACRO_TAP_PAIR_LIMIT)
 check_placement
 
 # clock report

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/macro_taps.tcl
 file mkdir $::env(REPORT_DIR)
 file delete -force $::env(REPORT_DIR)/route_drc.rpt
 set_propagated_clock [all_clocks]
@@ -69,8 +70,9 @@ puts "eco: $removed of $hold_buffers hold buffers removed"
 source flow/clock_balance.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
+check_macro_taps eco $::env(MACRO_TAP_PAIR_LIMIT)
 check_placement
 global_route -end_incremental
 foreach inst $port_buffers {

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/setup.tcl
+source flow/macro_taps.tcl
 file mkdir $::env(REPORT_DIR)
 set_propagated_clock [all_clocks]
 
@@ -16,8 +17,9 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
+check_macro_taps global_route $::env(MACRO_TAP_PAIR_LIMIT)
 check_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion.rpt

@@ -29,10 +29,16 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros
-# The M5 straps cross every macro and drop onto its M4 rails.
+# The M5 straps cross every upright macro and drop onto its M4 rails. A turned macro's rails run
+# north to south under the M5 straps, which meet them only where the two happen to overlap (one
+# to six vias a net in a first trial), so the M6 straps, which cross them, drop onto them
+# through a via stack.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_2048x39} \
-    -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
+    -orient {R0 R180 MX MY} -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name turned_macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_2048x39} \
+    -orient {R90 R270 MXR90 MYR90} -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
+add_pdn_connect -grid turned_macros -layers {M4 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -362,7 +362,8 @@ proc split_groups {points size {span 0}} {
 }
 
 # The loads behind a net, through the buffers and inverter pairs that placement put on it,
-# which go. Every load must see the net's own polarity.
+# which go. Every load must see the net's own polarity. SCAN_ENABLE_BUFFERS names the cells
+# that count as buffers.
 proc unbuffered_loads {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -371,7 +372,13 @@ proc unbuffered_loads {net {inverted 0}} {
         }
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        set buffer 0
+        foreach pattern $::env(SCAN_ENABLE_BUFFERS) {
+            if {[string match $pattern $master]} {
+                set buffer 1
+            }
+        }
+        if {$buffer} {
             set output [[$inst findITerm Y] getNet]
             lappend loads {*}[unbuffered_loads $output [expr {$inverted ^ [string match INV* $master]}]]
             odb::dbInst_destroy $inst

@@ -43,8 +43,23 @@ set_dont_use {
     SDF* DHL* DLL* ICG*
 }
 # Hold repair may take the kit's delay cells, which give two to three times a small
-# buffer's delay at FF in about the same area.
-unset_dont_use {HB*xp67_ASAP7_75t_R}
+# buffer's delay at FF in about the same area. With REPAIR_DELAY_CELLS = hold they serve hold
+# repair alone, because other repair used them as plain buffers, where they are slow, and the
+# scan enable tree could not see through them (release 1.6).
+set delay_cells {HB*xp67_ASAP7_75t_R}
+if {$::env(REPAIR_DELAY_CELLS) eq "all"} {
+    unset_dont_use $delay_cells
+}
+
+proc repair_hold {} {
+    if {$::env(REPAIR_DELAY_CELLS) ne "all"} {
+        unset_dont_use $::delay_cells
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {$::env(REPAIR_DELAY_CELLS) ne "all"} {
+        set_dont_use $::delay_cells
+    }
+}
 
 # constraints
 read_sdc $::env(FLOW_SDC)
