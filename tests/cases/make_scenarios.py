@@ -45,8 +45,22 @@ FRAME_DONE = 0x10000
 FAST_PCLK_PS = 1500
 SLOW_PCLK_PS = 10000
 
-# pipeline depth of the plan, from the input register to the output register
-PIPELINE_CYCLES = 45
+# Pipeline depth from the input register to the output register, unit by unit as the RTL
+# builds it. No unit's depth depends on TAPS: the decimators add taps in width, not in stages.
+UNIT_CYCLES = {"ingress": 2, "gamut": 12, "hdec": 7, "vdec": 9, "matrix": 5, "detail": 8, "egress": 2}
+PIPELINE_CYCLES = sum(UNIT_CYCLES.values())
+
+
+def output_excess(taps):
+    """Cycles from the first pixel of input row 2y + TAPS/2 + 2 to HD pixel (0, y) at the port:
+    slot TAPS + 4 of that row, which completes column 2, and the pipeline behind it."""
+    return taps + 4 + PIPELINE_CYCLES
+
+
+def require(condition, text):
+    """Stops the generator where a placement misses the event that its case is there for."""
+    if not condition:
+        raise SystemExit(f"make_scenarios.py: {text}")
 
 
 def frame_size(width, height):
@@ -791,7 +805,8 @@ def start_in_last_line(taps, width, period, cut):
     first_flush_line = max(period, last_edge_slot + 1)
     last_flush_line = first_flush_line + (taps // 2) * period
     flush_end = last_flush_line + width + edge_slots
-    last_pixel = last_flush_line + 2 * (width // 2 - 1) + taps + 4 + PIPELINE_CYCLES
+    last_pixel = last_flush_line + output_excess(taps) + 2 * (width // 2 - 1)
+    require(flush_end + 1 < last_pixel, f"at TAPS = {taps} the flush ends after HD line 7 has left")
     return (flush_end + last_pixel) // 2
 
 
@@ -832,10 +847,14 @@ def reset_core(taps):
     scenario.frame(width, 16, 72, period, blank)
     scenario.output_registers()
 
-    # HD line y starts to leave TAPS/2 + 2 line periods after row 2y starts, plus a fixed excess
-    # of at most 64 cycles (59 at TAPS = 10), and takes W cycles. So a reset ordered 25 cycles
-    # after the TLAST of the row that starts such a line meets it near its middle.
+    # HD line y starts to leave TAPS/2 + 2 line periods after row 2y starts, plus the excess of
+    # output_excess (59 cycles at TAPS = 10, 53 at TAPS = 4), and takes W cycles. So a reset
+    # ordered 25 cycles after the TLAST of the row that starts such a line meets it near its
+    # middle, on HD pixel (W + 25 - excess) / 2.
     row = 11 + (taps // 2 + 1) % 2
+    pixel = (width + 25 - output_excess(taps)) // 2
+    require(0 < pixel < width // 2 - 1, f"at TAPS = {taps} the core reset after row {row} falls on HD pixel {pixel}, "
+            "not inside its line")
     scenario.comment(f"core reset in the horizontal blanking after row {row}, in the middle of HD line "
                      f"{(row - taps // 2 - 2) // 2}")
     scenario.rows(width, 73, period, range(row))
@@ -895,6 +914,7 @@ def reset_core_hblank(taps):
     # HD line y leaves while input row 2y + TAPS/2 + 2 is processed, so no HD line leaves during
     # the rows of the other parity, and the output holds the TLAST of the line before.
     row = 11 - (taps // 2) % 2
+    require(output_excess(taps) + width < period, f"at TAPS = {taps} an HD line still leaves when row {row} starts")
     scenario.comment(f"core reset in the horizontal blanking after row {row}, while no HD line leaves, the "
                      "output holds the TLAST of the line before and the APB is quiet; an access set up in the "
                      "first pclk cycle after the reset is refused at once")
