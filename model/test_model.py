@@ -1,5 +1,6 @@
-"""Self-test of the reference model (pytest, or run with python3)."""
+"""Self-test of the reference model (pytest, or run with python3 [--taps 4])."""
 
+import argparse
 import sys
 import tempfile
 from pathlib import Path
@@ -16,6 +17,19 @@ TABLES = ROOT / "tests" / "cases" / "tables"
 SMOKE = ROOT / "tests" / "cases" / "model_smoke" / "scenario.txt"
 TAPS = 8
 
+# hand-worked outputs of the tests below that depend on TAPS
+FIRST_TAP_COLUMNS = {
+    4: [0, 0, 100, 300, 500, 700, 900, 1100],
+    8: [0, 0, 0, 0, 100, 300, 500, 700],
+    10: [0, 0, 0, 0, 0, 100, 300, 500],
+}
+LAST_TAP_COLUMNS = {
+    4: [400, 600, 800, 1000, 1200, 1400, 1500, 1500],
+    8: [800, 1000, 1200, 1400, 1500, 1500, 1500, 1500],
+    10: [1000, 1200, 1400, 1500, 1500, 1500, 1500, 1500],
+}
+TOP_TAP_ROWS = {4: [0, 3, 9], 8: [0, 0, 3], 10: [0, 0, 0]}
+
 
 def random_table(seed=1):
     generator = np.random.default_rng(seed)
@@ -28,8 +42,8 @@ def identity_table():
     return np.stack([red, green, blue], axis=-1)
 
 
-def flat_config(table, taps=TAPS):
-    config = model.Config(taps)
+def flat_config(table, taps=None):
+    config = model.Config(taps or TAPS)
     config.table = table
     return config
 
@@ -126,9 +140,9 @@ def test_horizontal_centre_and_clamps():
     # A lone tap of 0.5 passes its pixel at 13 bits. h[0] reads pixel
     # 2x - T + 1 and h[2T-1] pixel 2x + T, both clamped to the line.
     first = model.horizontal_decimate(rows, single_tap(0, 2 * TAPS), TAPS)
-    assert first[0, :, 0].tolist() == [0, 0, 0, 0, 100, 300, 500, 700]
+    assert first[0, :, 0].tolist() == FIRST_TAP_COLUMNS[TAPS]
     last = model.horizontal_decimate(rows, single_tap(2 * TAPS - 1, 2 * TAPS), TAPS)
-    assert last[0, :, 0].tolist() == [800, 1000, 1200, 1400, 1500, 1500, 1500, 1500]
+    assert last[0, :, 0].tolist() == LAST_TAP_COLUMNS[TAPS]
 
 
 def test_horizontal_clips():
@@ -148,7 +162,7 @@ def test_vertical_centre_and_clamps():
     assert odd[:, 0, 0].tolist() == [2, 6]
     # v[0] reads row 2y - T/2 + 1, clamped at the top.
     top = model.vertical_decimate(columns, single_tap(0, TAPS, 2047), TAPS)
-    assert top[:3, 0, 0].tolist() == [0, 0, 3]
+    assert top[:3, 0, 0].tolist() == TOP_TAP_ROWS[TAPS]
 
 
 # Matrix and chroma filter
@@ -220,7 +234,8 @@ def test_grey_frame_by_hand():
 class Source:
     """Drives an Ingress the way the testbench drives the port."""
 
-    def __init__(self, width=16, height=16, taps=TAPS):
+    def __init__(self, width=16, height=16, taps=None):
+        taps = taps or TAPS
         self.ingress = Ingress(taps)
         self.ingress.config = model.Config(taps)
         self.ingress.config.width = width
@@ -269,11 +284,13 @@ def test_edge_slots_and_flush_timing():
     source.frame(16, 16, 64)
     frame = source.finished()[0]
     last_row = 15 * 64
+    # An even row count takes T/2 + 1 flush lines, each followed by T + 4 edge slots.
+    flush_lines = TAPS // 2 + 1
     assert frame.rows.shape == (16, 16, 3)
-    assert frame.flush_lines == 5
+    assert frame.flush_lines == flush_lines
     assert frame.flush_period == 64
     assert frame.flush_start == last_row + 64
-    assert source.ingress.flush_end == last_row + 5 * 64 + 16 + 12 - 1
+    assert source.ingress.flush_end == last_row + flush_lines * 64 + 16 + TAPS + 4 - 1
     # A line period below W + 32 is raised to it.
     source = Source()
     source.frame(16, 16, 40)
@@ -329,10 +346,11 @@ def test_short_hblank_drops_start_of_line():
     source.idle(5)
     values = source.line(16, 1)
     frame = source.ingress.frame
-    # The 12 edge slots follow the last pixel, so a line that starts 6 cycles
-    # later loses its first 7 pixels and is then short.
-    assert (frame.rows[1][:9] == values[7:]).all()
-    assert (frame.rows[1][9:] == values[15]).all()
+    # The T + 4 edge slots follow the last pixel, so a line that starts 6 cycles
+    # later loses its first T - 1 pixels (7 at TAPS = 8) and is then short.
+    lost = TAPS - 1
+    assert (frame.rows[1][:16 - lost] == values[lost:]).all()
+    assert (frame.rows[1][16 - lost:] == values[15]).all()
     assert source.ingress.errors == model.SHORT_HBLANK | model.SHORT_LINE
 
 
@@ -415,8 +433,9 @@ def test_table_index_advance_and_read_back():
 
 # End to end
 
-def plain_frame(rows, config, table, taps=TAPS):
+def plain_frame(rows, config, table, taps=None):
     """Scalar datapath written straight from the formulas, for one frame."""
+    taps = taps or TAPS
     height = len(rows)
     width = len(rows[0])
     half = width // 2
@@ -506,9 +525,10 @@ def test_datapath_matches_plain_for_every_taps():
 
 def smoke_expectation():
     """Frames of the smoke scenario, read with a plain register map of its own."""
-    config = {"hcoef": [0] * 16, "vcoef": [0] * 8, "gain_flat": 0, "gain_edge": 0, "core": 0, "edge_threshold": 0}
-    config["hcoef"][7] = config["hcoef"][8] = 1024
-    config["vcoef"][3] = config["vcoef"][4] = 1024
+    config = {"hcoef": [0] * (2 * TAPS), "vcoef": [0] * TAPS, "gain_flat": 0, "gain_edge": 0, "core": 0,
+              "edge_threshold": 0}
+    config["hcoef"][TAPS - 1] = config["hcoef"][TAPS] = 1024
+    config["vcoef"][TAPS // 2 - 1] = config["vcoef"][TAPS // 2] = 1024
     table = None
     frames = []
     sof = 0
@@ -599,7 +619,8 @@ def test_checksum_matches_plain_loop():
         assert model.output_checksum(words) == plain_checksum(words.tolist())
 
 
-def run_text(lines, taps=TAPS):
+def run_text(lines, taps=None):
+    taps = taps or TAPS
     registers = []
     with tempfile.TemporaryDirectory() as folder:
         path = Path(folder) / "scenario.txt"
@@ -666,6 +687,10 @@ def test_output_registers_read_only():
 
 
 def main():
+    global TAPS
+    parser = argparse.ArgumentParser(description="Self-test of the reference model.")
+    parser.add_argument("--taps", type=int, choices=sorted(TOP_TAP_ROWS), default=TAPS)
+    TAPS = parser.parse_args().taps
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = 0
     for name, function in tests:
@@ -674,7 +699,7 @@ def main():
         except Exception as error:  # noqa: BLE001
             failed += 1
             print(f"FAIL {name}: {type(error).__name__} {error}")
-    print(f"{len(tests) - failed} passed, {failed} failed")
+    print(f"TAPS {TAPS}: {len(tests) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
