@@ -1,39 +1,48 @@
 # Simulator command lines for the bench runs and the four-state check after reset.
 # The Makefile includes this file; the targets run from the project's root.
 
-SIM_DIR ?= build/sim
+SIM_DIR ?= build/$(BLOCK)/sim
 SIM_SEED ?= 1
-# the design description whose sources, bench and runs are simulated
+# bench runs at once in sim-bench
+SIM_JOBS ?= 1
+# the design description whose sources, defines, bench and runs are simulated
 DESIGN_JSON ?= design.json
 SIM_MODELS = sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram7_2048x39.v
 SIM_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') $(SIM_MODELS)
 SIM_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 SIM_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 SIM_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'
+SIM_DEFINES = $(addprefix -D,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))'))
 
 # The four-state runs turn on the macro models' check of a clock period without an edge.
-SIMULATE_BENCH = poppy sim $(SIM_DESIGN) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
-SIMULATE_XCHECK = poppy sim $(SIM_DESIGN) tb/dmap_xcheck_tb.sv --top dmap_xcheck_tb --seed $(SIM_SEED) +stale_read_check
+SIMULATE_BENCH = poppy sim $(SIM_DEFINES) $(SIM_DESIGN) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
+SIMULATE_XCHECK = poppy sim $(SIM_DEFINES) $(SIM_DESIGN) tb/dmap_xcheck_tb.sv --top dmap_xcheck_tb --seed $(SIM_SEED) +stale_read_check
 
 # A run passes when the simulator exits 0 and its last line is the pass line.
 passed = [ "$$(grep -v '^ *$$' $(1) | tail -1)" = "$(2)" ]
 
 .PHONY: sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown
 
-# every bench run of design.json, four-state, one log each
+# Every bench run of the design description, four-state, one log each, up to SIM_JOBS at
+# once. Each run leaves its verdict line beside its log, and the target fails on any FAIL.
 sim-bench:
 	@mkdir -p $(SIM_DIR)
 	@$(SIM_RUNS) | { \
-	failed=0; \
+	names=(); \
 	while read -r plusargs; do \
-		name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); start=$$(date +%s); \
+		name=$$(echo $$plusargs | tr -d '+' | tr ' ' ','); names+=($$name); rm -f $(SIM_DIR)/$$name.verdict; \
+		{ start=$$(date +%s); \
 		if $(SIMULATE_BENCH) $$plusargs +period_ns=$(SIM_PERIOD_NS) > $(SIM_DIR)/$$name.log 2>&1 && \
 				$(call passed,$(SIM_DIR)/$$name.log,BENCH PASS); then \
 			echo "pass  $$name ($$(( $$(date +%s) - start )) s)"; \
 		else \
-			echo "FAIL  $$name ($$(( $$(date +%s) - start )) s, see $(SIM_DIR)/$$name.log)"; failed=1; \
-		fi; \
+			echo "FAIL  $$name ($$(( $$(date +%s) - start )) s, see $(SIM_DIR)/$$name.log)"; \
+		fi | tee $(SIM_DIR)/$$name.verdict; } < /dev/null & \
+		while [ $$(jobs -rp | wc -l) -ge $(SIM_JOBS) ]; do wait -n; done; \
 	done; \
+	wait; \
+	failed=0; \
+	for name in "$${names[@]}"; do grep -q "^pass" $(SIM_DIR)/$$name.verdict 2>/dev/null || failed=1; done; \
 	exit $$failed; }
 
 # no control output unknown after both resets
@@ -61,7 +70,7 @@ STALE_READ_DIR = $(SIM_DIR)/stale_read
 STALE_READ_PATCH = tests/cases/bad_stale_read.patch
 STALE_READ_RUN = +test=timeout_last_slot +period_ns=$(SIM_PERIOD_NS)
 STALE_READ_MESSAGE = unknown bits in a transfer at cycle [0-9]*: .*m_axis_tdata [0-9a-fA-F]*[xX].*expected transfer is frame 0 line 0 column 0 (transfer 0)
-SIMULATE_STALE_READ = poppy sim $(patsubst rtl/%,$(STALE_READ_DIR)/rtl/%,$(SIM_DESIGN)) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED)
+SIMULATE_STALE_READ = poppy sim $(SIM_DEFINES) $(patsubst rtl/%,$(STALE_READ_DIR)/rtl/%,$(SIM_DESIGN)) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED)
 
 sim-stale-read:
 	@rm -rf $(STALE_READ_DIR) && mkdir -p $(STALE_READ_DIR) && cp -r rtl $(STALE_READ_DIR)/
@@ -96,7 +105,7 @@ sim-stale-read:
 VALID_UNKNOWN_DIR = $(SIM_DIR)/valid_unknown
 VALID_UNKNOWN_PATCH = tests/cases/bad_valid_reset.patch
 VALID_UNKNOWN_MESSAGE = m_axis_tvalid is [xX] at cycle [0-9]*, outside a core reset
-SIMULATE_VALID_UNKNOWN = poppy sim $(patsubst rtl/%,$(VALID_UNKNOWN_DIR)/rtl/%,$(SIM_DESIGN)) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
+SIMULATE_VALID_UNKNOWN = poppy sim $(SIM_DEFINES) $(patsubst rtl/%,$(VALID_UNKNOWN_DIR)/rtl/%,$(SIM_DESIGN)) $(SIM_BENCH) --top dmap_tb --seed $(SIM_SEED) +stale_read_check
 
 sim-valid-unknown:
 	@rm -rf $(VALID_UNKNOWN_DIR) && mkdir -p $(VALID_UNKNOWN_DIR) && cp -r rtl $(VALID_UNKNOWN_DIR)/
