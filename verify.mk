@@ -2,47 +2,75 @@
 # the unit testbenches, formal proofs and the sign-off command's function checks.
 # The Makefile includes this file; the targets run from the project's root.
 
-DESIGN_TAPS := $(shell sed -n 's/.*parameter int TAPS = \([0-9]*\).*/\1/p' rtl/dmap.sv)
-CASES = $(sort $(dir $(wildcard tests/cases/*/scenario.txt)))
-BENCH_DIR = build/bench
+# TAPS of a design description: its DMAP_TAPS define, or the RTL's default
+design_taps = $(shell python3 -c 'import json, re; defines = json.load(open("$(1)")).get("defines", []); \
+	given = [text.split("=", 1)[1] for text in defines if text.startswith("DMAP_TAPS=")]; \
+	print(given[0] if given else re.search(r"define DMAP_TAPS (\d+)", open("rtl/dmap.sv").read())[1])')
+
+# The bench reads its cases from tests/cases beside the folder that holds tb/dmap_tb.sv, as
+# named in the design description.
+case_root = $(shell python3 -c 'import json; files = json.load(open("$(1)"))["bench"]["files"]; \
+	print(next(name[:-len("tb/dmap_tb.sv")] for name in files if name.endswith("tb/dmap_tb.sv")) + "tests/cases")')
+
+DESIGN_TAPS := $(call design_taps,$(DESIGN_JSON))
+
+# Without a BLOCK on the command line, cases and cases-check take both case sets. The choice
+# is passed on to sub-makes, which see BLOCK in their environment.
+ifeq ($(origin CASE_BLOCKS),undefined)
+CASE_BLOCKS := $(if $(filter file,$(origin BLOCK)),dmap dmap_taps4,$(BLOCK))
+endif
+export CASE_BLOCKS
+
+BENCH_DIR = build/$(BLOCK)/bench
 BENCH_MODELS = sim/asap7_icg.v sim/fakeram_256x128.v sim/fakeram7_2048x39.v
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
-BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
+BENCH_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'
+BENCH_DEFINES = $(addprefix -D,$(RTL_DEFINES))
 VERILATOR_BUILD = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4
 
-.PHONY: cases cases-check model-test bench unit signoff-function signoff-lock
+.PHONY: cases cases-check model-test bench bench-wrong-taps unit signoff-function signoff-lock
 
-# tables, scenarios and expected outputs, all generated
-cases:
-	python3 model/make_tables.py
-	python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS)
-	python3 tests/power/make_power_cases.py
-	for case in $(CASES); do \
-		python3 model/dmap_model.py --taps $(DESIGN_TAPS) --registers $$case/registers.txt \
+# One case set, generated in folder $(1): $(2) design description. A case set other than
+# dmap's takes the model's smoke scenario from dmap's, since its coefficient writes fit every TAPS.
+define generate_cases
+	cd $(1) && python3 model/make_tables.py --output $(call case_root,$(2))/tables > /dev/null
+	cd $(1) && python3 tests/cases/make_scenarios.py --taps $(call design_taps,$(2)) --output $(call case_root,$(2))
+	$(if $(filter-out tests/cases,$(call case_root,$(2))),mkdir -p $(1)/$(call case_root,$(2))/model_smoke && \
+		cp $(1)/tests/cases/model_smoke/scenario.txt $(1)/$(call case_root,$(2))/model_smoke/)
+	cd $(1) && python3 tests/power/make_power_cases.py --cases $(call case_root,$(2)) > /dev/null
+	cd $(1) && for case in $(call case_root,$(2))/*/; do \
+		[ -f $$case/scenario.txt ] || continue; \
+		python3 model/dmap_model.py --taps $(call design_taps,$(2)) --registers $$case/registers.txt \
 			$$case/scenario.txt > $$case/expected.hex.tmp && \
 		mv $$case/expected.hex.tmp $$case/expected.hex || exit 1; \
 	done
+	@echo "$(2): cases in $(call case_root,$(2)) at TAPS = $(call design_taps,$(2))"
 
-# The committed cases must be what the generators give today.
+endef
+
+# tables, scenarios and expected outputs, all generated
+cases:
+	$(foreach block,$(CASE_BLOCKS),$(call generate_cases,.,$(DESIGN_JSON_$(block))))
+
+# The committed cases must be what the generators give today. A case set other than dmap's
+# is generated into an empty folder, so that a file that the generators no longer write
+# shows in the comparison as well.
 cases-check:
-	rm -rf build/cases && mkdir -p build/cases && cp -r tests model build/cases/
-	cd build/cases && python3 model/make_tables.py > /dev/null
-	cd build/cases && python3 tests/cases/make_scenarios.py --taps $(DESIGN_TAPS) > /dev/null
-	cd build/cases && python3 tests/power/make_power_cases.py > /dev/null
-	cd build/cases && for case in $(CASES); do \
-		python3 model/dmap_model.py --taps $(DESIGN_TAPS) --registers $$case/registers.txt \
-			$$case/scenario.txt > $$case/expected.hex || exit 1; \
-	done
+	rm -rf build/cases && mkdir -p build/cases && cp -r tests model tb build/cases/
+	rm -rf $(foreach block,$(filter-out dmap,$(CASE_BLOCKS)),build/cases/$(call case_root,$(DESIGN_JSON_$(block))))
+	$(foreach block,$(CASE_BLOCKS),$(call generate_cases,build/cases,$(DESIGN_JSON_$(block))))
 	diff -r -q tests/cases build/cases/tests/cases
 
+# the model's self-test at its own TAPS of 8 and at the block's
 model-test:
 	python3 model/test_model.py
+	python3 model/test_model.py --taps $(DESIGN_TAPS)
 
-# every bench run of design.json in Verilator, as the sign-off command builds it
+# every bench run of the design description in Verilator, as the sign-off command builds it
 bench:
 	mkdir -p $(BENCH_DIR)
-	$(VERILATOR_BUILD) --top-module dmap_tb $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) \
+	$(VERILATOR_BUILD) $(BENCH_DEFINES) --top-module dmap_tb $(RTL_FILES) $(BENCH_MODELS) $(BENCH_FILES) \
 		--Mdir $(BENCH_DIR) -o dmap_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 	$(BENCH_RUNS) | { failed=0; while read -r plusargs; do \
 		name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',_'); start=$$(date +%s.%N); \
@@ -53,17 +81,52 @@ bench:
 	done; exit $$failed; }
 	grep -h "^FIGURE" $(BENCH_DIR)/test_workload.log
 
-# unit testbenches, each against the specification's formulas
+# The TAPS = 4 runs must fail on a bench built at the RTL's default TAPS: every run of the
+# derivative's design description, each with BENCH FAIL and its reason.
+WRONG_TAPS_JSON = designs/dmap_taps4.json
+WRONG_TAPS_DIR = build/dmap_taps4/bench_wrong_taps
+WRONG_TAPS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WRONG_TAPS_JSON)"))["files"]))')
+WRONG_TAPS_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WRONG_TAPS_JSON)"))["bench"]["files"]))')
+WRONG_TAPS_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(WRONG_TAPS_JSON)"))["bench"]["plusargs"]))'
+
+bench-wrong-taps:
+	mkdir -p $(WRONG_TAPS_DIR)
+	$(VERILATOR_BUILD) --top-module dmap_tb $(WRONG_TAPS_RTL) $(BENCH_MODELS) $(WRONG_TAPS_BENCH) \
+		--Mdir $(WRONG_TAPS_DIR) -o dmap_tb > $(WRONG_TAPS_DIR)/build.log 2>&1 || { tail -20 $(WRONG_TAPS_DIR)/build.log; exit 1; }
+	$(WRONG_TAPS_RUNS) | { failed=0; while read -r plusargs; do \
+		name=$$(echo $$plusargs | tr -d '+' | tr ' =' ',_'); log=$(WRONG_TAPS_DIR)/$$name.log; \
+		if $(WRONG_TAPS_DIR)/dmap_tb $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; then \
+			echo "FAIL  $$name: the run passes at the default TAPS"; failed=1; \
+		elif grep -q "^BENCH FAIL" $$log; then \
+			echo "pass  $$name fails: $$(grep -m1 -B2 '^BENCH FAIL' $$log | head -1)"; \
+		else \
+			echo "FAIL  $$name: the run ends without BENCH FAIL (see $$log)"; failed=1; \
+		fi; \
+	done; exit $$failed; }
+
+# Unit testbenches, each against the specification's formulas. Those of the units that take
+# TAPS run at their own default of 8 and again at the block's TAPS.
 UNITS = gamut hdec vdec matrix detail egress ingress regs checksum
+TAPS_UNITS = hdec vdec ingress regs
+UNIT_DIR = build/unit
+
+# build and run one unit testbench and judge its log: $(1) unit, $(2) name of the run, $(3) build options
+define unit_check
+	$(VERILATOR_BUILD) $(3) --top-module dmap_$(1)_tb $(RTL_FILES) $(BENCH_MODELS) tests/unit/dmap_$(1)_tb.sv \
+		--Mdir $(UNIT_DIR)/$(2) -o tb > $(UNIT_DIR)/$(2).build.log 2>&1 && \
+	$(UNIT_DIR)/$(2)/tb > $(UNIT_DIR)/$(2).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -qE "PASS|, 0 failed" $(UNIT_DIR)/$(2).log && \
+			! grep -qE "(^|[^A-Za-z_])FAIL" $(UNIT_DIR)/$(2).log; then echo "pass  $(2)"; \
+	else echo "FAIL  $(2) ($(UNIT_DIR)/$(2).log)"; failed=1; fi
+endef
+
 unit:
-	mkdir -p build/unit
+	mkdir -p $(UNIT_DIR)
 	failed=0; for unit in $(UNITS); do \
-		$(VERILATOR_BUILD) --top-module dmap_$${unit}_tb $(RTL_FILES) $(BENCH_MODELS) tests/unit/dmap_$${unit}_tb.sv \
-			--Mdir build/unit/$$unit -o tb > build/unit/$$unit.build.log 2>&1 && \
-		build/unit/$$unit/tb > build/unit/$$unit.log 2>&1; status=$$?; \
-		if [ $$status -eq 0 ] && grep -qE "PASS|, 0 failed" build/unit/$$unit.log && \
-				! grep -qE "(^|[^A-Za-z_])FAIL" build/unit/$$unit.log; then echo "pass  $$unit"; \
-		else echo "FAIL  $$unit (build/unit/$$unit.log)"; failed=1; fi; \
+		$(call unit_check,$${unit},$${unit}); \
+	done; \
+	for unit in $(TAPS_UNITS); do \
+		$(call unit_check,$${unit},$${unit}_taps$(DESIGN_TAPS),-GTAPS=$(DESIGN_TAPS)); \
 	done; exit $$failed
 
 # Proof that detail recovery without the second line register gives release 1.2's
@@ -100,11 +163,12 @@ formal-detail-bad:
 		[ $$status -eq 2 ] && grep -q "^FAIL" detail_second_line/status && \
 		[ -s detail_second_line/engine_0/trace.vcd ]; }
 
-# the sign-off command's function group
+# the sign-off command's function group, for the block's configuration
+SIGNOFF_FUNCTION_DIR = build/$(BLOCK)/signoff-function
 signoff-function:
-	@mkdir -p build
-	signoff run signoff/dmap.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function \
-		> build/signoff-function.log 2>&1; status=$$?; cat build/signoff-function.log; exit $$status
+	@mkdir -p build/$(BLOCK)
+	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_FUNCTION_DIR) \
+		> $(SIGNOFF_FUNCTION_DIR).log 2>&1; status=$$?; cat $(SIGNOFF_FUNCTION_DIR).log; exit $$status
 
 signoff-lock:
 	signoff run signoff/dmap.toml --only lock --out build/signoff-lock
@@ -158,7 +222,7 @@ endef
 
 define bench_fault
 	$(call damage,$(1),$(FAULT_DIR)/$(1))
-	@$(VERILATOR_BUILD) --top-module dmap_tb $(addprefix $(FAULT_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_MODELS) $(BENCH_FILES) \
+	@$(VERILATOR_BUILD) $(BENCH_DEFINES) --top-module dmap_tb $(addprefix $(FAULT_DIR)/$(1)/,$(RTL_FILES)) $(BENCH_MODELS) $(BENCH_FILES) \
 		--Mdir $(FAULT_DIR)/$(1)/bench -o dmap_tb > $(FAULT_DIR)/$(1)/build.log 2>&1 || \
 		{ tail -20 $(FAULT_DIR)/$(1)/build.log; echo "FAIL  $(1): the damaged copy does not build"; exit 1; }
 	@if $(FAULT_DIR)/$(1)/bench/dmap_tb +test=frame_done +period_ns=$(BENCH_PERIOD_NS) > $(FAULT_DIR)/$(1)/run.log 2>&1; then \
