@@ -1,10 +1,11 @@
 # eqcheck runs: the synthesized and the latest layout netlist against the RTL
 
-EQUIV_DIR ?= build/equiv
+# dmap's folder is build/equiv, the derivative's build/equiv_taps4.
+EQUIV_DIR ?= build/equiv$(patsubst dmap%,%,$(BLOCK))
 SYNTH_STAGES = $(RUN)/synth_stages
 EQUIV_ENV = SYNTH_STAGES=$(SYNTH_STAGES) EQUIV_THREADS=4 EQUIV_BUDGET_S=300 \
 	EQUIV_LIBERTY="$(SLOW_LIB_FILES) $(MACRO_LIB_FILES)" \
-	EQUIV_CLOCKS="$(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')"
+	EQUIV_CLOCKS="$(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')"
 
 # The newest database of the layout flow. A rerun of one stage leaves the later ones stale,
 # so the stage number alone can name a database of older RTL. It is read as it stands and

@@ -35,6 +35,9 @@ done
 if [ $scan -eq 1 ]; then
     reference_options+=(--remove-port scan_out)
 fi
+for define in ${RTL_DEFINES:-}; do
+    reference_options+=(-D "$define")
+done
 if ! gatesyn ref --top "$DESIGN_TOP" "${reference_options[@]}" -o "$job/inputs/reference.v" \
         --findings "$job/inputs/reference.found" $RTL_FILES > "$job/reference.log" 2>&1; then
     tail -20 "$job/reference.log"
