@@ -149,7 +149,7 @@ views: $(RUN)/final.gds
 # after the measurements. SIGNOFF_FLAGS passes --record or --release on to the command.
 SIGNOFF_FLAGS ?=
 signoff: views
-	signoff run signoff/dmap.toml -j 4 --out build/signoff/dmap $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/$(BLOCK).toml -j 4 --out build/signoff/$(BLOCK) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory measure views-check power-views netlist-bench; measured=$$?; \
 	[ $$status -eq 0 ] && [ $$measured -eq 0 ]
 
@@ -159,7 +159,7 @@ growth: $(RUN)/final.def
 
 # sign-off's early checks on the placed layout
 early: $(RUN)/5_place.odb
-	signoff run signoff/dmap.toml --early $(RUN)/5_place.def
+	signoff run signoff/$(BLOCK).toml --early $(RUN)/5_place.def
 
 # floorplan targets held against the placed layout
 check: $(RUN)/5_place.odb

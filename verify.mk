@@ -259,19 +259,39 @@ unit-faults:
 	$(foreach fault,$(UNIT_FAULTS),$(call unit_fault,$(fault)))
 
 # The test command: every target below runs even when an earlier one fails, and the
-# closing line counts them.
-CI_TARGETS = model-test cases-check bench bench-faults unit unit-faults sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
-	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset \
-	scan-shift-bad-macro netlist-bench netlist-bench-bad \
+# closing line counts them. The case sets and the wrong-TAPS runs are checked once, both
+# layouts are built side by side at their pinned thread counts, and then every block's
+# targets run, which find their layout built.
+CI_SHARED_TARGETS = cases-check bench-wrong-taps ci-layouts
+CI_TARGETS = model-test bench bench-faults unit unit-faults sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
+	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route macro-taps macro-taps-bad \
+	spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset scan-shift-bad-macro netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
+CI_BLOCKS = dmap dmap_taps4
+
+# both blocks to GDS at once, each with its log
+.PHONY: ci-layouts
+ci-layouts:
+	@mkdir -p build
+	@for block in $(CI_BLOCKS); do \
+		$(MAKE) --no-print-directory BLOCK=$$block gds > build/ci-layout-$$block.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for block in $(CI_BLOCKS); do echo "-- $$block"; tail -4 build/ci-layout-$$block.log; done; \
+	exit $$failed
+
 .PHONY: ci
 ci:
 	@passed=0; failed=0; failures=""; \
-	for target in $(CI_TARGETS); do \
-		echo "== make $$target"; start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); result=pass; \
-		else failed=$$((failed + 1)); failures="$$failures $$target"; result=FAIL; fi; \
-		echo "== $$result make $$target ($$(( $$(date +%s) - start )) s)"; \
+	run() { \
+		echo "== make $$*"; start=$$(date +%s); \
+		if $(MAKE) --no-print-directory "$$@"; then passed=$$((passed + 1)); result=pass; \
+		else failed=$$((failed + 1)); failures="$$failures $$*"; result=FAIL; fi; \
+		echo "== $$result make $$* ($$(( $$(date +%s) - start )) s)"; \
+	}; \
+	for target in $(CI_SHARED_TARGETS); do run $$target; done; \
+	for block in $(CI_BLOCKS); do \
+		for target in $(CI_TARGETS); do run BLOCK=$$block $$target; done; \
 	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \

@@ -89,7 +89,7 @@ export MACRO_PIN_CELL = BUFx4_ASAP7_75t_L
 # the buffer on a scan input that an output register's kept net drives
 export SCAN_BRANCH_CELL = BUFx2_ASAP7_75t_R
 # cells between the clock port and the register tree's root, which the macros' taps bypass
-export REGISTER_TREE_DELAY = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export REGISTER_TREE_DELAY = BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # The tree builder keeps part of the limit back for what legalizing and routing add.
 export CLOCK_SKEW_LIMIT = 25
 # ECO stage: clock leaves further than this from the mean arrival at SS are resized, without a
