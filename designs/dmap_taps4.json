@@ -62,7 +62,7 @@
       "+test=program",
       "+test=errors",
       "+test=stop",
-      "+test=timeout_last_slot +then=frame_done",
+      "+test=timeout_last_slot +then=frame_done,luma_clip",
       "+test=reset_core",
       "+test=reset_core_hblank",
       "+test=reset_apb",

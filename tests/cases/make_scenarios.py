@@ -1184,8 +1184,32 @@ def frame_done(taps, delays=range(52, 62)):
     return scenario
 
 
+def luma_clip(taps):
+    scenario = Scenario("luma_clip", taps, "detail recovery's high clip of the luma output")
+    width = 16
+    period = 64
+    scenario.start()
+    scenario.load_part("identity")
+    scenario.pclk(SLOW_PCLK_PS)
+    scenario.comment("the source's ramp wraps from its bright end to dark across this frame, and the edge gain "
+                     "of 255 lifts the bright side of that edge above 8191, where the luma clips. Flat pixels "
+                     "keep a gain of 1 and stay below it.")
+    scenario.configure(width, 16, detail=(64, 255, 4, 400))
+    scenario.run()
+    scenario.idle(100)
+    scenario.frame(width, 16, 53, period, vertical_blanking(taps) + 1)
+    scenario.output_registers()
+    scenario.stop()
+    scenario.status(ERRORS, 0)
+    scenario.write_part()
+    return scenario
+
+
 RUNS = [workload, p60, table, program, errors, stop, timeout_last_slot, reset_core, reset_core_hblank, reset_apb,
         reset_both, reset_sweep, frame_done]
+
+# Runs of one TAPS alone. At TAPS = 10 the p60 run already reaches the high luma clip.
+TAPS_RUNS = {4: [luma_clip]}
 
 
 def main():
@@ -1193,7 +1217,7 @@ def main():
     parser.add_argument("--taps", type=int, default=8)
     parser.add_argument("--output", type=Path, default=Path(__file__).parent)
     arguments = parser.parse_args()
-    for make in RUNS:
+    for make in RUNS + TAPS_RUNS.get(arguments.taps, []):
         make(arguments.taps).save(arguments.output)
 
 
