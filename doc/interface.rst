@@ -310,3 +310,28 @@ chip enable register holds a 1, so capture can read and write the macros at
 random. After a scan test both resets must be applied at their minimum
 lengths, with both clocks running, before any APB access, and the table must
 then be loaded again.
+
+The TAPS = 4 derivative
+-----------------------
+
+The derivative ``dmap_taps4`` is the same RTL built at TAPS = 4, with the
+same ports, registers, resets and scan. What follows from TAPS changes with
+it, exactly as the sections above state in terms of TAPS:
+
+.. table:: What differs at TAPS = 4
+
+   ==============================  ==================================  ==================================
+   item                            ``dmap`` (TAPS = 10)                ``dmap_taps4`` (TAPS = 4)
+   ==============================  ==================================  ==================================
+   TAPS register (0x004)           10                                  4
+   HCOEF, VCOEF                    20 at 0x040 to 0x08C, 10 at 0x0A0   8 at 0x040 to 0x05C, 4 at 0x0A0 to
+                                   to 0x0C4                            0x0AC; the rest are refused
+   vertical blanking               at least 8 line periods             at least 5 line periods
+   latency of HD pixel (x, y)      7 line periods plus at most 64      4 line periods plus at most 64
+                                   cycles                              cycles
+   macros                          8 table banks, 10 line macros       8 table banks, 4 line macros
+   ==============================  ==================================  ==================================
+
+The table, its access and every error response are unchanged. The
+testbench measures the latency of both blocks: 7 line periods plus 59
+cycles at TAPS = 10 and 4 line periods plus 53 cycles at TAPS = 4.

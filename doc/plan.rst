@@ -1392,6 +1392,188 @@ specification and of releases 1.4 and 1.5 still holds.
    checkout
    =============================================  ==============================  ================================
 
+Derivative at TAPS = 4
+----------------------
+
+The chip's lower-cost variant carries four channels built at TAPS = 4: an
+8-tap horizontal and a 4-tap vertical filter, three vertical line macros and
+the detail macro, so 12 macros instead of 18. Throughput is unchanged, one
+input pixel per cycle at 1.35 GHz, and the latency bound becomes 4 input
+lines plus 64 cycles. The RTL, register map, ports, clocks, modes and
+testbench are those of ``dmap``, and the TAPS register reads 4. The
+derivative is a second block of the repository with its own outline,
+floorplan and sign-off.
+
+.. table:: The two blocks
+
+   ============================  ==============================  ==================================
+   item                          ``dmap``                        ``dmap_taps4``
+   ============================  ==============================  ==================================
+   TAPS, macros                  10; 8 banks, 9 + 1 line macros  4; 8 banks, 3 + 1 line macros
+   design description            ``design.json``                 ``designs/dmap_taps4.json``
+                                                                 (define ``DMAP_TAPS=4``)
+   sign-off configuration        ``signoff/dmap.toml``           ``signoff/dmap_taps4.toml``
+   layout settings               ``blocks/dmap/``                ``blocks/dmap_taps4/``
+   build folder                  ``build/dmap``                  ``build/dmap_taps4``
+   latency bound                 7 lines + 64 cycles             4 lines + 64 cycles
+   ============================  ==============================  ==================================
+
+The RTL reads TAPS from the define ``DMAP_TAPS``, which is 10 when it is not
+given, so ``dmap`` builds from exactly what it built before. ``make
+BLOCK=dmap_taps4`` builds the derivative through the same flow library.
+
+Size
+~~~~
+
+The first synthesis at TAPS = 4 gave 31,815 cells, 6,381 of them registers,
+and 4,730 um2 of standard cells by the floorplan's count (cell footprints).
+That is 24.7% below the 42,258 cells of the first synthesis at TAPS = 8, not
+the third that was expected, and 2,913 cells a tap against the 49,294 cells
+of ``dmap`` today. The earlier estimate of about 27,000 cells and 4,000 um2
+took about 3,800 cells a tap, which the register file, the gamut mapper and
+the formatter, whose size does not follow TAPS, make too high. The
+specification's cell ceiling (56,000) is far above either figure.
+
+The macros take 8 x 16.72 x 84 + 4 x 20.33 x 166.6 = 24,784 um2, 84% of the
+cell and macro area.
+
+Outline
+~~~~~~~
+
+At exactly 62% the core would be (24,784 + 4,730) / 0.62 = 47,603 um2. Even
+a square core of that area gives a die (with the 2.16 um margin on every
+side) just over the specification's 49,500 um2, and a longer one more, so
+the outline takes 62.3%, within half a point of 62%: a core of 47,370 um2 or
+less.
+
+The macros set the shape. A line macro stands 166.6 um tall and a bank 84
+um, so a core of about 2:1 at this area (near 308 x 154 um) holds the line
+macros only turned on their side, and every outline from about 1.7:1 upward
+is under 166.6 um tall. Both macro types have every pin on their west edge,
+on M4, under an M4 obstruction that covers the whole macro, so a pin can
+only be reached by an M4 wire from the west. Turned by R90 (or MYR90), the
+pins lie on a horizontal edge, where no M4 wire can arrive along its
+direction and no via can land on them without its M4 cover reaching into
+the obstruction. The router finds no access point on any pin of a turned
+macro, so every outline near 2:1 fails, and the specification's 2:1 is
+missed. The outline trials (run 028) judged three arrangements:
+
+.. table:: Outline trials
+
+   =====  ===============================  ==================  =========  =========  =========  ===========  =================
+   trial  arrangement                      core (um), aspect   overflow   wire (mm)  table      setup at     detailed route
+                                                               (global)              read (ps)  global (ps)
+   =====  ===============================  ==================  =========  =========  =========  ===========  =================
+   A      mixed: six standing banks, two   307.80 x 153.90,    4          398        +187       +22.0        no access point on
+          turned banks, four turned line   2.0                                                               860 macro pins
+          macros (review row D2)
+   B      standing: two bank columns with  274.10 x 172.80,    13         530        +250       +45.3        0 violations
+          the interpolator between them,   1.59
+          line macros east
+   C      standing: both bank columns      274.10 x 172.80,    1          475        +225       +15.6        not run
+          west of the interpolator         1.59
+          (review row D3)
+   =====  ===============================  ==================  =========  =========  =========  ===========  =================
+
+Trial A with the turned macros moved onto the routing tracks (their pins on
+M5 and M4 tracks) still had no access point on any of them. Trial B is the
+outline: a core of 274.104 x 172.80 um (5,076 sites by 640 rows, 47,365
+um2, 62.3% at the floorplan) in a die of 278.42 x 177.12 um, 49,314 um2,
+1.59:1. Its read buses cross one bank each on M6, over the bank of their own
+pair, and its 13 tracks of overflow there routed clean. Trial C's buses
+cross up to three banks, yet overflowed less, since its interpolator stands
+beside the line store, but its setup at global route was 30 ps worse.
+
+Floorplan
+~~~~~~~~~
+
+.. table:: Macro arrangement (die coordinates, um)
+
+   ===============================  =====================================  ====================================
+   macros                           place                                  channel between facing pins
+   ===============================  =====================================  ====================================
+   banks 0 and 1 (north), 4 and 5   x 2.16 to 46.96                        11.36 um each, shut at the core
+   (south)                                                                 edges and the other row
+   banks 2 and 3 (north), 6 and 7   x 88.56 to 133.36                      11.36 um each
+   (south)
+   line macros 0 and 1              x 140.40 to 190.97, y 4.32 to 170.92   9.91 um, vertical filter
+   line macro 2, detail macro       x 192.24 to 242.81, y 4.32 to 170.92   9.91 um, vertical filter and
+                                                                           detail recovery's reads
+   ===============================  =====================================  ====================================
+
+The north row of banks stands at y 90.72 to 174.72 and the south row at
+2.16 to 86.16. Between the two bank columns a strip about 37 um wide holds
+the interpolator and the horizontal decimator, the vertical filter uses the
+line store's channels, and a band of 33 um east of the line store holds the
+matrix, detail recovery, the register file and the egress. Pairs stand back
+to back at the next point of the 2.16 um macro grid, inside each other's
+halo, so no rows are left between them. The 4.56 um between the rows of
+banks is covered by their halos.
+
+Pins are placed by query: video in on the west edge in the gap between the
+rows of banks, which leads into the interpolator's strip, video out on the
+east edge, APB, the APB clock and reset and scan on the north edge above
+the line store and the east band, and ``clk`` and ``rst_n`` at the middle
+of the south edge. The egress and checksum regions of ``dmap`` are used
+again, beside the east edge and centred on the output pins.
+
+Power grid
+~~~~~~~~~~
+
+The grid is ``dmap``'s: M1 and M2 rails, M5 and M6 straps every 5.4 um,
+and an M7, M8 and M9 mesh every 21.6 um, with the M5 straps dropping onto
+the macros' M4 rails. The macros dissipate 30 mW (estimates) in 56% of
+``dmap``'s die area, so the static drop is expected near 2.1 to 2.4%
+against the 3% limit. For trial A a second macro grid drops the M6 straps
+onto turned macros through a via stack (their rails run under the M5
+straps, which met them with one to six vias a net, against 327 to 868 with
+the stack). It stays in the flow, and finds no macro in either block's
+layout.
+
+Clock
+~~~~~
+
+The clock is built as in release 1.6 (Clock tree, Macro clock gates): each
+macro's gate stands at its tap point ahead of its tap buffer, with a pin
+buffer beside the macro, and the ECO stage balances leaves and macro leads
+on the routed extraction. The derivative's register tree is shallower than
+``dmap``'s (6,381 flops against 9,423). In trial A its registers were
+clocked 311 ps after the port at SS and 156 ps at FF, while the macros'
+branch (tap copies, gate, tap buffer, wire and pin buffer) took 255 to 285
+ps at SS, so the macros led by 26 to 57 ps at SS and 6 to 25 ps at FF from
+the best taps, against the 60 ps at FF that their input hold needs.
+
+A short chain of cells therefore stands between the clock port and the
+register tree's root (REGISTER_TREE_DELAY), and the macros' taps start at
+the port, ahead of it. Register-to-register paths share the chain, and the
+port budgets count from the registers' mean arrival, so neither changes.
+The paths into the macros' inputs and into their gates' enables share
+nothing of it, so they pay the whole added lead at SS (review row D6), and
+the macros' read data has that much less hold at FF, which rests on the
+typical-only SRAM view (D7). The chain is therefore sized for the lead at
+FF and no more: six BUFx4 gave 59 to 92 ps at FF in trial B, and four give
+65 to 80 ps in trial J, with 139 to 169 ps at SS.
+
+Legalizing can part a macro's gate from its tap buffer, which leaves the
+wire between them ungated and moves the macro's lead. Release 1.6 left one
+gate 52 um from its tap buffer (line store 8). The flow now moves a parted
+tap buffer back beside its gate after the tree's last legalization, and
+every later stage fails if a pair stands more than 8 um apart. This holds
+for both blocks, so ``dmap`` is laid out and signed off again.
+
+Repair and scan
+~~~~~~~~~~~~~~~
+
+In the derivative the kit's delay cells (HB1xp67 to HB4xp67) serve hold
+repair alone. In release 1.6 every repair step could use them, so placement
+used 565 of them as slow plain buffers, some on the scan enable net, and
+the scan enable tree, which replaced only buffers and inverters, reached
+5,501 of 9,543 loads directly. With the delay cells kept to hold repair,
+which comes after the tree is built, no delay cell stands on the scan
+enable net when the tree replaces its buffers, and the tree also traces
+through delay cells as a guard (D10). ``dmap`` keeps release 1.6's settings
+for both.
+
 RTL freeze
 ----------
 
