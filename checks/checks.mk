@@ -139,9 +139,11 @@ $(MEASURE_DIR)/bad_scan_shift.layout.v $(MEASURE_DIR)/bad_macro_shift.layout.v: 
 		> $(MEASURE_DIR)/bad_$*_netlist.log 2>&1 || { tail -20 $(MEASURE_DIR)/bad_$*_netlist.log; exit 1; }
 
 # scan shift
-# The harness shifts for the longest chain that the database can hold plus its compared bits.
+# The harness shifts for the longest chain that the database can hold plus its compared bits,
+# and must find the block's MACRO_COUNT macros.
 scan_shift = timeout $(SCAN_TIMEOUT) $(SIMULATE_SCAN) $(1) \
-	+scan_flops=$$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) +longest=$$(( $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) / 8 + 64 ))
+	+scan_flops=$$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) +longest=$$(( $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) / 8 + 64 )) \
+	+macros=$(MACRO_COUNT)
 
 SCAN_BENCH = tests/scan/dmap_scan_tb.sv tests/scan/dmap_scan_macro_monitor.sv
 

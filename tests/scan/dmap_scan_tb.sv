@@ -9,7 +9,6 @@ module dmap_scan_tb;
   localparam int CHAINS = 16;
   localparam real PERIOD_NS = 10.0;
   localparam int COMPARED_BITS = 256;
-  localparam int MACROS = 18;
   localparam string DUT_PATH = "dmap_scan_tb.dut.";
 
   // Both tester clocks run in phase, as the shift constraints assume.
@@ -69,6 +68,8 @@ module dmap_scan_tb;
 
   int longest = 2048;
   int scan_flops = -1;
+  // The block's macro count comes from its settings (+macros=N), and a run without it fails.
+  int macros = -1;
   int cycles;
   logic shifted [CHAINS][];
   logic seen [CHAINS][];
@@ -114,6 +115,7 @@ module dmap_scan_tb;
 
     void'($value$plusargs("longest=%d", longest));
     void'($value$plusargs("scan_flops=%d", scan_flops));
+    void'($value$plusargs("macros=%d", macros));
     cycles = longest + COMPARED_BITS;
     foreach (state[chain]) begin
       state[chain] = 32'h9E37_79B1 ^ (32'h0101_0101 * (chain + 1));
@@ -195,8 +197,10 @@ module dmap_scan_tb;
                                         name, edges, enabled, unknown_edges, unknown_enabled)};
       end
     end
-    if (dmap_scan_macros::names.size() != MACROS) begin
-      problems = {problems, $sformatf(" %0d macros found of %0d;", dmap_scan_macros::names.size(), MACROS)};
+    if (macros < 0) begin
+      problems = {problems, " no macro count given (+macros);"};
+    end else if (dmap_scan_macros::names.size() != macros) begin
+      problems = {problems, $sformatf(" %0d macros found of %0d;", dmap_scan_macros::names.size(), macros)};
     end
 
     // after the test
@@ -254,7 +258,7 @@ module dmap_scan_tb;
       $display("scan_shift: FAIL%s", problems);
     end else begin
       $display("scan_shift: PASS %0d chains of %0d to %0d flops, %0d in all, each read back at scan_out, %0d macros quiet, idle after the resets",
-               CHAINS, shortest, longest_seen, total, MACROS);
+               CHAINS, shortest, longest_seen, total, macros);
     end
     $finish;
   end
