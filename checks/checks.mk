@@ -2,7 +2,15 @@
 
 include tools/measure.mk
 
-MEASURE_DIR = build/measure
+# Each block has a measure folder and a spare list of its own, and takes its power workloads
+# from its own case set.
+MEASURE_DIR_dmap = build/measure
+MEASURE_DIR_dmap_taps4 = build/measure_taps4
+MEASURE_DIR = $(MEASURE_DIR_$(BLOCK))
+SPARE_LIST_dmap = doc/spare_cells.csv
+SPARE_LIST_dmap_taps4 = doc/spare_cells_taps4.csv
+CASE_ROOT := $(call case_root,$(DESIGN_JSON))
+
 # The newest layout database from placement on: the final one once the flow has written it
 # last, and otherwise the stage that a rerun has reached.
 ifndef MEASURE_DB
@@ -106,7 +114,7 @@ hold-buffers:
 # hand-off list of the spare cells
 # The list names the database it was written from, with a hash of its content, so that it
 # can be committed beside its generator after the release layout.
-SPARE_LIST = doc/spare_cells.csv
+SPARE_LIST = $(SPARE_LIST_$(BLOCK))
 spare-list:
 	@test -f "$(MEASURE_DB)" || { echo "spare-list: no layout database '$(MEASURE_DB)'"; exit 1; }
 	@mkdir -p $(MEASURE_DIR) && MEASURE_DB=$(MEASURE_DB) MEASURE_DB_HASH=$$(sha256sum < $(MEASURE_DB) | cut -d" " -f1) \
@@ -165,8 +173,8 @@ scan-shift-bad-reset: $(MEASURE_DIR)/dmap.v $(SCAN_BENCH)
 	@$(call refused,scan_shift,scan_shift_bad_reset,$(call scan_shift,$<) +no_reset_after_test,scan_shift: FAIL.*after the test)
 
 # bench runs on the netlists
-# Every bench run of design.json, four-state from power-up unknowns, on the synthesized
-# netlist as it stands in $(RUN) and on the routed one of the measured database.
+# Every bench run of the design description, four-state from power-up unknowns, on the
+# synthesized netlist as it stands in $(RUN) and on the routed one of the measured database.
 NETLIST_BENCH_DIR = $(MEASURE_DIR)/bench
 NETLIST_BENCH_TIMEOUT = 600
 netlist_copy = test -f $(RUN)/synth.v || { echo "netlist_bench: FAIL no synthesized netlist '$(RUN)/synth.v'"; exit 1; }; \
@@ -224,9 +232,9 @@ power_arguments = --idle $(word 1,$(1)) --p60 $(word 2,$(1)) --p120 $(word 3,$(1
 .PRECIOUS: $(POWER_DIR)/%.run.log $(POWER_DIR)/%.net.saif $(POWER_DIR)/%.pin.saif $(POWER_DIR)/%.rpt
 
 power-cases:
-	python3 tests/power/make_power_cases.py
+	python3 tests/power/make_power_cases.py --cases $(CASE_ROOT)
 
-$(POWER_DIR)/%.run.log: $(MEASURE_DIR)/dmap.v tests/cases/%/scenario.txt tests/power/dmap_power_top.sv
+$(POWER_DIR)/%.run.log: $(MEASURE_DIR)/dmap.v $(CASE_ROOT)/%/scenario.txt tests/power/dmap_power_top.sv
 	mkdir -p $(POWER_DIR)
 	timeout $(POWER_TIMEOUT) $(SIMULATE_POWER) $< +test=$* +period_ns=$(SIM_PERIOD_NS) > $@.part 2>&1 || \
 		{ tail -20 $@.part; exit 1; }
