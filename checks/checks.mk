@@ -277,7 +277,7 @@ POWER_SUMMARY = $(POWER_DIR)/summary.txt
 power: $(call power_reports,$(POWER_CASES)) $(POWER_DIR)/clock_gating.log
 	@rm -f $(POWER_SUMMARY)
 	@$(call verdict,power,power,python3 checks/power.py $(call power_arguments,$(call power_reports,$(POWER_CASES))) \
-		--summary $(POWER_SUMMARY) --clock-gating $(POWER_DIR)/clock_gating.log)
+		--block $(BLOCK) --summary $(POWER_SUMMARY) --clock-gating $(POWER_DIR)/clock_gating.log)
 
 # The activity, reports and summary of the last power run go out with the hand-off views. The
 # summary must name the database of this run, so that no older figures are sent.
@@ -296,7 +296,7 @@ power-views:
 	ls -l $(POWER_VIEWS)
 
 power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
-	@$(call refused,power,power_bad,python3 checks/power.py \
+	@$(call refused,power,power_bad,python3 checks/power.py --block $(BLOCK) \
 		$(call power_arguments,$(call power_reports,tests/cases/bad_power_cases.txt)),power_idle: FAIL)
 
 # The 120p activity again without the clock pin of one macro, written at each run.
@@ -308,7 +308,7 @@ power-macros-bad: $(call power_reports,$(POWER_CASES))
 	@mkdir -p $(POWER_BAD_DIR)
 	@python3 tests/cases/bad_power_saif.py $(POWER_DIR)/$(POWER_P120).pin.saif $(POWER_BAD_DIR)/no_macro_clock.pin.saif
 	@$(call power_report,$(POWER_BAD_DIR)/no_macro_clock.pin.saif,$(POWER_DIR)/$(POWER_P120).run.log,$(POWER_BAD_DIR)/no_macro_clock.rpt)
-	@$(call refused,power,power_macros_bad,python3 checks/power.py \
+	@$(call refused,power,power_macros_bad,python3 checks/power.py --block $(BLOCK) \
 		$(call power_arguments,$(power_macros_bad_reports)),power_macros: FAIL.*no activity on .*/clk in)
 
 # hand-off views

@@ -162,12 +162,13 @@ def table(title, header, rows):
     return lines
 
 
-def summary(reports, clock_gating, estimate):
+def summary(block, reports, clock_gating, estimate):
     p120 = reports["120p"]["cells"]["total"]
     first = reports["120p"]
+    title = f"{block} power at TT"
     lines = [
-        "dmap power at TT",
-        "================",
+        title,
+        "=" * len(title),
         "",
         f"Database: {first['database']}",
         f"Parasitics: {first['parasitics']}{estimate}",
@@ -245,6 +246,7 @@ def clock_gating_verdict(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--block", required=True, help="block that the summary names")
     parser.add_argument("--idle", required=True, help="power report of the idle workload")
     parser.add_argument("--p60", required=True, help="power report of the UHD 60p workload")
     parser.add_argument("--p120", required=True, help="power report of the UHD 120p workload")
@@ -290,7 +292,7 @@ def main():
         print(f"power_macros: PASS clock pins of {count} macros charged from the SAIF in every window")
 
     if arguments.summary and not macros_failed:
-        Path(arguments.summary).write_text(summary(reports, clock_gating_verdict(arguments.clock_gating), estimate))
+        Path(arguments.summary).write_text(summary(arguments.block, reports, clock_gating_verdict(arguments.clock_gating), estimate))
         print(f"power: table in {arguments.summary}")
 
     failed = macros_failed
