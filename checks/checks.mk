@@ -299,14 +299,18 @@ power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
 	@$(call refused,power,power_bad,python3 checks/power.py --block $(BLOCK) \
 		$(call power_arguments,$(call power_reports,tests/cases/bad_power_cases.txt)),power_idle: FAIL)
 
-# The 120p activity again without the clock pin of one macro, written at each run.
+# The 120p activity again without the clock pin of one vertical decimator line, written at
+# each run.
 POWER_BAD_DIR = $(POWER_DIR)/bad
+POWER_BAD_MACRO_dmap = u_vdec.g_line[4].u_line.u_ram
+POWER_BAD_MACRO_dmap_taps4 = u_vdec.g_line[2].u_line.u_ram
 POWER_P120 = $(call power_case,120p,$(POWER_CASES))
 power_macros_bad_reports = $(wordlist 1,2,$(call power_reports,$(POWER_CASES))) $(POWER_BAD_DIR)/no_macro_clock.rpt
 
 power-macros-bad: $(call power_reports,$(POWER_CASES))
 	@mkdir -p $(POWER_BAD_DIR)
-	@python3 tests/cases/bad_power_saif.py $(POWER_DIR)/$(POWER_P120).pin.saif $(POWER_BAD_DIR)/no_macro_clock.pin.saif
+	@python3 tests/cases/bad_power_saif.py --macro '$(POWER_BAD_MACRO_$(BLOCK))' \
+		$(POWER_DIR)/$(POWER_P120).pin.saif $(POWER_BAD_DIR)/no_macro_clock.pin.saif
 	@$(call power_report,$(POWER_BAD_DIR)/no_macro_clock.pin.saif,$(POWER_DIR)/$(POWER_P120).run.log,$(POWER_BAD_DIR)/no_macro_clock.rpt)
 	@$(call refused,power,power_macros_bad,python3 checks/power.py --block $(BLOCK) \
 		$(call power_arguments,$(power_macros_bad_reports)),power_macros: FAIL.*no activity on .*/clk in)

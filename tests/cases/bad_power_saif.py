@@ -15,7 +15,7 @@ def escaped(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--macro", default="u_vdec.g_line[4].u_line.u_ram")
+    parser.add_argument("--macro", required=True, help="instance name of the macro")
     parser.add_argument("--pin", default="clk")
     parser.add_argument("saif", help="pin-level SAIF file to copy")
     parser.add_argument("damaged", help="where the damaged copy goes")
