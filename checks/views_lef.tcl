@@ -9,9 +9,9 @@ if {$master eq "NULL"} {
     exit 1
 }
 
-# frozen outline, in um
-set outline_width 416.88
-set outline_height 209.52
+# The block's frozen outline in um, its core and the margin around it.
+set outline_width [expr {$::env(CORE_WIDTH) + 2 * $::env(CORE_MARGIN)}]
+set outline_height [expr {$::env(CORE_HEIGHT) + 2 * $::env(CORE_MARGIN)}]
 # clk and rst_n enter within this share of the width from the middle of the south edge
 set middle_share 0.05
 
