@@ -9,6 +9,9 @@ MEASURE_DIR_dmap_taps4 = build/measure_taps4
 MEASURE_DIR = $(MEASURE_DIR_$(BLOCK))
 SPARE_LIST_dmap = doc/spare_cells.csv
 SPARE_LIST_dmap_taps4 = doc/spare_cells_taps4.csv
+ifeq ($(and $(MEASURE_DIR_$(BLOCK)),$(SPARE_LIST_$(BLOCK))),)
+$(error checks/checks.mk has no measure folder or spare list for block '$(BLOCK)')
+endif
 CASE_ROOT := $(call case_root,$(DESIGN_JSON))
 
 # The newest layout database from placement on: the final one once the flow has written it
