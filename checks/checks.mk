@@ -2,7 +2,18 @@
 
 include tools/measure.mk
 
-MEASURE_DIR = build/measure
+# Each block has a measure folder and a spare list of its own, and takes its power workloads
+# from its own case set.
+MEASURE_DIR_dmap = build/measure
+MEASURE_DIR_dmap_taps4 = build/measure_taps4
+MEASURE_DIR = $(MEASURE_DIR_$(BLOCK))
+SPARE_LIST_dmap = doc/spare_cells.csv
+SPARE_LIST_dmap_taps4 = doc/spare_cells_taps4.csv
+ifeq ($(and $(MEASURE_DIR_$(BLOCK)),$(SPARE_LIST_$(BLOCK))),)
+$(error checks/checks.mk has no measure folder or spare list for block '$(BLOCK)')
+endif
+CASE_ROOT := $(call case_root,$(DESIGN_JSON))
+
 # The newest layout database from placement on: the final one once the flow has written it
 # last, and otherwise the stage that a rerun has reached.
 ifndef MEASURE_DB
@@ -106,7 +117,7 @@ hold-buffers:
 # hand-off list of the spare cells
 # The list names the database it was written from, with a hash of its content, so that it
 # can be committed beside its generator after the release layout.
-SPARE_LIST = doc/spare_cells.csv
+SPARE_LIST = $(SPARE_LIST_$(BLOCK))
 spare-list:
 	@test -f "$(MEASURE_DB)" || { echo "spare-list: no layout database '$(MEASURE_DB)'"; exit 1; }
 	@mkdir -p $(MEASURE_DIR) && MEASURE_DB=$(MEASURE_DB) MEASURE_DB_HASH=$$(sha256sum < $(MEASURE_DB) | cut -d" " -f1) \
@@ -139,9 +150,11 @@ $(MEASURE_DIR)/bad_scan_shift.layout.v $(MEASURE_DIR)/bad_macro_shift.layout.v: 
 		> $(MEASURE_DIR)/bad_$*_netlist.log 2>&1 || { tail -20 $(MEASURE_DIR)/bad_$*_netlist.log; exit 1; }
 
 # scan shift
-# The harness shifts for the longest chain that the database can hold plus its compared bits.
+# The harness shifts for the longest chain that the database can hold plus its compared bits,
+# and must find the block's MACRO_COUNT macros.
 scan_shift = timeout $(SCAN_TIMEOUT) $(SIMULATE_SCAN) $(1) \
-	+scan_flops=$$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) +longest=$$(( $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) / 8 + 64 ))
+	+scan_flops=$$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) +longest=$$(( $$(grep -c '^ *SDF[HL]x[0-9]*_ASAP7' $(1)) / 8 + 64 )) \
+	+macros=$(MACRO_COUNT)
 
 SCAN_BENCH = tests/scan/dmap_scan_tb.sv tests/scan/dmap_scan_macro_monitor.sv
 
@@ -163,8 +176,8 @@ scan-shift-bad-reset: $(MEASURE_DIR)/dmap.v $(SCAN_BENCH)
 	@$(call refused,scan_shift,scan_shift_bad_reset,$(call scan_shift,$<) +no_reset_after_test,scan_shift: FAIL.*after the test)
 
 # bench runs on the netlists
-# Every bench run of design.json, four-state from power-up unknowns, on the synthesized
-# netlist as it stands in $(RUN) and on the routed one of the measured database.
+# Every bench run of the design description, four-state from power-up unknowns, on the
+# synthesized netlist as it stands in $(RUN) and on the routed one of the measured database.
 NETLIST_BENCH_DIR = $(MEASURE_DIR)/bench
 NETLIST_BENCH_TIMEOUT = 600
 netlist_copy = test -f $(RUN)/synth.v || { echo "netlist_bench: FAIL no synthesized netlist '$(RUN)/synth.v'"; exit 1; }; \
@@ -222,9 +235,9 @@ power_arguments = --idle $(word 1,$(1)) --p60 $(word 2,$(1)) --p120 $(word 3,$(1
 .PRECIOUS: $(POWER_DIR)/%.run.log $(POWER_DIR)/%.net.saif $(POWER_DIR)/%.pin.saif $(POWER_DIR)/%.rpt
 
 power-cases:
-	python3 tests/power/make_power_cases.py
+	python3 tests/power/make_power_cases.py --cases $(CASE_ROOT)
 
-$(POWER_DIR)/%.run.log: $(MEASURE_DIR)/dmap.v tests/cases/%/scenario.txt tests/power/dmap_power_top.sv
+$(POWER_DIR)/%.run.log: $(MEASURE_DIR)/dmap.v $(CASE_ROOT)/%/scenario.txt tests/power/dmap_power_top.sv
 	mkdir -p $(POWER_DIR)
 	timeout $(POWER_TIMEOUT) $(SIMULATE_POWER) $< +test=$* +period_ns=$(SIM_PERIOD_NS) > $@.part 2>&1 || \
 		{ tail -20 $@.part; exit 1; }
@@ -267,7 +280,7 @@ POWER_SUMMARY = $(POWER_DIR)/summary.txt
 power: $(call power_reports,$(POWER_CASES)) $(POWER_DIR)/clock_gating.log
 	@rm -f $(POWER_SUMMARY)
 	@$(call verdict,power,power,python3 checks/power.py $(call power_arguments,$(call power_reports,$(POWER_CASES))) \
-		--summary $(POWER_SUMMARY) --clock-gating $(POWER_DIR)/clock_gating.log)
+		--block $(BLOCK) --summary $(POWER_SUMMARY) --clock-gating $(POWER_DIR)/clock_gating.log)
 
 # The activity, reports and summary of the last power run go out with the hand-off views. The
 # summary must name the database of this run, so that no older figures are sent.
@@ -286,19 +299,23 @@ power-views:
 	ls -l $(POWER_VIEWS)
 
 power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
-	@$(call refused,power,power_bad,python3 checks/power.py \
+	@$(call refused,power,power_bad,python3 checks/power.py --block $(BLOCK) \
 		$(call power_arguments,$(call power_reports,tests/cases/bad_power_cases.txt)),power_idle: FAIL)
 
-# The 120p activity again without the clock pin of one macro, written at each run.
+# The 120p activity again without the clock pin of one vertical decimator line, written at
+# each run.
 POWER_BAD_DIR = $(POWER_DIR)/bad
+POWER_BAD_MACRO_dmap = u_vdec.g_line[4].u_line.u_ram
+POWER_BAD_MACRO_dmap_taps4 = u_vdec.g_line[2].u_line.u_ram
 POWER_P120 = $(call power_case,120p,$(POWER_CASES))
 power_macros_bad_reports = $(wordlist 1,2,$(call power_reports,$(POWER_CASES))) $(POWER_BAD_DIR)/no_macro_clock.rpt
 
 power-macros-bad: $(call power_reports,$(POWER_CASES))
 	@mkdir -p $(POWER_BAD_DIR)
-	@python3 tests/cases/bad_power_saif.py $(POWER_DIR)/$(POWER_P120).pin.saif $(POWER_BAD_DIR)/no_macro_clock.pin.saif
+	@python3 tests/cases/bad_power_saif.py --macro '$(POWER_BAD_MACRO_$(BLOCK))' \
+		$(POWER_DIR)/$(POWER_P120).pin.saif $(POWER_BAD_DIR)/no_macro_clock.pin.saif
 	@$(call power_report,$(POWER_BAD_DIR)/no_macro_clock.pin.saif,$(POWER_DIR)/$(POWER_P120).run.log,$(POWER_BAD_DIR)/no_macro_clock.rpt)
-	@$(call refused,power,power_macros_bad,python3 checks/power.py \
+	@$(call refused,power,power_macros_bad,python3 checks/power.py --block $(BLOCK) \
 		$(call power_arguments,$(power_macros_bad_reports)),power_macros: FAIL.*no activity on .*/clk in)
 
 # hand-off views
