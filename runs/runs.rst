@@ -83,6 +83,11 @@ real tracks, and DRC is the router's markers.
    r10  026-release-1.6-trials        final       +40.4     0         +13.1                                       9722fd1+
    r11  026-release-1.6-trials        final       +35.6     0         +11.0                                       064b1ef+
    027  027-release-1.6               GDS         +35.5     0         +11.1      0         0    60,307  54,685    1d30325
+   A    028-taps4-outline-trials      global      +22.0     0         +11.6      0                        30,594    94a0f79+
+   B    028-taps4-outline-trials      GDS         +53.4     0         +11.1      0         0    39,132  31,007    94a0f79+
+   C    028-taps4-outline-trials      global      +15.6     0         +10.6      0                        30,776    013f37d+
+   J    028-taps4-outline-trials      GDS         +42.5     0         +11.0      0         0    38,664  30,936    013f37d+
+   029  029-release-1.7-dmap          GDS         +35.3     0         +9.7       0         0    60,743  54,690    013f37d
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -133,3 +138,10 @@ where the trial's layout was still at hand; a blank was not read. Run
 027 is release 1.6, r7's flow from a clean checkout, with the same
 ``final.def`` (SHA-256 ``77f58582...``); sign-off read +36.4 ps of setup
 and +10.4 ps of hold.
+Rows A, B, C and J are the derivative ``dmap_taps4``'s outline trials (run
+028), built from the commit named with the settings of the trial on top;
+trial A stopped at pin access in detailed routing. Their overflow against
+the router's adjusted capacity was 4, 13, 1 and 8 tracks. Run 029 is release
+1.7's ``dmap``, laid out again with the macro tap step (``final.def``
+SHA-256 ``60fff5e9...``); sign-off read +40.5 ps of setup and +8.9 ps of
+hold.

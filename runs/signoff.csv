@@ -4,19 +4,19 @@ dmap,bench_latency_slack_cycles,5
 dmap,bench_mpixels_per_s,1351.4
 dmap,bench_power_from_ns,620937
 dmap,bench_power_to_ns,654237
-dmap,cell_area_um2,9164.48
+dmap,cell_area_um2,9170.12
 dmap,core_area_um2,84657.3
 dmap,die_area_um2,87344.7
 dmap,excepted_endpoints,346
 dmap,exceptions,18
-dmap,hold_slack_ns,0.010411
+dmap,hold_slack_ns,0.008901
 dmap,max_delays_ns,0.74
 dmap,period_ns,0.74
-dmap,power_mw,98.7264
-dmap,setup_slack_ns,0.036388
+dmap,power_mw,98.5596
+dmap,setup_slack_ns,0.040549
 dmap,synth_cells,49276
 dmap,timed_endpoints,39469
-dmap,wire_length_um,722329
+dmap,wire_length_um,722061
 dmap-checksum,bench_cycles,925768
 dmap-checksum,bench_latency_slack_cycles,5
 dmap-checksum,bench_mpixels_per_s,1351.4
