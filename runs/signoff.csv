@@ -53,3 +53,21 @@ dmap-frame-done,setup_slack_ns,0.021166
 dmap-frame-done,synth_cells,49276
 dmap-frame-done,timed_endpoints,39467
 dmap-frame-done,wire_length_um,651428
+dmap_taps4,bench_cycles,909308
+dmap_taps4,bench_latency_slack_cycles,11
+dmap_taps4,bench_mpixels_per_s,1351.4
+dmap_taps4,bench_power_from_ns,608758
+dmap_taps4,bench_power_to_ns,653158
+dmap_taps4,cell_area_um2,5873.03
+dmap_taps4,core_area_um2,44099.3
+dmap_taps4,die_area_um2,49314.5
+dmap_taps4,excepted_endpoints,346
+dmap_taps4,exceptions,18
+dmap_taps4,hold_slack_ns,0.010991
+dmap_taps4,max_delays_ns,0.74
+dmap_taps4,period_ns,0.74
+dmap_taps4,power_mw,76.0889
+dmap_taps4,setup_slack_ns,0.047605
+dmap_taps4,synth_cells,31803
+dmap_taps4,timed_endpoints,26899
+dmap_taps4,wire_length_um,447654
