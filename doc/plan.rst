@@ -1392,6 +1392,41 @@ specification and of releases 1.4 and 1.5 still holds.
    checkout
    =============================================  ==============================  ================================
 
+Release 1.7 targets
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 adds the derivative ``dmap_taps4`` (Derivative at TAPS = 4) as
+a second block and signs it off. ``dmap`` keeps every target of release
+1.6, and is laid out and signed off again because the macro tap step
+changed its layout. The derivative's targets are the specification's,
+with release 1.6's own figures as aims where the specification gives none.
+
+.. table:: Release 1.7 targets of dmap_taps4
+
+   =============================================  ==============================  ================================
+   figure                                         dmap, release 1.6 (run 027)     dmap_taps4 target
+   =============================================  ==============================  ================================
+   sign-off                                       SIGNOFF PASS                    SIGNOFF PASS from a clean
+                                                                                  checkout, the lock included
+   die area; aspect                               87,345 um2; 2:1                 at most 49,500 um2 at 62%
+                                                                                  (within half a point); about 2:1
+   throughput; latency                            1,351.4 Mpixel/s; 7 lines +     at least 1,188 Mpixel/s; at
+                                                  59 cycles                       most 4 lines + 64 cycles
+   coverage; mutants                              100%, 100%; 29/30, 19/20        90%, aim 100%; 85% and 70%,
+                                                                                  aim 29/30 and 19/20
+   standard cells idle; 60p of 120p               8.3%; 54.7%                     at most 15% (plan 10%); at
+                                                                                  most 60%
+   gated flops; macro clocks gated                97.3%; 18 of 18                 at least 95%; 12 of 12
+   sign-off workload power; SLVT share            98.7 mW; 22.1%                  at most 80 mW; at most 35%
+   macro lead at FF, routed; register spread      62.8 ps; 16.5 ps; 33.63 ps      at least 60 ps; at most 20 ps;
+   (tree report); sign-off clock skew                                             at most 40 ps
+   hold buffers; layout growth                    2,612; 20.0%                    at most 2,000 (aim); about 20%
+   port skew; IR drop                             16.4 ps; 1.75%                  at most 20.7 ps; at most 3%
+   scan chains; macros in shift                   16 of 588 to 589; quiet         16 within 5%; quiet
+   rebuilt database                               same final.def                  same final.def from two clean
+                                                                                  builds
+   =============================================  ==============================  ================================
+
 Derivative at TAPS = 4
 ----------------------
 
