@@ -1612,7 +1612,9 @@ for both.
 RTL freeze
 ----------
 
-The RTL is frozen as of the change that set TAPS = 10. The die outline that
+The RTL is frozen as of the change that set TAPS = 10. From release 1.7 the
+default comes from the define ``DMAP_TAPS``, 10 when it is not given, so
+that the derivative builds from the same files at 4. The die outline that
 62% utilization gave at the floorplan is 416.88 x 209.52 um (core 412.56 x
 205.20 um, 2.16 um from the die edge on every side). A later change to the
 RTL needs a reason from a report, a review finding or a failing test, and

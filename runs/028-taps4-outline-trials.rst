@@ -128,7 +128,7 @@ Clock skew 31.5 ps, clock slew 35.6 ps, port skew 13.9 ps, insertion 428
 ps (trial B: setup +58.2 ps, hold +10.9 ps, skew 35.3 ps). The flow's tree
 report read a register spread of 18.6 ps at SS; on the routed extraction
 the ECO stage read 29.9 ps before its leaf balance and 32.2 ps after it,
-so the balance did not help here. Trial J placed 38,664 cells (+21.6% over
+so the balance did not help here. Trial J placed 38,652 cells besides its 12 macros (+21.5% over
 synthesis, +19.5% without the 660 spares), with 1,926 hold buffers, and
 16.8% SLVT. Its synthesized and routed netlists were proved equal to the
 RTL at TAPS = 4 by the equivalence check (25 and 27 s).

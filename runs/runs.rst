@@ -84,10 +84,11 @@ real tracks, and DRC is the router's markers.
    r11  026-release-1.6-trials        final       +35.6     0         +11.0                                       064b1ef+
    027  027-release-1.6               GDS         +35.5     0         +11.1      0         0    60,307  54,685    1d30325
    A    028-taps4-outline-trials      global      +22.0     0         +11.6      0                        30,594    94a0f79+
-   B    028-taps4-outline-trials      GDS         +53.4     0         +11.1      0         0    39,132  31,007    94a0f79+
+   B    028-taps4-outline-trials      GDS         +53.4     0         +11.1      0         0    39,120  31,007    94a0f79+
    C    028-taps4-outline-trials      global      +15.6     0         +10.6      0                        30,776    013f37d+
-   J    028-taps4-outline-trials      GDS         +42.5     0         +11.0      0         0    38,664  30,936    013f37d+
+   J    028-taps4-outline-trials      GDS         +42.5     0         +11.0      0         0    38,652  30,936    013f37d+
    029  029-release-1.7-dmap          GDS         +35.3     0         +9.7       0         0    60,743  54,690    013f37d
+   030  030-release-1.7-taps4         GDS         +42.5     0         +11.0      0         0    38,652  30,936    54d9778
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -130,7 +131,9 @@ database (run 024); their slacks are the ECO script's extraction of the
 whole block, and their cells and area are release 1.4's, since a
 metal-only ECO adds none. Run 025 is release 1.5, e6's script from a clean
 checkout, with the same ``final.def`` (SHA-256 ``208a5081...``); sign-off
-read +21.2 ps of setup and +9.9 ps of hold.
+read +21.2 ps of setup and +9.9 ps of hold. Run 030 is release 1.7's ``dmap_taps4``, trial J's flow from a
+clean checkout (``final.def`` SHA-256 ``515d3ebf...``); sign-off read +47.6
+ps of setup and +11.0 ps of hold.
 Rows f0 to r11 are release 1.6's trials on the folded RTL (run 026), each to
 the final layout, with 1,200 spare cells among their cells. Overflow and
 router markers were read for f0, h1, r1 and r7 only, and cells and area
@@ -144,4 +147,6 @@ trial A stopped at pin access in detailed routing. Their overflow against
 the router's adjusted capacity was 4, 13, 1 and 8 tracks. Run 029 is release
 1.7's ``dmap``, laid out again with the macro tap step (``final.def``
 SHA-256 ``60fff5e9...``); sign-off read +40.5 ps of setup and +8.9 ps of
-hold.
+hold. Run 030 is release 1.7's ``dmap_taps4``, trial J's flow from a
+clean checkout (``final.def`` SHA-256 ``515d3ebf...``); sign-off read +47.6
+ps of setup and +11.0 ps of hold.
