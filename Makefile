@@ -22,8 +22,11 @@ SHELL = /bin/bash
 RUN ?= build/$(BLOCK)
 LOGS = $(RUN)/logs
 REPORTS = $(RUN)/reports
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-RTL_DEFINES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
+# The sources and defines are exported to the flow's scripts. They are always taken from the
+# block's design description, never from the environment, since a make that builds one block
+# calls make for the other (make ci) with its own exported.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
 export RTL_FILES RTL_DEFINES
 
 # A stage is redone when the content of its inputs changes, not their dates: each stage
