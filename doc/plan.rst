@@ -1457,6 +1457,13 @@ The RTL reads TAPS from the define ``DMAP_TAPS``, which is 10 when it is not
 given, so ``dmap`` builds from exactly what it built before. ``make
 BLOCK=dmap_taps4`` builds the derivative through the same flow library.
 
+No unit's pipeline depth follows TAPS, so the pipeline is 45 cycles as in
+``dmap``, and an HD pixel (x, y) leaves 4 line periods plus 53 cycles after
+input pixel (2x, 2y): the horizontal look-ahead of TAPS = 4 pixels, the 4
+of the chroma filter and the 3x3 window, and the pipeline (59 cycles at
+TAPS = 10). The testbench measures the same figure at 120p and 60p line
+timing, 11 cycles inside the bound.
+
 Size
 ~~~~
 
