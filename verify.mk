@@ -259,15 +259,27 @@ unit-faults:
 	$(foreach fault,$(UNIT_FAULTS),$(call unit_fault,$(fault)))
 
 # The test command: every target below runs even when an earlier one fails, and the
-# closing line counts them. The case sets and the wrong-TAPS runs are checked once, both
-# layouts are built side by side at their pinned thread counts, and then every block's
-# targets run, which find their layout built.
-CI_SHARED_TARGETS = cases-check bench-wrong-taps ci-layouts
-CI_TARGETS = model-test bench bench-faults unit unit-faults sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
-	signoff-function synth place early check check-bad-floorplan gds check-route check-bad-route macro-taps macro-taps-bad \
+# closing line counts them. The case sets, the wrong-TAPS runs and the fault patches of the
+# unit benches (which take no TAPS) are checked once, both layouts are built side by side at
+# their pinned thread counts, the sign-off command's function checks of both blocks run side
+# by side, and then every block's other targets run, which find their layout built.
+CI_SHARED_TARGETS = cases-check bench-wrong-taps unit-faults ci-layouts ci-function
+CI_TARGETS = model-test bench bench-faults unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
+	synth place early check check-bad-floorplan gds check-route check-bad-route macro-taps macro-taps-bad \
 	spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset scan-shift-bad-macro netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 CI_BLOCKS = dmap dmap_taps4
+
+# the sign-off command's function checks of both blocks at once, each with its log
+.PHONY: ci-function
+ci-function:
+	@mkdir -p build
+	@for block in $(CI_BLOCKS); do \
+		$(MAKE) --no-print-directory BLOCK=$$block signoff-function > build/ci-function-$$block.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for block in $(CI_BLOCKS); do echo "-- $$block"; grep -h "^PASS\|^FAIL\|^ERROR\|SIGNOFF" build/ci-function-$$block.log; done; \
+	exit $$failed
 
 # both blocks to GDS at once, each with its log
 .PHONY: ci-layouts
