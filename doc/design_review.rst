@@ -496,7 +496,7 @@ D10).
          coefficients, so every run, gate                    description; the TAPS = 10 cases stay.          (make bench-wrong-taps)
          simulation, coverage, mutants, power
          and both bench goals fail at TAPS = 4.
-   D2    The plan ruled out 2:1 at 62% by         medium    The mixed arrangement is the first outline      run 028, trial A
+   D2    The plan ruled out 2:1 at 62% by          medium    The mixed arrangement is the first outline      run 028, trial A
          putting all eight banks in one row;                 trial, with pin access and the grid's via
          six standing banks, two turned banks                stack onto turned macros shown at global and
          and four turned line macros fit a                   detailed route; the standing 1.6:1 outline is
@@ -526,9 +526,9 @@ D10).
          -104.9 ps at the detail macro's
          address.
    D7    With a 100 ps lead at FF the read data    medium    The lead at FF is held near the 60 to 80 ps     run 028, trial J; figures marked
-         hold of the macros' outputs rests on              that the input hold needs, and the plan marks   as estimates
-         the typical-only SRAM view (218 ps at              the read hold as an estimate on the typical
-         every corner): a real FF access under              view.
+         hold of the macros' outputs rests on                that the input hold needs, and the plan marks   as estimates
+         the typical-only SRAM view (218 ps at               the read hold as an estimate on the typical
+         every corner): a real FF access under               view.
          150 ps would fail.
    D8    The plan expects 2.1 to 2.4% of the 3%    medium    The integration notes give the derivative's     sign-off IR figure of the release
          static drop, leaving the chip's grid                share, measured at sign-off.                    run

@@ -46,8 +46,8 @@ Outline trials
    A      mixed, 307.80 x 153.90 um (2.0)      4          398        +187.1      +22.0        +11.6        no access point on
                                                                                                            860 macro pins
    B      standing, bank columns either side   13         530        +250.1      +45.3        +9.5         0 violations
-          of the interpolator, 274.10 x 172.80
-          um (1.59)
+          of the interpolator, 274.10 x
+          172.80 um (1.59)
    C      standing, both bank columns west     1          475        +224.8      +15.6        +10.6        not run
           (review row D3), 274.10 x 172.80 um
    J      B with four cells ahead of the       8          531        +267.4      +36.2        +9.3         0 violations
@@ -98,14 +98,14 @@ the chain was cut from six cells (B) to four (J):
 
 .. table:: Macro lead over their own registers, tree stage after repair
 
-   =====  ===========================  ===========  ===========  ==========================
-   trial  cells ahead of the register  lead at SS   lead at FF   register mean at SS
-          tree                         (ps)         (ps)         (ps)
-   =====  ===========================  ===========  ===========  ==========================
-   A      none                         26 to 57     6 to 25      311.4
-   B      six BUFx4                    156 to 203   59 to 92     525.4
-   J      four BUFx4                   139 to 169   65 to 80     473.6
-   =====  ===========================  ===========  ===========  ==========================
+   =====  ============================  ===========  ===========  ==========================
+   trial  cells ahead of the register   lead at SS   lead at FF   register mean at SS
+          tree                          (ps)         (ps)         (ps)
+   =====  ============================  ===========  ===========  ==========================
+   A      none                          26 to 57     6 to 25      311.4
+   B      six BUFx4                     156 to 203   59 to 92     525.4
+   J      four BUFx4                    139 to 169   65 to 80     473.6
+   =====  ============================  ===========  ===========  ==========================
 
 Every gate stood within 3.0 um of its tap buffer in trial J, at the tree,
 global route and ECO stages (the flow's new check, at most 8 um).

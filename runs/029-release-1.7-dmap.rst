@@ -1,5 +1,5 @@
 029: release 1.7, dmap laid out again with each macro's gate beside its tap buffer
-=================================================================================
+==================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of commit
 013f37d beside the locked limits, testbench and cases: it synthesized the

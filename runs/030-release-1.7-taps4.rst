@@ -48,8 +48,8 @@ Sign-off
    die area; aspect                        at most 49,500 um2; 2:1      49,314 um2; 1.59:1           87,345 um2; 1.99:1
    utilization at the floorplan            62% within half a point      62.3%                        62.1% (frozen outline)
    DRC judged (stock); LVS; equivalence    0; pass; pass                0 (42,659); pass; pass       0 (76,166); pass; pass
-   throughput; latency                     1,188 Mpixel/s; 4 lines +    1,351.4; 4 lines + 53 cycles 1,351.4; 7 lines + 59
-                                           64 cycles (7 for dmap)       (11 to spare)                cycles
+   throughput; latency                     1,188 Mpixel/s; 4 lines +    1,351.4; 4 lines + 53        1,351.4; 7 lines + 59
+                                           64 cycles (7 for dmap)       cycles (11 to spare)         cycles
    coverage; mutants                       90% (aim 100%); 85%, 70%     100%, 100%; 29/30, 18/20     100%, 100%; 29/30, 19/20
                                            (aim 29/30, 19/20)
    gate simulation; bench on netlists      all runs                     24 of 24; 24 of 24           24 of 24; 24 of 24
