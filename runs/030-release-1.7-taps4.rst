@@ -70,6 +70,39 @@ Sign-off
                                                                         030)                         run 029)
    ======================================  ===========================  ===========================  ===========================
 
+Closure by class
+----------------
+
+The flow's final timing (extracted wires at SS) leaves the worst setup paths
+in the vertical filter's hand-over to the matrix (+42.5 ps,
+``u_vdec.vcol_pixel[37]`` to ``u_matrix.cr_carry[20]``) and in the gamut
+mapper's lerp stages (+48.9 and +53.2 ps); the table read, from every bank
+to its interpolator register, kept 267 ps at global route (run 028, trial
+J). The ECO stage read setup +42.5 ps before and after its repair, removed
+887 of 2,284 hold buffers, and took the register spread on the extraction
+from 29.9 to 32.2 ps, so its leaf balance did not help this tree; sign-off's
+skew (31.5 ps) and ``make clock-tree`` (31.7 ps) agree.
+
+.. table:: Hold buffers by endpoint class (``make hold-buffers``)
+
+   =======================================  =======
+   class                                    buffers
+   =======================================  =======
+   register to register (549 in the gamut   950
+   mapper, 124 detail, 115 horizontal, 106
+   vertical decimator)
+   from macro outputs                       469
+   scan paths                               339
+   port inputs (81 on ``s_axis_tdata``)     150
+   macro inputs                             18
+   in all                                   1,926
+   =======================================  =======
+
+Reads from the macros take 469, 24%, against 106 of 2,659 in ``dmap``,
+with leads at FF of the same size (62 to 81 against 62 to 76 ps); the
+cause was not traced. The read data's hold at FF rests on the typical-only
+SRAM view (review row D7).
+
 What missed, and why
 --------------------
 
