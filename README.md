@@ -324,11 +324,13 @@ BLOCK=dmap_taps4`, with results under `build/BLOCK/`.
   and its three damaged copies, the bench runs four-state on both netlists
   and a damaged netlist, and equivalence of both netlists with the RTL and
   two damaged netlists. `.ci/run` installs what it needs and calls it; with
-  an empty HOME it passed 69 of 69 targets in a clean clone of 3bf5d1e in 67
-  minutes on an otherwise idle machine, both `final.def` files equal to the
-  release runs' (60fff5e9... and 515d3ebf...). From b0bfd1f the two blocks'
-  sign-off function checks run side by side and the unit fault patches
-  once (67 targets), aiming at the 60 minutes asked for.
+  an empty HOME it passed 67 of 67 targets in a clean clone of 44cfdd7 in
+  54 minutes on an otherwise idle machine (the two blocks' layouts 5
+  minutes side by side, their sign-off function checks 13 minutes side by
+  side), and both `final.def` files equal the release runs' (60fff5e9...
+  and 515d3ebf...). Before the function checks ran side by side (b0bfd1f),
+  69 of 69 passed in a clean clone of 3bf5d1e in 67 minutes. The commits
+  after 44cfdd7 change documents and records alone.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make ci` and `make signoff` run it.
