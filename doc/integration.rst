@@ -13,8 +13,9 @@ Placement and pins
 
 Video enters on the west edge and leaves on the east edge. APB and scan pins
 are on the north edge, and ``clk`` and ``rst_n`` enter at the middle of the
-south edge. Signals use M1 to M7. M8 and M9 carry the block's power mesh,
-and its supply pins are its M9 straps. The block is placed in R0, as its
+south edge. Signals use M1 to M7, and the power grid (Power grid and drop)
+takes M1, M2 and M5 to M9, with M8 and M9 for power alone. The block's supply
+pins are its M9 straps. The block is placed in R0, as its
 views were written.
 
 The four channels stack north to south in one column of the video row, each
@@ -98,8 +99,10 @@ output delays of 0 ps that the block's constraints assume.
 Power grid and drop
 -------------------
 
-The grid runs from M1 rails through M5 and M6 straps to an M8 and M9 mesh.
-The block's supply pins are its M9 straps, 19 for VDD and 20 for VSS.
+The grid has M1 and M2 rails on every row, M5 and M6 straps every 5.4 um,
+and an M7, M8 and M9 mesh every 21.6 um. The M5 straps cross every macro
+and drop onto its M4 rails. Both blocks have this grid. The block's supply
+pins are its M9 straps, 19 for VDD and 20 for VSS.
 Sign-off's static analysis takes each strap as fed along its whole length,
 and finds a drop of 1.70% (11.92 mV) on the worse rail at the 120p workload
 (run 029; 1.75% in release 1.6, 1.21% in releases 1.4 and 1.5). The worst point lies at the row

@@ -47,8 +47,8 @@ line the pixels must arrive on consecutive cycles, TVALID held from the first
 pixel to TLAST. Lines and frames are separated by blanking:
 
 - at least 32 cycles without TVALID after each TLAST;
-- at least TAPS/2 + 3 line periods without TVALID between the last line of a
-  frame and the next start of frame;
+- at least (TAPS/2 + 3) LP cycles without TVALID from the last TLAST of a
+  frame to the next start of frame;
 - a line period of at most 65,535 cycles.
 
 TUSER marks the first pixel of a frame and TLAST the last pixel of each line.
@@ -69,14 +69,19 @@ even columns and Cr at odd ones, both from the even column, so that each line
 starts with Cb. Codes lie in 4 to 1019. A line has WIDTH/2 pixels, sent one
 every second cycle, and a frame ceil(R/2) lines, where R is the number of
 rows that the frame received (HEIGHT in normal operation). TVALID is 0 between
-pixels. TDATA holds its last value while TVALID is 0. TUSER and TLAST also
-hold, except that a core reset clears them with TVALID. In a four-state
+pixels. TDATA holds its last value while TVALID is 0, except that it may
+change once within four ``clk`` cycles of ``rst_n`` falling, in the cycle in
+which the reset clears TVALID. TUSER and TLAST also hold, except that a core
+reset clears them with TVALID. In a four-state
 simulation from power-up unknowns, TVALID is known in every cycle once a core
 reset has acted, and no transfer carries an unknown bit.
 
 Each HD pixel (x, y) leaves a fixed number of cycles after input pixel
 (2x, 2y), TAPS/2 + 2 line periods plus at most 64 cycles, as derived in the
-plan (Latency).
+plan (Latency). The count runs from the ``clk`` edge that samples the input
+pixel to the ``clk`` edge at which the HD pixel is sampled at the output, so
+one register counts 1. It is exactly 7 line periods plus 59 cycles at
+TAPS = 10 and 4 line periods plus 53 cycles at TAPS = 4.
 
 APB
 ---
@@ -110,14 +115,17 @@ Registers
    0x000   ID               RO      [31:0] 0x444D4150                                             0x444D4150
    0x004   TAPS             RO      [3:0] TAPS                                                    TAPS
    0x008   CTRL             RW      [0] RUN                                                       0
-   0x00C   STATUS           RO/W1C  [0] IDLE (RO), [1] FRAME (RO, a frame is open or flushing),   0x00000001
+   0x00C   STATUS           RO/W1C  [0] IDLE (RO), [1] FRAME (RO, 1 while a frame is open, a      0x00000001
+                                    flush, fill or edge run is going, or fewer than 128 cycles
+                                    have passed since the last slot; IDLE = ~RUN & ~FRAME),
                                     [8] SHORT_LINE, [9] LONG_LINE, [10] GAP, [11] SHORT_HBLANK,
                                     [12] EARLY_SOF, [13] TIMEOUT, [14] SHORT_VBLANK,
                                     [15] NO_SOF, [16] FRAME_DONE (release 1.5 on); writing 1
                                     clears an error bit or FRAME_DONE
    0x010   FRAME_SIZE       cfg     [12:0] WIDTH (16 to 4096, a multiple of 4),                   0x08700F00
                                     [28:16] HEIGHT (16 to 4096, even); other values refused
-   0x014   LINE_PERIOD      RO      [15:0] last measured line period LP                           0x0000FFFF
+   0x014   LINE_PERIOD      RO      [15:0] last measured line period LP, 65,535 from a frame's    0x0000FFFF
+                                    opening until its second line starts
    0x018   OUT_CHECKSUM     RO      [31:0] CRC-32 of the last complete output frame (release      0x00000000
                                     1.1 on)
    0x01C   OUT_FRAMES       RO      [15:0] complete output frames since the core reset, wrapping  0x00000000
@@ -197,7 +205,8 @@ Its output then holds HEIGHT/2 lines, and the frame's words run from the
 transfer with TUSER to the transfer with TLAST of HD line HEIGHT/2 - 1. A
 frame for which the ingress raised TIMEOUT or EARLY_SOF (a source loss, a
 stop with the source gone, or a second start of frame) is cut short, even
-where the timeout falls in the cycle of the frame's last slot. So is a frame
+where the timeout falls in the cycle in which the last pixel of row
+HEIGHT-1 would have arrived. So is a frame
 in flight when ``rst_n`` is asserted. A cut frame changes neither register.
 
 Both registers change together, in the first ``clk`` cycle after the one in
@@ -291,10 +300,14 @@ late. Both clocks must run during any reset.
 
 An APB access that starts while ``rst_n`` is low as seen in ``pclk`` (the
 fall takes two to three ``pclk`` cycles to arrive, and so does the release)
-completes at once with PSLVERR = 1. An access in progress when ``rst_n`` falls completes with
-PSLVERR = 1 within four ``pclk`` cycles; the write it carried may or may not
-have taken effect before the reset. After either reset ends, the first APB
-access behaves normally: no half-finished handshake survives either reset.
+completes at once with PSLVERR = 1. An access in progress when ``rst_n``
+falls completes within four ``pclk`` cycles: normally if its answer reaches
+``pclk`` before the fall does, otherwise with PSLVERR = 1; a write it carried
+may or may not have taken effect before the reset. After either reset ends
+and its release has reached ``pclk``, the first APB access behaves normally:
+no half-finished handshake survives either reset. After ``presetn``, an
+access set up while the release is still passing the synchronizer is taken
+once the release arrives, with one more wait state.
 
 Scan
 ----

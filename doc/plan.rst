@@ -255,8 +255,10 @@ frame is open, no flush is running and CTRL.RUN is 1. Its WIDTH and HEIGHT
 are latched then. A line starts with the first pixel after a TLAST (or the
 frame's first pixel), and it ends at its TLAST or after W pixels, whichever
 comes first. The frame's rows are counted as they complete. It closes when
-HEIGHT rows have been received, or earlier on a timeout or an early start of
-frame, both described under `Errors`_. The rows received when it closes,
+HEIGHT rows have been received, that is, in the cycle in which row HEIGHT-1
+ends at the input (its TLAST or pixel W-1), before the fill and edge slots of
+that row. It closes earlier on a timeout or an early start of frame, both
+described under `Errors`_. The rows received when it closes,
 R, are HEIGHT in normal operation.
 
 Line period
@@ -275,15 +277,15 @@ line) has left the vertical decimator, that is rows R to ``T/2 + 2 Yh``:
 T/2 + 1 flush lines when R is even, T/2 + 2 when R is odd. The first flush
 line starts at the latest of three cycles: FP cycles after the first slot of
 the last row, the cycle after that row's last edge slot, and the cycle after
-the event that closed the frame (the last slot of row HEIGHT-1, the early
-start of frame, or the timeout). Each further flush line starts FP cycles
+the event that closed the frame (the end of row HEIGHT-1 at the input, the
+early start of frame, or the timeout). Each further flush line starts FP cycles
 after the one before. FP is the value when the frame closes. Flush slots carry
 their position like real ones (sol on slot 0, last on slot W-1, pad on the
 edge slots) and the flush tag on every slot, but never sof, and their pixel is
 a don't-care. In normal video LP is at least W + 32, so FP = LP, and a
 frame's flush produces its last HD lines at the same instants as real rows at
-the measured period would have. The input must therefore leave T/2 + 3 line
-periods of vertical blanking between frames.
+the measured period would have. The input must therefore leave (T/2 + 3) LP
+cycles without TVALID from a frame's last TLAST to the next start of frame.
 
 Latency
 ~~~~~~~
@@ -357,7 +359,8 @@ taken as the next slot unless its slot cycle already carries a fill or edge
 slot, in which case it is dropped (SHORT_HBLANK, raised once for the line); the
 first pixel that finds a free cycle becomes slot 0, and a line that loses all
 its pixels is no row at all. A missing TLAST is a LONG_LINE, and the next line
-is then dropped up to and including its TLAST. GAP is raised on every empty
+is then dropped up to and including its TLAST; a TUSER in that line that finds
+the channel free still opens a frame. GAP is raised on every empty
 cycle from the line's first pixel to its TLAST or pixel W-1, but not while a
 long line's tail is dropped. The timeout count restarts at every TVALID, even
 for a dropped pixel, and fires at the 2 LP-th empty cycle in a row. The fill
@@ -367,8 +370,11 @@ an open frame, a SHORT_HBLANK line's included, but not at an early TUSER
 pixel. A TUSER while a frame is open raises only EARLY_SOF, and a TUSER during
 a flush only SHORT_VBLANK, whatever RUN is; both drop the pixel. NO_SOF is
 raised at every later line start of a skipped frame and after a timeout, since
-those lines start with RUN = 1 and no frame open. The flag "a frame has opened"
-is cleared when RUN goes from 0 to 1.
+those lines start with RUN = 1 and no frame open. Once a frame has closed, the
+fill and edge slots of its last row belong to no open frame: no timeout fires,
+a TUSER raises SHORT_VBLANK, and a line start raises NO_SOF (with RUN = 1), not
+SHORT_HBLANK. The flag "a frame has opened" is cleared when RUN goes from 0 to
+1.
 
 Output checksum
 ---------------
@@ -1210,11 +1216,10 @@ from its simulation, which its description says it does.
 IR drop
 ~~~~~~~
 
-The limit is 3% of the supply on each rail. The grid runs from M1 rails
-through M5 and M6 straps to an M8 and M9 mesh, which the chip feeds at bump
-sites. With every M9 strap fed along its length the drop is 1.21% (8.45
-mV, run 023; release 1.3 had 1.25%). The integration notes state that feed and
-what of the 3% it leaves to the chip's own grid.
+The limit is 3% of the supply on each rail. The grid, which the chip feeds
+at bump sites on the M9 straps, is given in the integration notes (Power grid
+and drop) with the drop that sign-off finds, the feed it assumes and what of
+the 3% it leaves to the chip's own grid.
 
 Release 1.2 targets
 ~~~~~~~~~~~~~~~~~~~
@@ -1562,9 +1567,7 @@ again, beside the east edge and centred on the output pins.
 Power grid
 ~~~~~~~~~~
 
-The grid is ``dmap``'s: M1 and M2 rails, M5 and M6 straps every 5.4 um,
-and an M7, M8 and M9 mesh every 21.6 um, with the M5 straps dropping onto
-the macros' M4 rails. The macros dissipate 30 mW (estimates) in 56% of
+The grid is ``dmap``'s (integration notes, Power grid and drop). The macros dissipate 30 mW (estimates) in 56% of
 ``dmap``'s die area, so the static drop is expected near 2.1 to 2.4%
 against the 3% limit. For trial A a second macro grid drops the M6 straps
 onto turned macros through a via stack (their rails run under the M5
