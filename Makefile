@@ -182,17 +182,32 @@ check-bad-floorplan: $(RUN)/5_place.odb
 
 # routing and slack held against the final layout
 ROUTE_REPORTS = $(REPORTS)/route/route_drc.rpt $(REPORTS)/eco/route_drc.rpt
+PENDING_LIST = tb/pending
+route_check = INPUT_SPEF=$(RUN)/final.spef $(LAYOUT) flow/check_route.tcl
 check-route: $(RUN)/final.def
-	$(call logged,INPUT_DB=$(RUN)/final.odb INPUT_SPEF=$(RUN)/final.spef ROUTE_REPORTS="$(ROUTE_REPORTS)" $(LAYOUT) flow/check_route.tcl,check_route)
+	$(call logged,INPUT_DB=$(RUN)/final.odb ROUTE_REPORTS="$(ROUTE_REPORTS)" PENDING_LIST=$(PENDING_LIST) $(route_check),check_route)
 	grep -h "^check:" $(LOGS)/check_route.log
 
-# The check must fail on a copy of the final layout that lost the wires of one net.
+# The check must fail on a copy of the final layout that lost the wires of one net, on the
+# final layout with the ECO stage's routing report removed, and with no pending list.
+BAD_ROUTE_DIR = $(RUN)/bad_route
 check-bad-route: $(RUN)/final.def
-	$(call logged,INPUT_DB=$(RUN)/final.odb OUTPUT_DB=$(RUN)/bad_route.odb $(LAYOUT) tests/cases/bad_route.tcl,bad_route)
-	if INPUT_DB=$(RUN)/bad_route.odb INPUT_SPEF=$(RUN)/final.spef ROUTE_REPORTS="$(ROUTE_REPORTS)" $(LAYOUT) flow/check_route.tcl \
+	rm -rf $(BAD_ROUTE_DIR) && mkdir -p $(BAD_ROUTE_DIR)/route $(BAD_ROUTE_DIR)/eco
+	$(call logged,INPUT_DB=$(RUN)/final.odb OUTPUT_DB=$(BAD_ROUTE_DIR)/unrouted.odb $(LAYOUT) tests/cases/bad_route.tcl,bad_route)
+	if INPUT_DB=$(BAD_ROUTE_DIR)/unrouted.odb ROUTE_REPORTS="$(ROUTE_REPORTS)" PENDING_LIST=$(PENDING_LIST) $(route_check) \
 		> $(LOGS)/check_bad_route.log 2>&1; then echo "the check passed a damaged route"; exit 1; fi
 	grep -h "^check: FAIL" $(LOGS)/check_bad_route.log
 	grep -q "^check: FAIL unrouted" $(LOGS)/check_bad_route.log
+	cp $(REPORTS)/route/route_drc.rpt $(BAD_ROUTE_DIR)/route/
+	if INPUT_DB=$(RUN)/final.odb ROUTE_REPORTS="$(BAD_ROUTE_DIR)/route/route_drc.rpt $(BAD_ROUTE_DIR)/eco/route_drc.rpt" \
+		PENDING_LIST=$(PENDING_LIST) $(route_check) > $(LOGS)/check_bad_route_report.log 2>&1; then \
+		echo "the check passed a route with a missing report"; exit 1; fi
+	grep -h "^check: FAIL" $(LOGS)/check_bad_route_report.log
+	grep -q "^check: FAIL router_violations: no report $(BAD_ROUTE_DIR)/eco/route_drc.rpt" $(LOGS)/check_bad_route_report.log
+	if INPUT_DB=$(RUN)/final.odb ROUTE_REPORTS="$(ROUTE_REPORTS)" PENDING_LIST=$(BAD_ROUTE_DIR)/pending $(route_check) \
+		> $(LOGS)/check_bad_route_pending.log 2>&1; then echo "the check passed without a pending list"; exit 1; fi
+	grep -h "^check: FAIL" $(LOGS)/check_bad_route_pending.log
+	grep -q "^check: FAIL pending_list" $(LOGS)/check_bad_route_pending.log
 
 ci-flow: early check check-bad-floorplan check-route check-bad-route
 

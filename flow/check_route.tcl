@@ -1,5 +1,5 @@
 # Holds the routed layout to what CI checks: every net routed, no router violation and no
-# negative extracted slack that signoff/pending does not list.
+# negative extracted slack that the pending list does not name.
 
 set ::clock_tree_built 1
 source flow/setup.tcl
@@ -16,16 +16,27 @@ proc result {name ok detail} {
     }
 }
 
-# The pending list names open slack items as dmap:slack or dmap:slack:ITEM.
-proc pending {key} {
-    if {![file exists signoff/pending]} {
-        return 0
+# pending list
+# Open items of this block stand as BLOCK:slack or BLOCK:routing, or with an item after a
+# further colon. The list is read first, so that a missing list fails even when nothing
+# needs it.
+set pending_keys {}
+if {![file isfile $::env(PENDING_LIST)]} {
+    result pending_list 0 "no pending list '$::env(PENDING_LIST)'"
+} else {
+    set file [open $::env(PENDING_LIST)]
+    foreach row [split [read $file] "\n"] {
+        if {[regexp {^(\S+)} $row -> key]} {
+            lappend pending_keys $key
+        }
     }
-    set file [open signoff/pending]
-    set rows [split [read $file] "\n"]
     close $file
-    foreach row $rows {
-        if {[string match "dmap:$key*" [lindex $row 0]]} {
+    result pending_list 1 "[llength $pending_keys] rows in $::env(PENDING_LIST)"
+}
+
+proc pending {check} {
+    foreach key $::pending_keys {
+        if {$key eq "$::env(BLOCK):$check" || [string match "$::env(BLOCK):$check:*" $key]} {
             return 1
         }
     }
@@ -47,10 +58,13 @@ result unrouted [expr {[llength $unrouted] == 0}] \
 
 # router violations
 # Each routing stage writes a report of the markers that it left, and an empty report is a clean
-# route. A report that holds text but no marker line counts as one marker.
+# route. A report that holds text but no marker line counts as one marker. A missing report
+# fails the item, since that stage's route is then unknown.
 set markers 0
+set missing {}
 foreach report $::env(ROUTE_REPORTS) {
-    if {![file exists $report]} {
+    if {![file isfile $report]} {
+        lappend missing $report
         continue
     }
     set file [open $report]
@@ -59,7 +73,13 @@ foreach report $::env(ROUTE_REPORTS) {
     set count [regexp -all -nocase {violation type} $text]
     incr markers [expr {$count == 0 && [string trim $text] ne "" ? 1 : $count}]
 }
-result router_violations [expr {$markers == 0 || [pending routing]}] "$markers markers in [join $::env(ROUTE_REPORTS) {, }]"
+if {[llength $::env(ROUTE_REPORTS)] == 0} {
+    result router_violations 0 "no routing report named"
+} elseif {[llength $missing] > 0} {
+    result router_violations 0 "no report [join $missing {, }]"
+} else {
+    result router_violations [expr {$markers == 0 || [pending routing]}] "$markers markers in [join $::env(ROUTE_REPORTS) {, }]"
+}
 
 # extracted slack at both corners
 foreach corner {slow fast} {
