@@ -39,11 +39,11 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 
 .PHONY: measure-database measure scan-shift scan-balance clock-gating slvt-share spares spare-list power power-cases power-views
 .PHONY: netlist-bench netlist-bench-bad
-.PHONY: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad measure-bad
+.PHONY: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad power-parasitics-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
 measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree macro-taps hold-buffers power
-measure-bad: clock-tree-bad macro-taps-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad
+measure-bad: clock-tree-bad macro-taps-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad power-parasitics-bad
 
 # database checks
 scan-balance:
@@ -225,8 +225,6 @@ POWER_SCOPE = dmap_power_top.bench.dut
 # idle window: 50,000 cycles at 0.740 ns
 POWER_IDLE_NS = 37000
 TYPICAL_LIB_FILES = $(call kit_libs,TT)
-# The sign-off command's typical parasitics, from a run that read this layout's DEF.
-SIGNOFF_SPEF = $(shell python3 checks/signoff_spef.py $(MEASURE_DB))
 power_case = $(word 2,$(shell grep '^$(1) ' $(2)))
 power_reports = $(foreach workload,idle 60p 120p,$(POWER_DIR)/$(call power_case,$(workload),$(1)).rpt)
 power_arguments = --idle $(word 1,$(1)) --p60 $(word 2,$(1)) --p120 $(word 3,$(1))
@@ -255,9 +253,11 @@ $(POWER_DIR)/%.pin.saif: $(POWER_DIR)/%.net.saif checks/saif_pins.py
 	python3 checks/saif_pins.py --scope $(subst .,/,$(POWER_SCOPE)) --netlist $(MEASURE_DIR)/dmap.v $< $@.part
 	mv $@.part $@
 
-# The parasitics in use, rewritten only when they change, as when sign-off has run since.
+# The parasitics in use, rewritten only when they change, as when sign-off has run since: the
+# sign-off command's typical SPEF from a run that read this layout's DEF, or else none, and
+# the power report then estimates from the placement and says so.
 $(POWER_DIR)/parasitics.stamp: measure-database
-	@mkdir -p $(POWER_DIR) && echo "$(SIGNOFF_SPEF)" > $@.part && \
+	@mkdir -p $(POWER_DIR) && python3 checks/signoff_spef.py $(MEASURE_DB) > $@.part && \
 		if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
 
 # The power report of activity $(1), over the window found in the testbench log $(2), into $(3).
@@ -301,6 +301,21 @@ power-views:
 power-bad: $(call power_reports,tests/cases/bad_power_cases.txt)
 	@$(call refused,power,power_bad,python3 checks/power.py --block $(BLOCK) \
 		$(call power_arguments,$(call power_reports,tests/cases/bad_power_cases.txt)),power_idle: FAIL)
+
+# The parasitics lookup must stop on a database without its DEF and on a sign-off report that
+# cannot be read, rather than leave the power report to estimate.
+PARASITICS_BAD_DIR = $(POWER_DIR)/bad_parasitics
+power-parasitics-bad:
+	@rm -rf $(PARASITICS_BAD_DIR) && mkdir -p $(PARASITICS_BAD_DIR)/runs/signoff-damaged
+	@if python3 checks/signoff_spef.py --runs $(PARASITICS_BAD_DIR)/runs $(PARASITICS_BAD_DIR)/missing.odb \
+		2> $(PARASITICS_BAD_DIR)/missing.log; then echo "signoff_spef passed a missing DEF"; exit 1; fi
+	@grep -q "^signoff_spef: no DEF" $(PARASITICS_BAD_DIR)/missing.log
+	@echo "VERSION 5.8 ;" > $(PARASITICS_BAD_DIR)/layout.def
+	@echo '{"inputs": {' > $(PARASITICS_BAD_DIR)/runs/signoff-damaged/report.json
+	@if python3 checks/signoff_spef.py --runs $(PARASITICS_BAD_DIR)/runs $(PARASITICS_BAD_DIR)/layout.odb \
+		2> $(PARASITICS_BAD_DIR)/damaged.log; then echo "signoff_spef passed a damaged report"; exit 1; fi
+	@grep -q "^signoff_spef: cannot read .*signoff-damaged/report.json" $(PARASITICS_BAD_DIR)/damaged.log
+	@echo "signoff_spef fails on a missing DEF and on a damaged report, as it must"
 
 # The 120p activity again without the clock pin of one vertical decimator line, written at
 # each run.

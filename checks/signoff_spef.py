@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Prints the sign-off command's typical SPEF for a layout database, if one of its runs read that layout."""
+"""Prints the sign-off command's typical SPEF for a layout database, if one of its runs read that layout,
+and nothing if none did."""
 
 import argparse
 import hashlib
@@ -17,15 +18,18 @@ def main():
 
     definition = Path(arguments.database).with_suffix(".def")
     if not definition.is_file():
-        return 0
+        print(f"signoff_spef: no DEF '{definition}' beside the database", file=sys.stderr)
+        return 1
     digest = hashlib.sha256(definition.read_bytes()).hexdigest()
 
     # A run counts only when it has finished and names exactly this DEF among its inputs.
+    # A report that cannot be read stops the search, since it may be the run that read this DEF.
     for report in sorted(Path(arguments.runs).glob("signoff*/**/report.json")):
         try:
             inputs = json.loads(report.read_text()).get("inputs", {})
-        except (OSError, ValueError):
-            continue
+        except (OSError, ValueError) as error:
+            print(f"signoff_spef: cannot read {report}: {error}", file=sys.stderr)
+            return 1
         if digest not in inputs.values():
             continue
         spef = report.parent / "parasitics" / f"{arguments.corner}.spef"
