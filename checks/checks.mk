@@ -361,15 +361,19 @@ views-lef:
 		$(MEASURE_LAYOUT) checks/views_lef.tcl)
 
 # Damaged copies of the real views, written at each run: the slow Liberty view with one hold
-# arc 50 ps longer, and the LEF with one video input on the east edge.
+# arc 50 ps longer, the fast one without its late clock tree paths, and the LEF with one video
+# input on the east edge.
 VIEWS_BAD_DIR = $(VIEWS_CHECK_DIR)/bad
 VIEWS_TIMING_BAD = views_timing: FAIL.*slow hold s_axis_tdata\[0\] rise +[45][0-9]\.
 
 views-timing-bad:
 	@mkdir -p $(VIEWS_BAD_DIR)
 	@python3 tests/cases/bad_views_liberty.py $(HANDOFF_VIEWS)/dmap_slow.lib $(VIEWS_BAD_DIR)/dmap_slow.lib
-	@cp $(HANDOFF_VIEWS)/dmap_fast.lib $(VIEWS_BAD_DIR)/dmap_fast.lib
+	@sed -e 's/timing_type : max_clock_tree_path;/timing_type : min_clock_tree_path;/' \
+		$(HANDOFF_VIEWS)/dmap_fast.lib > $(VIEWS_BAD_DIR)/dmap_fast.lib
 	@$(call refused,views_timing,views_timing_bad,$(call views_timing,$(VIEWS_BAD_DIR),$(VIEWS_BAD_DIR)),$(VIEWS_TIMING_BAD))
+	@grep -q "^views_timing: FAIL.*fast latency_max clk rise not given by the view" $(MEASURE_DIR)/views_timing_bad.log && \
+		echo "views_timing fails on a view without its clock tree paths, as it must"
 
 views-lef-bad:
 	@mkdir -p $(VIEWS_BAD_DIR)

@@ -58,7 +58,8 @@ def main():
             name = f"{corner} {kind} {port} {edge}"
             label = [corner, f"{KINDS[kind]} {port} ({clock})", edge]
             if key in view and view[key] is None:
-                rows.append(label + ["not given", f"{block.get(key, 0.0):.2f}", ""])
+                rows.append(label + ["not given", f"{block.get(key, 0.0):.2f}", "not given by the view"])
+                misses.append(f"{name} not given by the view")
                 continue
             if view.get(key) is None or block.get(key) is None:
                 side = "view" if view.get(key) is None else "database"
