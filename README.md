@@ -60,7 +60,10 @@ come from runs 029 and 030 unless a row names another run. The commits
 after 54d9778 change documents and records, and one line of the Makefile
 (3bf5d1e) so that a make of one block that calls make for the other (`make
 ci`) no longer hands it its own sources and defines; a make of one block,
-as in the release runs, builds exactly as before.
+as in the release runs, builds exactly as before. The commits after eafb2a4
+correct the documents at ten places and make three of the project's own
+checks fail on a missing input (below, Closed); neither changes a layout,
+and both `final.def` files built from 889f27e are the release runs'.
 
 Each release rebuilds from a worktree of its commit, beside the locked
 limits, with `build/` linked to an empty folder:
@@ -144,6 +147,18 @@ Targets are the specification's, the plan's, or those of a release
 
 ## Closed
 
+- After release 1.7: the interface description, the plan and the
+  integration notes now say what the design does where they said otherwise
+  or left it open: when a frame whose last row is short closes, TDATA in
+  the cycle in which a core reset clears TVALID, STATUS.FRAME, a TUSER in
+  the dropped tail of a long line, APB accesses across `rst_n`, how latency
+  is counted, vertical blanking, LINE_PERIOD during a frame's first line,
+  and the power grid as built. The routing check fails on a missing routing
+  report or pending list (it read a pending list that does not exist and
+  skipped a missing report), the power reports' lookup of sign-off
+  parasitics fails on a missing DEF or an unreadable run report, and the
+  views check fails on a clock latency that a Liberty view does not give;
+  each is seen to fail on a damaged input.
 - Release 1.7 (runs 028 to 030): the TAPS = 4 derivative `dmap_taps4` as a
   second block from the same RTL (define `DMAP_TAPS=4`), testbench and flow
   library, with settings, floorplan, clock and ECO settings per block
@@ -323,14 +338,17 @@ BLOCK=dmap_taps4`, with results under `build/BLOCK/`.
   check and its damaged input, the spare report, the scan shift simulation
   and its three damaged copies, the bench runs four-state on both netlists
   and a damaged netlist, and equivalence of both netlists with the RTL and
-  two damaged netlists. `.ci/run` installs what it needs and calls it; with
-  an empty HOME it passed 67 of 67 targets in a clean clone of 44cfdd7 in
-  54 minutes on an otherwise idle machine (the two blocks' layouts 5
-  minutes side by side, their sign-off function checks 13 minutes side by
-  side), and both `final.def` files equal the release runs' (60fff5e9...
-  and 515d3ebf...). Before the function checks ran side by side (b0bfd1f),
-  69 of 69 passed in a clean clone of 3bf5d1e in 67 minutes. The commits
-  after 44cfdd7 change documents and records alone.
+  two damaged netlists. The routing check's damaged inputs are a net
+  without wires, a removed routing report and a missing pending list, and
+  `make power-parasitics-bad` (once) requires the power reports' lookup of
+  sign-off parasitics to fail on a missing DEF and a damaged run report.
+  `.ci/run` installs what it needs and calls it; with an empty HOME and an
+  otherwise empty environment it passed 68 of 68 targets in a clean clone
+  of 889f27e in 39 minutes on an otherwise idle machine (the two blocks'
+  layouts 4 minutes side by side, their sign-off function checks 8 minutes
+  side by side), and both `final.def` files equal the release runs'
+  (60fff5e9... and 515d3ebf...). The commits after 889f27e change
+  documents alone.
 - `make netlist-bench` runs the twelve bench runs four-state on the
   synthesized and the routed netlist of a layout (`make netlist-bench-bad`
   must fail on a damaged netlist). `make ci` and `make signoff` run it.
