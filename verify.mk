@@ -263,9 +263,9 @@ unit-faults:
 # unit benches (which take no TAPS) are checked once, both layouts are built side by side at
 # their pinned thread counts, the sign-off command's function checks of both blocks run side
 # by side, and then every block's other targets run, which find their layout built.
-CI_SHARED_TARGETS = cases-check bench-wrong-taps unit-faults power-parasitics-bad ci-layouts ci-function
+CI_SHARED_TARGETS = cases-check bench-wrong-taps unit-faults power-parasitics-bad drc-short-edges-bad ci-layouts ci-function
 CI_TARGETS = model-test bench bench-faults unit sim-bench sim-xcheck sim-xcheck-faults sim-stale-read sim-valid-unknown \
-	synth place early check check-bad-floorplan gds check-route check-bad-route macro-taps macro-taps-bad \
+	synth place early check check-bad-floorplan gds check-route check-bad-route drc-short-edges macro-taps macro-taps-bad \
 	spares spares-bad scan-shift scan-shift-bad scan-shift-bad-reset scan-shift-bad-macro netlist-bench netlist-bench-bad \
 	equiv equiv-bad-netlist equiv-layout equiv-layout-bad-netlist
 CI_BLOCKS = dmap dmap_taps4

@@ -42,8 +42,8 @@ damaged = mkdir -p $(MEASURE_DIR) && INPUT_DB=$(MEASURE_DB) OUTPUT_DB=$(2) $(MEA
 .PHONY: scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad power-parasitics-bad measure-bad
 .PHONY: views-check views-timing views-lef views-check-bad views-timing-bad views-lef-bad
 
-measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree macro-taps hold-buffers power
-measure-bad: clock-tree-bad macro-taps-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad power-parasitics-bad
+measure: scan-shift scan-balance clock-gating slvt-share spares clock-tree macro-taps hold-buffers drc-short-edges power
+measure-bad: clock-tree-bad macro-taps-bad drc-short-edges-bad scan-shift-bad scan-shift-bad-macro scan-shift-bad-reset scan-balance-bad clock-gating-bad slvt-share-bad spares-bad power-bad power-macros-bad power-parasitics-bad
 
 # database checks
 scan-balance:
@@ -380,3 +380,22 @@ views-lef-bad:
 	@python3 tests/cases/bad_views_lef.py $(HANDOFF_VIEWS)/dmap.lef $(VIEWS_BAD_DIR)/dmap.lef
 	@$(call refused,views_lef,views_lef_bad,MEASURE_DB=$(MEASURE_DB) VIEW_LEF=$(VIEWS_BAD_DIR)/dmap.lef \
 		$(MEASURE_LAYOUT) checks/views_lef.tcl,views_lef: FAIL.*s_axis_tdata\[0\] on the east)
+
+# Spacing at short edges over the whole die, which the sign-off command's deck does not measure
+.PHONY: drc-short-edges drc-short-edges-bad
+SHORT_EDGE_RULES = $(foreach layer,M1 M2 M3,$(foreach rule,1 2 3 4 5,$(layer).S.$(rule))) M8.S.2 M9.S.2
+short_edges = klayout -b -zz -r checks/short_edges.drc -rd threads=4 -rd input=$(abspath $(1)) -rd report=$(abspath $(2)) && \
+	python3 checks/drc_markers.py --name short_edges --rules "$(SHORT_EDGE_RULES)" $(2)
+
+drc-short-edges: $(RUN)/final.gds
+	@$(call verdict,short_edges,short_edges,$(call short_edges,$(RUN)/final.gds,$(MEASURE_DIR)/short_edges.lyrdb))
+
+# A small layout drawn for the check, with one gap too small for each of five rules and the
+# legal gap beside each
+SHORT_EDGES_BAD_DIR = $(MEASURE_DIR)/short_edges_bad
+SHORT_EDGES_BAD_FAULTS = short_edges: FAIL 5 markers: M1.S.1 1, M2.S.2 1, M2.S.5 1, M3.S.2 1, M8.S.2 1$$
+drc-short-edges-bad:
+	@rm -rf $(SHORT_EDGES_BAD_DIR) && mkdir -p $(SHORT_EDGES_BAD_DIR)
+	@klayout -b -zz -r tests/cases/bad_short_edges.py -rd output=$(abspath $(SHORT_EDGES_BAD_DIR))/bad.gds > $(SHORT_EDGES_BAD_DIR)/layout.log 2>&1 || \
+		{ cat $(SHORT_EDGES_BAD_DIR)/layout.log; exit 1; }
+	@$(call refused,short_edges,short_edges_bad,$(call short_edges,$(SHORT_EDGES_BAD_DIR)/bad.gds,$(SHORT_EDGES_BAD_DIR)/bad.lyrdb),$(SHORT_EDGES_BAD_FAULTS))
