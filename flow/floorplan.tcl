@@ -129,14 +129,16 @@ tapcell -distance $::env(TAP_DISTANCE) \
     -halo_width_x $halo -halo_width_y $halo
 
 # Back-to-back macros stand on the macro grid, which leaves 0.56 to 1.27 um of rows between
-# their halos. Those rows and their taps are removed, since nothing placed there reaches a pin.
+# their halos, beside the macros and in the halo bands above and below them. Those rows and
+# their taps are removed, since nothing placed there reaches a pin. Left in the halo bands,
+# they drew narrow power straps whose ends could stop flush with a via.
 foreach left $macros {
     foreach right $macros {
         set left_box [$left getBBox]
         set right_box [$right getBBox]
         set gap [ord::dbu_to_microns [expr {[$right_box xMin] - [$left_box xMax]}]]
-        set bottom [expr {max([$left_box yMin], [$right_box yMin])}]
-        set top [expr {min([$left_box yMax], [$right_box yMax])}]
+        set bottom [expr {max([$left_box yMin], [$right_box yMin]) - [ord::microns_to_dbu $halo]}]
+        set top [expr {min([$left_box yMax], [$right_box yMax]) + [ord::microns_to_dbu $halo]}]
         if {$gap <= 0 || $gap >= 2 * $halo + $macro_step || $top <= $bottom} {
             continue
         }

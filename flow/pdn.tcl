@@ -41,6 +41,60 @@ define_pdn_grid -name turned_macros -voltage_domains CORE -macro -cells {fakeram
 add_pdn_connect -grid turned_macros -layers {M4 M6}
 
 pdngen
+
+# The M2 to M5 via stacks leave M3 pads 90 nm wide and 34 nm tall. The kit's M3 rules take
+# their 34 nm ends as tips, which need 25 nm to the side of a wire on the next track, while the
+# router keeps only 18 nm. Where a track's wire would stand 18 to 24 nm from a pad's end, the
+# pad is widened to 17 nm from it, so that the router leaves that track free beside the pad.
+set m3 [[ord::get_db_tech] findLayer M3]
+set half_width [expr {[$m3 getWidth] / 2}]
+set tracks [[ord::get_db_block] findTrackGrid $m3]
+if {[$tracks getNumGridPatternsX] != 1} {
+    error "pdn: M3 has [$tracks getNumGridPatternsX] track patterns, where one is expected"
+}
+lassign [$tracks getGridPatternX 0] track_origin track_count track_step
+set widened 0
+foreach net_name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        set pads [dict create]
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL"} {
+                continue
+            }
+            lassign [$sbox getViaXY] x y
+            foreach box [$via getBoxes] {
+                if {[$box getTechLayer] ne $m3} {
+                    continue
+                }
+                set pad [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                if {[dict exists $pads "$x $y"]} {
+                    lassign [dict get $pads "$x $y"] x1 y1 x2 y2
+                    set pad [list [expr {min($x1, [lindex $pad 0])}] [expr {min($y1, [lindex $pad 1])}] \
+                        [expr {max($x2, [lindex $pad 2])}] [expr {max($y2, [lindex $pad 3])}]]
+                }
+                dict set pads "$x $y" $pad
+            }
+        }
+        dict for {origin pad} $pads {
+            lassign $pad x1 y1 x2 y2
+            if {$y2 - $y1 > 36 || $x2 - $x1 <= 36} {
+                continue
+            }
+            set left_track [expr {$track_origin + (($x1 - $half_width - $track_origin) / $track_step) * $track_step}]
+            set left_gap [expr {$x1 - $left_track - $half_width}]
+            set right_track [expr {$track_origin + (($x2 + $half_width - $track_origin + $track_step - 1) / $track_step) * $track_step}]
+            set right_gap [expr {$right_track - $half_width - $x2}]
+            set new_x1 [expr {$left_gap >= 18 && $left_gap < 25 ? $x1 - ($left_gap - 17) : $x1}]
+            set new_x2 [expr {$right_gap >= 18 && $right_gap < 25 ? $x2 + ($right_gap - 17) : $x2}]
+            if {$new_x1 != $x1 || $new_x2 != $x2} {
+                odb::dbSBox_create $swire $m3 $new_x1 $y1 $new_x2 $y2 DRCFILL
+                incr widened
+            }
+        }
+    }
+}
+puts "pdn: $widened M3 pads of via stacks widened to keep the next track free"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
