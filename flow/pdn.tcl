@@ -14,7 +14,9 @@ set mesh_pitch $::env(MESH_PITCH)
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+# The M5 offset puts each end of both nets' M3 via stack pads (below) 3 or 9 nm from the wire
+# of the next M3 track, which the router then leaves free, or 27 or 33 nm from it.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.276
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $mesh_pitch -offset 2.0
@@ -44,8 +46,10 @@ pdngen
 
 # The M2 to M5 via stacks leave M3 pads 90 nm wide and 34 nm tall. The kit's M3 rules take
 # their 34 nm ends as tips, which need 25 nm to the side of a wire on the next track, while the
-# router keeps only 18 nm. Where a track's wire would stand 18 to 24 nm from a pad's end, the
-# pad is widened to 17 nm from it, so that the router leaves that track free beside the pad.
+# router keeps only 18 nm. The straps' offset keeps the pads of the regular straps clear of
+# that. Where a track's wire would still stand 18 to 24 nm from a pad's end, as on a strap
+# that the grid adds for rails cut short by a macro, the pad is widened to 17 nm from it, so
+# that the router leaves that track free beside the pad.
 set m3 [[ord::get_db_tech] findLayer M3]
 set half_width [expr {[$m3 getWidth] / 2}]
 set tracks [[ord::get_db_block] findTrackGrid $m3]
