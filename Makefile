@@ -76,7 +76,7 @@ $(RUN)/4_pdn.odb: $(RUN)/3_scan.odb $(call stamp,pdn,$(SETUP_FILES) flow/pdn.tcl
 
 # placement, chain stitching and repair
 place: $(RUN)/5_place.odb
-$(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/place.tcl flow/scan.tcl,$(SETUP_WORDS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_ENABLE_BUFFERS))
+$(RUN)/5_place.odb: $(RUN)/4_pdn.odb $(call stamp,place,$(SETUP_FILES) flow/place.tcl flow/scan.tcl,$(SETUP_WORDS) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_ENABLE_BUFFERS) $(SCAN_ENABLE_LEAF_SPAN))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/5_place.def REPORT_DIR=$(REPORTS)/place $(LAYOUT) flow/place.tcl,5_place)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/5_place.log
 
@@ -85,7 +85,7 @@ cts: $(RUN)/6_cts.odb
 $(RUN)/6_cts.odb: $(RUN)/5_place.odb $(call stamp,cts,$(SETUP_FILES) flow/cts.tcl flow/scan.tcl flow/macro_taps.tcl,$(SETUP_WORDS) $(HOLD_MARGIN) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_LEAD_FAST) $(CLOCK_SKEW_LIMIT) \
 		$(MACRO_GATE_DELAY) $(MACRO_TAP_WIRE_DELAY) $(MACRO_TAP_RADIUS) $(MACRO_TAP_TRIES) $(MACRO_TAP_ROUNDS) $(MACRO_TAP_CELL) \
 		$(MACRO_TAP_SPLIT) $(MACRO_TAP_REACH) $(MACRO_PIN_CELL) $(SCAN_BRANCH_CELL) $(MACRO_TAP_PAIR_LIMIT) \
-		$(REGISTER_TREE_DELAY))
+		$(REGISTER_TREE_DELAY) $(SCAN_ENABLE_LEAF_SPAN))
 	$(call logged,INPUT_DB=$< OUTPUT_DB=$@ OUTPUT_DEF=$(RUN)/6_cts.def REPORT_DIR=$(REPORTS)/cts $(LAYOUT) flow/cts.tcl,6_cts)
 	grep -h "^worst slack\|^tns\|^Design area" $(LOGS)/6_cts.log
 	cat $(REPORTS)/cts/clock_tree.txt $(REPORTS)/cts/clock_lead.txt

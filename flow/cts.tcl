@@ -379,6 +379,7 @@ estimate_parasitics -placement
 repair_hold
 detailed_placement
 rejoin_macro_taps cts $::env(MACRO_TAP_PAIR_LIMIT)
+rejoin_scan_enable_loads [ord::microns_to_dbu $::env(SCAN_ENABLE_LEAF_SPAN)]
 check_placement
 
 # clock report

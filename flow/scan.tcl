@@ -416,7 +416,7 @@ proc build_scan_enable_tree {} {
         set span 0
         if {$level == 0} {
             set size 24
-            set span [ord::microns_to_dbu 40]
+            set span [ord::microns_to_dbu $::env(SCAN_ENABLE_LEAF_SPAN)]
             set cell BUFx4_ASAP7_75t_R
         } elseif {[llength $loads] > 12} {
             set size 12
@@ -450,4 +450,56 @@ proc build_scan_enable_tree {} {
     foreach object [concat $tree $net] {
         $object setDoNotTouch 1
     }
+}
+
+# Repair in the clock tree stage can move a clock gate a few hundred um away from the leaf of
+# the scan enable tree that it was given, which leaves a long leaf net and the gates' SE pins
+# over the slow corner's slew limit. Each load farther than reach from its leaf's buffer is
+# moved to the nearest leaf buffer.
+proc rejoin_scan_enable_loads {reach} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[regexp {^scan_enable_0_[0-9]+$} [$net getName]]} {
+            lappend leaves [list $net {*}[[$block findInst "[$net getName]_buffer"] getLocation]]
+        }
+    }
+    set moves {}
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            if {![$iterm isInputSignal] || abs($load_x - $x) + abs($load_y - $y) <= $reach} {
+                continue
+            }
+            set nearest [lindex [lsort -integer -index 0 [lmap other $leaves {
+                lassign $other other_net other_x other_y
+                list [expr {abs($load_x - $other_x) + abs($load_y - $other_y)}] $other_net
+            }]] 0 1]
+            if {$nearest ne $net} {
+                lappend moves $iterm $net $nearest
+            }
+        }
+    }
+    foreach {iterm from to} $moves {
+        $from setDoNotTouch 0
+        $to setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $to
+        $from setDoNotTouch 1
+        $to setDoNotTouch 1
+    }
+
+    set farthest 0
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+            }
+        }
+    }
+    puts [format "scan: %d scan enable loads moved to a nearer leaf, each load now within %.1f um of its leaf buffer" \
+        [expr {[llength $moves] / 3}] [ord::dbu_to_microns $farthest]]
 }

@@ -32,6 +32,8 @@ export SCAN_CHAINS = 16
 export SCAN_SKIP = *sync.stage* spare_*
 # cells that the scan enable tree replaces, tracing the loads behind them
 export SCAN_ENABLE_BUFFERS = BUF* INV*
+# the span of a scan enable leaf's loads in um, held again after the clock tree stage
+export SCAN_ENABLE_LEAF_SPAN = 40
 
 # clock tree
 # Timing aims at sign-off's own reading, so the hold margin is what the block keeps for flat
