@@ -700,7 +700,10 @@ Back-to-back macros stand on the 2.16 um macro grid, so between the halos
 of two facing pairs 0.56 um (banks) or 1.27 um (line stores) of rows were
 left, against the aim of no short rows there. Release 1.3 placed 660 cells
 in them, far from any pin that they served. From release 1.4 the floorplan
-removes those rows and their taps.
+removes those rows and their taps, and from release 1.7.1 also the short
+rows in the halo bands above and below each pair. Those hold nothing but
+their two end taps, and the grid would give them power straps 24 nm wide,
+whose ends can stop flush with their vias to M6.
 
 Spare cells
 -----------
