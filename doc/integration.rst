@@ -41,28 +41,25 @@ own for these pins.
 
 The block's Liberty views time every port against the ``clk`` or ``pclk``
 pin. Inside, the registers see ``clk`` late by the tree's insertion delay,
-which the views give as the clock latency (release 1.7, run 029):
+which the views give as the clock latency (release 1.7.1, run 031):
 
 .. table:: Clock latency inside the block, from the Liberty views
 
    ========  ======  ==========  =========
    clock     corner  early (ps)  late (ps)
    ========  ======  ==========  =========
-   ``clk``   SS      233.8       443.9
-   ``clk``   FF      146.9       271.7
-   ``pclk``  SS      135.5       166.3
-   ``pclk``  FF      83.7        102.0
+   ``clk``   SS      197.0       433.7
+   ``clk``   FF      126.7       269.0
+   ``pclk``  SS      146.0       174.1
+   ``pclk``  FF      88.0        106.3
    ========  ======  ==========  =========
 
 The early ``clk`` figure is the macros' branch, which runs ahead of the
 registers on purpose, through each macro's own clock gate. Release 1.4's
 views gave 175.0 and 374.8 ps at SS. Clock to ``m_axis_tdata[0]`` is
-614.4 ps at SS, late (603.8 ps in release 1.6, 479.3 ps in release 1.4,
-546.6 ps in release 1.3): the output register is clocked about 80 ps later
-than in release 1.4, and in release 1.6 the inverter after it stood 36 um
-from it (7.0 fF on the register's output against 2.6 fF).
-The other outputs were not read. The port budgets still hold, with 81.7 ps to spare
-at ``m_axis_tdata[0]`` in the flow's reading. The chip's tree must deliver ``clk`` to each channel
+542.3 ps at SS, late (614.4 ps in release 1.7, 603.8 ps in release 1.6,
+479.3 ps in release 1.4, 546.6 ps in release 1.3). The other outputs were
+not read. The port budgets hold in sign-off. The chip's tree must deliver ``clk`` to each channel
 so that the receiver's and the formatter's registers meet the port budgets
 below against the late figure, and the four channels need no skew between
 them, since no signal passes from one to another.
@@ -72,9 +69,9 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's port registers,
 so the chip's own logic gets the rest of the period. The block's port
-registers sit within 8.1 ps of that mean in the flow's tree report, and
-sign-off's port skew is 16.1 ps in ``func`` at SS against its limit of 37 ps
-(run 029).
+registers sit within 7.3 ps of that mean in the flow's tree report, and
+sign-off's port skew is 17.2 ps in ``func`` at SS against its limit of 37 ps
+(run 031).
 
 .. table:: Port budgets
 
@@ -90,8 +87,7 @@ sign-off's port skew is 16.1 ps in ``func`` at SS against its limit of 37 ps
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block meets hold with 8.9 ps to spare at FF (sign-off, run 029), on
-an APB input path, and repairs hold with a margin of 7 ps. Flat timing of a block inside a chip
+The block meets hold with 11.7 ps to spare at FF (sign-off, run 031), and repairs hold with a margin of 7 ps. Flat timing of a block inside a chip
 reads its internal hold 4 to 6 ps worse than the block alone, so that margin
 is kept for it. Hold at the ports is the chip's, with the minimum input and
 output delays of 0 ps that the block's constraints assume.
@@ -103,23 +99,30 @@ The grid has M1 and M2 rails on every row, M5 and M6 straps every 5.4 um,
 and an M7, M8 and M9 mesh every 21.6 um. The M5 straps cross every macro
 and drop onto its M4 rails. Both blocks have this grid. The block's supply
 pins are its M9 straps, 19 for VDD and 20 for VSS.
+The rails reach the M5 straps through via stacks, whose M3 pads are 90 nm
+wide and 34 nm tall. The kit's rules take a pad's 34 nm ends as tips, which
+need 25 nm to the side of a wire, where the router keeps 18 nm. The M5
+straps are therefore placed so that each end of a pad stands either less
+than 18 nm from the wire of the next M3 track, which the router then leaves
+free, or more than 25 nm from it. A pad on a strap that the grid adds for
+rails cut short by a macro is widened where it falls between (release
+1.7.1: 4 pads in ``dmap``, none in ``dmap_taps4``).
 Sign-off's static analysis takes each strap as fed along its whole length,
-and finds a drop of 1.70% (11.92 mV) on the worse rail at the 120p workload
-(run 029; 1.75% in release 1.6, 1.21% in releases 1.4 and 1.5). The worst point lies at the row
-ends east of bank 2, beside a copy of the tree that feeds the macro taps;
-the average drop is the same as release 1.4's (1.85 mV). The chip must
-therefore place bumps, or its own grid, on every one of these straps. A sparser feed, such as one bump per
+and finds a drop of 1.16% (8.11 mV) on the worse rail at the 120p workload
+(run 031; 1.70% in release 1.7, 1.75% in release 1.6, 1.21% in releases 1.4
+and 1.5); where the worst point lies was not read for release 1.7.1. The chip must
+place bumps, or its own grid, on every one of these straps. A sparser feed, such as one bump per
 strap at a 50 um pitch, must be analysed again with the chip's bumps, since
 M9 is thin and the drop then rises. The limit is 3% of the supply for the
 block and the chip's grid together, since the two drops add, so the chip's
-own grid and bumps may take up to 1.25% (8.7 mV) at each channel. The table
+own grid and bumps may take up to 1.84% (12.9 mV) at each channel. The table
 banks are estimated at 3 mW each and the line macros at 1.5 mW each; these
 estimates, not characterized figures, enter the drop.
 
 Power
 -----
 
-Power is measured at TT on the routed netlist of run 029, with the activity
+Power is measured at TT on the routed netlist of run 031, with the activity
 of three runs of the testbench over steady windows: idle (the clock running
 after the table is loaded and RUN is set, no input), UHD 60p line timing and
 UHD 120p line timing. The activity of every pin, the macros' clock pins
@@ -134,9 +137,9 @@ power`` writes them again.
    workload  standard cells (internal, switching,   of 120p  macros      block       of 120p    four channels
              leakage)                                        (estimate)  (estimate)  (block)    (estimate)
    ========  =====================================  =======  ==========  ==========  =========  =============
-   idle      2.43 (1.43, 0.86, 0.13)                8.4%     2.32        4.75        8.0%       19.0
-   60p       15.82 (9.27, 6.38, 0.17)               54.7%    16.42       32.23       54.2%      128.9
-   120p      28.94 (16.91, 11.87, 0.16)             100%     30.51       59.45       100%       237.8
+   idle      2.11 (1.25, 0.72, 0.14)                7.4%     2.32        4.43        7.5%       17.7
+   60p       15.52 (9.15, 6.20, 0.18)               54.2%    16.41       31.94       54.0%      127.7
+   120p      28.65 (16.85, 11.63, 0.17)             100%     30.51       59.16       100%       236.6
    ========  =====================================  =======  ==========  ==========  =========  =============
 
 Release 1.2 drew 70.6, 83.4 and 96.0 mW a channel (282.4, 333.7 and 383.8
@@ -154,11 +157,11 @@ the table banks in 34% and 69% of the cycles, the vertical line stores in
 clocked (see Scan).
 
 The macros' figures are estimates, from their typical abstract views. The
-sign-off command's reading of the 120p workload gives 98.6 mW in all, of
+sign-off command's reading of the 120p workload gives 98.3 mW in all, of
 which the macros take 69.6 mW: their Liberty figure (30.6 mW) plus the
 specification's 3 mW per table bank and 1.5 mW per line macro (39 mW),
 which its limits add for the drop. Until a characterized view exists the
-chip should budget that larger figure, 98.6 mW a channel and about 394 mW
+chip should budget that larger figure, 98.3 mW a channel and about 393 mW
 for four at 120p. At idle a macro's gate now stops its tap buffer and wire
 as well (release 1.6), which took standard-cell idle from 2.97 to 2.43 mW.
 
@@ -171,7 +174,10 @@ output, so a chain of odd length returns its pattern inverted. One chain
 starts with the ``pclk`` flops and passes to ``clk`` flops through a lockup
 latch on ``pclk``. ``scan_en`` reaches the scan flops and the 102 clock gates
 through a tree of four levels, and the test enable of the register groups'
-clock gates is ``scan_en`` too. In dmap's placement (releases 1.6 and 1.7), 4,042 of those pins hang
+clock gates is ``scan_en`` too. A load that repair in the clock tree stage
+takes more than 40 um from its leaf's buffer, as it does with some clock
+gates, is moved to the nearest leaf (release 1.7.1), so that every load of a
+leaf stands within 39 um of its buffer in both blocks. In dmap's placement (releases 1.6 and 1.7), 4,042 of those pins hang
 behind delay cells that placement's repair put on the net before the tree
 was built, at the tree's leaves; sign-off's electrical check passes, and the
 signal must settle within one shift cycle as before. The 18 macros' clock gates take no test
@@ -319,7 +325,7 @@ free again. The example shows the steps above and what they cost:
   signal. The result gate's enable is the store or the core reset, and the
   reset arrives 400 ps after the clock, too late to be carried 340 um.
 
-``doc/spare_cells.csv`` is release 1.7's list, in which every spare is
+``doc/spare_cells.csv`` is release 1.7.1's list, in which every spare is
 free. Release 1.5's list, with the used spares marked and their function,
 is at 423cf46 with the ECO's own list of used spares.
 
@@ -332,9 +338,9 @@ constraints without the inputs' driving cell), the netlist, SPEF for each
 corner (the kit has one set of extraction rules, so both are the same
 extraction), and the SDC of ``func`` and ``shift``. The routed database is
 ``build/dmap/final.odb``. ``make views-check`` compares the Liberty views with
-the block's own timing at each corner (40 figures within 0.58 ps, run
-029) and holds the LEF to the frozen outline and the planned pin sides. The
-views are release 1.7's. Earlier releases' views are built at their commits
+the block's own timing at each corner (40 figures within 0.48 ps, release
+1.7.1's layout) and holds the LEF to the frozen outline and the planned pin
+sides. The views are release 1.7.1's. Earlier releases' views are built at their commits
 (the README gives the commands): release 1.5's by ``make frame-done-views``
 at 423cf46, from its ECO layout under ``build/frame_done``. Release 1.6 keeps
 the outline, the pins and the macros, so its LEF is release 1.5's, and the
@@ -349,7 +355,7 @@ resets, clocks, port budgets and software sequence are ``dmap``'s, and the
 interface description (The TAPS = 4 derivative) gives what differs at the
 registers. Its views are written by ``make BLOCK=dmap_taps4 views`` under
 ``build/dmap_taps4/views``, with the cell name ``dmap``. Figures below are
-from its release run (run 030) unless a row names another.
+from its release run (run 032) unless a row names another.
 
 .. table:: dmap_taps4 at a glance
 
@@ -379,35 +385,35 @@ the line macros upright and the router cannot reach a turned macro's pins
 Clocks: four cells stand between ``clk`` and the register tree's root, and
 the macros' clock branch leaves ahead of them, so the block's clock latency
 is deeper than the tree alone. Sign-off reads the mean register arrival of
-``clk`` as 428.1 ps at SS and 253.0 ps at FF. The Liberty views give:
+``clk`` as 431.7 ps at SS. The Liberty views give:
 
-.. table:: Clock latency inside dmap_taps4, from the Liberty views (run 030)
+.. table:: Clock latency inside dmap_taps4, from the Liberty views (run 032)
 
    ========  ======  ==========  =========
    clock     corner  early (ps)  late (ps)
    ========  ======  ==========  =========
-   ``clk``   SS      238.4       462.4
-   ``clk``   FF      148.3       274.9
-   ``pclk``  SS      118.2       146.6
-   ``pclk``  FF      69.8        86.7
+   ``clk``   SS      239.0       458.8
+   ``clk``   FF      152.6       275.1
+   ``pclk``  SS      129.9       164.9
+   ``pclk``  FF      77.5        98.7
    ========  ======  ==========  =========
 
 The early ``clk`` figure is the macros' branch. Clock to
-``m_axis_tdata[0]`` is 561.6 ps at SS, late (614.4 ps in ``dmap``'s release
-1.7 views).
+``m_axis_tdata[0]`` is 567.2 ps at SS, late (542.3 ps in ``dmap``'s
+views).
 
-Hold at FF has 11.0 ps to spare in sign-off, on the same 7 ps repair margin
-as ``dmap``, and sign-off's port skew is 13.9 ps against 20.7 ps.
+Hold at FF has 13.0 ps to spare in sign-off, on the same 7 ps repair margin
+as ``dmap``, and sign-off's port skew is 13.3 ps against 20.7 ps.
 
 Power grid and drop: sign-off's static analysis, feeding each M9 strap
-along its length, reads 1.41% (9.87 mV) on the worse rail at the 120p
+along its length, reads 1.20% (8.38 mV) on the worse rail at the 120p
 workload with the specification's 30 mW of macro estimates. The chip must
 feed every M9 strap, as for ``dmap``, and its own grid and bumps may take
-up to 1.59% (11.1 mV) at each channel, so that the two drops stay within 3%
+up to 1.80% (12.6 mV) at each channel, so that the two drops stay within 3%
 together.
 
 Power at TT, from the derivative's own three activity runs on its routed
-netlist with the sign-off command's typical extraction (run 030), windows as
+netlist with the sign-off command's typical extraction (run 032), windows as
 for ``dmap``:
 
 .. table:: dmap_taps4 power at TT, one channel and four (mW)
@@ -416,9 +422,9 @@ for ``dmap``:
    workload  standard cells (internal, switching,   of 120p  macros      block       of 120p    four channels
              leakage)                                        (estimate)  (estimate)  (block)    (estimate)
    ========  =====================================  =======  ==========  ==========  =========  =============
-   idle      2.08 (1.27, 0.73, 0.07)                10.9%    1.55        3.62        7.9%       14.5
-   60p       10.68 (6.49, 4.10, 0.10)               56.0%    14.24       24.92       54.2%      99.7
-   120p      19.08 (11.55, 7.44, 0.09)              100%     26.94       46.02       100%       184.1
+   idle      2.10 (1.30, 0.72, 0.08)                11.2%    1.55        3.65        8.0%       14.6
+   60p       10.52 (6.36, 4.05, 0.11)               56.2%    14.24       24.76       54.2%      99.0
+   120p      18.72 (11.26, 7.36, 0.10)              100%     26.94       45.65       100%       182.6
    ========  =====================================  =======  ==========  ==========  =========  =============
 
 96.1% of the flops sit behind clock gates (6,135 of 6,381; 94.8% if the 88
@@ -427,8 +433,8 @@ own. Idle is within the specification's 15% but over the plan's 10%: the
 ungated clock trunk and the copies of the tree that feed the macros' taps
 toggle at the full rate whatever the load, and they are about the same as
 in ``dmap`` while the 120p figure is two thirds of it (about 1.3 and 0.24 mW
-of the idle 2.1 mW in a placement estimate of the release layout). The
-sign-off command reads 76.1 mW for the 120p workload, of which 57.0 mW are
+of the idle 2.1 mW in a placement estimate of release 1.7's layout). The
+sign-off command reads 75.7 mW for the 120p workload, of which 57.0 mW are
 the macros (their views plus the specification's 30 mW of estimates), so
 the chip should budget about 76 mW a channel and 304 mW for four.
 
@@ -442,16 +448,16 @@ the steps of an ECO are those of Spare cells above, with
 Open items
 ----------
 
-Nothing in either block's sign-off is open for release 1.7. The
+Nothing in either block's sign-off is open for release 1.7.1. The
 derivative misses the specification's 2:1 aspect (1.59:1, see The TAPS = 4
-derivative) and the plan's 10% idle share (10.9%, within the
+derivative) and the plan's 10% idle share (11.2%, within the
 specification's 15%). These are what the chip should know:
 
 - The macros' timing and power rest on typical-only views, with a wider
   derate for their timing. Their power is an estimate (see Power).
-- The drops of 1.70% (``dmap``) and 1.41% (``dmap_taps4``) hold for a feed along every M9 strap. A sparser feed
+- The drops of 1.16% (``dmap``) and 1.20% (``dmap_taps4``) hold for a feed along every M9 strap. A sparser feed
   needs the analysis again with the chip's bumps.
-- The mean insertion delay is 424.5 ps at SS (354 ps in release 1.4), and 428.1 ps in the derivative with its four cells ahead of the register tree. The
+- The mean insertion delay is 405.5 ps at SS (354 ps in release 1.4), and 431.7 ps in the derivative with its four cells ahead of the register tree. The
   macros' gates stand at taps on copies of the tree, chosen by a flow step
   of the project's own, and the ECO stage balances the clock leaves on the
   routed extraction; a tool that rebuilds the tree must repeat both, or the
@@ -460,5 +466,5 @@ specification's 15%). These are what the chip should know:
   power figures leave glitch power out.
 - After a scan test both resets must be applied before the table is loaded
   again (see Scan).
-- A further ECO starts from release 1.7's databases and their spare lists,
+- A further ECO starts from release 1.7.1's databases and their spare lists,
   in which every spare is free.
