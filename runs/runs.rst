@@ -89,6 +89,16 @@ real tracks, and DRC is the router's markers.
    J    028-taps4-outline-trials      GDS         +42.5     0         +11.0      0         0    38,652  30,936    013f37d+
    029  029-release-1.7-dmap          GDS         +35.3     0         +9.7       0         0    60,743  54,690    013f37d
    030  030-release-1.7-taps4         GDS         +42.5     0         +11.0      0         0    38,652  30,936    54d9778
+   m1   031-release-1.7.1             GDS         +35.8     0         +11.7      0         0    61,700  54,771    d16efb0+
+   n1   031-release-1.7.1             GDS         +41.3     0         +12.6      0         0    38,800  30,911    d16efb0+
+   m2   031-release-1.7.1             GDS         +35.4     0         +12.5      0         0    60,636  54,758    97e8086
+   n2   031-release-1.7.1             GDS         +34.0     0         +11.8      0         0    38,415  30,878    97e8086
+   m3   031-release-1.7.1             GDS         +35.2     0         +12.7      0         0    60,560  54,724    7629c8b
+   n3   031-release-1.7.1             GDS         +51.7     0         +13.5      0         0    38,781  30,968    7629c8b
+   m4   031-release-1.7.1             GDS         +35.6     0         +11.9      0         0    61,449  54,734    8cea1f2
+   n4   031-release-1.7.1             GDS         +49.5     0         +13.4      0         0    38,798  30,970    8cea1f2
+   031  031-release-1.7.1             GDS         +35.6     0         +11.9      0         0    61,449  54,734    8cea1f2
+   032  031-release-1.7.1             GDS         +49.5     0         +13.4      0         0    38,798  30,970    8cea1f2
    ===  ============================  ==========  ========  ========  =========  ========  ===  ======  ========  =======
 
 The flow's slacks of run 001 are those of plain extraction. From run 005 to
@@ -150,3 +160,8 @@ SHA-256 ``60fff5e9...``); sign-off read +40.5 ps of setup and +8.9 ps of
 hold. Run 030 is release 1.7's ``dmap_taps4``, trial J's flow from a
 clean checkout (``final.def`` SHA-256 ``515d3ebf...``); sign-off read +47.6
 ps of setup and +11.0 ps of hold.
+Rows m1 to m4 (``dmap``) and n1 to n4 (``dmap_taps4``) are release 1.7.1's
+trials (record 031), each built stage by stage from its changed stage on;
+m1 and n1 ran on d16efb0 with the changes that the record describes, uncommitted. Runs 031 and 032
+are release 1.7.1's ``dmap`` and ``dmap_taps4`` from clean checkouts of
+8cea1f2, with the same ``final.def`` as m4 and n4; sign-off read +37.3 and +55.8 ps of setup and +11.7 and +13.0 ps of hold.

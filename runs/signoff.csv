@@ -4,19 +4,19 @@ dmap,bench_latency_slack_cycles,5
 dmap,bench_mpixels_per_s,1351.4
 dmap,bench_power_from_ns,620937
 dmap,bench_power_to_ns,654237
-dmap,cell_area_um2,9170.12
+dmap,cell_area_um2,9217.67
 dmap,core_area_um2,84657.3
 dmap,die_area_um2,87344.7
 dmap,excepted_endpoints,346
 dmap,exceptions,18
-dmap,hold_slack_ns,0.008901
+dmap,hold_slack_ns,0.011678
 dmap,max_delays_ns,0.74
 dmap,period_ns,0.74
-dmap,power_mw,98.5596
-dmap,setup_slack_ns,0.040549
+dmap,power_mw,98.2716
+dmap,setup_slack_ns,0.037334
 dmap,synth_cells,49276
 dmap,timed_endpoints,39469
-dmap,wire_length_um,722061
+dmap,wire_length_um,725573
 dmap-checksum,bench_cycles,925768
 dmap-checksum,bench_latency_slack_cycles,5
 dmap-checksum,bench_mpixels_per_s,1351.4
@@ -58,16 +58,16 @@ dmap_taps4,bench_latency_slack_cycles,11
 dmap_taps4,bench_mpixels_per_s,1351.4
 dmap_taps4,bench_power_from_ns,608758
 dmap_taps4,bench_power_to_ns,653158
-dmap_taps4,cell_area_um2,5873.03
+dmap_taps4,cell_area_um2,5907.04
 dmap_taps4,core_area_um2,44099.3
 dmap_taps4,die_area_um2,49314.5
 dmap_taps4,excepted_endpoints,346
 dmap_taps4,exceptions,18
-dmap_taps4,hold_slack_ns,0.010991
+dmap_taps4,hold_slack_ns,0.013037
 dmap_taps4,max_delays_ns,0.74
 dmap_taps4,period_ns,0.74
-dmap_taps4,power_mw,76.0889
-dmap_taps4,setup_slack_ns,0.047605
+dmap_taps4,power_mw,75.7201
+dmap_taps4,setup_slack_ns,0.055771
 dmap_taps4,synth_cells,31803
 dmap_taps4,timed_endpoints,26899
-dmap_taps4,wire_length_um,447654
+dmap_taps4,wire_length_um,437404
